@@ -27,4 +27,51 @@ package ntt_pkg;
   localparam logic [3:0] PACKET_COSET = 4'd2;
   localparam logic [3:0] PACKET_GEOMETRY = 4'd3;
 
+  // three-bit reversal
+  function automatic logic [2:0] reverse3(input logic [2:0] value);
+    return {value[0], value[1], value[2]};
+  endfunction
+
+  // bank rotation of a group: the bank of input k is (k + rotation) mod 4
+  function automatic logic [1:0] group_rotation(input logic [5:0] group, input logic pair);
+    return group[4:3] + group[1:0] + {pair, 1'b0};
+  endfunction
+
+  // word address of input k of a group
+  function automatic logic [7:0] group_address(input logic [1:0] pass, input logic [5:0] group,
+                                               input logic pair, input logic [2:0] k);
+    case (pass)
+      2'd0: return {pair, k, group[2:0], group[5]};
+      2'd1: return {pair, group[5:3], k, group[2]};
+      default: return {pair, group[5:3], group[2:0], k[2]};
+    endcase
+  endfunction
+
+  // bank of element i of column pair P
+  function automatic logic [1:0] element_bank(input logic [8:0] index, input logic pair);
+    return index[1:0] + index[4:3] + index[7:6] + {pair, 1'b0};
+  endfunction
+
+  // word address of element i of column pair P
+  function automatic logic [7:0] element_address(input logic [8:0] index, input logic pair);
+    return {pair, index[8:6], index[5:3], index[2]};
+  endfunction
+
+  // table entry that holds factor k of a group
+  function automatic logic [8:0] factor_entry(input logic [1:0] pass, input logic [5:0] group,
+                                              input logic [2:0] k);
+    logic [5:0] step;
+    case (pass)
+      2'd0: return {k, group[2:0], group[5:3]};
+      2'd1: begin
+        step = {reverse3(group[5:3]), 3'd0};
+        return 9'(step * k);
+      end
+      default: begin
+        step = {reverse3(group[2:0]), reverse3(group[5:3])};
+        return 9'(step * k);
+      end
+    endcase
+  endfunction
+
 endpackage
