@@ -198,8 +198,8 @@ Every beat of a packet is echoed on egress with ``m_axis_tuser[0]`` = 1,
 beat's ``s_axis_tlast``. A flagged packet has ``m_axis_tuser[1]`` = 1 on the
 echo of its last beat, and 0 on every other echo beat. A beat is echoed 3
 cycles after the cycle in which it is accepted, except a header that waits
-for the engine to empty (see below), which is echoed 3 cycles after it is
-taken up.
+for the engine to empty (see below), which is echoed at least 2 cycles after
+the last result beat of the tiles before it.
 
 A payload beat is accepted at most every second cycle, because it is written
 to the table at one 64-bit word a cycle.
@@ -266,8 +266,10 @@ Latency
 
 The latency of a tile is counted from the cycle in which its first beat is
 accepted to the cycle in which its first result beat is valid on egress. It is
-the same for every tile whose 512 beats are accepted in 512 consecutive
-cycles, whatever came before it.
+exactly 2081 cycles for every tile whose 512 beats are accepted in 512
+consecutive cycles, whatever came before it. A tile with gaps has its results
+2081 cycles after its first beat plus the cycles that its beats were late,
+that is 1569 cycles after its ingress end.
 
 Direction and tables apply to every tile taken in after they were loaded.
 Requests never meet on one resource at the ports: a table write is only taken
