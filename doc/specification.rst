@@ -1,0 +1,263 @@
+Hutchinsonite-NTT specification
+===============================
+
+Hutchinsonite-NTT is a batched number-theoretic transform engine for a STARK
+proof accelerator, which carries sixteen copies of it. Each copy is the hard
+macro ``ntt_engine`` in ASAP7, closed flat at a clock of 937.5 ps (1.0667 GHz),
+with about 50,000 placed cells and ten 256x64 SRAM macros. It transforms
+tiles of four 512-point columns over the BabyBear field in three radix-8
+passes, one tile every 1536 cycles. What the engine does at its ports is
+specified in the interface specification (*Hutchinsonite-NTT interface*),
+which is the reference for the bench and the model. This document describes
+how the engine is built, and derives its main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Reset stages
+     - ``ntt_reset``
+     - Two register stages between ``rst_n`` and the internal reset.
+   * - Ingress
+     - ``ntt_ingress``
+     - Beat register, tile and packet framing, zero fill, header checks,
+       ``s_axis_tready`` policy, direction register, echo data.
+   * - Sequencer
+     - ``ntt_sequencer``, ``ntt_stage_counter``
+     - Five stage counters that run the transform and the readout.
+   * - Address generator
+     - ``ntt_address_gen``
+     - Bank map, one request for each of the eight banks every cycle.
+   * - Data buffer
+     - ``ntt_data_buffer``
+     - Eight SRAM wrappers, their request registers and write-data select.
+   * - Read crossbar and input staging
+     - ``ntt_read_crossbar``
+     - Stride-permuting read of two banks a cycle into a double group
+       buffer, lane operand registers.
+   * - Table store
+     - ``ntt_table_store``
+     - Twiddle and coset SRAMs, factor reads, next and current factor
+       registers, table writes in Montgomery form.
+   * - Lane multipliers
+     - ``ntt_lane_multiplier``
+     - Four Montgomery multipliers, 4 stages, with a bypass of equal depth.
+   * - Radix-8 butterfly
+     - ``ntt_butterfly``
+     - Folded 2:1, four elements a cycle, 9 stages.
+   * - Output staging and write crossbar
+     - ``ntt_output_staging``
+     - Double result buffer and bank-ordered write words.
+   * - Egress
+     - ``ntt_egress``
+     - Bit-reversed readout, echo merge, output registers.
+
+The SRAMs are reached only through ``ntt_sram`` and the clock gates only
+through ``ntt_clock_gate``. The parameter ``LANES`` in ``ntt_pkg`` is 4. The
+schedule below is written for four lanes, and the RTL is built for that
+value alone.
+
+Arithmetic
+----------
+
+Elements are canonical in the data banks, in the staging registers and at the
+ports. The lane multipliers use Montgomery multiplication with R = 2^32:
+result = a * b * 2^-32 mod p, reduced with p^-1 mod 2^32 = 0x88000001, whose
+product with the low word is two shifted additions. The table words are kept
+in Montgomery form, t * 2^32 mod p, so that the multiplier returns the plain
+product a * t mod p. The engine converts every table entry on its way in: the
+payload entries pass through the four lane multipliers with the constant
+2^64 mod p (0x45DDDDE3) as factor, which is possible because tables are only
+written while the engine is empty. The butterfly's constant multipliers
+multiply by the Montgomery forms of w8, w8^2 and w8^3 as shift-and-add sums
+and reduce in the same way.
+
+Bank map
+--------
+
+Each of the two bank sets holds one tile in four single-port banks of
+256 x 64 bits. A word holds element i of columns 2P and 2P+1 (column pair P),
+column 2P in bits 31 to 0. With i = 64 d2 + 8 d1 + d0:
+
+- bank = (d0 + d1 + d2 + 2P) mod 4
+- address = {P, d2, d1, d0[2]}
+
+A group at stride 1, 8 or 64 varies one digit through 0 to 7, so its input k
+lies in bank (k + r) mod 4, where the rotation r is the sum of the other two
+digits plus 2P, mod 4. Every group therefore has exactly two words in each
+bank, one with k below 4 and one with k of 4 and above. The two words of an
+ingress or egress beat (P = 0 and 1) lie two banks apart.
+
+Schedule
+--------
+
+A tile's transform is 192 *positions* of 8 cycles: 64 of pass 1, then 64 of
+pass 2, then 64 of pass 3. A position is two *windows* of 4 cycles, one for
+each column pair. Positions run pass 1 in the order n = b + 8a with b outer,
+pass 2 as (j2, b) with j2 outer, and pass 3 as (j2, j1) with j2 outer.
+
+In cycle phase f of a window (f = 0 to 3), the transform reads banks 0 and 1
+(f even) or 2 and 3 (f odd), taking the words with k below 4 in phases 0 and 1
+and the others in phases 2 and 3, and writes the group of an earlier window
+to the two banks that it does not read. Every bank of the transforming set is
+accessed in every cycle, and no bank sees two requests.
+
+.. list-table:: Pipeline of one window, read request in cycle 0
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - -5 to 2
+     - Factor reads of the position (table store), one entry a cycle
+   * - 0 to 3
+     - Bank read requests, registered at the banks
+   * - 2 to 5
+     - Read data through the crossbar into the staging buffer of the pair
+   * - 6 to 9
+     - Staging to the lane operand and factor registers, one column half a
+       cycle: elements k = 0, 1, 4, 5, then 2, 3, 6, 7 of column 2P, then of
+       column 2P+1
+   * - 7 to 10
+     - Lane multiplier inputs
+   * - 11 to 14
+     - Butterfly inputs
+   * - 20 to 23
+     - Butterfly results into the output staging buffer of the pair
+   * - 24 to 27
+     - Bank write requests, two banks a cycle; writes land in cycles 25 to
+       28
+
+The read-to-write distance is 24 cycles (3 positions). A pass-2 group
+depends on pass-1 positions at least 8 positions earlier, and a pass-3 group
+on pass-2 positions at least 57 earlier, so every read finds its data written
+with 40 cycles to spare. ``ntt_sequencer`` asserts this for every read, and
+asserts that the read and write stages of one set stay exactly 24 cycles
+apart.
+
+Five stage counters in the sequencer drive this pipeline, each running 1536
+cycles: the table stage from the cycle after a tile's ingress end, the read
+stage 5 cycles later, the output stage 19 cycles after the read stage, the
+write stage 5 cycles after the output stage, and then the 512-cycle egress
+stage. Because the next tile's transform starts at least 1536 cycles after
+this one, each counter serves one tile at a time while the next tile is in
+the earlier stages. ``ntt_stage_counter`` asserts that a running stage is
+never started again.
+
+Factors
+-------
+
+The factors of a position are read in the 8 table cycles before the
+position's first lane load, into the next-factor registers, and move to the
+current-factor registers in the cycle before that lane load. The first
+position of a tile therefore reads the tables after the tile's ingress has
+ended, and a table written between tiles is always used. Pass 1 reads coset
+entries n + 64k. Passes 2 and 3 read twiddle entries 8 r(j2) k and
+(r(j2) + 8 r(j1)) k for k = 1 to 7; the largest is 441. Input 0 of passes 2
+and 3 passes its multiplier through the bypass registers, and that
+multiplier's operand and factor registers hold.
+
+Tile timing
+-----------
+
+A tile whose beats arrive without gaps is accepted in cycles T to T + 511. Its
+ingress ends in cycle E = T + 512, and the last element reaches its bank in
+cycle E + 1. The table stage starts at E + 1, the first bank read request is
+at E + 6 and its access at E + 7. The last write access is 1559 cycles after
+the first read access, the egress reads the set from the following cycle, and
+the first result beat is valid 3 cycles after its read request.
+
+.. list-table:: Latency of a gap-free tile
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Ingress, 512 beats
+     - 512
+   * - Ingress end to first read access
+     - 7
+   * - First read access to last write access
+     - 1559
+   * - Last write access to first result beat
+     - 3
+   * - Total
+     - 2081
+
+The next tile's first beat is accepted 1024 cycles after this tile's ingress
+end, so tiles follow each other every 1536 cycles, against the required 1600,
+and the transforms of two tiles never overlap in any stage. A tile that
+arrives with gaps moves its own ingress end and everything after it, and the
+next tile keeps its 1024 cycles from that ingress end, so its own latency is
+again 2081 cycles. The readout of a set makes its last access 2078 cycles
+after the ingress end of its tile, and the next tile into that set writes its
+first element no earlier than 2562 cycles after it, which leaves 484 cycles of
+slack.
+
+Clocks and gating
+-----------------
+
+There is one clock port, ``clk``: 937.5 ps in mode ``func`` and 10 ns in mode
+``shift``, where ``scan_en`` is 1. Every flop is a scan flop without
+asynchronous reset, stitched into eight chains by the layout flow.
+
+Register banks that hold data sit behind ``ntt_clock_gate`` cells (the kit's
+ICG, with its test enable on ``scan_en``). Each gate's enable is a flop that
+says, one cycle ahead, that the bank loads at the next edge, so that the path
+from enable to gate is short although the gate's clock arrives earlier than
+the flops'. Pipeline stages of the multipliers and the butterfly load only
+in cycles that carry work, so the arithmetic holds its operands in the idle
+multiplier slot and while the engine loads tables or idles.
+
+No flop with a reset sits behind a clock gate. Control flops (stage counters,
+valid chains, the ingress state) run on the free clock and take the reset
+directly. Gated banks hold data only, and every output that could show a
+gated value is qualified by a reset control flop (``m_axis_tdata`` is cleared
+while ``m_axis_tvalid`` is 0). This replaces forcing every gate enable on
+during reset.
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk``. It passes two register stages
+(``reset_early``, then ``rst``) before it reaches the control flops. The ports
+take it directly: ``s_axis_tready`` and ``m_axis_tvalid`` are cleared at the
+first edge that samples ``rst_n`` low. ``s_axis_tready`` rises again in the
+third cycle with ``rst_n`` high, the first cycle in which the ingress logic is
+out of reset.
+
+A reset of one cycle already clears every control flop, since the second
+stage holds ``rst`` for one cycle after ``rst_n`` rises. The specification
+asks for at least 5 cycles, which covers the two reset stages, the enable
+stage and two cycles of margin. The SRAM contents survive a reset, but the
+configuration is loaded again after it.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as tall, sized at RTL freeze for
+53% starting utilization (cells, taps and macros over the core). Ingress is on
+the west edge and egress on the east edge, because the block sits in a chain
+from the memory controller to the hash engine.
+
+- The four banks of set A and the twiddle SRAM stand in a row along the north
+  edge, set B and the coset SRAM along the south edge, bank An above bank Bn.
+  Macros are paired back to back, so that the pin edges of a pair face one
+  channel that opens onto the central band.
+- The central band carries the datapath from west to east: read crossbar and
+  staging near the channel mouths, then the multipliers, the butterfly, the
+  output staging and the write crossbar.
+- Ingress, configuration decode and the sequencer take the west flank; egress
+  and echo logic the east flank.
+- Pins: ``s_axis_*``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge
+  with ``clk`` at its middle; ``m_axis_*`` and ``scan_out`` on the east edge.
+- Power: M1 rails, M5 and M6 straps (M5 also over the macros, joining their M4
+  supply pins), M7, and an M8/M9 mesh whose M9 straps are the block's supply
+  pins. Signals route on M1 to M7.
+
+The figures of the floorplan (die size, channel widths, region densities)
+come from the first synthesis and are derived in the floorplan record under
+runs/.

@@ -1,0 +1,37 @@
+# Sign-off of the ntt_engine hard macro
+
+include = "signoff/ntt_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/ntt_engine.synth.v"
+def = "build/flow/final/ntt_engine.def"
+gds = "build/flow/final/ntt_engine.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ntt_engine.sdc"]
+vars = { mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntt_engine.sdc"]
+vars = { mode = "shift" }
+
+# The ready output of the ingress handshake has no budget of its own in the
+# limits; it goes back to the memory controller, so it takes the 420 ps budget
+# of the ingress interface.
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement"
