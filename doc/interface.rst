@@ -145,7 +145,8 @@ and 5 and 6, which exchanges frequencies f and 8 - f. To invert, load
 w[e] = w^-e as twiddles, n^-1 = 512^-1 mod p in every coset entry, and the
 inverse direction. The engine takes natural order in and gives bit-reversed
 order out in both directions and applies no coset on its output. To invert
-the engine's own result, software reorders it by rev9 and removes the coset
+the engine's own result, software reorders it by rev9 before the inverse run,
+reorders the inverse run's result by rev9 again, and removes the coset
 itself, multiplying element i by g^-i.
 
 Configuration packets

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and worked concrete cases through it. A second
+set of cases was raised later from the plan and the requirements. Each fault
+that held for the plan is listed here with its fix and the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile with 100 idle cycles moves its transform, and the next tile,
+       accepted 1536 cycles after the previous first beat, shares the
+       datapath with it or misses the latency limit.
+     - serious
+     - The first beat of a tile is accepted no earlier than 1024 cycles after
+       the previous ingress end. Every schedule stage asserts that it is never
+       started while it runs.
+     - ``test=gapped`` (results and fixed latency after a gapped tile);
+       assertions in ``ntt_stage_counter``
+   * - R2
+     - The eighth-root constants are dense, so a full-width butterfly needs 8
+       stages and 21,000 to 27,000 cells.
+     - serious
+     - Butterfly folded 2:1 with three constant multipliers, 9 stages; lane
+       multipliers at 4 stages; read-to-write distance 24 cycles.
+     - Per-unit synthesis (runs/arith_units.rst); placed timing at the slow
+       corner (runs/)
+   * - R3
+     - A tile ended by TLAST at beat 299 keeps counting to 512 and deadlocks
+       against a waiting configuration packet; long tiles and resets shift
+       every later tile.
+     - serious
+     - Every packet and tile is framed by TLAST. Short tiles are filled with
+       zeros, long tiles lose their extra beats, a TUSER beat ends a tile, and
+       each such tile is flagged.
+     - ``test=framing``, ``test=reset``
+   * - R4
+     - Gated control registers keep a random value through reset while their
+       gate is closed.
+     - serious
+     - No flop with a reset sits behind a clock gate; gated banks hold data
+       only, and every output that shows them is qualified by a reset control
+       flop.
+     - Gate-level runs from random starts (sign-off gatesim); four-state reset
+       simulation; ``test=reset``
+   * - R5
+     - A table write at entry 1 touches two words partly, and the SRAM has no
+       write mask.
+     - moderate
+     - Start and count must be multiples of 4; other headers are rejected and
+       flagged.
+     - ``test=framing``
+   * - R6
+     - The first position's coset powers, prefetched during the previous
+       tile, miss a coset reload between tiles.
+     - moderate
+     - Factors of a position are read in the 8 cycles before its first lane
+       load, so the first position reads after the tile's ingress end.
+     - ``test=coset_reload``
+   * - R7
+     - The central band between the macro rows holds about 104% of the
+       datapath's cell area before routing.
+     - moderate
+     - Macro pairs spread across the width, with logic between them; each
+       region sized to at most 60% density.
+     - Density and congestion maps of the placement run (runs/)
+   * - R8
+     - Twiddle entry 0 loaded as 2: a model that reads the table for input 0
+       of passes 2 and 3 differs in every output.
+     - minor
+     - That factor is defined as 1 and input 0 bypasses its multiplier.
+     - ``test=entry0``; the model's own tests
+   * - R9
+     - The last ingress write reaches its bank one or two cycles after the
+       ingress ends, while the first transform read may already use it.
+     - minor
+     - The first read access comes 7 cycles after the ingress end.
+     - Bank conflict assertion in ``ntt_address_gen``; every bench run
+   * - R10
+     - Exchanging output slots 1 and 7, 2 and 6, 3 and 5 gives wrong inverses,
+       since slot s holds frequency r(s).
+     - minor
+     - The inverse exchanges slots 4 and 7, 2 and 3, 5 and 6.
+     - ``test=inverse``; the model's own tests
+   * - R11
+     - The plan gave two tile periods, and half load at 3200 cycles is 48% of
+       full-load work.
+     - minor
+     - The engine's period is 1536 cycles against the required 1600; half
+       load offers tiles every 3072 cycles.
+     - ``test=workload``, ``test=half``
+   * - R12
+     - A forward coset transform fed straight into an inverse run does not
+       return x.
+     - minor
+     - Software reorders by rev9 before and after the inverse run, and
+       removes the coset itself.
+     - ``test=inverse``; the model's own tests
+   * - R13
+     - After a reset the direction returns to forward while the tables
+       survive, so the next tile is neither transform.
+     - minor
+     - Configuration is loaded again after every reset.
+     - ``test=reset``
+   * - S1
+     - ``s_axis_tready`` has no output budget in ``func``, so an 850 ps
+       clock-to-output would pass sign-off and leave the memory controller
+       under 90 ps.
+     - moderate
+     - The SDC gives it a 420 ps output delay, and the sign-off configuration
+       adds the same budget as a tighter port entry.
+     - Sign-off ``sdc`` and ``slack`` checks in ``func``
+   * - S2
+     - A header arriving inside a tile is accepted although the engine is
+       busy, and its echo could overtake earlier results.
+     - moderate
+     - The header ends the tile and is held with ``s_axis_tready`` low until
+       the engine is empty; its echo follows every earlier result.
+     - ``test=framing``
+   * - S3
+     - A table write with start 508 and count 8 wraps a 9-bit entry counter
+       and overwrites entries 0 to 3 without a flag.
+     - moderate
+     - Any header with start + count above 512 is rejected and flagged, and
+       nothing is written.
+     - ``test=framing``; the model's own tests
