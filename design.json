@@ -4,6 +4,7 @@
     "rtl/ntt_pkg.sv",
     "rtl/ntt_address_gen.sv",
     "rtl/ntt_butterfly.sv",
+    "rtl/ntt_carry_save_tree.sv",
     "rtl/ntt_clock_gate.sv",
     "rtl/ntt_constant_multiplier.sv",
     "rtl/ntt_data_buffer.sv",

@@ -254,7 +254,7 @@ module ntt_butterfly
   );
 
   // check group framing
-  assert property (@(posedge clk) disable iff (rst) in_valid && !in_phase |=> in_valid && in_phase);
-  assert property (@(posedge clk) disable iff (rst) in_valid && in_phase |-> $past(in_valid && !in_phase));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid && !in_phase |=> in_valid && in_phase);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid && in_phase |-> $past(in_valid && !in_phase));
 
 endmodule

@@ -131,6 +131,6 @@ module ntt_lane_multiplier
   );
 
   // check the input protocol
-  assert property (@(posedge clk) disable iff (rst) !(in_valid && in_bypass));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(in_valid && in_bypass));
 
 endmodule
