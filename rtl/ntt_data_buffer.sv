@@ -3,6 +3,7 @@
 module ntt_data_buffer (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic [1:0][3:0]       bank_enable,
   input  logic [1:0][3:0]       bank_write,
@@ -32,9 +33,24 @@ module ntt_data_buffer (
       enable_q <= bank_enable;
       write_q <= bank_write;
     end
-    from_transform_q <= bank_from_transform;
-    upper_q <= bank_upper_word;
-    address_q <= bank_address;
+  end
+
+  // address and data select load only for a set with a request
+  for (genvar set = 0; set < 2; set++) begin : g_request
+    logic request_clk;
+
+    ntt_clock_gate u_gate (
+      .clk (clk),
+      .enable (|bank_enable[set]),
+      .scan_en (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      from_transform_q[set] <= bank_from_transform[set];
+      upper_q[set] <= bank_upper_word[set];
+      address_q[set] <= bank_address[set];
+    end
   end
 
   for (genvar set = 0; set < 2; set++) begin : g_set

@@ -167,6 +167,7 @@ module ntt_engine
   ntt_data_buffer u_data_buffer (
     .clk (clk),
     .rst (rst),
+    .scan_en (scan_en),
     .bank_enable (bank_enable),
     .bank_write (bank_write),
     .bank_from_transform (bank_from_transform),

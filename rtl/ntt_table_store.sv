@@ -81,13 +81,26 @@ module ntt_table_store
         next_enable[k] <= fetch_d[1] & (fetch_k_d[1] == 3'(k));
       end
     end
-    convert_coset_d <= {convert_coset_d[5:1], conversion_coset};
-    convert_word_d <= {convert_word_d[5:1], conversion_word};
     address_q[0] <= write_request ? write_word : read_entry[8:1];
     address_q[1] <= write_request ? write_word : read_entry[8:1];
     fetch_k_d <= {fetch_k_d[1], read_k};
     fetch_high_d <= {fetch_high_d[1], read_entry[0]};
     fetch_coset_d <= {fetch_coset_d[1], read_pass == 2'd0};
+  end
+
+  // table write address and table select, carried beside the conversion
+  logic convert_clk;
+
+  ntt_clock_gate u_convert_gate (
+    .clk (clk),
+    .enable (conversion_pending | (|convert_d)),
+    .scan_en (scan_en),
+    .gated_clk (convert_clk)
+  );
+
+  always_ff @(posedge convert_clk) begin
+    convert_coset_d <= {convert_coset_d[5:1], conversion_coset};
+    convert_word_d <= {convert_word_d[5:1], conversion_word};
   end
 
   // hold the write word for its access cycle

@@ -1,0 +1,88 @@
+Integration notes
+=================
+
+``ntt_engine`` is a hard macro that the accelerator places sixteen times,
+unchanged, each copy in the chain from a memory controller to a hash engine.
+These notes are for the chip integrator. The behaviour at the ports is in the
+interface specification (*Hutchinsonite-NTT interface*).
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``ntt_engine.gds``
+   * - Abstract
+     - ``ntt_engine.lef``
+   * - Timing, one file a corner
+     - ``ntt_engine_SS.lib``, ``ntt_engine_FF.lib``
+   * - Scan-inserted netlist
+     - ``ntt_engine.v``
+   * - Parasitics
+     - ``ntt_engine.spef``
+   * - Constraints
+     - ``ntt_engine_func.sdc``, ``ntt_engine_shift.sdc``
+
+Each Liberty view is written in a session with one corner loaded, from
+constraints without ``set_driving_cell``, so that the fast view carries the
+fast clock-to-output times.
+
+Placement and pins
+------------------
+
+Place the macro with its ingress edge (west) towards the memory controller
+and its egress edge (east) towards the hash engine. ``s_axis_*``, ``rst_n``,
+``scan_en`` and ``scan_in`` are on the west edge, with ``clk`` at its middle.
+``m_axis_*`` and ``scan_out`` are on the east edge. Every signal pin is on a
+layer from M2 to M7. Do not route over the macro on M1 to M7.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
+accelerator's grid lands on them. The block's own static drop, at its
+full-load power, is reported under runs/ and must be added to the drop of the
+accelerator's grid; the 2% budget is shared between the levels.
+
+Clocks and resets
+-----------------
+
+``clk`` is the memory controller's command clock, 937.5 ps, with the stream
+ports in its domain and no crossing. In scan shift the same port carries a
+10 ns clock with ``scan_en`` at 1. Drive ``rst_n`` synchronously to ``clk``
+from the controller's domain, for at least 5 cycles. After every reset, load
+the geometry packet and both tables again before the first tile.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget inside the block, functional mode
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``rst_n``, ``scan_en``, ``scan_in``
+     - Input delay of 420 ps from the clock
+   * - ``s_axis_tready``
+     - Output delay of 420 ps to the clock
+   * - ``m_axis_*``, ``scan_out``
+     - Output delay of 375 ps to the clock
+
+Budgets count from the mean clock arrival at the block's registers. The port
+driver is ``BUFx2_ASAP7_75t_R`` and the load 5 fF.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Every flop is a scan
+flop. The kit's scan flop has only an inverted output, so a chain may invert
+the shifted data; the chain lengths and the inversion of each chain are
+written beside the netlist by the flow.
