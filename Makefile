@@ -1,0 +1,111 @@
+# Hutchinsonite-NTT build
+
+# Every stage keeps a stamp of what went into it (file contents and settings) and
+# is redone only when that stamp changes. RUN=NAME builds in build/flow/NAME.
+RUN ?=
+THREADS ?= 8
+BUILD := build/flow$(if $(RUN),/$(RUN))
+RESULTS := $(BUILD)/results/asap7/ntt_engine/base
+REPORTS := $(BUILD)/reports/asap7/ntt_engine/base
+PYTHON ?= python3
+STAMP := $(PYTHON) flow/stamp.py
+
+include tools/tools.mk
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/ntt_engine.sdc
+NETLIST := $(BUILD)/synth/ntt_engine.synth.v
+
+# Flow settings that the stock flow takes on the command line. The platform
+# overwrites DONT_USE_CELLS from its own list, which bars the scan flops.
+FLOW_VARIABLES := \
+  WORK_HOME=$(CURDIR)/$(BUILD) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+  NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*'
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_VARIABLES)
+FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
+
+FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/post_cts.tcl
+
+.PHONY: all synth floorplan place cts route final gds ci-flow check-flow check-floorplan eqcheck early clean FORCE
+all: place
+
+# Synthesis
+$(BUILD)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL)
+
+$(NETLIST): $(BUILD)/synth.stamp
+	@echo "== synthesis: $(BUILD)"
+	$(SYNTHESIZE) $(BUILD)/synth $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+
+synth: $(NETLIST)
+
+# Floorplan, SRAM placement, scan swap and power grid
+$(BUILD)/floorplan.stamp: $(NETLIST) FORCE
+	@$(STAMP) $@ $(FLOOR_INPUTS) -- "$(FLOW_VARIABLES)"
+
+$(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	@echo "== floorplan: $(BUILD)"
+	$(FLOW) do-yosys do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Placement, scan stitching after the first global placement, and the placed DEF
+$(BUILD)/place.stamp: $(BUILD)/floorplan.stamp FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.stamp $(PLACE_INPUTS)
+
+$(RESULTS)/3_place.odb: $(BUILD)/place.stamp $(RESULTS)/2_floorplan.odb
+	@echo "== placement: $(BUILD)"
+	$(FLOW) do-place
+
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb flow/report.tcl
+	@echo "== placed DEF and timing: $(BUILD)"
+	STAGE_DB=$(RESULTS)/3_place.odb OUT=$(BUILD)/placed CONSTRAINTS=$(SDC) \
+	  $(FLOW_TCL) flow/report.tcl > $(BUILD)/placed.log 2>&1 || (tail -30 $(BUILD)/placed.log; exit 1)
+	@cat $(BUILD)/placed.summary
+
+place: $(BUILD)/placed.def
+
+# Clock tree, routing and the final database
+$(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
+	@$(STAMP) $@ $(BUILD)/place.stamp $(CTS_INPUTS)
+
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.stamp $(RESULTS)/3_place.odb
+	$(FLOW) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(FLOW) do-route
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(FLOW) do-finish
+
+final gds: $(RESULTS)/6_final.odb
+
+# Checks that CI runs on the placed design
+check-flow: $(BUILD)/placed.def
+	@$(PYTHON) flow/check_flow.py $(BUILD)/placed
+
+check-floorplan: $(BUILD)/placed.def
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --netlist $(NETLIST)
+
+early: $(BUILD)/placed.def
+	signoff run signoff/ntt_engine.toml --early $(BUILD)/placed.def
+
+eqcheck: $(BUILD)/placed.def
+	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/placed.v $(BUILD)/synth/stages $(RTL)
+
+ci-flow: check-flow check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

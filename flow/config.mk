@@ -1,0 +1,54 @@
+# ntt_engine flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = ntt_engine
+export DESIGN_NICKNAME = ntt_engine
+export PLATFORM = asap7
+
+# Libraries
+# Slow corner for setup, fast corner for hold. The SRAM has one typical view,
+# read at both corners and derated by the constraints.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
+
+# Synthesis
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/ntt_engine.synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ntt_engine.sdc
+export CONSTRAINTS = $(SDC_FILE)
+
+# Floorplan
+# The die is 1.6 times as wide as tall, sized by the first synthesis for 53%
+# utilization of the core (runs/floorplan.rst). The core keeps four rows from the
+# die edge so that only the M9 straps reach it, and the SRAMs sit on the core edge.
+export DIE_AREA ?= 0 0 193.536 120.960
+export CORE_AREA ?= 1.080 1.080 192.456 119.880
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# Routing layers
+# Signals use M2 to M7 over the M1 rails, and M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Port budgets follow the built tree, so the constraints are read again after it
+# with the tree marked as built, before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,100 @@
+# SRAM placement
+
+# Each slot names the instance pattern of one SRAM. Rows run west to east: set A
+# and the twiddle table on the north edge, set B and the coset table on the south edge.
+set north {A0 A1 twiddle A2 A3}
+set south {B0 B1 coset B2 B3}
+set slot_patterns {
+  A0 {u_data_buffer.g_set\[0\].g_bank\[0\].*}
+  A1 {u_data_buffer.g_set\[0\].g_bank\[1\].*}
+  A2 {u_data_buffer.g_set\[0\].g_bank\[2\].*}
+  A3 {u_data_buffer.g_set\[0\].g_bank\[3\].*}
+  B0 {u_data_buffer.g_set\[1\].g_bank\[0\].*}
+  B1 {u_data_buffer.g_set\[1\].g_bank\[1\].*}
+  B2 {u_data_buffer.g_set\[1\].g_bank\[2\].*}
+  B3 {u_data_buffer.g_set\[1\].g_bank\[3\].*}
+  twiddle {u_table_store.g_table\[0\].*}
+  coset {u_table_store.g_table\[1\].*}
+}
+
+# Find the SRAMs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 10} {
+  utl::error FLW 901 "expected 10 fakeram_256x64 instances, found [llength $srams]"
+}
+
+# Match each slot to exactly one SRAM
+set slot_inst [dict create]
+foreach {slot pattern} $slot_patterns {
+  set matches {}
+  foreach inst $srams {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    utl::error FLW 902 "slot $slot pattern $pattern matches [llength $matches] SRAMs"
+  }
+  dict set slot_inst $slot [lindex $matches 0]
+}
+
+# Measure the core and the SRAM
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set master [[lindex $srams 0] getMaster]
+set sram_width [expr {[$master getWidth] / double($dbu)}]
+set sram_height [expr {[$master getHeight] / double($dbu)}]
+
+# Spread two pairs and a single SRAM evenly across the width
+# The SRAMs of a pair face their pin edges across a channel that opens onto the
+# central band, and the flanks and the two gaps between groups are equal.
+set channel 10.0
+set pair_width [expr {2 * $sram_width + $channel}]
+set gap [expr {($core_width - 2 * $pair_width - $sram_width) / 4.0}]
+set pair0_left [expr {$core_left + $gap}]
+set single_left [expr {$pair0_left + $pair_width + $gap}]
+set pair1_left [expr {$single_left + $sram_width + $gap}]
+set columns [list \
+  $pair0_left [expr {$pair0_left + $sram_width + $channel}] \
+  $single_left \
+  $pair1_left [expr {$pair1_left + $sram_width + $channel}]]
+
+# Turn each SRAM so that its pins face the channel and its read data the band
+# In R0 the pins are on the west edge with the read data at the foot, so south
+# SRAMs are flipped about the x axis to bring that foot up.
+set north_orients {MY R0 R0 MY R0}
+set south_orients {R180 MX MX R180 MX}
+
+foreach row {north south} {
+  if {$row eq "north"} {
+    set y [expr {$core_top - $sram_height}]
+    set orients $north_orients
+  } else {
+    set y $core_bottom
+    set orients $south_orients
+  }
+  foreach slot [set $row] x $columns orient $orients {
+    set inst [dict get $slot_inst $slot]
+    puts "Placing [$inst getName] ($slot) at [format {%.3f %.3f} $x $y] $orient"
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # Step a north SRAM down by an M4 pitch while snapping its pins to the
+    # tracks has lifted it past the core
+    while {[[$inst getBBox] yMax] > [$core yMax]} {
+      set y [expr {$y - 0.048}]
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    }
+    $inst setPlacementStatus FIRM
+  }
+}

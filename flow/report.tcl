@@ -1,0 +1,116 @@
+# Placed design reports
+
+# Time the placed design at the slow corner alone, write it as DEF and Verilog,
+# and count what the flow checks hold it to.
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+set libs $platform/lib/NLDM
+
+# Read the slow corner and the database
+foreach vt {RVT LVT SLVT} {
+  foreach file [list \
+    asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
+    read_liberty $libs/$file
+  }
+}
+read_liberty $libs/fakeram_256x64.lib
+read_db $::env(STAGE_DB)
+
+# Read the constraints and estimate wires by placement
+puts "constraints: reading"
+read_sdc $::env(CONSTRAINTS)
+puts "constraints: read"
+source [file join [file dirname [info script]] setrc.tcl]
+estimate_parasitics -placement
+
+# Report timing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $out.paths
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $out.endpoints
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out.hold
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+
+# Count what the checks hold the placement to
+check_setup -verbose > $out.check_setup
+set unconstrained 0
+set constraint_gaps 0
+set stream [open $out.check_setup]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoint} $line -> count]} {
+    set unconstrained $count
+  } elseif {[string match Warning:* $line]} {
+    incr constraint_gaps
+  }
+}
+close $stream
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set illegal_macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  if {!$inside || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "Illegal macro: [$inst getName] [$inst getPlacementStatus]"
+    incr illegal_macros
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      puts "Overlapping macros: [$inst getName] [$other getName]"
+      incr illegal_macros
+    }
+  }
+}
+
+set unconnected_supplies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  if {[catch {check_power_grid -net [$net getName]} message]} {
+    puts "Supply [$net getName]: $message"
+    incr unconnected_supplies
+  }
+}
+
+# Write the placed design
+write_def $out.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out.v
+
+# Summarize
+set area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set summary [open $out.summary w]
+puts $summary [format "setup_wns_ps %.1f" $setup_wns]
+puts $summary [format "setup_tns_ps %.1f" $setup_tns]
+puts $summary [format "hold_wns_ps %.1f" $hold_wns]
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $area]
+puts $summary "unconstrained_endpoints $unconstrained"
+puts $summary "other_constraint_gaps $constraint_gaps"
+puts $summary "illegal_macros $illegal_macros"
+puts $summary "unconnected_supplies $unconnected_supplies"
+close $summary
