@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check."""
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = 0.53
+UTILIZATION_SLACK = 0.015
+ASPECT = 1.6
+CHAINS = 8
+CHAIN_SPREAD = 4
+CHANNEL = (9.0, 11.0)
+WEST = ("s_axis_", "rst_n", "scan_en", "scan_in", "clk")
+EAST = ("m_axis_", "scan_out")
+NORTH = {"A0": 0, "A1": 1, "twiddle": 2, "A2": 3, "A3": 4}
+SOUTH = {"B0": 0, "B1": 1, "coset": 2, "B2": 3, "B3": 4}
+SLOTS = {
+    r"u_data_buffer\.g_set\[0\]\.g_bank\[(\d)\]\.": "A",
+    r"u_data_buffer\.g_set\[1\]\.g_bank\[(\d)\]\.": "B",
+    r"u_table_store\.g_table\[0\]\.": "twiddle",
+    r"u_table_store\.g_table\[1\]\.": "coset",
+}
+PINS_WEST = ("R0", "MX")
+PINS_EAST = ("MY", "R180")
+
+
+class Check:
+    def __init__(self):
+        self.faults = 0
+
+    def expect(self, ok, text):
+        print(("ok    " if ok else "FAULT ") + text)
+        if not ok:
+            self.faults += 1
+
+
+def settings(config):
+    found = {}
+    with open(config) as stream:
+        for line in stream:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                found[match.group(1)] = match.group(2)
+    return found
+
+
+def lef_areas(paths):
+    areas = {}
+    for path in paths:
+        name = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    areas[name] = float(words[1]) * float(words[3])
+    return areas
+
+
+def netlist_area(netlist, areas, macro):
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    total = 0.0
+    with open(netlist) as stream:
+        for line in stream:
+            match = pattern.match(line)
+            if match and match.group(1) in areas and match.group(1) != macro:
+                total += areas[match.group(1)]
+    return total
+
+
+def slot_of(name):
+    plain = name.replace("\\", "")
+    for pattern, kind in SLOTS.items():
+        match = re.match(pattern, plain)
+        if match:
+            return kind + (match.group(1) if match.groups() else "")
+    return None
+
+
+def follow_chain(block, start_net):
+    """The flops of one chain, and the output ports at its end.
+
+    Repair may put buffers or inverter pairs between two stages, so each stage
+    is found through trees of buffers and inverters.
+    """
+    flops = []
+    seen = set()
+    net = start_net
+    while net is not None:
+        stages, ports, nets = [], [], [net]
+        while nets:
+            current = nets.pop()
+            if current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                master = inst.getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if master.startswith("SDFH") and pin == "SI":
+                    stages.append(inst)
+                elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and inst.findITerm("Y").getNet():
+                    nets.append(inst.findITerm("Y").getNet())
+        if len(stages) != 1:
+            return flops, ports if not stages else ["a fork"]
+        flops.append(stages[0].getName())
+        net = stages[0].findITerm("QN").getNet()
+    return flops, []
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist that sized the outline")
+    parser.add_argument("--config", default="flow/config.mk")
+    arguments = parser.parse_args()
+    check = Check()
+    config = settings(arguments.config)
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
+    lefs += [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    lefs.append(os.path.join(platform, "fakeram_256x64.lef"))
+    db = odb.dbDatabase.create()
+    for path in lefs:
+        odb.read_lef(db, path)
+    odb.read_def(db.getTech(), arguments.def_file)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+
+    # Outline and starting utilization
+    width, height = die.dx() / dbu, die.dy() / dbu
+    check.expect(abs(width / height - ASPECT) < 0.01, f"outline {width:.3f} x {height:.3f} um, {width / height:.3f}:1")
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    taps = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("TAPCELL")]
+    areas = lef_areas(lefs[1:])
+    cells = netlist_area(arguments.netlist, areas, "fakeram_256x64")
+    used = cells + sum(areas[inst.getMaster().getName()] for inst in macros + taps)
+    utilization = used / (core.dx() * core.dy() / dbu / dbu)
+    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_SLACK,
+                 f"starting utilization {utilization:.1%} (cells {cells:.0f}, macros and taps {used - cells:.0f} um2)")
+
+    # Macros: rows, orientation, pairs and keep-outs
+    check.expect(len(macros) == 10, f"{len(macros)} SRAMs")
+    halo_x = float(config.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(config.get("MACRO_ROWS_HALO_Y", "0"))
+    check.expect(halo_x >= 1.0 and halo_y >= 1.0, f"keep-out {halo_x} x {halo_y} um around each SRAM")
+    placed = {}
+    for inst in macros:
+        slot = slot_of(inst.getName())
+        box = inst.getBBox()
+        orient = inst.getOrient()
+        check.expect(slot is not None, f"{inst.getName()} is a known SRAM ({slot})")
+        check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{slot} fixed ({inst.getPlacementStatus()})")
+        check.expect(box.xMin() >= core.xMin() and box.yMin() >= core.yMin() and box.xMax() <= core.xMax()
+                     and box.yMax() <= core.yMax(), f"{slot} inside the core")
+        north = slot in NORTH
+        if north:
+            check.expect(abs(box.yMax() - core.yMax()) <= 0.1 * dbu and orient in ("R0", "MY"),
+                         f"{slot} on the north edge, read data towards the band ({orient})")
+        else:
+            check.expect(abs(box.yMin() - core.yMin()) <= 0.1 * dbu and orient in ("MX", "R180"),
+                         f"{slot} on the south edge, read data towards the band ({orient})")
+        placed[slot] = inst
+    for row in (NORTH, SOUTH):
+        order = sorted((slot for slot in row if slot in placed), key=lambda slot: placed[slot].getBBox().xMin())
+        check.expect(order == sorted(row, key=row.get), f"west to east: {' '.join(order)}")
+        for left, right in ((0, 1), (3, 4)):
+            first, second = (sorted(row, key=row.get)[i] for i in (left, right))
+            if first in placed and second in placed:
+                channel = (placed[second].getBBox().xMin() - placed[first].getBBox().xMax()) / dbu
+                faces = placed[first].getOrient() in PINS_EAST and placed[second].getOrient() in PINS_WEST
+                check.expect(faces and CHANNEL[0] <= channel <= CHANNEL[1],
+                             f"{first} and {second} face a {channel:.2f} um channel")
+    for bank in range(4):
+        upper, lower = placed.get(f"A{bank}"), placed.get(f"B{bank}")
+        if upper and lower:
+            check.expect(abs(upper.getBBox().xMin() - lower.getBBox().xMin()) <= dbu // 10, f"A{bank} above B{bank}")
+    keepouts = []
+    for inst in macros:
+        box = inst.getBBox()
+        keepouts.append((box.xMin() - halo_x * dbu + 1, box.yMin() - halo_y * dbu + 1,
+                         box.xMax() + halo_x * dbu - 1, box.yMax() + halo_y * dbu - 1))
+    intruders = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for x0, y0, x1, y1 in keepouts:
+            if box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax():
+                intruders += 1
+                break
+    check.expect(intruders == 0, f"{intruders} cells inside the SRAMs' keep-outs")
+
+    # Pins
+    wrong = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        side = "west" if name.startswith(WEST) else "east" if name.startswith(EAST) else None
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                edge = die.xMin() if side == "west" else die.xMax()
+                if side is None or min(abs(box.xMin() - edge), abs(box.xMax() - edge)) > 0:
+                    wrong.append(name)
+    check.expect(not wrong, f"ports on their edges ({len(wrong)} misplaced{': ' + ' '.join(wrong[:5]) if wrong else ''})")
+    clock = block.findBTerm("clk").getBPins()[0].getBBox()
+    middle = (clock.yMin() + clock.yMax()) / 2
+    check.expect(abs(middle - (die.yMin() + die.yMax()) / 2) <= 0.05 * die.dy(), f"clk at {middle / dbu:.2f} um on the west edge")
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        layers = {box.getTechLayer().getName() for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()} if net else set()
+        check.expect(layers == {"M9"}, f"{net_name} pins on {' '.join(sorted(layers)) or 'nothing'}")
+
+    # Routing layers
+    check.expect(config.get("MAX_ROUTING_LAYER") == "M7", f"signals up to {config.get('MAX_ROUTING_LAYER')}")
+    high = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
+            for pin in bterm.getBPins() for box in pin.getBoxes() if box.getTechLayer().getRoutingLevel() > 7]
+    check.expect(not high, f"{len(high)} signal pins above M7")
+
+    # Scan chains
+    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    plain = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+             and not re.match(r"(SDFH|ICG)", inst.getMaster().getName())]
+    check.expect(not plain, f"{len(plain)} flops without scan")
+    chained = set()
+    lengths = []
+    for chain in range(CHAINS):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        members, ends = follow_chain(block, port.getNet()) if port and port.getNet() else ([], [])
+        lengths.append(len(members))
+        chained.update(members)
+        check.expect(ends == [f"scan_out[{chain}]"], f"chain {chain}: {len(members)} flops to {' '.join(ends) or 'nothing'}")
+    check.expect(len(chained) == len(flops), f"{len(chained)} of {len(flops)} scan flops chained")
+    check.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD, f"chains within {max(lengths) - min(lengths)} flops")
+
+    print(f"{check.faults} faults")
+    sys.exit(1 if check.faults else 0)
+
+
+if __name__ == "__main__":
+    main()
