@@ -1,0 +1,75 @@
+Floorplan
+=========
+
+The outline, the SRAM rows and the pin edges are set by ``flow/config.mk`` and
+its hooks. This record derives the sizes from the first synthesis
+(``first-synthesis``), as ``flow/outline.py`` computes them. You can repeat the
+derivation with ``python3 flow/outline.py build/flow/synth/ntt_engine.synth.v``.
+
+Outline
+-------
+
+Starting utilization counts the synthesized cells, the taps and the SRAMs over
+the core. The core keeps four rows (1.08 um) from the die on each side, so that
+only the M9 straps reach the die edge (see ``place-1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - standard cells of the first synthesis
+     - 32,847 cells, 4,904.9 um2 (LEF sizes)
+   * - SRAMs
+     - 10 x 16.72 x 42.00 um = 7,022.4 um2
+   * - taps, estimated
+     - 4,475 x 0.029 um2 = 130.5 um2
+   * - core at 53%
+     - 22,750 um2
+   * - die
+     - 193.536 x 120.960 um (1.600:1)
+   * - core
+     - 191.376 x 118.800 um, 22,735.5 um2
+   * - starting utilization
+     - 53.0% (the floorplan check reads 53.0% with the placed taps)
+
+The tap estimate (one every 25 um of each row and two and a half for end caps)
+was fitted to the 4,529 taps of the first floorplan.
+
+SRAM rows and channels
+----------------------
+
+Each row holds two pairs and one single SRAM: set A and the twiddle table on the
+north core edge, set B and the coset table on the south edge, bank An above bank
+Bn. The SRAMs of a pair face their pin edges across a 10 um channel, and the west
+flank, the two gaps between groups and the east flank are equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - pair width
+     - 2 x 16.72 + 10 = 43.44 um
+   * - flank and gap
+     - (191.376 - 2 x 43.44 - 16.72) / 4 = 21.94 um
+   * - central band
+     - 118.800 - 2 x 42.0 = 34.8 um high
+   * - keep-out
+     - rows cut 1 um around each SRAM; the grid keeps a 1 um halo
+
+The central band is narrower than the 42 to 46 um that the plan estimated,
+because the first synthesis came to 4,905 um2 of cells against the planned
+6,500 to 7,200. Cell density stays far under 60% everywhere: the placed cells
+fill 5,571 um2 of about 15,000 um2 free of SRAMs and keep-outs, and the placer
+targets 60% in every bin.
+
+Pins and grid
+-------------
+
+Ingress pins are spread over the west edge on M4 in bit order, egress pins over
+the east edge, with ``clk`` at the middle of the west edge and ``scan_in[i]``
+and ``scan_out[i]`` at the middle of chain i's stripe. The supply grid has M1 and
+M2 rails, M5 and M6 straps at 5.4 um (M5 also over the SRAMs, with vias to their
+M4 supply stripes), M7 at 10.8 um, and M8 and M9 at 21.6 um, 1.6 um wide. Only
+the M9 straps are pins.
