@@ -40,6 +40,7 @@ $(BUILD)/synth.stamp: FORCE
 
 $(NETLIST): $(BUILD)/synth.stamp
 	@echo "== synthesis: $(BUILD)"
+	@mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(BUILD)/synth $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
