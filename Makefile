@@ -17,13 +17,15 @@ SDC := constraints/ntt_engine.sdc
 NETLIST := $(BUILD)/synth/ntt_engine.synth.v
 
 # Flow settings that the stock flow takes on the command line. The platform
-# overwrites DONT_USE_CELLS from its own list, which bars the scan flops.
+# overwrites DONT_USE_CELLS from its own list, which bars the scan flops. The
+# list here keeps the platform's bar on the small xp sizes but frees the HB
+# delay cells, which take a fraction of the hold buffers on the scan paths.
 FLOW_VARIABLES := \
   WORK_HOME=$(CURDIR)/$(BUILD) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
   NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*'
+  DONT_USE_CELLS='*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*'
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_VARIABLES)
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
@@ -79,17 +81,41 @@ $(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.stamp $(RESULTS)/3_place.odb
 	$(FLOW) do-cts
 
-cts: $(RESULTS)/4_cts.odb
+$(BUILD)/cts_slow.def: $(RESULTS)/4_cts.odb flow/report.tcl
+	@echo "== clock tree reports: $(BUILD)"
+	for corner in fast slow; do \
+	  STAGE_DB=$(RESULTS)/4_cts.odb OUT=$(BUILD)/cts_$$corner REPORT_CORNER=$$corner CLOCK_TREE_BUILT=1 CONSTRAINTS=$(SDC) \
+	    $(FLOW_TCL) flow/report.tcl > $(BUILD)/cts_$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/cts_$$corner.summary; \
+	done
+
+cts: $(BUILD)/cts_slow.def
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(FLOW) do-route
 
 route: $(RESULTS)/5_route.odb
 
+# Final database, GDS and the files that sign-off reads
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 
-final gds: $(RESULTS)/6_final.odb
+$(BUILD)/final/ntt_engine.gds: $(RESULTS)/6_final.odb
+	$(FLOW) do-gds
+	mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.def $(BUILD)/final/ntt_engine.def
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/ntt_engine.gds
+
+$(BUILD)/final_slow.def: $(RESULTS)/6_final.odb flow/report.tcl
+	@echo "== final reports: $(BUILD)"
+	for corner in fast slow; do \
+	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final_$$corner REPORT_CORNER=$$corner CLOCK_TREE_BUILT=1 EXTRACT=1 CONSTRAINTS=$(SDC) \
+	    $(FLOW_TCL) flow/report.tcl > $(BUILD)/final_$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/final_$$corner.summary; \
+	done
+
+final: $(BUILD)/final_slow.def
+gds: $(BUILD)/final/ntt_engine.gds
 
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def

@@ -14,7 +14,7 @@ def main(prefix):
     with open(prefix + ".summary") as stream:
         for line in stream:
             name, value = line.split()
-            summary[name] = float(value)
+            summary[name] = value if name == "corner" else float(value)
     for name in LIMITS:
         ok = summary[name] == 0
         faults += not ok
@@ -37,7 +37,7 @@ def main(prefix):
     faults += len(warnings)
     print(f"ok    constraints read without warnings" if not warnings else f"{len(warnings)} warnings in the constraints")
 
-    print(f"setup WNS {summary['setup_wns_ps']:.1f} ps, TNS {summary['setup_tns_ps']:.1f} ps, hold {summary['hold_wns_ps']:.1f} ps at the slow corner")
+    print(f"setup WNS {summary['setup_wns_ps']:.1f} ps, TNS {summary['setup_tns_ps']:.1f} ps, hold {summary['hold_wns_ps']:.1f} ps at the {summary['corner']} corner")
     print(f"{faults} faults")
     return 1 if faults else 0
 

@@ -52,3 +52,4 @@ export MAX_ROUTING_LAYER = M7
 # with the tree marked as built, before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5

@@ -1,8 +1,17 @@
 # After the clock tree
 
 # Read the constraints again with the tree built, so that port budgets count from
-# the registers' mean clock arrival, then repair timing.
+# the registers' mean clock arrival, then repair timing
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS)
 repair_timing_helper
+
+# Repair hold in the shift mode too, whose scan paths the functional mode holds
+# still by case analysis, and return to the functional constraints
+set ::mode shift
+source $::env(CONSTRAINTS)
+repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set ::mode func
+source $::env(CONSTRAINTS)
+
 detailed_placement

@@ -1,32 +1,40 @@
-# Placed design reports
+# Stage reports
 
-# Time the placed design at the slow corner alone, write it as DEF and Verilog,
-# and count what the flow checks hold it to.
+# Time a stage's database at one corner (slow unless REPORT_CORNER says fast),
+# write it as DEF and Verilog, and count what the flow checks hold it to.
 set out $::env(OUT)
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "slow"}]
+set suffix [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 
-# Read the slow corner and the database
+# Read the corner's libraries and the database
 foreach vt {RVT LVT SLVT} {
   foreach file [list \
-    asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
+    asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+    asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib] {
     read_liberty $libs/$file
   }
 }
 read_liberty $libs/fakeram_256x64.lib
 read_db $::env(STAGE_DB)
 
-# Read the constraints and estimate wires by placement
+# Read the constraints, with propagated clocks once the tree is built, and
+# estimate wires by placement or, once routed (EXTRACT=1), extract them
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 puts "constraints: reading"
 read_sdc $::env(CONSTRAINTS)
 puts "constraints: read"
 source [file join [file dirname [info script]] setrc.tcl]
-estimate_parasitics -placement
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Report timing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
@@ -97,13 +105,14 @@ set area 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set summary [open $out.summary w]
+puts $summary "corner $corner"
 puts $summary [format "setup_wns_ps %.1f" $setup_wns]
 puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary [format "hold_wns_ps %.1f" $hold_wns]
