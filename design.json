@@ -47,7 +47,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=half",
+      "+test=idle",
+      "+test=inverse",
+      "+test=coset_reload",
+      "+test=gapped",
+      "+test=framing",
+      "+test=reset",
+      "+test=entry0",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
