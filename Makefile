@@ -30,7 +30,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
 CTS_INPUTS := flow/post_cts.tcl
 
 .PHONY: all synth floorplan place cts route final gds ci-flow check-flow check-floorplan eqcheck early clean FORCE

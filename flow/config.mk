@@ -40,6 +40,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ports.tcl
 export PLACE_DENSITY = 0.60
 
 # Routing layers

@@ -4,6 +4,7 @@
 # the registers' mean clock arrival, then repair timing
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS)
+repair_design -case_ports -slew_margin 20
 repair_timing_helper
 
 # Repair hold in the shift mode too, whose scan paths the functional mode holds
