@@ -3,3 +3,7 @@ first-synthesis,synthesis,3,0,,,,4905
 place-1,placement,12.9,0.0,25.8,,,5557
 place-2,placement,10.8,0.0,23.5,,,5557
 place-3,placement,-12.4,-12.4,26.2,,,5571
+cts-1,clock tree,-106.9,-105916.9,3.4,,,
+cts-2,clock tree,14.5,0.0,6.7,,,5681
+route-1,final,24.2,0.0,7.4,108,0,5761
+route-2,final,20.7,0.0,7.0,135,0,5795
