@@ -33,7 +33,7 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl 
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
 CTS_INPUTS := flow/post_cts.tcl
 
-.PHONY: all synth floorplan place cts route final gds ci-flow check-flow check-floorplan eqcheck early clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff ci-flow check-flow check-floorplan eqcheck early clean FORCE
 all: place
 
 # Synthesis
@@ -116,6 +116,24 @@ $(BUILD)/final_slow.def: $(RESULTS)/6_final.odb flow/report.tcl
 
 final: $(BUILD)/final_slow.def
 gds: $(BUILD)/final/ntt_engine.gds
+
+# Hand-off views: abstract, a timing model for each corner, netlist, parasitics,
+# constraints of both modes and the GDS
+$(BUILD)/views/ntt_engine.lef: $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl $(SDC)
+	@echo "== views: $(BUILD)"
+	mkdir -p $(BUILD)/views
+	for corner in slow typical fast; do \
+	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(BUILD)/views VIEW_CORNER=$$corner CONSTRAINTS=$(SDC) \
+	    $(FLOW_TCL) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || (tail -20 $(BUILD)/views/$$corner.log; exit 1); \
+	done
+	cp $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.gds
+	ls $(BUILD)/views
+
+views: $(BUILD)/views/ntt_engine.lef
+
+# Sign-off of the routed block
+signoff: $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.lef
+	signoff run signoff/ntt_engine.toml
 
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def

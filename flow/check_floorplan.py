@@ -13,6 +13,7 @@ ASPECT = 1.6
 CHAINS = 8
 CHAIN_SPREAD = 4
 CHANNEL = (9.0, 11.0)
+DENSITY = 0.60
 WEST = ("s_axis_", "rst_n", "scan_en", "scan_in", "clk")
 EAST = ("m_axis_", "scan_out")
 NORTH = {"A0": 0, "A1": 1, "twiddle": 2, "A2": 3, "A3": 4}
@@ -198,6 +199,42 @@ def main():
                 intruders += 1
                 break
     check.expect(intruders == 0, f"{intruders} cells inside the SRAMs' keep-outs")
+
+    # Cell density of each region: the flanks, the central band and the gaps in
+    # the SRAM rows, over the room that keep-outs leave
+    boxes = sorted((inst.getBBox() for inst in macros), key=lambda box: box.xMin())
+    north_bottom = min(box.yMin() for box in boxes if box.yMax() > (core.yMin() + core.yMax()) / 2)
+    south_top = max(box.yMax() for box in boxes if box.yMax() <= (core.yMin() + core.yMax()) / 2)
+    west, east = boxes[0].xMin(), max(box.xMax() for box in boxes)
+    regions = {
+        "west flank": (core.xMin(), core.yMin(), west, core.yMax()),
+        "east flank": (east, core.yMin(), core.xMax(), core.yMax()),
+        "central band": (west, south_top, east, north_bottom),
+    }
+    for row, (y0, y1) in (("north", (north_bottom, core.yMax())), ("south", (core.yMin(), south_top))):
+        edges = sorted((box.xMin(), box.xMax()) for box in boxes if y0 <= box.yMin() < y1)
+        for index, (left, right) in enumerate(zip(edges, edges[1:])):
+            regions[f"{row} gap {index + 1}"] = (left[1], y0, right[0], y1)
+
+    def overlap(a, b):
+        return max(0, min(a[2], b[2]) - max(a[0], b[0])) * max(0, min(a[3], b[3]) - max(a[1], b[1]))
+
+    cells_in = dict.fromkeys(regions, 0)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced() or re.match(r"(FILLER|DECAP)", master.getName()):
+            continue
+        box = inst.getBBox()
+        cell = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        for name, region in regions.items():
+            cells_in[name] += overlap(cell, region)
+    densest = 0.0
+    for name, region in regions.items():
+        room = overlap(region, region) - sum(overlap(region, keepout) for keepout in keepouts)
+        density = cells_in[name] / room if room > 0 else 0.0
+        densest = max(densest, density)
+        print(f"      {name:<14} {density:6.1%} of {room / dbu / dbu:8.1f} um2")
+    check.expect(densest <= DENSITY, f"densest region at {densest:.1%}")
 
     # Pins
     wrong = []

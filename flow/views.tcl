@@ -1,0 +1,57 @@
+# Hand-off views
+
+# Write the block's views at one corner (VIEW_CORNER: slow, typical or fast),
+# each corner in a session of its own, since a session with several corners
+# gives every timing view the slow corner's clock-to-output.
+set out $::env(OUT)
+set corner $::env(VIEW_CORNER)
+set suffix [dict get {slow SS typical TT fast FF} $corner]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+set libs $platform/lib/NLDM
+file mkdir $out
+
+# Read the corner's libraries and the final database
+foreach vt {RVT LVT SLVT} {
+  foreach file [list \
+    asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+    asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib] {
+    read_liberty $libs/$file
+  }
+}
+read_liberty $libs/fakeram_256x64.lib
+read_db $::env(STAGE_DB)
+
+# Read the functional constraints without the port drivers
+# write_timing_model would count the driving cell into every arc, so the top
+# would see the block's hold some 25 ps better than flat timing does.
+set ::clock_tree_built 1
+set stream [open $::env(CONSTRAINTS)]
+set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $stream] {}]
+close $stream
+set copy [file join $out constraints_no_drivers.sdc]
+set stream [open $copy w]
+puts $stream $text
+close $stream
+read_sdc $copy
+source [file join [file dirname [info script]] setrc.tcl]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Write the timing model of this corner
+puts "views: timing model at the $corner corner"
+write_timing_model -library_name ntt_engine_$corner $out/ntt_engine_$corner.lib
+
+# Write the corner-free views once, with the slow corner
+if {$corner eq "slow"} {
+  puts "views: abstract, netlist, parasitics and constraints"
+  write_abstract_lef -bloat_occupied_layers $out/ntt_engine.lef
+  write_verilog -remove_cells {FILLER* DECAP*} $out/ntt_engine.v
+  write_spef $out/ntt_engine.spef
+  write_sdc $out/ntt_engine_func.sdc
+  set ::mode shift
+  read_sdc $copy
+  write_sdc $out/ntt_engine_shift.sdc
+}
