@@ -277,16 +277,22 @@ def framing(rng):
     for kind in (0, 4, 15):
         case.send([(model.header_beat(kind, 0, 4), 1, 1)])
     odd = [(model.TWIDDLE_WRITE, 2, 8), (model.TWIDDLE_WRITE, 0, 6), (model.TWIDDLE_WRITE, 508, 8),
-           (model.COSET_WRITE, 512, 4), (model.COSET_WRITE, 500, 16)]
+           (model.COSET_WRITE, 508, 8), (model.COSET_WRITE, 512, 4), (model.COSET_WRITE, 500, 16)]
     for kind, start, count in odd:
         case.send(model.table_packet(kind, start, random_entries(rng, count)))
     case.send([(model.header_beat(model.TWIDDLE_WRITE, 0, 0), 1, 1)])
     x = random_columns(rng)
     check_forward(x, case.tile(x))
 
-    # Partial write into the middle of the twiddles
+    # Partial writes into the middle of the twiddles and up to the last coset entry
     case.send(model.table_packet(model.TWIDDLE_WRITE, 256, random_entries(rng, 16)))
+    case.send(model.table_packet(model.COSET_WRITE, 508, random_entries(rng, 4)))
     case.tile(random_columns(rng))
+
+    # Slow payload, with long gaps between beats
+    packet = model.table_packet(model.COSET_WRITE, 16, model.coset_table(G)[16:32])
+    case.send(packet, [0, 40, 7, 100, 3])
+    case.send(model.table_packet(model.TWIDDLE_WRITE, 8, model.twiddle_table(W)[8:16]), [0, 60, 1])
 
     # Too few and too many payload beats
     packet = model.table_packet(model.TWIDDLE_WRITE, 64, random_entries(rng, 16))[:3]
