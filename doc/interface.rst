@@ -199,7 +199,7 @@ Every beat of a packet is echoed on egress with ``m_axis_tuser[0]`` = 1,
 beat's ``s_axis_tlast``. A flagged packet has ``m_axis_tuser[1]`` = 1 on the
 echo of its last beat, and 0 on every other echo beat. A beat is echoed 3
 cycles after the cycle in which it is accepted, except a header that waits
-for the engine to empty (see below), which is echoed at least 2 cycles after
+for the engine to empty (see below), which is echoed exactly 2 cycles after
 the last result beat of the tiles before it.
 
 A payload beat is accepted at most every second cycle, because it is written
@@ -207,10 +207,10 @@ to the table at one 64-bit word a cycle.
 
 Configuration is accepted only while the engine is empty, with no tile in
 ingress, transform or egress. A header that arrives while the engine is busy
-is accepted, held, and taken up once the last result beat of the last tile has
-left egress. ``s_axis_tready`` is 0 from the cycle after the header is
-accepted until it is taken up, so the echo of every packet follows the results
-of every tile that came before it.
+is accepted, held, and taken up in the cycle in which the last result beat of
+the last tile is on egress. ``s_axis_tready`` is 0 from the cycle after the
+header is accepted until that cycle, so the echo of every packet follows the
+results of every tile that came before it.
 
 Tiles
 -----

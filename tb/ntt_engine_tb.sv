@@ -17,10 +17,7 @@ module ntt_engine_tb;
   localparam int TILE_SPACING  = 1024;
   localparam int ECHO_DELAY    = 3;
 
-  // Allow a held header this many cycles past the last result beat before it
-  // must be taken up. The specification only says "once", so this is a bound
-  // of the testbench and not a figure of the engine.
-  localparam int TAKE_UP_SLACK = 16;
+  localparam int HELD_ECHO_DELAY = 2;
 
   // ingress record kinds
   localparam logic [7:0] RECORD_BEAT  = 8'h01;
@@ -419,17 +416,14 @@ module ntt_engine_tb;
                        echo_accept[echo_head % ECHO_SLOTS], cycle - echo_accept[echo_head % ECHO_SLOTS],
                        ECHO_DELAY));
     end else begin
-      take_up = cycle - ECHO_DELAY;
+      take_up = cycle - HELD_ECHO_DELAY;
       if (echo_tiles_before[echo_head % ECHO_SLOTS] > result_tile) begin
         fail("held header echoed before the results of the tiles ahead of it");
       end else begin
         last_result = tile_done[(echo_tiles_before[echo_head % ECHO_SLOTS] - 1) % TILE_SLOTS];
-        if (take_up < last_result || take_up < echo_accept[echo_head % ECHO_SLOTS])
-          fail($sformatf("held header taken up in cycle %0d, before the last result beat in cycle %0d",
-                         take_up, last_result));
-        if (take_up > last_result + TAKE_UP_SLACK)
-          fail($sformatf("held header taken up in cycle %0d, %0d cycles after the last result beat",
-                         take_up, take_up - last_result));
+        if (cycle != last_result + HELD_ECHO_DELAY)
+          fail($sformatf("held header echoed in cycle %0d, %0d cycles after the last result beat in cycle %0d, not %0d",
+                         cycle, cycle - last_result, last_result, HELD_ECHO_DELAY));
         if (take_up - echo_accept[echo_head % ECHO_SLOTS] < HISTORY)
           for (longint c = echo_accept[echo_head % ECHO_SLOTS] + 1; c < take_up; c++)
             if (ready_history[c % HISTORY]) begin
@@ -437,8 +431,8 @@ module ntt_engine_tb;
                              c, echo_accept[echo_head % ECHO_SLOTS]));
               break;
             end
-        $display("cycle %0d: held header echoed, taken up %0d cycles after the last result beat",
-                 cycle, take_up - last_result);
+        $display("cycle %0d: held header echoed %0d cycles after the last result beat",
+                 cycle, cycle - last_result);
       end
     end
     echo_head++;
