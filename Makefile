@@ -154,3 +154,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Checks that run on every landing
+.PHONY: ci
+ci:
+	bash tests/ci.sh
