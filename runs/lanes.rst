@@ -26,9 +26,9 @@ The two-lane figures are estimated from the per-unit counts, not
 synthesized: two of the four lane multipliers (3,155 cells each) drop out,
 the staging halves its lane registers, and the butterfly stays as it is. The
 RTL is written for four lanes only, so the estimate was not checked by a
-synthesis run. At two lanes the tile period would be 3072 cycles, above the
-required 6400 / 2 = 3200 only by the engine's margin, and the block would
-move further from the planned size.
+synthesis run. At two lanes the tile period would be 3072 cycles, within the
+required 6400 / 2 = 3200, but the block would move further from the planned
+size.
 
 The design is smaller than the plan's 54,000 cells mainly because each lane
 multiplier came to 3,155 cells against 5,500 planned, and the butterfly to
