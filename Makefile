@@ -33,7 +33,7 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl 
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
 CTS_INPUTS := flow/post_cts.tcl
 
-.PHONY: all synth floorplan place cts route final gds views signoff ci-flow check-flow check-floorplan eqcheck early clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff ci-flow check-flow check-floorplan equivalence early clean FORCE
 all: place
 
 # Synthesis
@@ -145,8 +145,8 @@ check-floorplan: $(BUILD)/placed.def
 early: $(BUILD)/placed.def
 	signoff run signoff/ntt_engine.toml --early $(BUILD)/placed.def
 
-eqcheck: $(BUILD)/placed.def
-	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/placed.v $(BUILD)/synth/stages $(RTL)
+equivalence: $(BUILD)/placed.def
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/placed.v $(BUILD)/synth/stages $(RTL)
 
 ci-flow: check-flow check-floorplan
 

@@ -26,7 +26,7 @@ after the flops'. Hold repair then padded the SRAM inputs with chains of HB
 cells, which broke setup on the same paths (1,451 endpoints, WNS -106.9 ps after
 repair).
 
-laypnr's tree builder, unlike OpenROAD's, balances the SRAMs with the flops when
+The place-and-route tool's tree builder, unlike OpenROAD's, balances the SRAMs with the flops when
 they stay on the clock net: latency 295 to 313 ps and skew 18 ps over all 6,694
 sinks. The SRAMs now stay on the clock, and the step that moved them is gone.
 

@@ -37,7 +37,7 @@ step netlist_figures_fails_on_bad_input bash -c '! python3 signoff/scripts/netli
 # flow through global placement, its checks, equivalence and the early sign-off run
 step flow make ci-flow
 step netlist_figures bash -c 'python3 signoff/scripts/netlist_figures.py build/flow/synth/ntt_engine.synth.v'
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early bash -c 'make --no-print-directory early | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
 
 echo "CI: ${passed} passed, ${failed} failed${failures:+ (${failures[*]})}"
