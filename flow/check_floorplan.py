@@ -86,7 +86,8 @@ def follow_chain(block, start_net):
     """The flops of one chain, and the output ports at its end.
 
     Repair may put buffers or inverter pairs between two stages, so each stage
-    is found through trees of buffers and inverters.
+    is found through trees of buffers and inverters, and the end through the
+    gate that holds scan_out at 0 in functional mode.
     """
     flops = []
     seen = set()
@@ -105,7 +106,8 @@ def follow_chain(block, start_net):
                 pin = iterm.getMTerm().getName()
                 if master.startswith("SDFH") and pin == "SI":
                     stages.append(inst)
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and inst.findITerm("Y").getNet():
+                elif (re.match(r"(BUF|INV|HB)", master) and pin == "A" or inst.getName().startswith("scan_out_gate")) \
+                        and inst.findITerm("Y").getNet():
                     nets.append(inst.findITerm("Y").getNet())
         if len(stages) != 1:
             return flops, ports if not stages else ["a fork"]

@@ -5,6 +5,8 @@
 # scan_in[i] to scan_out[i]. SDFH has only QN, so each stage inverts.
 set block [ord::get_db_block]
 set chains 8
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
@@ -61,13 +63,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set stripe [lsort -integer -index 1 [lrange $flops $first $last]]
 
-  # End the chain on a flop whose output reaches no port
-  set end [expr {[llength $stripe] - 1}]
-  while {[llength [[output_net $block [lindex $stripe $end 0] QN] getBTerms]] > 0} {
-    incr end -1
-  }
-  set stripe [concat [lreplace $stripe $end $end] [list [lindex $stripe $end]]]
-
   # Feed the first flop from scan_in
   set input [$block findBTerm "scan_in\[$chain\]"]
   set net [$input getNet]
@@ -85,13 +80,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $inst
   }
 
-  # Drive scan_out from the last flop in place of its tie cell
+  # Drive scan_out from the last flop, gated by scan_en in place of the tie cell,
+  # so that the port stays at 0 in functional mode as the RTL keeps it
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   if {$tied ne "NULL"} {
     $output disconnect
     remove_unread $tied
   }
-  $output connect [output_net $block $previous QN]
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $output connect $net
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect [output_net $block $previous QN]
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $net
   puts "Scan chain $chain: [llength $stripe] flops"
 }
