@@ -7,11 +7,9 @@ The constraints are read again with the tree built, so that port budgets count
 from the mean clock arrival, and timing is repaired at both corners, then hold
 once more in the shift mode.
 
-::
-
-    [INFO CTS-0901]  Latency 295.0 - 313.2 ps, skew 18.3 ps, largest slew at a register 45.1 ps
-    [INFO RSZ-0032] Inserted 1224 hold buffers.
-    [INFO RSZ-0033] No hold violations found.      (shift mode)
+The tree reached the 6,694 sinks in 295 to 313 ps, with 18 ps of skew and at
+most 45 ps of slew at a register. Hold repair added 1,224 buffers in the
+functional mode and found nothing left to repair in the shift mode.
 
 .. list-table::
    :header-rows: 1

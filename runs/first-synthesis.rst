@@ -2,13 +2,8 @@ first-synthesis
 ===============
 
 The first synthesis of the full RTL top, on the slow corner with RVT, LVT and
-SLVT, gave 32,847 cells and 10 SRAMs. It met 937.5 ps by the synthesizer's
-layout estimate:
-
-::
-
-    Note: [FLOW-040] 32857 cells, 6684 of them registers, area 11784.6; the clock
-    of 938 ps is met with 3 ps to spare, by an estimate of the layout
+SLVT, gave 32,847 cells, 6,684 of them flops, and 10 SRAMs. By the
+synthesizer's estimate of the layout it met 937.5 ps with 3 ps to spare.
 
 Cells by unit
 -------------
@@ -78,6 +73,6 @@ under the limit of 25%. The design is 61% of the planned size, mainly because
 each lane multiplier came to 3,150 cells against 5,500. The outline was sized
 from these figures (``floorplan.rst``).
 
-The synthesizer warned (FLOW-064) that in runs from power-up the data buffer's
+The synthesizer warned that in runs from power-up the data buffer's
 ``upper_q`` register can leave the SRAM inputs unknown where the RTL has a value,
 which a reset of that register would avoid.

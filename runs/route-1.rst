@@ -7,13 +7,12 @@ under two minutes on 8 threads.
 ::
 
     Total          2685625        604978           22.53%             5 /  1 / 108
-    [INFO GRT-9011] Tightest area (84.4, 49.0) (86.6, 51.3) um: 108% of what
-    detailed routing can fill; 0.3% of the die is above 100%.
-    [INFO DRT-0199]   Number of violations = 0.
+    Number of violations = 0.
 
 Global routing left 108 tiles over capacity, mostly on M2, M4 and M6, at the
-west mouth of the twiddle SRAM's gap. The router cleared them, and no soft
-blockage over the channel mouths was needed.
+west mouth of the twiddle SRAM's gap (84 to 87 um east, 49 to 51 um north),
+0.3% of the die. The router cleared them, and no soft blockage over the
+channel mouths was needed.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ failed:
     fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axis_tvalid
 
 The slow pins were inverters of scan_en's tree, fed by one BUFx2. Repair leaves
-the nets of a port under case analysis alone (RSZ-9702), so the tree that timing
+the nets of a port under case analysis alone unless told, so the tree that timing
 repair had started on scan_en was never sized for its load. The port buffer of
 s_axis_tvalid had been kept, but later repair had moved two logic cells onto the
 port's own net.
