@@ -60,9 +60,22 @@ flank, the two gaps between groups and the east flank are equal.
 
 The central band is narrower than the 42 to 46 um that the plan estimated,
 because the first synthesis came to 4,905 um2 of cells against the planned
-6,500 to 7,200. Cell density stays far under 60% everywhere: the placed cells
-fill 5,571 um2 of about 15,000 um2 free of SRAMs and keep-outs, and the placer
-targets 60% in every bin.
+6,500 to 7,200. The placer targets 60% in every bin, and the floorplan check
+measures each region over the room that keep-outs leave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cell density (``route-3`` placement)
+   * - west flank, east flank
+     - 24%, 22%
+   * - central band
+     - 53%
+   * - gaps beside the twiddle and coset SRAMs
+     - 31% to 55%
+   * - channels and outer gaps
+     - 14% to 37%
 
 Pins and grid
 -------------

@@ -7,3 +7,4 @@ cts-1,clock tree,-106.9,-105916.9,3.4,,,
 cts-2,clock tree,14.5,0.0,6.7,,,5681
 route-1,final,24.2,0.0,7.4,108,0,5761
 route-2,final,20.7,0.0,7.0,135,0,5795
+route-3,final,20.9,0.0,6.9,121,0,5773
