@@ -69,13 +69,13 @@ measures each region over the room that keep-outs leave:
    * - region
      - cell density (``route-3`` placement)
    * - west flank, east flank
-     - 24%, 22%
+     - 24%, 21%
    * - central band
-     - 53%
+     - 54%
    * - gaps beside the twiddle and coset SRAMs
      - 31% to 55%
    * - channels and outer gaps
-     - 14% to 37%
+     - 14% to 41%
 
 Pins and grid
 -------------
