@@ -7,8 +7,10 @@ source $::env(CONSTRAINTS)
 repair_design -case_ports -slew_margin 20
 repair_timing_helper
 
-# Repair hold in the shift mode too, whose scan paths the functional mode holds
-# still by case analysis, and return to the functional constraints
+# Repair hold in the shift mode too, then return to the functional constraints.
+# The timer passes no edge through a clock gate whose test pin is held at 1, so
+# here it sees only the ungated flops. The scan paths of the others were
+# repaired above, as the functional mode times the scan inputs as well.
 set ::mode shift
 source $::env(CONSTRAINTS)
 repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
