@@ -60,3 +60,12 @@ report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record $out_dir/registers.tsv
 write_netlist -flat -paths $out_dir/ntt_engine.synth.v
 write_reference -findings $out_dir/findings.txt $out_dir/reference.v
+
+# Print the results for the build log
+set stream [open $out_dir/results.txt]
+foreach line [split [string trim [read $stream]] \n] {
+  if {![string match #* $line]} {
+    puts "synthesis: $line"
+  }
+}
+close $stream
