@@ -6,7 +6,6 @@ RUN ?=
 THREADS ?= 8
 BUILD := build/flow$(if $(RUN),/$(RUN))
 RESULTS := $(BUILD)/results/asap7/ntt_engine/base
-REPORTS := $(BUILD)/reports/asap7/ntt_engine/base
 PYTHON ?= python3
 STAMP := $(PYTHON) flow/stamp.py
 
@@ -44,7 +43,7 @@ $(NETLIST): $(BUILD)/synth.stamp
 	@echo "== synthesis: $(BUILD)"
 	@mkdir -p $(BUILD)/synth
 	$(SYNTHESIZE) $(BUILD)/synth $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
-	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+	@grep -h "^synthesis:" $(BUILD)/synth/synth.log
 
 synth: $(NETLIST)
 
