@@ -29,7 +29,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
+PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
 CTS_INPUTS := flow/post_cts.tcl
 
 .PHONY: all synth floorplan place cts route final gds views signoff ci-flow check-flow check-floorplan equivalence early clean FORCE
@@ -133,6 +133,19 @@ views: $(BUILD)/views/ntt_engine.lef
 # Sign-off of the routed block
 signoff: $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.lef
 	signoff run signoff/ntt_engine.toml
+
+# Own sign-off scripts on the routed block
+OWN := build/own$(if $(RUN),/$(RUN))
+OWN_WORK ?= $(OWN)/work
+.PHONY: power scan-check
+
+power: $(BUILD)/views/ntt_engine.lef
+	$(PYTHON) signoff/scripts/power_ratios.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
+	  --out $(OWN)/power --scratch $(OWN_WORK)/power
+
+scan-check: $(BUILD)/views/ntt_engine.lef
+	$(PYTHON) signoff/scripts/scan_shift.py --netlist $(BUILD)/views/ntt_engine.v --out $(OWN)/scan \
+	  --scratch $(OWN_WORK)/scan
 
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def

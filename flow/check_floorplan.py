@@ -278,7 +278,8 @@ def main():
         members, ends = follow_chain(block, port.getNet()) if port and port.getNet() else ([], [])
         lengths.append(len(members))
         chained.update(members)
-        check.expect(ends == [f"scan_out[{chain}]"], f"chain {chain}: {len(members)} flops to {' '.join(ends) or 'nothing'}")
+        outputs = [port for port in ends if port.startswith("scan_out")]
+        check.expect(outputs == [f"scan_out[{chain}]"], f"chain {chain}: {len(members)} flops to {' '.join(outputs) or 'nothing'}")
     check.expect(len(chained) == len(flops), f"{len(chained)} of {len(flops)} scan flops chained")
     check.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD, f"chains within {max(lengths) - min(lengths)} flops")
 

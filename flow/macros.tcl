@@ -55,13 +55,35 @@ set master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
-# Spread two pairs and a single SRAM evenly across the width
+# Size the flanks for their units
+# Ingress, the sequencer and the reset stages take the west flank and egress the
+# east flank, at half density over the core height, but no narrower than 8 um,
+# which leaves room for the port buffers.
+set flank_units {west {u_ingress u_sequencer u_reset} east {u_egress}}
+set flank_area {west 0.0 east 0.0}
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] .] 0]
+  dict for {flank units} $flank_units {
+    if {$unit in $units} {
+      set master [$inst getMaster]
+      dict set flank_area $flank [expr {[dict get $flank_area $flank] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+}
+set core_height [expr {$core_top - $core_bottom}]
+dict for {flank area} $flank_area {
+  set width [expr {max(8.0, $area / (0.5 * $core_height))}]
+  dict set flank_width $flank $width
+  puts [format "Flank %s: %.1f um2 of cells, %.2f um wide" $flank $area $width]
+}
+
+# Spread two pairs and a single SRAM across the rest of the width
 # The SRAMs of a pair face their pin edges across a channel that opens onto the
-# central band, and the flanks and the two gaps between groups are equal.
+# central band, and the two gaps between the three groups are equal.
 set channel 10.0
 set pair_width [expr {2 * $sram_width + $channel}]
-set gap [expr {($core_width - 2 * $pair_width - $sram_width) / 4.0}]
-set pair0_left [expr {$core_left + $gap}]
+set gap [expr {($core_width - [dict get $flank_width west] - [dict get $flank_width east] - 2 * $pair_width - $sram_width) / 2.0}]
+set pair0_left [expr {$core_left + [dict get $flank_width west]}]
 set single_left [expr {$pair0_left + $pair_width + $gap}]
 set pair1_left [expr {$single_left + $sram_width + $gap}]
 set columns [list \
