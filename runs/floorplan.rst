@@ -41,8 +41,11 @@ SRAM rows and channels
 
 Each row holds two pairs and one single SRAM: set A and the twiddle table on the
 north core edge, set B and the coset table on the south edge, bank An above bank
-Bn. The SRAMs of a pair face their pin edges across a 10 um channel, and the west
-flank, the two gaps between groups and the east flank are equal.
+Bn. The SRAMs of a pair face their pin edges across a 10 um channel. Ingress,
+the sequencer and the reset stages are held to the west flank, and egress to the
+east flank, each flank being only as wide as its cells need at half density, but
+at least 8 um for the port buffers. The two gaps between the three groups of
+SRAMs take the rest of the width.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +54,12 @@ flank, the two gaps between groups and the east flank are equal.
      - figure
    * - pair width
      - 2 x 16.72 + 10 = 43.44 um
-   * - flank and gap
-     - (191.376 - 2 x 43.44 - 16.72) / 4 = 21.94 um
+   * - west flank
+     - 232.5 um2 of cells over 118.8 um at 50% = 3.9 um, so 8.0 um
+   * - east flank
+     - 108.6 um2 of cells, so 8.0 um
+   * - gap between groups
+     - (191.376 - 2 x 8.0 - 2 x 43.44 - 16.72) / 2 = 35.89 um
    * - central band
      - 118.800 - 2 x 42.0 = 34.8 um high
    * - keep-out
@@ -67,15 +74,20 @@ measures each region over the room that keep-outs leave:
    :header-rows: 1
 
    * - region
-     - cell density (``route-3`` placement)
+     - cell density (``route-5`` placement)
    * - west flank, east flank
-     - 24%, 21%
+     - 33%, 17%
    * - central band
-     - 54%
-   * - gaps beside the twiddle and coset SRAMs
-     - 31% to 55%
-   * - channels and outer gaps
-     - 14% to 41%
+     - 50%
+   * - gaps between groups
+     - 24% to 47%
+   * - channels
+     - 3% to 23%
+
+The order of the units inside the band is left to the placer, because the read
+crossbar, the output staging and egress each reach all eight banks across the
+width. It put the read crossbar at the east end of the band, the multipliers in
+the middle and the gaps, and the butterfly and output staging in the west half.
 
 Pins and grid
 -------------

@@ -8,3 +8,5 @@ cts-2,clock tree,14.5,0.0,6.7,,,5681
 route-1,final,24.2,0.0,7.4,108,0,5761
 route-2,final,20.7,0.0,7.0,135,0,5795
 route-3,final,20.9,0.0,6.9,121,0,5773
+route-4,final,21.0,0.0,6.9,63,0,5841
+route-5,final,12.7,0.0,6.3,37,0,5918
