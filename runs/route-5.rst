@@ -15,7 +15,7 @@ now BUFx2.
      - route-4
      - route-5
    * - hold buffers
-     - about 1,200
+     - 1,201 to 1,224 in earlier runs at 5 ps
      - 2,400
    * - sign-off setup slack (ps)
      - +27.9
