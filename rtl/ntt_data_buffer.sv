@@ -46,11 +46,19 @@ module ntt_data_buffer (
       .gated_clk (request_clk)
     );
 
+    logic [3:0]      from_transform_set;
+    logic [3:0]      upper_set;
+    logic [3:0][7:0] address_set;
+
     always_ff @(posedge request_clk) begin
-      from_transform_q[set] <= bank_from_transform[set];
-      upper_q[set] <= bank_upper_word[set];
-      address_q[set] <= bank_address[set];
+      from_transform_set <= bank_from_transform[set];
+      upper_set <= bank_upper_word[set];
+      address_set <= bank_address[set];
     end
+
+    assign from_transform_q[set] = from_transform_set;
+    assign upper_q[set] = upper_set;
+    assign address_q[set] = address_set;
   end
 
   for (genvar set = 0; set < 2; set++) begin : g_set

@@ -195,6 +195,7 @@ module ntt_ingress
       window_count <= 10'd0;
       header_held <= 1'b0;
       beat_payload <= 1'b0;
+      payload_write <= 1'b0;
       write_request <= 1'b0;
       tile_end <= 1'b0;
       tile_flag <= 2'b00;
@@ -245,6 +246,9 @@ module ntt_ingress
       end
       beat_payload <= beat_load & (mode == PACKET);
 
+      // decide the table write at acceptance, so that the lanes' operand select comes from a flop
+      payload_write <= beat_load & (mode == PACKET) & packet_write & (packet_remaining != 8'd0);
+
       // decode a header
       if (take_up) begin
         packet_write <= header_table;
@@ -282,7 +286,6 @@ module ntt_ingress
                      & (beat_data[127:96] == 32'd512);
 
   // write a payload beat while the count lasts
-  assign payload_write = beat_payload & packet_write & (packet_remaining != 8'd0);
   assign payload_flag = packet_flag
                       | (packet_remaining == 8'd0)
                       | ~beat_tuser
