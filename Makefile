@@ -32,7 +32,7 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl 
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
 CTS_INPUTS := flow/post_cts.tcl
 
-.PHONY: all synth floorplan place cts route final gds views signoff ci-flow check-flow check-floorplan equivalence early clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-final equivalence early clean FORCE
 all: place
 
 # Synthesis
@@ -132,7 +132,11 @@ views: $(BUILD)/views/ntt_engine.lef
 
 # Sign-off of the routed block
 signoff: $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.lef
-	signoff run signoff/ntt_engine.toml
+	bash signoff/run.sh
+
+# Floorplan, utilization and scan targets on the routed block
+check-floorplan-final: $(BUILD)/final/ntt_engine.gds
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --netlist $(NETLIST)
 
 # Own sign-off scripts on the routed block
 OWN := build/own$(if $(RUN),/$(RUN))

@@ -85,7 +85,7 @@ def slot_of(name):
 def follow_chain(block, start_net):
     """The flops of one chain, and the output ports at its end.
 
-    Repair may put buffers or inverter pairs between two stages, so each stage
+    Repair may put buffers, clock inverters or inverter pairs between two stages, so each stage
     is found through trees of buffers and inverters, and the end through the
     gate that holds scan_out at 0 in functional mode.
     """
@@ -106,7 +106,7 @@ def follow_chain(block, start_net):
                 pin = iterm.getMTerm().getName()
                 if master.startswith("SDFH") and pin == "SI":
                     stages.append(inst)
-                elif (re.match(r"(BUF|INV|HB)", master) and pin == "A" or inst.getName().startswith("scan_out_gate")) \
+                elif (re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A" or inst.getName().startswith("scan_out_gate")) \
                         and inst.findITerm("Y").getNet():
                     nets.append(inst.findITerm("Y").getNet())
         if len(stages) != 1:
