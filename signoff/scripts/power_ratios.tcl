@@ -1,0 +1,45 @@
+# Power of one activity window
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libs $platform/lib/NLDM
+set out $::env(POWER_OUT)
+
+# Read the typical libraries and the routed block
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+foreach vt {RVT LVT SLVT} {
+  foreach file [list \
+    asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+    asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+    asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+    asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib] {
+    read_liberty $libs/$file
+  }
+}
+read_liberty $libs/fakeram_256x64.lib
+read_def $::env(POWER_DEF)
+
+# Constrain the functional mode with the built tree
+set ::mode func
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+
+# Annotate parasitics and activity
+read_spef $::env(POWER_SPEF)
+with_output_to_variable parasitics { report_parasitic_annotation }
+set stream [open $out.parasitics w]
+puts $stream $parasitics
+close $stream
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+with_output_to_variable annotation { report_activity_annotation }
+set stream [open $out.annotation w]
+puts $stream $annotation
+close $stream
+
+# Report by group
+report_power -digits 6
+report_power -format json -digits 6 > $out.json
