@@ -74,10 +74,11 @@ module ntt_egress
   assign out_valid = result_d[2] | echo_valid;
   assign out_enable = rst_n & ~reset_early & ~rst & out_valid;
 
-  // output registers, cleared while idle and in reset
+  // output registers, cleared while idle; the port reset opens the gate at the
+  // first edge of reset, since the registered stages may start in any state
   ntt_clock_gate u_out_gate (
     .clk (clk),
-    .enable (out_valid | m_axis_tvalid | reset_early | rst),
+    .enable (out_valid | m_axis_tvalid | ~rst_n),
     .scan_en (scan_en),
     .gated_clk (out_clk)
   );

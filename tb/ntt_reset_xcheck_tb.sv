@@ -39,16 +39,27 @@ module ntt_reset_xcheck_tb;
     end
     $display("reset held for %0d cycles from an unknown state", reset_cycles);
     rst_n = (reset_cycles == 0);
-    repeat (reset_cycles) @(posedge clk);
-    #0.5 rst_n = 1'b1;
     unknown_cycles = 0;
+
+    // from the first edge in reset, the ports must be known and idle
+    repeat (reset_cycles) begin
+      @(posedge clk);
+      #0.5;
+      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata})
+          || s_axis_tready || m_axis_tvalid || (m_axis_tdata != '0) || (m_axis_tuser != '0) || m_axis_tlast) begin
+        $display("cycle in reset with an unknown or active port: s_axis_tready %b m_axis_tvalid %b m_axis_tuser %b m_axis_tlast %b",
+                 s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast);
+        unknown_cycles++;
+      end
+    end
+    rst_n = 1'b1;
     repeat (200) begin
       @(negedge clk);
       if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata, scan_out})) begin
         unknown_cycles++;
       end
     end
-    $display("cycles with an unknown control output after reset: %0d of 200", unknown_cycles);
+    $display("cycles in or after reset with an unknown control output: %0d of %0d", unknown_cycles, reset_cycles + 200);
     if (unknown_cycles != 0) begin
       $error("RESET CHECK FAIL");
     end
