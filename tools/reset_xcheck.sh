@@ -6,11 +6,22 @@ cd "$(dirname "$0")/.."
 out=${OUT:-build/reset_xcheck}
 mkdir -p "$out"
 
-# RTL by default; NETLIST=path checks a netlist with the kit's cell models
+# RTL by default; NETLIST=path checks a netlist with the kit's RVT cell models,
+# copied at run time as LVT and SLVT twins, which the kit does not ship
+if [ -n "${NETLIST:-}" ]; then
+  mkdir -p "$out/models"
+  for source in "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; do
+    name=$(basename "$source")
+    cp "$source" "$out/models/$name"
+    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$source" > "$out/models/${name/RVT/LVT}"
+    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$source" > "$out/models/${name/RVT/SLVT}"
+  done
+fi
 {
   if [ -n "${NETLIST:-}" ]; then
     echo "$NETLIST"
-    ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/*.v
+    ls "$out"/models/*.v
+    echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v"
   else
     python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
   fi
