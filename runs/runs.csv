@@ -11,3 +11,4 @@ route-3,final,20.9,0.0,6.9,121,0,5773
 route-4,final,21.0,0.0,6.9,63,0,5841
 route-5,final,12.7,0.0,6.3,37,0,5918
 power-1,power,,,,,,
+signoff-1,signoff,29.1,0.0,10.1,,0,5920
