@@ -12,3 +12,4 @@ route-4,final,21.0,0.0,6.9,63,0,5841
 route-5,final,12.7,0.0,6.3,37,0,5918
 power-1,power,,,,,,
 signoff-1,signoff,29.1,0.0,10.1,,0,5920
+signoff-2,signoff,20.1,0.0,9.5,,0,5882
