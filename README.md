@@ -6,33 +6,43 @@ BabyBear field (p = 2^31 - 2^27 + 1) on tiles of four 512-point columns, in
 three radix-8 passes, and streams them between two 128-bit AXI4-Stream ports.
 This repository takes it from SystemVerilog RTL to a hard macro,
 `ntt_engine`, in ASAP7 at 937.5 ps (1.0667 GHz): ten 256x64 SRAMs and about
-35,000 placed cells in a 193.5 x 121.0 um block.
+39,000 placed cells in a 193.536 x 120.960 um block.
 
 ![Placement of ntt_engine: SRAM rows on the north and south edges, datapath in the central band](doc/images/layout.png)
 
-*Cells of run `route-2` (red) and the ten SRAMs; ingress on the west edge,
+*Cells (red) and the ten SRAMs of run `signoff-2`; ingress on the west edge,
 egress on the east edge.*
 
-The block is **not signed off yet**. The table gives each target of the
-specification with the figure measured so far and the run that measured it.
+The block is **signed off**: run `signoff-2`, a `make signoff` from a fresh
+clone at commit 614c91f, gave `SIGNOFF PASS` at every check, and all six of
+the project's own sign-off scripts passed. The table gives each target of the
+specification against its figure in that run.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock, slow corner setup | 937.5 ps, WNS >= 0 | +25.5 ps after routing | `route-2` (sign-off timing group) |
-| Hold, fast corner | >= 0 | +6.7 ps after routing | `route-2` (sign-off timing group) |
-| Tile period | 6400 / 4 = 1600 cycles | 1536 cycles | bench `test=workload` |
-| Tile latency, gap-free | <= 2200 cycles, equal for every tile | 2081 cycles, spread 0 | bench `test=workload` |
-| Starting utilization | 53% | 53.0% | `place-3` |
-| SLVT share of cells | <= 25% | 13.7% synthesized, 8.9% routed | `first-synthesis`, `route-2` |
-| Flops behind clock gates | >= 92% | 95.0% | `first-synthesis` |
-| Static IR drop | <= 2% per rail | not measured yet | |
-| Idle / full-load standard-cell power | <= 16% | not measured yet | |
-| Half-load / full-load standard-cell power | <= 60% | not measured yet | |
-| Placed cells | about 50,000 | 34,964 | `place-3` |
+| Target | Limit | Measured in `signoff-2` |
+|---|---|---|
+| Setup, slow corner (SS, 0.63 V, 100 C, 5% OCV), both modes | >= 0 at 937.5 ps, 28 ps uncertainty | +20.1 ps |
+| Hold, fast and slow corners, both modes | >= 0, 8 ps uncertainty | +9.5 ps |
+| Tile period | 6400 / 4 = 1600 cycles | 1536 cycles |
+| Tile latency, gap-free | <= 2200 cycles, equal for every tile | 2081 cycles, spread 0 |
+| Starting utilization | 53% | 52.9% |
+| SLVT share of cells | <= 25% | 10.8% |
+| Flops behind clock gates | >= 92% | 95.0% |
+| Static IR drop, each rail, 3 mW a macro | <= 2% | 1.31% (estimate) |
+| Idle / full-load standard-cell power | <= 16% | 7.0% (1.86 of 26.75 mW) |
+| Half-load / full-load standard-cell power | <= 60% | 54.5% (14.58 of 26.75 mW) |
+| Placed cells | about 50,000 | 39,001 |
 
 Run records are in [runs/](runs/), with the table of all runs in
-`runs/runs.csv`. The bench figures come from `signoff run --only bench` at the
-commit that settled the held-header echo.
+`runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
+Timing through the SRAMs and the IR drop rest on the SRAM's single Liberty
+view and the specification's 3 mW a macro, so they are estimates. Glitch
+power is not counted, since activity comes from zero-delay simulation.
+
+**RTL freeze.** The RTL is frozen at commit 81a4b47. The outline that 53%
+starting utilization at aspect 1.6 gives, from the first synthesis (run
+`first-synthesis`, derived in `runs/floorplan.rst`), is a die of 193.536 x
+120.960 um with the core 1.08 um inside it. Later changes go in as ECOs on
+the routed database.
 
 ## Documents
 
@@ -88,12 +98,17 @@ full build.
 
 ## Open items
 
-Every miss of sign-off stands in `signoff/pending` with its figure. Known
-weaknesses of the verification:
+No sign-off item is open, so there is no `signoff/pending` or `tb/pending`. Known weaknesses
+of the verification:
 
-- Two mutants of the last mutant run survive, and both are equivalent by
-  reasoning: an extra capture enable of output staging whose slots are
-  overwritten before they are read (`ntt_output_staging.sv`, `count[1]`
-  stuck at 1), and the packet flag update in cycles without a payload beat,
-  which no port reads (`ntt_ingress.sv`, `beat_payload` stuck at 1).
-- The RTL is built for four lanes only; `LANES` = 2 is not implemented.
+- Two mutants survive, and both are equivalent by reasoning
+  (`runs/verification-1.rst`): an extra capture enable of output staging
+  whose slots are overwritten before they are read, and the packet flag
+  update in cycles without a payload beat, which no port reads.
+- The routed netlist's equality with the RTL is a proof except for 731 of
+  20,938 compare points in the lane multipliers' partial products, which rest
+  on 20,000 random cycles; scan outputs are compared in functional mode only.
+- The RTL is built for four lanes only; `LANES` = 2 is not implemented
+  (`runs/lanes.rst`).
+- The IR drop is fed over the block's own M9 straps; the accelerator's bump
+  places were not given.
