@@ -10,7 +10,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/views/``:
+``build/flow/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Views
    * - Abstract
      - ``ntt_engine.lef``
    * - Timing, one file a corner
-     - ``ntt_engine_SS.lib``, ``ntt_engine_FF.lib``
+     - ``ntt_engine_slow.lib``, ``ntt_engine_typical.lib``, ``ntt_engine_fast.lib``
    * - Scan-inserted netlist
      - ``ntt_engine.v``
    * - Parasitics
@@ -40,8 +40,8 @@ Placement and pins
 Place the macro with its ingress edge (west) towards the memory controller
 and its egress edge (east) towards the hash engine. ``s_axis_*``, ``rst_n``,
 ``scan_en`` and ``scan_in`` are on the west edge, with ``clk`` at its middle.
-``m_axis_*`` and ``scan_out`` are on the east edge. Every signal pin is on a
-layer from M2 to M7. Do not route over the macro on M1 to M7.
+``m_axis_*`` and ``scan_out`` are on the east edge. Every signal pin is on M4.
+Do not route over the macro on M1 to M7.
 
 Power
 -----
@@ -82,7 +82,10 @@ driver is ``BUFx2_ASAP7_75t_R`` and the load 5 fF.
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Every flop is a scan
-flop. The kit's scan flop has only an inverted output, so a chain may invert
-the shifted data; the chain lengths and the inversion of each chain are
-written beside the netlist by the flow.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 835 or 836 flops
+each, and every flop is a scan flop. The kit's scan flop has only an inverted
+output, so a chain with an odd number of flops returns its data inverted:
+chains 0, 2, 4 and 6 invert, and 1, 3, 5 and 7 do not. ``make scan-check``
+shifts a pattern through every chain of the routed netlist and writes each
+chain's length, inversion, first and last flop to
+``build/own/scan/scan_shift.json``. ``scan_out`` is 0 while ``scan_en`` is 0.

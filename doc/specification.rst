@@ -212,6 +212,13 @@ the flops'. Pipeline stages of the multipliers and the butterfly load only
 in cycles that carry work, so the arithmetic holds its operands in the idle
 multiplier slot and while the engine loads tables or idles.
 
+The gates form one level, each on the free clock. Unit gates near the clock
+root, ahead of these bank gates, were left out, because without them the
+standard-cell power at idle is already 7.0% of full load (run ``signoff-2``)
+against a limit of 16%, and a gate ahead of a gate only adds insertion delay
+to the enable paths. At least 92% of the flops must be behind a gate; the
+routed block has 95.0%.
+
 No flop with a reset sits behind a clock gate. Control flops (stage counters,
 valid chains, the ingress state) run on the free clock and take the reset
 directly. Gated banks hold data only, and every output that could show a
