@@ -14,7 +14,7 @@ This repository takes it from SystemVerilog RTL to a hard macro,
 egress on the east edge.*
 
 The block is **signed off**: run `signoff-2`, a `make signoff` from a fresh
-clone at commit 614c91f, gave `SIGNOFF PASS` at every check, and all six of
+clone at commit 39c91cd, gave `SIGNOFF PASS` at every check, and all six of
 the project's own sign-off scripts passed. The table gives each target of the
 specification against its figure in that run.
 
@@ -38,7 +38,7 @@ Timing through the SRAMs and the IR drop rest on the SRAM's single Liberty
 view and the specification's 3 mW a macro, so they are estimates. Glitch
 power is not counted, since activity comes from zero-delay simulation.
 
-**RTL freeze.** The RTL is frozen at commit 81a4b47. The outline that 53%
+**RTL freeze.** The RTL is frozen at commit 91a1acb. The outline that 53%
 starting utilization at aspect 1.6 gives, from the first synthesis (run
 `first-synthesis`, derived in `runs/floorplan.rst`), is a die of 193.536 x
 120.960 um with the core 1.08 um inside it. Later changes go in as ECOs on
