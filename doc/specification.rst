@@ -4,7 +4,7 @@ Hutchinsonite-NTT specification
 Hutchinsonite-NTT is a batched number-theoretic transform engine for a STARK
 proof accelerator, which carries sixteen copies of it. Each copy is the hard
 macro ``ntt_engine`` in ASAP7, closed flat at a clock of 937.5 ps (1.0667 GHz),
-with about 50,000 placed cells and ten 256x64 SRAM macros. It transforms
+with about 39,000 placed cells and ten 256x64 SRAM macros. It transforms
 tiles of four 512-point columns over the BabyBear field in three radix-8
 passes, one tile every 1536 cycles. What the engine does at its ports is
 specified in the interface specification (*Hutchinsonite-NTT interface*),
@@ -61,6 +61,12 @@ The SRAMs are reached only through ``ntt_sram`` and the clock gates only
 through ``ntt_clock_gate``. The parameter ``LANES`` in ``ntt_pkg`` is 4. The
 schedule below is written for four lanes, and the RTL is built for that
 value alone.
+
+The planned size was about 50,000 placed cells until the first synthesis, and
+is now about 39,000. Four lanes is already the top of the lane range, and the
+lane multipliers and the butterfly came out smaller than first estimated
+(3,155 and 9,986 cells against 5,500 and 13,000). No logic is added to reach
+the old figure.
 
 Arithmetic
 ----------

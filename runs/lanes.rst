@@ -32,4 +32,5 @@ size.
 
 The design is smaller than the plan's 54,000 cells mainly because each lane
 multiplier came to 3,155 cells against 5,500 planned, and the butterfly to
-9,986 against 13,000. No logic was added to reach the planned size.
+9,986 against 13,000. No logic was added to reach the planned size, which
+was then corrected to about 39,000 placed cells.

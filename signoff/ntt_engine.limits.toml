@@ -5,8 +5,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; this is a ceiling at twice that.
-cells = 100000
+# Planned size: about 39,000 placed cells at four lanes, as the first synthesis
+# measured it; this is a ceiling at twice that.
+cells = 78000
 
 [limits]
 ir_drop_pct = 2
@@ -37,6 +38,12 @@ uncertainty_ns = [0.008, 0.028]
 name = ["s_axis_*", "rst_n", "scan_en", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.420]
+
+# Ingress ready goes back to the memory controller: the ingress budget.
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.420]
 
 # Egress to the hash engine; the scan outputs share its budget.
 [[timing.port]]
@@ -78,3 +85,9 @@ max = 0
 figure = "latency_run_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 53% starting utilization at aspect 1.6 gives a
+# die of 193.536 x 120.960 um.
+[[goal]]
+figure = "die_area_um2"
+max = 23410.2

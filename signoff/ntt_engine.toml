@@ -22,14 +22,6 @@ name = "shift"
 sdc = ["constraints/ntt_engine.sdc"]
 vars = { mode = "shift" }
 
-# The ready output of the ingress handshake has no budget of its own in the
-# limits; it goes back to the memory controller, so it takes the 420 ps budget
-# of the ingress interface.
-[[timing.port]]
-name = "s_axis_tready"
-modes = ["func"]
-output_ns = [0.0, 0.420]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
