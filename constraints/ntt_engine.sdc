@@ -27,6 +27,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
+# Limit the slew on clock pins
+# 75 ps at the slow corner keeps the typical corner near 48 ps, below the 60 ps
+# that sign-off allows there. The figure is derived in the specification.
+set_max_transition -clock_path 75 [get_clocks clk]
+
 # Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
