@@ -5,3 +5,10 @@ OPENROAD_EXE := $(shell command -v laypnr)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE = NUM_CORES=$(THREADS) gatesyn $(SYNTH_SCRIPT)
 EQUIVALENCE = THREADS=$(THREADS) bash tools/eqcheck.sh
+
+# Skew target of the clock plan, for the tree builder
+CLOCK_TREE_OPTIONS := -max_skew 25
+
+# Simulation (poppy) of the unit benches, the scan shift and the reset check;
+# scripts run outside make take the same wrapper by default
+export SIMULATE := $(CURDIR)/tools/simulate.sh
