@@ -19,20 +19,23 @@ NETLIST := $(BUILD)/synth/ntt_engine.synth.v
 # overwrites DONT_USE_CELLS from its own list, which bars the scan flops. The
 # list here keeps the platform's bar on the small xp sizes but frees the HB
 # delay cells, which take a fraction of the hold buffers on the scan paths.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
 FLOW_VARIABLES := \
   WORK_HOME=$(CURDIR)/$(BUILD) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
   NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
-  DONT_USE_CELLS='*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*'
+  CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' \
+  DONT_USE_CELLS='$(DONT_USE)'
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_VARIABLES)
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
-CTS_INPUTS := flow/post_cts.tcl
+CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/shift_view.tcl
+ECO_INPUTS := flow/eco.tcl flow/setrc.tcl flow/shift_view.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route final gds views signoff ci-flow check-flow check-floorplan check-floorplan-final equivalence early clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow check-flow check-floorplan check-floorplan-final equivalence early clean FORCE
 all: place
 
 # Synthesis
@@ -90,10 +93,26 @@ $(BUILD)/cts_slow.def: $(RESULTS)/4_cts.odb flow/report.tcl
 
 cts: $(BUILD)/cts_slow.def
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(FLOW) do-route
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
+	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+
+# ECO on the routed block: the last fixes, with the touched nets routed again
+FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+$(BUILD)/eco.stamp: $(BUILD)/cts.stamp FORCE
+	@$(STAMP) $@ $(BUILD)/cts.stamp $(ECO_INPUTS)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
+	@echo "== ECO: $(BUILD)"
+	ROUTED_DB=$(RESULTS)/5_3_fillcell.odb ECO_DB=$@ OUT=$(BUILD)/eco CONSTRAINTS=$(SDC) \
+	  HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk) \
+	  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+	  $(FLOW_TCL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+	@cat $(BUILD)/eco.summary
+
+eco: $(RESULTS)/5_route.odb
 
 # Final database, GDS and the files that sign-off reads
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -51,6 +51,16 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
+# The plan (specification, Clock tree) places the bank gates, the trunk and the
+# root before the tree is built. The tree takes LVT buffers only, no inverters
+# or delay cells, in clusters of at most 32 sinks within 25 um, and its nets get
+# the project's own routing rule after it.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 25 $(CLOCK_TREE_OPTIONS)
+
 # Port budgets follow the built tree, so the constraints are read again after it
 # with the tree marked as built, before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,8 @@
 # After the clock tree
 
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir clock_nets.tcl]
+
 # Read the constraints again with the tree built, so that port budgets count from
 # the registers' mean clock arrival, then repair timing
 set ::clock_tree_built 1
@@ -7,13 +10,12 @@ source $::env(CONSTRAINTS)
 repair_design -case_ports -slew_margin 20
 repair_timing_helper
 
-# Repair hold in the shift mode too, then return to the functional constraints.
-# The timer passes no edge through a clock gate whose test pin is held at 1, so
-# here it sees only the ungated flops. The scan paths of the others were
-# repaired above, as the functional mode times the scan inputs as well.
+# Repair hold in the shift mode too, in the view that passes the clock through
+# the gates, then return to the functional constraints
 set ::mode shift
 source $::env(CONSTRAINTS)
-repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+source [file join $flow_dir shift_view.tcl]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::mode func
 source $::env(CONSTRAINTS)
 

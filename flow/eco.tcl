@@ -1,0 +1,137 @@
+# Routed block ECO
+
+# Time the routed block with extracted parasitics at both corners, fix what
+# routing left (slew, capacitance, setup, hold in both modes), reroute the nets
+# that the fixes touched, and write the database that the final stage reads.
+# A block that meets every check is written unchanged.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+set libs $platform/lib/NLDM
+set out $::env(OUT)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Read both corners and the routed database
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach file [list \
+      asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+      asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
+      asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib] {
+      read_liberty -corner $corner $libs/$file
+    }
+  }
+  read_liberty -corner $corner $libs/fakeram_256x64.lib
+}
+read_db $::env(ROUTED_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setrc.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc read_mode {mode} {
+  set ::mode $mode
+  read_sdc $::env(CONSTRAINTS)
+  if {$mode eq "shift"} {
+    source [file join [file dirname [info script]] shift_view.tcl]
+  }
+}
+
+proc measure {label} {
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  read_mode shift
+  set shift_hold [sta::worst_slack -min]
+  read_mode func
+  set figures [dict create \
+    setup_wns_ps [sta::worst_slack -max] \
+    setup_tns_ps [sta::total_negative_slack -max] \
+    hold_wns_ps [sta::worst_slack -min] \
+    shift_hold_wns_ps $shift_hold \
+    slew_violations [sta::max_slew_violation_count] \
+    capacitance_violations [sta::max_capacitance_violation_count]]
+  dict for {name value} $figures {
+    puts [format "eco: %s %s %.1f" $label $name $value]
+  }
+  return $figures
+}
+
+# Keep a record of every cell
+proc cell_record {block} {
+  set record [dict create]
+  foreach inst [$block getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $record
+}
+
+# Measure what routing left
+set before [measure before]
+set open [expr {[dict get $before setup_wns_ps] < 0 || [dict get $before hold_wns_ps] < 0 ||
+  [dict get $before shift_hold_wns_ps] < 0 || [dict get $before slew_violations] > 0 ||
+  [dict get $before capacitance_violations] > 0}]
+
+set inserted 0
+set resized 0
+set rerouted 0
+if {$open} {
+  # Repair on the routed block, with the fill taken out
+  remove_fillers
+  set old [cell_record $block]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -hold_margin $hold_margin
+  read_mode shift
+  repair_timing -hold -hold_margin $hold_margin
+  read_mode func
+  detailed_placement
+
+  # Take the wires off every net of a new, resized or moved cell
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $old $name]} {
+      incr inserted
+    } elseif {[dict get $old $name] ne $now} {
+      incr resized
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set rerouted [dict size $touched]
+  global_route -end_incremental
+  detailed_route -output_drc $out.drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# Measure again and write the database
+set after [expr {$open ? [measure after] : $before}]
+write_db $::env(ECO_DB)
+
+set summary [open $out.summary w]
+puts $summary "changed [expr {$open ? "yes" : "none"}]"
+puts $summary "cells_inserted $inserted"
+puts $summary "cells_resized_or_moved $resized"
+puts $summary "nets_rerouted $rerouted"
+dict for {name value} $before {
+  puts $summary [format "before_%s %.1f" $name $value]
+}
+dict for {name value} $after {
+  puts $summary [format "after_%s %.1f" $name $value]
+}
+close $summary
+puts "eco: [expr {$open ? "$inserted cells inserted, $resized resized or moved, $rerouted nets rerouted" : "nothing to fix, database unchanged"}]"
