@@ -14,6 +14,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 CHAINS = 8
+SIMULATE = os.environ.get("SIMULATE") or str(ROOT / "tools/simulate.sh")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 STATEMENT = re.compile(r"^\s*(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
@@ -208,18 +209,14 @@ def simulate(netlist, chains, margin, seed, scratch, out):
 
     sources = kit_models(scratch / "models") + [ROOT / "tb/models/fakeram_256x64.v", netlist,
                                                 ROOT / "signoff/scripts/scan_shift_tb.sv"]
-    binary = scratch / "scan_shift.vvp"
-    say(f"compiling the netlist with the kit's cell models ({len(sources)} files)")
-    with open(out / "compile.log", "w") as log:
-        status = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(binary)]
-                                + [str(source) for source in sources], stdout=log, stderr=subprocess.STDOUT)
-    if status.returncode != 0:
-        raise Failure(f"the simulator did not compile the netlist, see {out / 'compile.log'}")
-
-    say(f"shifting {cycles} cycles at 10 ns with scan_en at 1")
+    say(f"simulating the netlist with the kit's cell models ({len(sources)} files), "
+        f"{cycles} cycles at 10 ns with scan_en at 1")
     with open(out / "shift.log", "w") as log:
-        subprocess.run(["vvp", "-n", str(binary), f"+pattern={pattern_file}", f"+cycles={cycles}"],
-                       stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
+        status = subprocess.run([SIMULATE, "--top", "scan_shift_tb", "--gates"] + [str(source) for source in sources]
+                                + [f"+pattern={pattern_file.absolute()}", f"+cycles={cycles}"],
+                                stdout=log, stderr=subprocess.STDOUT, cwd=ROOT).returncode
+    if status != 0:
+        raise Failure(f"the simulation ended with status {status}, see {out / 'shift.log'}")
     text = (out / "shift.log").read_text()
     if "SHIFT DONE" not in text:
         raise Failure(f"the shift run did not finish, see {out / 'shift.log'}")
@@ -266,9 +263,8 @@ def main():
     scratch = pathlib.Path(args.scratch)
     if not netlist.is_file():
         raise Failure(f"{netlist} is missing")
-    for tool in ("iverilog", "vvp"):
-        if not shutil.which(tool):
-            raise Failure(f"{tool} is not on PATH")
+    if not os.access(SIMULATE, os.X_OK):
+        raise Failure(f"the simulator wrapper {SIMULATE} is missing")
     out.mkdir(parents=True, exist_ok=True)
     scratch.mkdir(parents=True, exist_ok=True)
 

@@ -1,13 +1,11 @@
 #!/usr/bin/env bash
 # Arithmetic unit benches
-#
-# Usage: tests/unit/run.sh [bench..]   (default: all)
-# Builds go to $UNIT_BUILD, by default build/unit under the repository root.
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${UNIT_BUILD:-$root/build/unit}
+simulate=${SIMULATE:-$root/tools/simulate.sh}
+logs=${UNIT_BUILD:-$root/build/unit}
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
   benches=(mod_add_sub constant_multiplier lane_multiplier butterfly)
@@ -26,23 +24,20 @@ sources=(
   rtl/ntt_butterfly.sv
 )
 
-mkdir -p "$build" || exit 1
+mkdir -p "$logs" || exit 1
 failed=0
 cd "$root" || exit 1
 for bench in "${benches[@]}"; do
   top=ntt_${bench}_tb
-  echo "== $bench: building"
-  if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-      --top-module "$top" -Mdir "$build/$bench" "${sources[@]}" "tests/unit/$top.sv" > "$build/$bench.build.log" 2>&1; then
-    echo "== $bench: build failed, see $build/$bench.build.log"
-    failed=1
-    continue
-  fi
+  log=$logs/$bench.log
 
-  echo "== $bench: running"
-  "$build/$bench/V$top" | grep -v '^- ' | tee "$build/$bench.log"
-  if [ "$(grep -c 'BENCH FAIL' "$build/$bench.log")" -ne 0 ] || [ "$(tail -n 1 "$build/$bench.log")" != "BENCH PASS" ]; then
-    echo "== $bench: FAILED"
+  # Compile and run; the bench's last line gives the verdict
+  echo "== $bench: simulating"
+  "$simulate" --top "$top" --timescale 1ns/1ps "${sources[@]}" "tests/unit/$top.sv" > "$log" 2>&1
+  status=$?
+  cat "$log"
+  if [ $status -ne 0 ] || grep -q 'BENCH FAIL' "$log" || [ "$(tail -n 1 "$log")" != "BENCH PASS" ]; then
+    echo "== $bench: FAILED (exit status $status, see $log)"
     failed=1
   else
     echo "== $bench: passed"
