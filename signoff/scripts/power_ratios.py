@@ -165,6 +165,7 @@ def window_activity(raw, saif, length_ps):
     whole simulated time as DURATION and as part of every T0, so both are
     rewritten to the window's length.
     """
+    need(raw)
     with open(raw) as source, open(saif, "w") as target:
         for line in source:
             if line.startswith("(DURATION"):
@@ -180,6 +181,8 @@ def window_activity(raw, saif, length_ps):
 def check_activity(name, saif, cycles, period_ps):
     """Hold an activity file to its run's window: its duration and the clock's toggles."""
     expected_ps = round(cycles * period_ps)
+    if pathlib.Path(saif).stat().st_size == 0:
+        raise Failure(f"{name}: {saif} is empty")
     duration = None
     path = []
     clock_toggles = None
@@ -196,7 +199,9 @@ def check_activity(name, saif, cycles, period_ps):
                 path.pop()
             elif path == SCOPE.split("/") + ["NET"] and stripped.startswith("(clk "):
                 clock_toggles = int(re.search(r"\(TC (\d+)\)", stripped).group(1))
-    if duration is None or abs(duration - expected_ps) > 1:
+    if duration is None:
+        raise Failure(f"{name}: {saif} has no DURATION")
+    if abs(duration - expected_ps) > 1:
         raise Failure(f"{name}: {saif} lasts {duration} ps, the window {expected_ps} ps")
     if clock_toggles is None or abs(clock_toggles - 2 * cycles) > 2:
         raise Failure(f"{name}: clk toggles {clock_toggles} times in {saif}, expected {2 * cycles}")
