@@ -30,13 +30,21 @@ step arithmetic_units bash tests/unit/run.sh
 # sign-off's function checks on the RTL and the bench
 step signoff_function bash -c 'signoff run signoff/ntt_engine.toml --only lock,design,bench,goals,coverage,mutants --out build/ci/signoff | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
 
-# own checks
+# own checks, and each on a bad input
 step reset_xcheck bash tools/reset_xcheck.sh
-step netlist_figures_fails_on_bad_input bash -c '! python3 signoff/scripts/netlist_figures.py tests/cases/own/ungated.v'
+step reset_xcheck_fails_on_unreset_flop bash tests/cases/own/expect_fail.sh unreset_flop
+step netlist_figures_fails_on_bad_input bash tests/cases/own/expect_fail.sh ungated
+step power_ratios_fails_on_missing_activity bash tests/cases/own/expect_fail.sh missing_activity
 
 # flow through global placement, its checks, equivalence and the early sign-off run
+flow=build/flow${RUN:+/$RUN}
 step flow make ci-flow
-step netlist_figures bash -c 'python3 signoff/scripts/netlist_figures.py build/flow/synth/ntt_engine.synth.v'
+step netlist_figures python3 signoff/scripts/netlist_figures.py "$flow/synth/ntt_engine.synth.v"
+step floorplan_fails_on_sram_off_row bash tests/cases/own/expect_fail.sh sram_off_row
+step floorplan_fails_on_pin_off_edge bash tests/cases/own/expect_fail.sh pin_off_edge
+step flow_check_fails_on_unknown_port bash tests/cases/own/expect_fail.sh unknown_port
+step scan_shift python3 signoff/scripts/scan_shift.py --netlist "$flow/placed.v" --out build/ci/scan --scratch build/ci/scan/work
+step scan_shift_fails_on_cut_chain bash tests/cases/own/expect_fail.sh cut_chain
 step equivalence make equivalence
 step early bash -c 'make --no-print-directory early | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
 

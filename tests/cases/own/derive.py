@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Bad layouts and netlists for the own checks, derived from the build."""
+
+import argparse
+import re
+import sys
+
+# SRAM A1 of the north row, and an ingress port of the west edge
+SRAM = r"u_data_buffer.g_set\[0\].g_bank\[1\].u_sram.u_ram"
+SRAM_DROP_UM = 10.8
+PORT = "s_axis_tdata[0]"
+
+
+def fail(message):
+    print(f"derive: {message}")
+    sys.exit(1)
+
+
+def sram_off_row(text):
+    pattern = re.compile(r"^(\s*- " + re.escape(SRAM) + r" fakeram_256x64 \+ \w+ \( )(-?\d+) (-?\d+)( \) \w+ ;)$", re.M)
+    match = pattern.search(text)
+    if not match:
+        fail(f"no placed SRAM {SRAM}")
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    y = int(match.group(3)) - round(SRAM_DROP_UM * units)
+    print(f"derive: {SRAM} moved from y {int(match.group(3)) / units:.3f} to {y / units:.3f} um")
+    return text[:match.start()] + f"{match.group(1)}{match.group(2)} {y}{match.group(4)}" + text[match.end():]
+
+
+def pin_off_edge(text):
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    pattern = re.compile(r"^(\s*- " + re.escape(PORT) + r" \+ NET .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \w+ ;)$",
+                         re.M | re.S)
+    match = pattern.search(text)
+    if not die or not match:
+        fail(f"no die area or no placed pin {PORT}")
+
+    # Mirror the pin's origin to the other side of the die
+    x = int(die.group(1)) + int(die.group(3)) - int(match.group(2))
+    print(f"derive: {PORT} moved from x {match.group(2)} to {x}")
+    return text[:match.start()] + f"{match.group(1)}{x} {match.group(3)}{match.group(4)}" + text[match.end():]
+
+
+def cut_chain(text):
+    # Tie the scan input of the first scan flop low, which cuts its chain in two
+    match = re.search(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\(.*?(\.SI\(\s*(\\\S+ |[\w\[\]]+)\s*\))", text, re.M | re.S)
+    if not match:
+        fail("no scan flop with a scan input")
+    print(f"derive: scan input of {match.group(1)} tied low, was {match.group(3).strip()}")
+    return text[:match.start(2)] + ".SI(1'b0)" + text[match.end(2):]
+
+
+def main():
+    kinds = {"sram-off-row": sram_off_row, "pin-off-edge": pin_off_edge, "cut-chain": cut_chain}
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=kinds)
+    parser.add_argument("source", help="placed DEF, or the netlist for cut-chain")
+    parser.add_argument("target")
+    arguments = parser.parse_args()
+    with open(arguments.source) as stream:
+        text = stream.read()
+    with open(arguments.target, "w") as stream:
+        stream.write(kinds[arguments.kind](text))
+
+
+if __name__ == "__main__":
+    main()

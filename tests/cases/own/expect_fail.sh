@@ -1,0 +1,77 @@
+#!/bin/bash
+# Own checks on bad inputs
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+case_name=${1:?name a case}
+own=tests/cases/own
+build=build/flow${RUN:+/$RUN}
+work=build/ci/own/$case_name
+rm -rf "$work"
+mkdir -p "$work"
+
+# Derive the bad input and run the check on it
+case $case_name in
+  ungated)
+    command=(python3 signoff/scripts/netlist_figures.py $own/ungated.v)
+    expected=('^FAIL: gated share$')
+    ;;
+  sram_off_row | pin_off_edge)
+    python3 $own/derive.py "${case_name//_/-}" "$build/placed.def" "$work/placed.def" || exit 1
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --netlist "$build/synth/ntt_engine.synth.v")
+    if [ "$case_name" = sram_off_row ]; then
+      expected=('^FAULT A1 on the north edge')
+    else
+      expected=('^FAULT ports on their edges \(1 misplaced: s_axis_tdata\[0\]\)')
+    fi
+    ;;
+  unknown_port)
+    # Report the placed database again with the bad constraints, into a folder of
+    # its own, so that the build's own report stays as it is
+    cat constraints/ntt_engine.sdc $own/unknown_port.sdc > "$work/ntt_engine.sdc"
+    results=$build/results/asap7/ntt_engine/base
+    command=(make --no-print-directory BUILD="$work" RESULTS="$results" SDC="$work/ntt_engine.sdc"
+             -o "$results/3_place.odb" check-flow)
+    expected=('^FAULT .*s_axis_tkeep' '^1 warnings in the constraints$')
+    ;;
+  cut_chain)
+    python3 $own/derive.py cut-chain "$build/placed.v" "$work/placed.v" || exit 1
+    command=(python3 signoff/scripts/scan_shift.py --netlist "$work/placed.v" --out "$work/scan" --scratch "$work/scratch")
+    expected=("SI traces to undriven net 1'b0" '^SCAN FAIL: [0-9]+ scan flops on no whole chain$')
+    ;;
+  unreset_flop)
+    patch -s -o - rtl/ntt_ingress.sv $own/ingress_mode_no_reset.patch > "$work/ntt_ingress.sv" || exit 1
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+      | sed "s#^rtl/ntt_ingress.sv\$#$work/ntt_ingress.sv#" > "$work/rtl.f"
+    command=(env RTL_FILES="$work/rtl.f" OUT="$work/reset" bash tools/reset_xcheck.sh)
+    expected=('never known: .*\.u_ingress\.mode$' '^RESET CHECK FAIL$')
+    ;;
+  missing_activity)
+    command=(python3 signoff/scripts/power_ratios.py --activity "idle=$own/missing.saif"
+             --out "$work/power" --scratch "$work/scratch")
+    expected=('^POWER FAIL: .*missing\.saif is missing$')
+    ;;
+  *)
+    echo "unknown case $case_name"
+    exit 1
+    ;;
+esac
+
+echo "$case_name: ${command[*]}"
+"${command[@]}" > "$work/check.log" 2>&1
+status=$?
+cat "$work/check.log"
+echo "$case_name: the check exited with status $status"
+
+# Pass only on a failure with the expected messages
+if [ $status -eq 0 ]; then
+  echo "$case_name: FAILED, the check passed its bad input"
+  exit 1
+fi
+for pattern in "${expected[@]}"; do
+  if ! grep -Eq -- "$pattern" "$work/check.log"; then
+    echo "$case_name: FAILED, the check failed without the message /$pattern/"
+    exit 1
+  fi
+done
+echo "$case_name: failed as expected"
