@@ -232,6 +232,93 @@ gated value is qualified by a reset control flop (``m_axis_tdata`` is cleared
 while ``m_axis_tvalid`` is 0). This replaces forcing every gate enable on
 during reset.
 
+Clock tree
+----------
+
+The clock tree follows the data flow of the block. ``flow/clock_tree.tcl``
+places the gates, the trunk and the root before the tree builder runs, and
+``flow/clock_nets.tcl`` gives the nets their routing rule after it. The
+figures measured on the routed block are in the record of run ``clock-1``
+under runs/.
+
+``clk`` enters at the middle of the west edge, at the height of the central
+band's middle line (60.48 um). A BUFx16f buffer (LVT) stands at the pin and
+drives the trunk, one straight run east along that line to the root buffer,
+also a BUFx16f, at the centre of the 6,695 register and SRAM clock pins
+(about 91 um from the west edge). The tree fans out from the root, so its
+longest branch is half the die width instead of the whole width. The trunk
+runs over the datapath in the band, between the SRAM rows, where no macro
+obstructs M4 to M7. Both trunk buffers are placed by the script and kept as
+placed, because the port's driver (a BUFx2 by the constraints) cannot drive
+an 89 um run within the slew limit.
+
+Below the root, the tree builder places the branch and leaf buffers. The
+SRAM clock pins lie on the pin edges that face the channels, and the tree
+takes them as ordinary sinks, so that each SRAM is balanced with the
+registers around it.
+
+Each of the 91 bank gates is moved to the middle of the flops that it
+clocks before the tree is built. Its gated subtree then starts inside the
+bank, and its own clock arrives earlier than its flops' by only that short
+subtree. The placer had left some gates next to their enable logic, up to
+70 um from their banks. The longer enable path that results is a flop to a
+gate within one cycle and has several hundred picoseconds to spare.
+
+.. list-table:: Clock plan
+   :header-rows: 1
+
+   * - Item
+     - Choice
+   * - Cells
+     - BUFx4, BUFx8, BUFx12f and BUFx16f in LVT, no inverters, no delay cells
+   * - Leaf clusters
+     - At most 32 sinks within 25 um
+   * - Slew at every clock pin
+     - At most 75 ps at the slow corner (``set_max_transition -clock_path``)
+   * - Skew, late arrivals at all register and SRAM clock pins
+     - 25 ps for the builder at placement, at most 40 ps at the slow corner
+       after routing
+   * - Insertion delay, clk pin to register
+     - At most 350 ps at the slow corner
+   * - Trunk and branch nets
+     - Rule ``clock_double``: twice the width and spacing on M4 to M7
+   * - Leaf nets
+     - Default rule
+   * - Clock routing layers
+     - M4 to M7, lower layers only to reach pins
+
+The tree uses buffers only, so every clock pin sees the same edge through the
+same kind of cell, and is balanced by cell size and wire alone, without delay
+cells. LVT gives sharper edges and less insertion delay than RVT, and does not
+count against the SLVT budget. A full cluster of 32 SDFH clock pins (0.45 fF
+each) and its wire comes to about 25 fF, which a BUFx12f (LVT) drives with a
+30 ps edge at the slow corner and a BUFx4 with 74 ps. The builder sizes each
+leaf between the two.
+
+The slew limit of 75 ps follows from the kit's tables. Clock buffer edges are
+about 1.55 times as slow at the slow corner as at the typical one (BUFx4 into
+23 fF: 91 ps against 57 ps), so 75 ps at the slow corner is about 48 ps at the
+typical corner, below the 60 ps that sign-off allows there. Between a 20 ps
+and a 75 ps clock edge, the clock-to-output delay of the SDFHx1 flop grows by
+about 16 ps at the slow corner, which the tree absorbs as long as the edges of
+neighbouring flops are alike.
+
+The skew target is 40 ps, 4.3% of the period. It stays below the 5% of the
+period (47 ps) that sign-off allows between a port register and the mean
+clock arrival. The builder balances against wire estimates at placement and
+is held to 25 ps there, since legalization and routing add to the spread.
+The insertion delay budget is 350 ps. The trunk costs about 80 ps (two
+buffers and 89 um of wire), and below the root at most five buffer levels of
+about 40 ps and one gate of about 50 ps come to 330 ps. The accelerator sees
+this delay at each of its sixteen copies of the block, and its own tree must
+match it.
+
+Trunk and branch nets are every clock net that drives no register pin. Twice
+the width halves their resistance, and twice the spacing halves their
+coupling to neighbouring signals. Leaf nets keep the default rule, so that
+they do not crowd pin access in the rows. Near pins, where the cuts of the
+wide rule do not fit, the router keeps the default width.
+
 Reset
 -----
 

@@ -96,6 +96,52 @@ foreach net [$block getNets] {
   }
 }
 
+# Measure the clock tree
+# Arrivals are the late ones at every register and SRAM clock pin of this
+# corner, without derates, and the tree is walked from the clock pin through
+# buffers and gates.
+set clock_figures {}
+if {$::clock_tree_built} {
+  unset_timing_derate
+  set arrivals {}
+  set tree_cells 0
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set gated [$inst findITerm GCLK]
+      if {$gated ne "NULL"} {
+        lappend nets [$gated getNet]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lappend arrivals [get_property $pin arrival_max_rise]
+      } else {
+        incr tree_cells
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  set clock_figures [list \
+    clock_sinks [llength $arrivals] \
+    clock_latency_min_ps [tcl::mathfunc::min {*}$arrivals] \
+    clock_latency_max_ps [tcl::mathfunc::max {*}$arrivals] \
+    clock_skew_ps [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+    clock_tree_cells $tree_cells \
+    hold_buffers $hold_buffers]
+}
+
 # Write the placed design
 write_def $out.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out.v
@@ -122,4 +168,7 @@ puts $summary "unconstrained_endpoints $unconstrained"
 puts $summary "other_constraint_gaps $constraint_gaps"
 puts $summary "illegal_macros $illegal_macros"
 puts $summary "unconnected_supplies $unconnected_supplies"
+foreach {name value} $clock_figures {
+  puts $summary [format "%s %.1f" $name $value]
+}
 close $summary
