@@ -28,7 +28,8 @@ step model python3 -m unittest discover -s model
 step arithmetic_units bash tests/unit/run.sh
 
 # sign-off's function checks on the RTL and the bench
-step signoff_function bash -c 'signoff run signoff/ntt_engine.toml --only lock,design,bench,goals,coverage,mutants --out build/ci/signoff | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
+# The goals wait for make signoff, since the die area goal needs the layout.
+step signoff_function bash -c 'signoff run signoff/ntt_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
 
 # own checks, and each on a bad input
 step reset_xcheck bash tools/reset_xcheck.sh
