@@ -1,8 +1,8 @@
 # Pin placement
 
 # Ingress goes on the west edge and egress on the east edge, both on M4 in bit
-# order from south to north. clk takes the middle of the west edge, and scan_in[i]
-# and scan_out[i] the middle of chain i's stripe, as chains run in horizontal stripes.
+# order from south to north. clk takes the middle of the west edge, scan_in[i]
+# the height of chain i's first flop and scan_out[i] that of its last.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -20,7 +20,8 @@ proc bus_bits {name width} {
   return $bits
 }
 
-# Spread the bus pins evenly, and put each special pin halfway between two of them
+# Spread the bus pins evenly, and put each special pin halfway between two of
+# them, in the free gap nearest its height
 proc place_edge {x bottom height names specials} {
   set layer M4
   set pitch [expr {$height / ([llength $names] + 1)}]
@@ -29,20 +30,53 @@ proc place_edge {x bottom height names specials} {
     place_pin -pin_name $name -layer $layer -location [list $x [expr {$bottom + $slot * $pitch}]] -force_to_die_boundary
     incr slot
   }
+  set gaps [llength $names]
+  set taken {}
   dict for {name y} $specials {
-    set half [expr {round(($y - $bottom) / $pitch - 0.5) + 0.5}]
-    place_pin -pin_name $name -layer $layer -location [list $x [expr {$bottom + $half * $pitch}]] -force_to_die_boundary
+    set wanted [expr {min(max(round(($y - $bottom) / $pitch - 0.5), 0), $gaps)}]
+    for {set step 0} {$step <= 2 * $gaps} {incr step} {
+      set gap [expr {$wanted + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      if {$gap >= 0 && $gap <= $gaps && $gap ni $taken} {
+        break
+      }
+    }
+    lappend taken $gap
+    place_pin -pin_name $name -layer $layer -location [list $x [expr {$bottom + ($gap + 0.5) * $pitch}]] -force_to_die_boundary
   }
 }
 
-# Pin scan ports and the clock
-set stripe [expr {$die_height / $chains}]
+# Find the cell that drives a net
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 931 "net [$net getName] has no driver"
+}
+
+proc height {inst dbu} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Pin the clock and the scan ports at the chain ends, which the stitching set
 set west_pinned [dict create clk [expr {$die_bottom + $die_height / 2}]]
 set east_pinned [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set y [expr {$die_bottom + ($chain + 0.5) * $stripe}]
-  dict set west_pinned "scan_in\[$chain\]" $y
-  dict set east_pinned "scan_out\[$chain\]" $y
+  set first ""
+  foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first [$iterm getInst]
+    }
+  }
+  if {$first eq ""} {
+    utl::error FLW 932 "scan_in\[$chain\] feeds no scan flop"
+  }
+  set gate [driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  set last [driver [[$gate findITerm A] getNet]]
+  dict set west_pinned "scan_in\[$chain\]" [height $first $dbu]
+  dict set east_pinned "scan_out\[$chain\]" [height $last $dbu]
 }
 
 # Place the west edge
