@@ -11,7 +11,7 @@ UTILIZATION = 0.53
 UTILIZATION_SLACK = 0.015
 ASPECT = 1.6
 CHAINS = 8
-CHAIN_SPREAD = 4
+CHAIN_SPREAD = 1
 CHANNEL = (9.0, 11.0)
 DENSITY = 0.60
 WEST = ("s_axis_", "rst_n", "scan_en", "scan_in", "clk")
@@ -114,6 +114,36 @@ def follow_chain(block, start_net):
         flops.append(stages[0].getName())
         net = stages[0].findITerm("QN").getNet()
     return flops, []
+
+
+def clock_branch(inst, known):
+    """The clock gate behind a flop's clock pin, or clk for the free clock.
+
+    The clock is followed back through the port buffer and the tree's buffers
+    and inverters. known maps the nets already traced to their branch.
+    """
+    net = inst.findITerm("CLK").getNet()
+    passed = []
+    branch = None
+    while net is not None and branch is None:
+        if net.getName() in known:
+            branch = known[net.getName()]
+            break
+        passed.append(net.getName())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if any(bterm.getName() == "clk" for bterm in net.getBTerms()):
+            branch = "clk"
+        elif len(drivers) != 1:
+            break
+        elif drivers[0].getMTerm().getName() == "GCLK":
+            branch = drivers[0].getInst().getName()
+        elif re.match(r"(BUF|INV|CKINV|HB)", drivers[0].getInst().getMaster().getName()):
+            net = drivers[0].getInst().findITerm("A").getNet()
+        else:
+            break
+    for name in passed:
+        known[name] = branch
+    return branch
 
 
 def main():
@@ -273,15 +303,31 @@ def main():
     check.expect(not plain, f"{len(plain)} flops without scan")
     chained = set()
     lengths = []
+    orders = []
     for chain in range(CHAINS):
         port = block.findBTerm(f"scan_in[{chain}]")
         members, ends = follow_chain(block, port.getNet()) if port and port.getNet() else ([], [])
         lengths.append(len(members))
+        orders.append(members)
         chained.update(members)
         outputs = [port for port in ends if port.startswith("scan_out")]
         check.expect(outputs == [f"scan_out[{chain}]"], f"chain {chain}: {len(members)} flops to {' '.join(outputs) or 'nothing'}")
     check.expect(len(chained) == len(flops), f"{len(chained)} of {len(flops)} scan flops chained")
     check.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD, f"chains within {max(lengths) - min(lengths)} flops")
+
+    # Count scan hops between clock branches. The flops of each clock gate, and each
+    # of the free clock's eight parts, run in one piece unless a chain ends inside
+    # it, so each piece after a chain's first adds at most one hop.
+    known = {}
+    branches = {inst.getName(): clock_branch(inst, known) for inst in block.getInsts()
+                if inst.getMaster().getName().startswith("SDFH")}
+    untraced = sorted(name for name, branch in branches.items() if branch is None)
+    check.expect(not untraced, f"{len(untraced)} scan flops with a clock from neither clk nor a clock gate"
+                 f"{': ' + ' '.join(untraced[:3]) if untraced else ''}")
+    gates = len(set(branches.values()) - {"clk", None})
+    hops = sum(branches.get(first) != branches.get(second) for members in orders for first, second in zip(members, members[1:]))
+    limit = gates + CHAINS - 1
+    check.expect(hops <= limit, f"{hops} scan hops between clock branches, at most {limit} for {gates} clock gates")
 
     print(f"{check.faults} faults")
     sys.exit(1 if check.faults else 0)
