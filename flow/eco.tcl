@@ -8,6 +8,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 set out $::env(OUT)
+set flow_dir [file dirname [info script]]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Read both corners and the routed database
@@ -31,11 +32,16 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setrc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Read a mode's constraints. The rules view is the functional mode with
+# scan_en free, because the timer passes no edge along a net held by case
+# analysis and would not see the slew on the scan enable tree.
 proc read_mode {mode} {
-  set ::mode $mode
+  set ::mode [expr {$mode eq "rules" ? "func" : $mode}]
   read_sdc $::env(CONSTRAINTS)
   if {$mode eq "shift"} {
-    source [file join [file dirname [info script]] shift_view.tcl]
+    source [file join $::flow_dir shift_view.tcl]
+  } elseif {$mode eq "rules"} {
+    unset_case_analysis [get_ports scan_en]
   }
 }
 
@@ -43,14 +49,17 @@ proc measure {label} {
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
   read_mode shift
   set shift_hold [sta::worst_slack -min]
+  read_mode rules
+  set slews [sta::max_slew_violation_count]
+  set capacitances [sta::max_capacitance_violation_count]
   read_mode func
   set figures [dict create \
     setup_wns_ps [sta::worst_slack -max] \
     setup_tns_ps [sta::total_negative_slack -max] \
     hold_wns_ps [sta::worst_slack -min] \
     shift_hold_wns_ps $shift_hold \
-    slew_violations [sta::max_slew_violation_count] \
-    capacitance_violations [sta::max_capacitance_violation_count]]
+    slew_violations $slews \
+    capacitance_violations $capacitances]
   dict for {name value} $figures {
     puts [format "eco: %s %s %.1f" $label $name $value]
   }
@@ -79,12 +88,24 @@ if {$open} {
   # Repair on the routed block, with the fill taken out
   remove_fillers
   set old [cell_record $block]
+  # Repair only what misses, so that a slew fix brings no hold padding
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -hold -hold_margin $hold_margin
-  read_mode shift
-  repair_timing -hold -hold_margin $hold_margin
-  read_mode func
+  if {[dict get $before slew_violations] > 0 || [dict get $before capacitance_violations] > 0} {
+    read_mode rules
+    repair_design
+    read_mode func
+  }
+  if {[dict get $before setup_wns_ps] < 0} {
+    repair_timing -setup
+  }
+  if {[dict get $before hold_wns_ps] < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  if {[dict get $before shift_hold_wns_ps] < 0} {
+    read_mode shift
+    repair_timing -hold -hold_margin $hold_margin
+    read_mode func
+  }
   detailed_placement
 
   # Take the wires off every net of a new, resized or moved cell
