@@ -91,7 +91,6 @@ The hold buffers rose, because the stripe chains cross from one branch to
 another at most hops and the new tree puts those branches at other
 arrivals. Ordering the chains by gate (``scan-order-1``) answers that.
 
-An experiment with the place-and-route tool's own clock tree repair on the routed
-block, to even out
-the tree after routing, made the skew worse (83 ps) and was undone by the
-tool itself; it is not part of the flow.
+An experiment with the place-and-route tool's own clock tree repair on the
+routed block, to even out the tree after routing, made the skew worse (83 ps)
+and was undone by the tool itself. It is not part of the flow.
