@@ -160,7 +160,7 @@ check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 # Own sign-off scripts on the routed block
 OWN := build/own$(if $(RUN),/$(RUN))
 OWN_WORK ?= $(OWN)/work
-.PHONY: power scan-check
+.PHONY: power scan-check clock-slew
 
 power: $(BUILD)/views/ntt_engine.lef
 	$(PYTHON) signoff/scripts/power_ratios.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
@@ -169,6 +169,10 @@ power: $(BUILD)/views/ntt_engine.lef
 scan-check: $(BUILD)/views/ntt_engine.lef
 	$(PYTHON) signoff/scripts/scan_shift.py --netlist $(BUILD)/views/ntt_engine.v --out $(OWN)/scan \
 	  --scratch $(OWN_WORK)/scan
+
+clock-slew: $(BUILD)/final/ntt_engine.gds
+	$(PYTHON) signoff/scripts/clock_slew.py --def $(BUILD)/final/ntt_engine.def --out $(OWN)/clock_slew \
+	  --scratch $(OWN_WORK)/clock_slew
 
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def
