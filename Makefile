@@ -137,13 +137,15 @@ gds: $(BUILD)/final/ntt_engine.gds
 
 # Hand-off views: abstract, a timing model for each corner, netlist, parasitics,
 # constraints of both modes and the GDS
-$(BUILD)/views/ntt_engine.lef: $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl $(SDC)
+$(BUILD)/views/ntt_engine.lef: $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/scan_chains.py $(SDC)
 	@echo "== views: $(BUILD)"
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \
 	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(BUILD)/views VIEW_CORNER=$$corner CONSTRAINTS=$(SDC) \
 	    $(FLOW_TCL) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || (tail -20 $(BUILD)/views/$$corner.log; exit 1); \
 	done
+	$(PYTHON) flow/scan_chains.py $(BUILD)/views/ntt_engine.v $(BUILD)/views/ntt_engine_scan_chains.csv \
+	  || (rm -f $@; exit 1)
 	cp $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.gds
 	ls $(BUILD)/views
 

@@ -29,6 +29,8 @@ Views
      - ``ntt_engine.spef``
    * - Constraints
      - ``ntt_engine_func.sdc``, ``ntt_engine_shift.sdc``
+   * - Scan chain order
+     - ``ntt_engine_scan_chains.csv``
 
 Each Liberty view is written in a session with one corner loaded, from
 constraints without ``set_driving_cell``, so that the fast view carries the
@@ -83,9 +85,34 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 835 or 836 flops
-each, and every flop is a scan flop. The kit's scan flop has only an inverted
-output, so a chain with an odd number of flops returns its data inverted:
-chains 0, 2, 4 and 6 invert, and 1, 3, 5 and 7 do not. ``make scan-check``
-shifts a pattern through every chain of the routed netlist and writes each
-chain's length, inversion, first and last flop to
-``build/own/scan/scan_shift.json``. ``scan_out`` is 0 while ``scan_en`` is 0.
+each, and every flop is a scan flop. Each chain shifts on the rising edge of
+``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
+
+The kit's scan flop has only an inverted output, so every stage inverts, and
+the flow may also put buffers or inverters on a hop. ``make views`` writes the
+order of each chain to ``ntt_engine_scan_chains.csv`` from the scan-inserted
+netlist, and fails if a chain does not reach its ``scan_out`` or a scan flop
+is on no chain. The file has one row for each flop, from ``scan_in`` to
+``scan_out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``chain``
+     - Chain index ``i``
+   * - ``position``
+     - 1 for the flop next to ``scan_in[i]``
+   * - ``instance``
+     - Flop instance, as named in ``ntt_engine.v`` without escapes
+   * - ``inverted``
+     - 1 where the flop holds the complement of the bit shifted in at
+       ``scan_in[i]``
+
+The last row of each chain names the port ``scan_out[i]`` in place of a flop.
+Its ``inverted`` column is 1 where the chain returns its data inverted. Which
+chains invert depends on how the build stitched them, so read it from the
+file. ``make scan-check`` shifts a pattern through every chain of the
+routed netlist and writes each chain's length, inversion, first and last flop
+to ``build/own/scan/scan_shift.json``.
