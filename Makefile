@@ -162,7 +162,7 @@ check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 # Own sign-off scripts on the routed block
 OWN := build/own$(if $(RUN),/$(RUN))
 OWN_WORK ?= $(OWN)/work
-.PHONY: power scan-check clock-slew
+.PHONY: power scan-check clock-slew check-views
 
 power: $(BUILD)/views/ntt_engine.lef
 	$(PYTHON) signoff/scripts/power_ratios.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
@@ -175,6 +175,12 @@ scan-check: $(BUILD)/views/ntt_engine.lef
 clock-slew: $(BUILD)/final/ntt_engine.gds
 	$(PYTHON) signoff/scripts/clock_slew.py --def $(BUILD)/final/ntt_engine.def --out $(OWN)/clock_slew \
 	  --scratch $(OWN_WORK)/clock_slew
+
+# Read the views back as an integrator does, against the layout and sign-off
+SIGNOFF_REPORT ?= build/signoff/ntt_engine/report.json
+check-views: $(BUILD)/views/ntt_engine.lef
+	$(PYTHON) flow/check_views.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
+	  --report $(SIGNOFF_REPORT) --out $(OWN)/views
 
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def

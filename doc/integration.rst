@@ -34,7 +34,45 @@ Views
 
 Each Liberty view is written in a session with one corner loaded, from
 constraints without ``set_driving_cell``, so that the fast view carries the
-fast clock-to-output times.
+fast clock-to-output times. The Liberty views describe functional mode only.
+The parasitics are extracted in the slow corner's session. The kit has a
+single set of extraction rules, so the same file serves all three corners.
+
+The setup and hold times of the Liberty views already include the block's 5%
+derates, but their clock-to-output times do not. Derate the macro's cell delays
+as you derate any cell (``set_timing_derate -cell_delay``, early 0.95 and late
+1.05). This derate acts on delays and leaves timing checks alone, so the
+clock-to-output times then match the flat block. Do not derate the macro's
+timing checks (``-cell_check``), because that would count the block's derates
+twice.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views in fresh OpenROAD sessions as an
+integrator would, and compares them with the layout and with sign-off:
+
+* The LEF's size and every pin's name, layer and shape against the GDS and
+  the final DEF.
+* The netlist with the parasitics and each mode's written constraints against
+  sign-off's worst setup and hold slack of that mode at each corner. The
+  ports' driving cell, which the views leave out on purpose, is set again from
+  the block's constraints.
+* Each corner's Liberty view, placed alone in an empty top, against the flat
+  block's timing at the ports, with every port constrained at 0 ps from the
+  clock so that the slacks give the input setup and hold and the clock-to-output
+  times of each port group.
+
+It exits 1 on any difference beyond its tolerances (1 nm on shapes, 10 ps on
+setup, 3 ps on hold and on port timing) and names each one.
+
+The shift constraints set ``scan_en`` to 1 on the port. OpenSTA then disables
+the clock gates' unconditional clock arc, because the conditional arc for an
+enabled gate applies, and that conditional arc passes only the falling edge.
+The gated flops and the ports are then left untimed in shift mode. If you time
+shift mode with OpenSTA, hold ``scan_en`` at 1 on the scan flops' ``SE`` pins
+instead of on the port, and cut the paths from ``scan_en`` itself, which does
+not switch in that mode.
 
 Placement and pins
 ------------------
