@@ -137,7 +137,7 @@ gds: $(BUILD)/final/ntt_engine.gds
 
 # Hand-off views: abstract, a timing model for each corner, netlist, parasitics,
 # constraints of both modes and the GDS
-$(BUILD)/views/ntt_engine.lef: $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/scan_chains.py $(SDC)
+$(BUILD)/views/ntt_engine.lef: $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(SDC)
 	@echo "== views: $(BUILD)"
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \

@@ -51,7 +51,12 @@ if {$corner eq "slow"} {
   write_verilog -remove_cells {FILLER* DECAP*} $out/ntt_engine.v
   write_spef $out/ntt_engine.spef
   write_sdc $out/ntt_engine_func.sdc
+
+  # Write shift mode with the flops' scan enables held at 1 in place of the
+  # port, because OpenSTA passes no clock through a gate whose test pin is
+  # held at 1 and would leave every gated flop untimed
   set ::mode shift
   read_sdc $copy
+  source [file join [file dirname [info script]] shift_view.tcl]
   write_sdc $out/ntt_engine_shift.sdc
 }
