@@ -1,0 +1,64 @@
+# Hold slack by endpoint
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+set libs $platform/lib/NLDM
+
+# Read the fast corner and the database
+foreach vt {RVT LVT SLVT} {
+  foreach file [list \
+    asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib] {
+    read_liberty $libs/$file
+  }
+}
+read_liberty $libs/fakeram_256x64.lib
+read_db $::env(STAGE_DB)
+source [file join [file dirname [info script]] setrc.tcl]
+
+# Estimate from the placement or the global routes, or read a SPEF
+proc load_parasitics {source} {
+  switch -- $source {
+    placement { estimate_parasitics -placement }
+    global_route { estimate_parasitics -global_routing }
+    default {
+      if {![file readable $source]} {
+        error "PARASITICS must be placement, global_route or a readable SPEF, not $source"
+      }
+      read_spef $source
+    }
+  }
+}
+
+# Read the functional constraints between two loads of the parasitics
+# The SDC picks its port reference pin from the clock arrivals it sees, and its
+# port loads reach the timer only once the parasitics are loaded again.
+set parasitics $::env(PARASITICS)
+load_parasitics $parasitics
+set ::mode func
+set ::clock_tree_built 1
+puts "hold_compare: reading constraints"
+source $::env(CONSTRAINTS)
+load_parasitics $parasitics
+
+# Find every hold endpoint
+puts "hold_compare: timing [file tail $::env(STAGE_DB)] with $parasitics parasitics"
+set ends [sta::find_timing_paths -path_delay min -group_path_count 10000000]
+if {[llength $ends] == 0} {
+  error "no hold endpoints found"
+}
+
+# Write pin, check and slack in ps
+set out $::env(OUT)
+set stream [open $out w]
+puts $stream "# hold slack (ps) of [file tail $::env(STAGE_DB)], fast corner, func, $parasitics parasitics"
+foreach end $ends {
+  puts $stream [join [list [get_full_name [$end pin]] [$end check_role] \
+    [format %.3f [expr {[$end slack] * 1e12}]]] \t]
+}
+close $stream
+puts [format "hold_compare: %d endpoints, worst %.1f ps, written to %s" \
+  [llength $ends] [expr {[[lindex $ends 0] slack] * 1e12}] $out]
