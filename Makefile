@@ -32,8 +32,8 @@ FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
-CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/shift_view.tcl
-ECO_INPUTS := flow/eco.tcl flow/setrc.tcl flow/shift_view.tcl $(SDC)
+CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
+ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow check-flow check-floorplan check-floorplan-final equivalence early clean FORCE
 all: place

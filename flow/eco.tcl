@@ -8,7 +8,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 set out $::env(OUT)
-set flow_dir [file dirname [info script]]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Read both corners and the routed database
@@ -38,9 +37,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 proc read_mode {mode} {
   set ::mode [expr {$mode eq "rules" ? "func" : $mode}]
   read_sdc $::env(CONSTRAINTS)
-  if {$mode eq "shift"} {
-    source [file join $::flow_dir shift_view.tcl]
-  } elseif {$mode eq "rules"} {
+  if {$mode eq "rules"} {
     unset_case_analysis [get_ports scan_en]
   }
 }

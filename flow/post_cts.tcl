@@ -10,11 +10,11 @@ source $::env(CONSTRAINTS)
 repair_design -case_ports -slew_margin 20
 repair_timing_helper
 
-# Repair hold in the shift mode too, in the view that passes the clock through
-# the gates, then return to the functional constraints
+# Repair hold in the shift mode too, then return to the functional constraints.
+# The flow's timer clocks every flop and SRAM in this mode, behind the gates
+# too, as sign-off does (run shift-clocks-1).
 set ::mode shift
 source $::env(CONSTRAINTS)
-source [file join $flow_dir shift_view.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::mode func
 source $::env(CONSTRAINTS)
