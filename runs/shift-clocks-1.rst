@@ -312,12 +312,20 @@ one, and on a line it cannot read. It was seen to fail on a session file with
 a clock pin marked 2, on a folder without sign-off's timing and on a sign-off
 file cut short.
 
+What the flow does now
+----------------------
+
+Because the flow's timer already sees every flop and SRAM in the shift mode,
+its shift-mode hold repair after the clock tree and the ECO stage read the
+constraints as they are, with ``scan_en`` held at 1 on the port, and the pin
+view is gone from both. No set of the flop SE pins is left in the functional
+constraints. The view stays for one use: the shift-mode constraints that
+``make views`` writes for the integrator, where OpenSTA would otherwise leave
+the gated flops untimed (``views-1``). There it also cuts the paths from
+``scan_en``, which sign-off holds constant in this mode.
+
 Not checked
 -----------
 
 The counts come from ``4_cts.odb`` of the build of 4df0b29, before the clock
-plan. The shift view and the lines above were timed there, not yet in a run of
-the flow. ``flow/eco.tcl`` reads the shift view and then the functional SDC in
-the same way, so its functional timing after a shift read will also keep the
-flop SE pins at 1. That was not measured. Setup in the shift mode was not
-compared.
+plan. Setup in the shift mode was not compared.
