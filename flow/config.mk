@@ -65,4 +65,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # with the tree marked as built, before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# The hold margin covers how far the global-route estimate of the last hold
+# repair reads flop endpoints above sign-off's extracted slack, at most 9.6 ps
+# on a routed block (run hold-margin-1), with 2.4 ps to spare.
 export HOLD_SLACK_MARGIN = 12

@@ -3,7 +3,8 @@ route-5
 
 Sign-off read only +4.3 ps of hold on ``route-4``. A block's own hold reads 4
 to 6 ps worse in flat timing at the accelerator's level, so the hold margin of
-repair went from 5 to 12 ps. The stock flow also put an HB1 delay cell on each
+repair went from 5 to 12 ps. No run of this project measured that claim;
+``hold-margin-1`` later gave the margin a measured reason. The stock flow also put an HB1 delay cell on each
 input as its port buffer, the smallest buffer once the HB cells were freed for
 hold repair, and the port hook then added a BUFx2 ahead of it. Port buffers are
 now BUFx2.
