@@ -66,13 +66,12 @@ integrator would, and compares them with the layout and with sign-off:
 It exits 1 on any difference beyond its tolerances (1 nm on shapes, 10 ps on
 setup, 3 ps on hold and on port timing) and names each one.
 
-The shift constraints set ``scan_en`` to 1 on the port. OpenSTA then disables
+The shift constraints hold ``scan_en`` at 1 on the scan flops' ``SE`` pins
+instead of on the port, and time no path from ``scan_en`` itself, which does
+not switch in that mode. With ``scan_en`` held on the port, OpenSTA disables
 the clock gates' unconditional clock arc, because the conditional arc for an
-enabled gate applies, and that conditional arc passes only the falling edge.
-The gated flops and the ports are then left untimed in shift mode. If you time
-shift mode with OpenSTA, hold ``scan_en`` at 1 on the scan flops' ``SE`` pins
-instead of on the port, and cut the paths from ``scan_en`` itself, which does
-not switch in that mode.
+enabled gate applies, and that arc passes only the falling edge. The gated
+flops would then be left untimed in shift mode.
 
 Placement and pins
 ------------------

@@ -268,8 +268,13 @@ flops as the scan shift simulation of ``signoff-2``: chains 0, 2 and 5 have
 Open
 ----
 
-The shift constraints cannot be timed in OpenSTA as written. Either the
-views write them with ``scan_en`` held on the scan flops' ``SE`` pins, or the
-integration notes' advice stands, which now says how to time shift mode with
-OpenSTA. The shift mode has no Liberty view, so a top timed with the Liberty
-views does not meet this.
+The shift constraints could not be timed in OpenSTA as written. The shift
+mode has no Liberty view, so a top timed with the Liberty views does not meet
+this.
+
+After this record, ``make views`` writes the shift constraints with
+``scan_en`` held at 1 on the scan flops' ``SE`` pins and no path timed from
+``scan_en`` (``flow/shift_view.tcl``). On the build with the clock plan and
+the chains ordered by gate, against that build's sign-off slack run, the check
+then read shift setup 2.5 to 3.7 ps below sign-off and hold 0.7 to 1.4 ps
+above it at the three corners, and ended ``VIEWS PASS: layout, flat, ports``.
