@@ -116,8 +116,8 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
        clock-to-output would pass sign-off and leave the memory controller
        under 90 ps.
      - moderate
-     - The SDC gives it a 420 ps output delay, and the sign-off configuration
-       adds the same budget as a tighter port entry.
+     - The SDC gives it a 420 ps output delay, and the locked limits carry
+       the same budget for it.
      - Sign-off ``sdc`` and ``slack`` checks in ``func``
    * - S2
      - A header arriving inside a tile is accepted although the engine is
