@@ -34,6 +34,7 @@ step reset_check_rtl bash tools/reset_xcheck.sh
 step reset_check_netlist env NETLIST=build/flow/views/ntt_engine.v OUT=build/reset_xcheck_netlist bash tools/reset_xcheck.sh
 step scan_shift make --no-print-directory scan-check
 step clock_slew make --no-print-directory clock-slew
+step views make --no-print-directory check-views
 step power_ratios make --no-print-directory power
 
 echo "sign-off: $verdict"
