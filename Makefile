@@ -153,7 +153,7 @@ views: $(BUILD)/views/ntt_engine.lef
 
 # Sign-off of the routed block
 signoff: $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.lef
-	bash signoff/run.sh
+	bash signoff/run.sh $(SIGNOFF_ARGS)
 
 # Floorplan, utilization and scan targets on the routed block
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
