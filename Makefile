@@ -31,8 +31,9 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
+PLACE_INPUTS := flow/regions.tcl flow/padding.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
+ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow check-flow check-floorplan check-floorplan-final equivalence early clean FORCE
@@ -93,15 +94,18 @@ $(BUILD)/cts_slow.def: $(RESULTS)/4_cts.odb flow/report.tcl
 
 cts: $(BUILD)/cts_slow.def
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
+$(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
+	@$(STAMP) $@ $(BUILD)/cts.stamp $(ROUTE_INPUTS)
+
+$(RESULTS)/5_3_fillcell.odb: $(BUILD)/route.stamp $(RESULTS)/4_cts.odb
 	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 route: $(RESULTS)/5_3_fillcell.odb
 
 # ECO on the routed block: the last fixes, with the touched nets routed again
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-$(BUILD)/eco.stamp: $(BUILD)/cts.stamp FORCE
-	@$(STAMP) $@ $(BUILD)/cts.stamp $(ECO_INPUTS)
+$(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
+	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	@echo "== ECO: $(BUILD)"

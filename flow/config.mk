@@ -40,10 +40,18 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ports.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.60
+
+# Global route
+# The first route gets 60 rounds to remove overflow, where 30 ended it still
+# falling (run route-6). The stage ends by counting the overflow left for
+# detailed routing (flow/final_route.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/final_route.tcl
 
 # Routing layers
 # Signals use M2 to M7 over the M1 rails, and M8 and M9 carry only the supply mesh.

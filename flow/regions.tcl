@@ -40,3 +40,57 @@ dict for {flank box} $flanks {
   }
   puts "Regions: $count cells of [dict get $units $flank] in the $flank flank"
 }
+
+# Thin out the SRAM corners
+# Where the band meets a gap beside an SRAM, the routes between the two turn
+# round the macro's corner and overflow the gcells there. Cells within a few
+# microns of each corner may take only part of the area.
+set corner_size [expr {round(6.0 * $dbu)}]
+set corner_density 20
+set corners 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2}]
+  set y [expr {$north ? [$box yMin] - $keepout : [$box yMax] + $keepout}]
+  foreach x [list [expr {[$box xMin] - $keepout}] [expr {[$box xMax] + $keepout}]] {
+    set x0 [expr {max([$core xMin], $x - $corner_size)}]
+    set x1 [expr {min([$core xMax], $x + $corner_size)}]
+    set y0 [expr {$y - $corner_size}]
+    set y1 [expr {$y + $corner_size}]
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    $blockage setMaxDensity $corner_density
+    incr corners
+  }
+}
+puts "Regions: $corners SRAM corners held to $corner_density% density"
+
+# Thin out a strip along each SRAM's pin edge in the same way, for the pin
+# access of the 146 signal pins there
+set strip [expr {round(3.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      lappend pin_x [[$iterm getBBox] xMin]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+  if {$mean < ([$box xMin] + [$box xMax]) / 2} {
+    set x0 [expr {[$box xMin] - $keepout - $strip}]
+    set x1 [expr {[$box xMin] - $keepout}]
+  } else {
+    set x0 [expr {[$box xMax] + $keepout}]
+    set x1 [expr {[$box xMax] + $keepout + $strip}]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setSoft
+  $blockage setMaxDensity 0
+}
