@@ -68,8 +68,9 @@ foreach inst [$block getInsts] {
 }
 puts "Regions: $corners SRAM corners held to $corner_density% density"
 
-# Thin out a strip along each SRAM's pin edge in the same way, for the pin
-# access of the 146 signal pins there
+# Clear a strip along each SRAM's pin edge
+# The global placer keeps cells out of 3 um beyond the halo, which leaves the
+# tracks there to the routes into the SRAM's signal pins.
 set strip [expr {round(3.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
