@@ -47,10 +47,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.60
 
 # Global route
-# The first route gets 60 rounds to remove overflow, where 30 ended it still
-# falling (run route-6). The stage ends by counting the overflow left for
-# detailed routing (flow/final_route.tcl).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# The stage ends by counting the overflow left for detailed routing.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/final_route.tcl
 
 # Routing layers

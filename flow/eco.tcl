@@ -137,7 +137,15 @@ if {$open} {
 }
 
 # Measure again and write the database
+# The soft blockages that guided placement round the SRAMs go with the ECO,
+# because a partial soft blockage cannot be written to a DEF that OpenROAD
+# reads again.
 set after [expr {$open ? [measure after] : $before}]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 write_db $::env(ECO_DB)
 
 set summary [open $out.summary w]

@@ -142,7 +142,13 @@ if {$::clock_tree_built} {
     hold_buffers $hold_buffers]
 }
 
-# Write the placed design
+# Write the placed design, without the soft blockages that guide placement,
+# which a DEF cannot hold together with a partial density
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 write_def $out.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out.v
 
