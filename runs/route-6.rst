@@ -91,3 +91,7 @@ the slow corner, from the stage reports with extracted parasitics, went from
 773 to 1,409, most of them added at global route on data inputs of the table
 store and the output staging, whose gate branches the tree now reaches at
 other arrivals.
+
+The ECO stage of the kept run found 8 pins over their slew limit with
+``scan_en`` free, inserted one buffer, resized one cell and routed 3 nets
+again.
