@@ -347,9 +347,20 @@ from the memory controller to the hash engine.
   edge, set B and the coset SRAM along the south edge, bank An above bank Bn.
   Macros are paired back to back, so that the pin edges of a pair face one
   channel that opens onto the central band.
-- The central band carries the datapath from west to east: read crossbar and
-  staging near the channel mouths, then the multipliers, the butterfly, the
-  output staging and the write crossbar.
+- The central band carries the datapath. The read crossbar stands in the
+  east half beside egress, with which it shares the read data of all eight
+  banks. The lane multipliers and the table store follow west of it at the
+  table column, then the butterfly, the output staging and the data buffer's
+  write selects in the west half, from where the write words reach both
+  pairs. The placer finds this order itself; regions that ran the transform
+  west to east doubled the wire length (run ``place-4``).
+- Soft blockages keep the placer thin at the SRAM corners that face the band
+  and clear a strip beyond each SRAM's pin edge, and the cells of the
+  partial-product arrays are padded, so that global routing starts detailed
+  routing with almost no overflow (run ``route-6``).
+- Each scan chain runs through the flops of one clock gate at a time, ordered
+  by place, so that a hop between two flops rarely crosses from one clock
+  branch to another.
 - Ingress, configuration decode and the sequencer take the west flank; egress
   and echo logic the east flank.
 - Pins: ``s_axis_*``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge
