@@ -124,6 +124,9 @@ Scan
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 835 or 836 flops
 each, and every flop is a scan flop. Each chain shifts on the rising edge of
 ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
+Each chain runs through the flops of one clock gate at a time, ordered by
+place, and ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges
+at the heights of the chain's first and last flops.
 
 The kit's scan flop has only an inverted output, so every stage inverts, and
 the flow may also put buffers or inverters on a hop. ``make views`` writes the
