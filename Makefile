@@ -31,7 +31,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/regions.tcl flow/padding.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
+PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)

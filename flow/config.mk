@@ -40,11 +40,16 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ports.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
-export PLACE_DENSITY = 0.60
+
+# Spread the cells at half density, and have routability-driven placement swell
+# cells until its routes estimate 75% of the capacity rather than all of it. At
+# 0.60 the band carried the traffic between the two halves of the die and global
+# route overflowed there (run route-6).
+export PLACE_DENSITY = 0.50
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 
 # Global route
 # The stage ends by counting the overflow left for detailed routing.

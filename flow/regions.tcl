@@ -1,8 +1,11 @@
-# Unit regions
+# Unit regions and channel blockages
 
 # Keep ingress, the sequencer and the reset stages in the west flank, by the
-# ingress pins, and egress in the east flank, by the egress pins. The regions are
-# inclusive: other cells may still use the flanks.
+# ingress pins, and the registers of egress in the east flank, by the egress
+# pins. Egress's bank read mux stays out of the flank, so that it can sit with
+# the read crossbar on the eight banks' read data instead of drawing all 512
+# read wires to the east edge. The placer keeps every other cell out of a
+# region, whether it is inclusive or not.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -11,8 +14,10 @@ set keepout [expr {round(1.0 * $dbu)}]
 # Find the flanks between the core edge and the SRAM rows
 set west [$core xMax]
 set east [$core xMin]
+set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
     set west [expr {min($west, [[$inst getBBox] xMin])}]
     set east [expr {max($east, [[$inst getBBox] xMax])}]
   }
@@ -24,6 +29,7 @@ set units {
   west {u_ingress u_sequencer u_reset}
   east {u_egress}
 }
+set registers_only {u_egress}
 
 # Make a region and a group for each flank
 dict for {flank box} $flanks {
@@ -33,65 +39,55 @@ dict for {flank box} $flanks {
   set count 0
   foreach inst [$block getInsts] {
     set unit [lindex [split [$inst getName] .] 0]
-    if {$unit in [dict get $units $flank]} {
-      $group addInst $inst
-      incr count
+    if {$unit ni [dict get $units $flank]} {
+      continue
     }
+    if {$unit in $registers_only && ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    $group addInst $inst
+    incr count
   }
   puts "Regions: $count cells of [dict get $units $flank] in the $flank flank"
 }
 
-# Thin out the SRAM corners
-# Where the band meets a gap beside an SRAM, the routes between the two turn
-# round the macro's corner and overflow the gcells there. Cells within a few
-# microns of each corner may take only part of the area.
-set corner_size [expr {round(6.0 * $dbu)}]
-set corner_density 20
-set corners 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set north [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2}]
-  set y [expr {$north ? [$box yMin] - $keepout : [$box yMax] + $keepout}]
-  foreach x [list [expr {[$box xMin] - $keepout}] [expr {[$box xMax] + $keepout}]] {
-    set x0 [expr {max([$core xMin], $x - $corner_size)}]
-    set x1 [expr {min([$core xMax], $x + $corner_size)}]
-    set y0 [expr {$y - $corner_size}]
-    set y1 [expr {$y + $corner_size}]
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
-    $blockage setMaxDensity $corner_density
-    incr corners
+# Measure the read data pins from the SRAM's band end
+set master [[lindex $srams 0] getMaster]
+set read_end 0
+foreach mterm [$master getMTerms] {
+  if {[string match rd_out* [$mterm getName]]} {
+    set read_end [expr {max($read_end, [[$mterm getBBox] yMax])}]
   }
 }
-puts "Regions: $corners SRAM corners held to $corner_density% density"
+if {$read_end == 0} {
+  utl::error FLW 912 "no rd_out pins on [$master getName]"
+}
 
-# Clear a strip along each SRAM's pin edge
-# The global placer keeps cells out of 3 um beyond the halo, which leaves the
-# tracks there to the routes into the SRAM's signal pins.
-set strip [expr {round(3.0 * $dbu)}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set pin_x {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND}} {
-      lappend pin_x [[$iterm getBBox] xMin]
+# Keep cells off the channel mouths
+# The read data pins of both SRAMs of a pair face the channel, and their wires
+# leave it for the band. Soft blockages over the mouth and the read data end of
+# each channel keep the cells of global placement out of their way, while
+# repair can still put buffers there.
+set mouth [expr {round(5.0 * $dbu)}]
+set count 0
+foreach left $srams {
+  foreach right $srams {
+    set a [$left getBBox]
+    set b [$right getBBox]
+    if {[$a yMin] != [$b yMin] || [$b xMin] <= [$a xMax] || [$b xMin] - [$a xMax] > 12 * $dbu} {
+      continue
     }
+    if {[$a yMin] > ([$core yMin] + [$core yMax]) / 2} {
+      set y0 [expr {[$a yMin] - $keepout - $mouth}]
+      set y1 [expr {[$a yMin] + $read_end}]
+    } else {
+      set y0 [expr {[$a yMax] - $read_end}]
+      set y1 [expr {[$a yMax] + $keepout + $mouth}]
+    }
+    set blockage [odb::dbBlockage_create $block [expr {[$a xMax] + $keepout}] $y0 [expr {[$b xMin] - $keepout}] $y1]
+    $blockage setSoft
+    incr count
   }
-  set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
-  if {$mean < ([$box xMin] + [$box xMax]) / 2} {
-    set x0 [expr {[$box xMin] - $keepout - $strip}]
-    set x1 [expr {[$box xMin] - $keepout}]
-  } else {
-    set x0 [expr {[$box xMax] + $keepout}]
-    set x1 [expr {[$box xMax] + $keepout + $strip}]
-  }
-  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
-  $blockage setSoft
-  $blockage setMaxDensity 0
 }
+puts [format "Blockages: %d channel mouths, %.1f um into the band and %.1f um into the channel" \
+  $count [expr {($keepout + $mouth) / double($dbu)}] [expr {$read_end / double($dbu)}]]
