@@ -347,22 +347,25 @@ from the memory controller to the hash engine.
   edge, set B and the coset SRAM along the south edge, bank An above bank Bn.
   Macros are paired back to back, so that the pin edges of a pair face one
   channel that opens onto the central band.
-- The central band carries the datapath. The read crossbar stands in the
-  east half beside egress, with which it shares the read data of all eight
-  banks. The lane multipliers and the table store follow west of it at the
-  table column, then the butterfly, the output staging and the data buffer's
-  write selects in the west half, from where the write words reach both
-  pairs. The placer finds this order itself; regions that ran the transform
-  west to east doubled the wire length (run ``place-4``).
-- Soft blockages keep the placer thin at the SRAM corners that face the band
-  and clear a strip beyond each SRAM's pin edge, and the cells of the
-  partial-product arrays are padded, so that global routing starts detailed
-  routing with almost no overflow (run ``route-6``).
+- The central band carries the datapath, in the order that the placer takes
+  from the data flow (run ``place-4``). Every unit between the banks reads or
+  writes all eight of them, because the bank rotation changes from group to
+  group. The read crossbar and egress's bank read mux stand together on the
+  read data at the west gap, by the west pair's channel mouth, with the lane
+  multipliers round them and the table store at the table SRAMs' pin edge.
+  The output staging and the butterfly follow towards the east pair. Fences
+  that ran the transform west to east in one region per unit lost on wire
+  length and overflowed global routing.
+- Soft blockages keep the cells of global placement off the four channel
+  mouths, from 6 um into the band to the end of the read-data pins, and
+  placement runs at half density, so that the read data can leave the
+  channels (run ``route-6``).
 - Each scan chain runs through the flops of one clock gate at a time, ordered
   by place, so that a hop between two flops rarely crosses from one clock
   branch to another.
-- Ingress, configuration decode and the sequencer take the west flank; egress
-  and echo logic the east flank.
+- Ingress, configuration decode and the sequencer take the west flank, and
+  egress's output registers the east flank. Egress's bank read mux and echo
+  merge sit with the read crossbar on the read data.
 - Pins: ``s_axis_*``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge
   with ``clk`` at its middle; ``m_axis_*`` and ``scan_out`` on the east edge.
 - Power: M1 rails, M5 and M6 straps (M5 also over the macros, joining their M4

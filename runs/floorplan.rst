@@ -88,6 +88,9 @@ The order of the units inside the band is left to the placer, because the read
 crossbar, the output staging and egress each reach all eight banks across the
 width. It put the read crossbar at the east end of the band, the multipliers in
 the middle and the gaps, and the butterfly and output staging in the west half.
+Run ``place-4`` later decided the order from the data flow and freed egress's
+bank read mux from the east flank, after which the placer puts the read
+crossbar at the west gap.
 
 Pins and grid
 -------------
