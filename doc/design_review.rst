@@ -32,7 +32,7 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - serious
      - Butterfly folded 2:1 with three constant multipliers, 9 stages; lane
        multipliers at 4 stages; read-to-write distance 24 cycles.
-     - Per-unit synthesis (runs/arith_units.rst); placed timing at the slow
+     - Per-unit synthesis (record ``arith_units``); placed timing at the slow
        corner (runs/)
    * - R3
      - A tile ended by TLAST at beat 299 keeps counting to 512 and deadlocks

@@ -86,9 +86,46 @@ Power
 -----
 
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
-accelerator's grid lands on them. The block's own static drop, at its
-full-load power, is reported under runs/ and must be added to the drop of the
-accelerator's grid; the 2% budget is shared between the levels.
+accelerator's grid lands on them. The block's own static drop at its
+full-load power is 1.16% of the supply (run ``signoff-4``), fed over its own
+M9 straps, and must be added to the drop of the accelerator's grid, because
+the 2% budget is shared between the levels.
+
+The three power runs below come from run ``signoff-4``. Activity is that of
+the testbench's full-load (``test=workload``, a tile every 1536 cycles),
+half-load (``test=half``, a tile every 3072 cycles) and idle (``test=idle``)
+runs on the scan-inserted netlist, in a zero-delay simulation, read over a
+window of each run. Power is computed at the typical corner with the
+extracted parasitics. Every figure is an estimate: zero-delay activity leaves
+glitch power out, and the SRAMs have a single typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Standard cells (mW)
+     - SRAM models (mW)
+     - Total (mW)
+     - Standard cells, share of full load
+   * - Full load
+     - 27.59
+     - 30.09
+     - 57.68
+     - 100%
+   * - Half load
+     - 15.08
+     - 30.04
+     - 45.12
+     - 54.7% (limit 60%)
+   * - Idle
+     - 2.04
+     - 29.98
+     - 32.02
+     - 7.4% (limit 16%)
+
+Sign-off's own power check of the full-load run, over the whole run and with
+3 mW a macro added to the SRAMs' Liberty power as the specification assumes,
+reads 85.5 mW, of which 60.9 mW is in the SRAMs.
 
 Clocks and resets
 -----------------

@@ -245,7 +245,7 @@ under runs/.
 band's middle line (60.48 um). A BUFx16f buffer (LVT) stands at the pin and
 drives the trunk, one straight run east along that line to the root buffer,
 also a BUFx16f, at the centre of the 6,695 register and SRAM clock pins
-(about 91 um from the west edge). The tree fans out from the root, so its
+(89 to 91 um from the west edge in the runs so far). The tree fans out from the root, so its
 longest branch is half the die width instead of the whole width. The trunk
 runs over the datapath in the band, between the SRAM rows, where no macro
 obstructs M4 to M7. Both trunk buffers are placed by the script and kept as
@@ -261,7 +261,7 @@ Each of the 91 bank gates is moved to the middle of the flops that it
 clocks before the tree is built. Its gated subtree then starts inside the
 bank, and its own clock arrives earlier than its flops' by only that short
 subtree. The placer had left some gates next to their enable logic, up to
-70 um from their banks. The longer enable path that results is a flop to a
+about 100 um from their banks. The longer enable path that results is a flop to a
 gate within one cycle and has several hundred picoseconds to spare.
 
 .. list-table:: Clock plan

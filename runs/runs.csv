@@ -1,15 +1,27 @@
-run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
-first-synthesis,synthesis,3,0,,,,4905
-place-1,placement,12.9,0.0,25.8,,,5557
-place-2,placement,10.8,0.0,23.5,,,5557
-place-3,placement,-12.4,-12.4,26.2,,,5571
-cts-1,clock tree,-106.9,-105916.9,3.4,,,
-cts-2,clock tree,14.5,0.0,6.7,,,5681
-route-1,final,24.2,0.0,7.4,108,0,5761
-route-2,final,20.7,0.0,7.0,135,0,5795
-route-3,final,20.9,0.0,6.9,121,0,5773
-route-4,final,21.0,0.0,6.9,63,0,5841
-route-5,final,12.7,0.0,6.3,37,0,5918
-power-1,power,,,,,,
-signoff-1,signoff,29.1,0.0,10.1,,0,5920
-signoff-2,signoff,20.1,0.0,9.5,,0,5882
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,eco_cells
+first-synthesis,synthesis,3,0,,,,4905,
+place-1,placement,12.9,0.0,25.8,,,5557,
+place-2,placement,10.8,0.0,23.5,,,5557,
+place-3,placement,-12.4,-12.4,26.2,,,5571,
+cts-1,clock tree,-106.9,-105916.9,3.4,,,,
+cts-2,clock tree,14.5,0.0,6.7,,,5681,
+route-1,final,24.2,0.0,7.4,108,0,5761,
+route-2,final,20.7,0.0,7.0,135,0,5795,
+route-3,final,20.9,0.0,6.9,121,0,5773,
+route-4,final,21.0,0.0,6.9,63,0,5841,
+route-5,final,12.7,0.0,6.3,37,0,5918,
+power-1,power,,,,,,,
+signoff-1,signoff,29.1,0.0,10.1,,0,5920,
+signoff-2,signoff,20.1,0.0,9.5,,0,5882,
+clock-1,signoff,25.0,0.0,9.3,49,0,5964,0
+scan-order-1,final,18.4,0.0,11.5,30,0,5737,
+hold-margin-1,analysis,,,9.5,,,,
+shift-clocks-1,analysis,,,11.8,,,,
+clock-slew-1,own check,,,,,,,
+views-1,own check,16.0,,9.1,,,,
+own-checks-1,own checks,,,,,,,
+place-4,placement,-64.7,-800.8,25.8,0,,5578,
+place-4-guided,placement,-352.1,-96240.5,,91636,,,
+route-6,final,27.1,0.0,8.7,1,0,5760,0
+signoff-3,signoff,17.1,0.0,11.8,1,0,5778,2
+signoff-4,signoff,33.2,0.0,9.8,1,0,5760,0
