@@ -140,5 +140,8 @@ put into the ``scan_en`` tree, with 11 loads spread over about 29 x 36 um. The
 baseline's worst pin on that tree read 300.1 ps, 20 ps from the limit, before
 the new order moved the ingress flops. The flow's timer, with ``scan_en`` held
 constant, reads 37 ps at the failing pin in the routed block, so the shortfall
-is not seen before sign-off. This is left open. The rest of sign-off was not
-run.
+is not seen before sign-off. The rest of sign-off was not run.
+
+The ECO stage now checks slew and capacitance with ``scan_en`` free. On the
+next build with this order it found the same 8 pins, resized one cell of the
+tree, and sign-off's electrical group passed (run ``signoff-3``).
