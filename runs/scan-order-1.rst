@@ -143,5 +143,6 @@ constant, reads 37 ps at the failing pin in the routed block, so the shortfall
 is not seen before sign-off. The rest of sign-off was not run.
 
 The ECO stage now checks slew and capacitance with ``scan_en`` free. On the
-next build with this order it found the same 8 pins, resized one cell of the
+next build with this order it found the same 8 pins, inserted a buffer and
+resized a cell in the
 tree, and sign-off's electrical group passed (run ``signoff-3``).
