@@ -144,5 +144,5 @@ is not seen before sign-off. The rest of sign-off was not run.
 
 The ECO stage now checks slew and capacitance with ``scan_en`` free. On the
 next build with this order it found the same 8 pins, inserted a buffer and
-resized a cell in the
-tree, and sign-off's electrical group passed (run ``signoff-3``).
+resized a cell in the tree, and sign-off's electrical group passed (run
+``signoff-3``).
