@@ -47,7 +47,7 @@ testbench's runs on the scan-inserted netlist (estimates):
 
 Clock tree, from the final stage reports: insertion delay 289 to 320 ps and
 skew 30.4 ps at the slow corner, 167 to 182 ps and 15.9 ps at
-the fast corner, 671 buffers, 957 hold buffers. Sign-off reads
+the fast corner, 671 tree buffers and 957 hold buffers. Sign-off reads
 26.8 ps of skew and 3.52 mW of clock power.
 
 Run records are in [runs/](runs/), with the table of all runs in
@@ -69,8 +69,9 @@ Later changes go in as scripts on the routed database (the ECO stage).
   centre, LVT buffers in clusters of 32, a 25 ps skew target for the builder,
   a double-width rule on trunk and branch nets, and a 75 ps slew limit that
   `make signoff` checks at every clock pin (runs `clock-1`, `clock-slew-1`).
-- Each scan chain runs through one clock gate's flops at a time, which took
-  the hold buffers from 3,452 in `signoff-2` to 957 (`scan-order-1`).
+- Each scan chain runs through one clock gate's flops at a time, which, with
+  the band changes below, took the hold buffers from 3,452 in `signoff-2` to
+  957 (`scan-order-1`).
   The 12 ps hold margin of repair is the global-route estimate's measured
   optimism against sign-off, at most 9.6 ps (`hold-margin-1`).
 - The flow's timer clocks every flop and SRAM in shift mode as sign-off does
@@ -99,8 +100,8 @@ Known weaknesses and targets of the project's own that are not met:
   (run `verification-1`): an extra capture enable of output staging
   whose slots are overwritten before they are read, and the packet flag
   update in cycles without a payload beat, which no port reads.
-- The routed netlist's equality with the RTL is a proof except for 409
-  compare points in the lane multipliers' partial products, which rest on
+- The routed netlist's equality with the RTL is a proof except for 409 of
+  20,938 compare points in the lane multipliers' partial products, which rest on
   20,000 random cycles; scan outputs are compared in functional mode only.
 - The RTL is built for four lanes only; `LANES` = 2 is not implemented
   (record `lanes`).
