@@ -15,27 +15,29 @@ module ntt_butterfly
   output logic [3:0][31:0] out_data
 );
 
-  logic [9:1]       valid;
-  logic [9:1]       phase;
-  logic             first_half_3;
-  logic             first_half_4;
+  // stage numbers
+  localparam int ROTATE_LATENCY = 4;
+  localparam int SECOND_LATENCY = 3;
+  localparam int SECOND_STAGE = ROTATE_LATENCY + 1;
+  localparam int THIRD_STAGE = SECOND_STAGE + 1 + SECOND_LATENCY;
+  localparam int LATENCY = THIRD_STAGE + 1;
+
+  logic [LATENCY:1]   valid;
+  logic [LATENCY:1]   phase;
+  logic               first_half_rotated;
+  logic               first_half_second;
 
   logic [1:0][31:0] sum_1;
   logic [1:0][31:0] difference_1;
-  logic [1:0][31:0] sum_1_q;
   logic [1:0][31:0] difference_1_q;
-  logic [1:0][31:0] sum_2;
-  logic [1:0][31:0] sum_3;
-  logic [1:0][31:0] sum_4;
+  logic [ROTATE_LATENCY:1][1:0][31:0] sum_delayed;
+  logic [1:0][31:0] sum_held;
   logic [1:0][31:0] rotated;
   logic [1:0][31:0] rotated_held;
 
   logic [3:0][31:0] second_in;
   logic [3:0][31:0] second_out;
-  logic [2:0][31:0] pass_5;
-  logic [2:0][31:0] pass_6;
-  logic [2:0][31:0] pass_7;
-  logic [2:0][31:0] pass_8;
+  logic [THIRD_STAGE:SECOND_STAGE+1][2:0][31:0] pass;
   logic [31:0]      twiddle_in;
   logic [31:0]      twiddle_out;
 
@@ -48,21 +50,21 @@ module ntt_butterfly
     if (rst) begin
       valid <= '0;
       phase <= '0;
-      first_half_3 <= 1'b0;
-      first_half_4 <= 1'b0;
+      first_half_rotated <= 1'b0;
+      first_half_second <= 1'b0;
     end else begin
-      valid <= {valid[8:1], in_valid};
+      valid <= {valid[LATENCY-1:1], in_valid};
       if (in_valid)
         phase[1] <= in_phase;
-      for (int stage = 2; stage <= 9; stage++)
+      for (int stage = 2; stage <= LATENCY; stage++)
         if (valid[stage-1])
           phase[stage] <= phase[stage-1];
-      first_half_3 <= valid[2] && !phase[2];
-      first_half_4 <= valid[3] && !phase[3];
+      first_half_rotated <= valid[ROTATE_LATENCY-1] && !phase[ROTATE_LATENCY-1];
+      first_half_second <= valid[ROTATE_LATENCY] && !phase[ROTATE_LATENCY];
     end
 
-  assign out_valid = valid[9];
-  assign out_phase = phase[9];
+  assign out_valid = valid[LATENCY];
+  assign out_phase = phase[LATENCY];
 
   // add and subtract input pairs (stage 1)
   for (genvar unit = 0; unit < 2; unit++) begin : g_first
@@ -79,7 +81,7 @@ module ntt_butterfly
     .scan_en (scan_en),
     .enable (in_valid),
     .d (sum_1),
-    .q (sum_1_q)
+    .q (sum_delayed[1])
   );
 
   ntt_gated_register #(.WIDTH(64)) u_difference_1 (
@@ -93,7 +95,8 @@ module ntt_butterfly
   // rotate differences by 1 or w4, and by w8 or w8^3
   ntt_constant_multiplier #(
     .CONSTANT_0 (MONTGOMERY_ONE),
-    .CONSTANT_1 (W4_MONT)
+    .CONSTANT_1 (W4_MONT),
+    .SPLIT_REDUCTION (1'b1)
   ) u_rotate_even (
     .clk (clk),
     .rst (rst),
@@ -106,7 +109,8 @@ module ntt_butterfly
 
   ntt_constant_multiplier #(
     .CONSTANT_0 (W8_MONT),
-    .CONSTANT_1 (W8_CUBED_MONT)
+    .CONSTANT_1 (W8_CUBED_MONT),
+    .SPLIT_REDUCTION (1'b1)
   ) u_rotate_odd (
     .clk (clk),
     .rst (rst),
@@ -118,35 +122,29 @@ module ntt_butterfly
   );
 
   // delay sums alongside the rotation
-  ntt_gated_register #(.WIDTH(64)) u_sum_2 (
-    .clk (clk),
-    .scan_en (scan_en),
-    .enable (valid[1]),
-    .d (sum_1_q),
-    .q (sum_2)
-  );
+  for (genvar stage = 2; stage <= ROTATE_LATENCY; stage++) begin : g_sum
+    ntt_gated_register #(.WIDTH(64)) u_sum (
+      .clk (clk),
+      .scan_en (scan_en),
+      .enable (valid[stage-1]),
+      .d (sum_delayed[stage-1]),
+      .q (sum_delayed[stage])
+    );
+  end
 
-  ntt_gated_register #(.WIDTH(64)) u_sum_3 (
+  ntt_gated_register #(.WIDTH(64)) u_sum_held (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (valid[2]),
-    .d (sum_2),
-    .q (sum_3)
-  );
-
-  ntt_gated_register #(.WIDTH(64)) u_sum_4 (
-    .clk (clk),
-    .scan_en (scan_en),
-    .enable (first_half_3),
-    .d (sum_3),
-    .q (sum_4)
+    .enable (first_half_rotated),
+    .d (sum_delayed[ROTATE_LATENCY]),
+    .q (sum_held)
   );
 
   // hold b4, b5 for one cycle
   ntt_gated_register #(.WIDTH(64)) u_rotated_held (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (first_half_4),
+    .enable (first_half_second),
     .d (rotated),
     .q (rotated_held)
   );
@@ -155,7 +153,7 @@ module ntt_butterfly
   // Take b2, b3 from the register behind b0, b1 in the first half, because the
   // phase-1 sums arrive one cycle later. In the second half b6, b7 come straight
   // from the multipliers.
-  assign second_in = phase[4] ? {rotated, rotated_held} : {sum_3, sum_4};
+  assign second_in = phase[SECOND_STAGE] ? {rotated, rotated_held} : {sum_delayed[ROTATE_LATENCY], sum_held};
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_second
     ntt_mod_add_sub u_add_sub (
@@ -166,18 +164,18 @@ module ntt_butterfly
     );
   end
 
-  ntt_gated_register #(.WIDTH(96)) u_pass_5 (
+  ntt_gated_register #(.WIDTH(96)) u_pass_first (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (valid[4]),
+    .enable (valid[SECOND_STAGE]),
     .d (second_out[2:0]),
-    .q (pass_5)
+    .q (pass[SECOND_STAGE+1])
   );
 
   ntt_gated_register #(.WIDTH(32)) u_twiddle_in (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (valid[4]),
+    .enable (valid[SECOND_STAGE]),
     .d (second_out[3]),
     .q (twiddle_in)
   );
@@ -190,47 +188,33 @@ module ntt_butterfly
     .clk (clk),
     .rst (rst),
     .scan_en (scan_en),
-    .in_valid (valid[5]),
+    .in_valid (valid[SECOND_STAGE+1]),
     .in_select (1'b0),
     .operand (twiddle_in),
     .result (twiddle_out)
   );
 
   // delay c_h to c_h+2 alongside the rotation
-  ntt_gated_register #(.WIDTH(96)) u_pass_6 (
-    .clk (clk),
-    .scan_en (scan_en),
-    .enable (valid[5]),
-    .d (pass_5),
-    .q (pass_6)
-  );
-
-  ntt_gated_register #(.WIDTH(96)) u_pass_7 (
-    .clk (clk),
-    .scan_en (scan_en),
-    .enable (valid[6]),
-    .d (pass_6),
-    .q (pass_7)
-  );
-
-  ntt_gated_register #(.WIDTH(96)) u_pass_8 (
-    .clk (clk),
-    .scan_en (scan_en),
-    .enable (valid[7]),
-    .d (pass_7),
-    .q (pass_8)
-  );
+  for (genvar stage = SECOND_STAGE + 2; stage <= THIRD_STAGE; stage++) begin : g_pass
+    ntt_gated_register #(.WIDTH(96)) u_pass (
+      .clk (clk),
+      .scan_en (scan_en),
+      .enable (valid[stage-1]),
+      .d (pass[stage-1]),
+      .q (pass[stage])
+    );
+  end
 
   // combine neighbouring pairs (stage 3)
   ntt_mod_add_sub u_third_low (
-    .first (pass_8[0]),
-    .second (pass_8[1]),
+    .first (pass[THIRD_STAGE][0]),
+    .second (pass[THIRD_STAGE][1]),
     .sum (third_out[0]),
     .difference (third_out[1])
   );
 
   ntt_mod_add_sub u_third_high (
-    .first (pass_8[2]),
+    .first (pass[THIRD_STAGE][2]),
     .second (twiddle_out),
     .sum (third_out[2]),
     .difference (third_out[3])
@@ -239,7 +223,7 @@ module ntt_butterfly
   // exchange frequencies f and 8 - f for the inverse
   always_comb begin
     out_next = third_out;
-    if (inverse && phase[8])
+    if (inverse && phase[THIRD_STAGE])
       out_next = {third_out[0], third_out[1], third_out[2], third_out[3]};
     else if (inverse)
       out_next = {third_out[2], third_out[3], third_out[1], third_out[0]};
@@ -248,7 +232,7 @@ module ntt_butterfly
   ntt_gated_register #(.WIDTH(128)) u_out (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (valid[8]),
+    .enable (valid[THIRD_STAGE]),
     .d (out_next),
     .q (out_data)
   );

@@ -1,12 +1,12 @@
 // Carry-save adder tree
 
 module ntt_carry_save_tree #(
-  parameter int TERMS = 3,  // two or more
-  parameter int WIDTH = 32
+  parameter int TERMS = 3,  // ROWS_OUT or more
+  parameter int WIDTH = 32,
+  parameter int ROWS_OUT = 2
 ) (
-  input  logic [TERMS-1:0][WIDTH-1:0] terms,
-  output logic [WIDTH-1:0]            sum,
-  output logic [WIDTH-1:0]            carry
+  input  logic [TERMS-1:0][WIDTH-1:0]    terms,
+  output logic [ROWS_OUT-1:0][WIDTH-1:0] rows_out
 );
 
   // count the rows left after some 3:2 levels
@@ -18,11 +18,11 @@ module ntt_carry_save_tree #(
     return rows;
   endfunction
 
-  // count the levels down to two rows
+  // count the levels down to ROWS_OUT rows
   function automatic int level_count();
     int levels;
     levels = 0;
-    while (rows_after(levels) > 2)
+    while (rows_after(levels) > ROWS_OUT)
       levels++;
     return levels;
   endfunction
@@ -61,7 +61,6 @@ module ntt_carry_save_tree #(
     end
   end
 
-  assign sum = tree[LEVELS][0];
-  assign carry = tree[LEVELS][1];
+  assign rows_out = tree[LEVELS][ROWS_OUT-1:0];
 
 endmodule

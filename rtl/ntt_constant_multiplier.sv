@@ -4,7 +4,8 @@ module ntt_constant_multiplier
   import ntt_pkg::*;
 #(
   parameter logic [31:0] CONSTANT_0 = MONTGOMERY_ONE,
-  parameter logic [31:0] CONSTANT_1 = MONTGOMERY_ONE
+  parameter logic [31:0] CONSTANT_1 = MONTGOMERY_ONE,
+  parameter bit          SPLIT_REDUCTION = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -75,18 +76,21 @@ module ntt_constant_multiplier
   localparam int COUNT_0 = digit_count(CONSTANT_0, 1'b0);
   localparam int COUNT_1 = digit_count(CONSTANT_1, 1'b0);
   localparam int ROWS = COUNT_0 > COUNT_1 ? COUNT_0 : COUNT_1;
+  localparam int LATENCY = SPLIT_REDUCTION ? 4 : 3;
 
   localparam logic [61:0] CORRECTION_0 = 62'(digit_count(CONSTANT_0, 1'b1));
   localparam logic [61:0] CORRECTION_1 = 62'(digit_count(CONSTANT_1, 1'b1));
 
-  logic [2:1]          valid;
+  logic [LATENCY-1:1]  valid;
   logic [ROWS:0][61:0] rows;
-  logic [61:0]         partial_sum;
-  logic [61:0]         partial_carry;
-  logic [61:0]         partial_sum_q;
-  logic [61:0]         partial_carry_q;
+  logic [3:0][61:0]    partial;
+  logic [3:0][61:0]    partial_q;
+  logic [1:0][61:0]    sum_carry;
   logic [61:0]         product;
   logic [61:0]         product_q;
+  logic [31:0]         correction;
+  logic [29:0]         high_q;
+  logic [31:0]         correction_q;
   logic [31:0]         remainder;
   logic [31:0]         remainder_wrapped;
   logic [31:0]         result_next;
@@ -95,8 +99,11 @@ module ntt_constant_multiplier
   always_ff @(posedge clk)
     if (rst)
       valid <= '0;
-    else
-      valid <= {valid[1], in_valid};
+    else begin
+      valid[1] <= in_valid;
+      for (int stage = 2; stage < LATENCY; stage++)
+        valid[stage] <= valid[stage-1];
+    end
 
   // select signed-digit rows of either constant (stage 1)
   // Add the complement of the shifted operand for a negative digit. The
@@ -128,26 +135,37 @@ module ntt_constant_multiplier
 
   assign rows[ROWS] = in_select ? CORRECTION_1 : CORRECTION_0;
 
-  // add the rows down to two
+  // add the rows down to four
+  // The tree stops at four rows, so that its last two levels fall into stage 2
+  // beside the carry-propagate add and the first stage fits the faster clock.
   ntt_carry_save_tree #(
     .TERMS (ROWS + 1),
-    .WIDTH (62)
+    .WIDTH (62),
+    .ROWS_OUT (4)
   ) u_tree (
     .terms (rows),
-    .sum (partial_sum),
-    .carry (partial_carry)
+    .rows_out (partial)
   );
 
-  ntt_gated_register #(.WIDTH(124)) u_partial (
+  ntt_gated_register #(.WIDTH(248)) u_partial (
     .clk (clk),
     .scan_en (scan_en),
     .enable (in_valid),
-    .d ({partial_carry, partial_sum}),
-    .q ({partial_carry_q, partial_sum_q})
+    .d (partial),
+    .q (partial_q)
   );
 
-  // add sum and carry (stage 2)
-  assign product = partial_sum_q + partial_carry_q;
+  // add the four rows (stage 2)
+  ntt_carry_save_tree #(
+    .TERMS (4),
+    .WIDTH (62),
+    .ROWS_OUT (2)
+  ) u_final_tree (
+    .terms (partial_q),
+    .rows_out (sum_carry)
+  );
+
+  assign product = sum_carry[0] + sum_carry[1];
 
   ntt_gated_register #(.WIDTH(62)) u_product (
     .clk (clk),
@@ -157,20 +175,35 @@ module ntt_constant_multiplier
     .q (product_q)
   );
 
-  // reduce to a canonical result (stage 3)
+  // form the reduction's correction (stage 3)
   ntt_montgomery_reduce u_reduce (
     .product_low (product_q[31:0]),
-    .product_high (product_q[61:32]),
-    .remainder (remainder)
+    .correction (correction)
   );
 
+  // register the correction beside the high word where a stage is split off
+  if (SPLIT_REDUCTION) begin : g_split
+    ntt_gated_register #(.WIDTH(62)) u_reduction (
+      .clk (clk),
+      .scan_en (scan_en),
+      .enable (valid[2]),
+      .d ({product_q[61:32], correction}),
+      .q ({high_q, correction_q})
+    );
+  end else begin : g_direct
+    assign high_q = product_q[61:32];
+    assign correction_q = correction;
+  end
+
+  // reduce to a canonical result (last stage)
+  assign remainder = {2'b00, high_q} + correction_q;
   assign remainder_wrapped = remainder + MODULUS;
   assign result_next = remainder[31] ? remainder_wrapped : remainder;
 
   ntt_gated_register #(.WIDTH(32)) u_result (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (valid[2]),
+    .enable (valid[LATENCY-1]),
     .d (result_next),
     .q (result)
   );

@@ -33,7 +33,10 @@ module ntt_egress
   logic [2:1][1:0] bank_d;
   logic [2:1]      last_d;
   logic            out_valid;
-  logic            out_enable;
+  logic            out_kept;
+  logic [127:0]    data_kept;
+  logic [1:0]      user_kept;
+  logic            last_kept;
   logic            out_clk;
   logic [127:0]    out_data;
   logic [1:0]      out_user;
@@ -72,10 +75,19 @@ module ntt_egress
   end
 
   assign out_valid = result_d[2] | echo_valid;
-  assign out_enable = rst_n & ~reset_early & ~rst & out_valid;
 
-  // output registers, cleared while idle; the port reset opens the gate at the
-  // first edge of reset, since the registered stages may start in any state
+  // qualify the outputs by the registered resets
+  // The port reset enters last, through one AND gate at each output flop,
+  // because it has only the part of the cycle that the input budget leaves.
+  assign out_kept = ~reset_early & ~rst & out_valid;
+  assign data_kept = out_kept ? out_data : 128'd0;
+  assign user_kept = out_kept ? out_user : 2'b00;
+  assign last_kept = out_kept & out_last;
+
+  // output registers, cleared while idle
+  // The egress output gate also opens on the port reset, at the first edge of
+  // reset, since the registered stages may start in any state. It is the one
+  // clock gate whose enable does not come from a flop a cycle early.
   ntt_clock_gate u_out_gate (
     .clk (clk),
     .enable (out_valid | m_axis_tvalid | ~rst_n),
@@ -84,13 +96,13 @@ module ntt_egress
   );
 
   always_ff @(posedge clk) begin
-    m_axis_tvalid <= out_enable;
+    m_axis_tvalid <= rst_n & out_kept;
   end
 
   always_ff @(posedge out_clk) begin
-    m_axis_tdata <= out_enable ? out_data : 128'd0;
-    m_axis_tuser <= out_enable ? out_user : 2'b00;
-    m_axis_tlast <= out_enable & out_last;
+    m_axis_tdata <= {128{rst_n}} & data_kept;
+    m_axis_tuser <= {2{rst_n}} & user_kept;
+    m_axis_tlast <= rst_n & last_kept;
   end
 
   always_ff @(posedge clk) begin

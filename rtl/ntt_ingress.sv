@@ -49,10 +49,23 @@ module ntt_ingress
     PACKET
   } mode_t;
 
+  typedef enum logic [1:0] {
+    INDEX_HOLD,
+    INDEX_ADVANCE,
+    INDEX_CLEAR,
+    INDEX_FIRST
+  } index_step_t;
+
   mode_t       mode;
   mode_t       mode_next;
   logic [8:0]  index;
   logic [8:0]  index_next;
+  logic [8:0]  index_plus_one;
+  logic [8:0]  index_plus_one_next;
+  logic        index_at_end;
+  logic        index_at_end_next;
+  index_step_t index_step;
+  logic        window_zero;
   logic        tile_set;
   logic [9:0]  window_count;
   logic        accept;
@@ -95,7 +108,7 @@ module ntt_ingress
   // frame tiles and packets at acceptance
   always_comb begin
     mode_next = mode;
-    index_next = index;
+    index_step = INDEX_HOLD;
     tile_end_next = 1'b0;
     tile_flag_next = 1'b0;
     fill_next = 1'b0;
@@ -109,12 +122,12 @@ module ntt_ingress
           end
           else if (s_axis_tlast) begin
             mode_next = FILL;
-            index_next = 9'd1;
+            index_step = INDEX_FIRST;
             tile_flag_next = 1'b1;
           end
           else begin
             mode_next = TILE;
-            index_next = 9'd1;
+            index_step = INDEX_FIRST;
           end
         end
       end
@@ -125,19 +138,19 @@ module ntt_ingress
             mode_next = FILL;
             tile_flag_next = 1'b1;
           end
-          else if (index == 9'd511) begin
+          else if (index_at_end) begin
             mode_next = s_axis_tlast ? IDLE : DISCARD;
-            index_next = 9'd0;
+            index_step = INDEX_CLEAR;
             tile_end_next = 1'b1;
             tile_flag_next = ~s_axis_tlast;
           end
           else if (s_axis_tlast) begin
             mode_next = FILL;
-            index_next = index + 9'd1;
+            index_step = INDEX_ADVANCE;
             tile_flag_next = 1'b1;
           end
           else begin
-            index_next = index + 9'd1;
+            index_step = INDEX_ADVANCE;
           end
         end
       end
@@ -152,8 +165,8 @@ module ntt_ingress
       end
       FILL: begin
         fill_next = 1'b1;
-        index_next = index + 9'd1;
-        if (index == 9'd511) begin
+        index_step = INDEX_ADVANCE;
+        if (index_at_end) begin
           mode_next = header_held ? HOLD : IDLE;
           tile_end_next = 1'b1;
         end
@@ -174,14 +187,49 @@ module ntt_ingress
     endcase
   end
 
-  // accept every beat of a tile; a payload beat every second cycle
+  // step the beat index
+  // The increment and the end test are kept a cycle ahead in their own
+  // registers, so the port bits only pick among ready values.
   always_comb begin
-    case (mode_next)
-      TILE,
-      DISCARD: ready_next = 1'b1;
-      IDLE: ready_next = (window_count == 10'd0) & ~tile_end_next;
-      PACKET: ready_next = ~(accept & (mode == PACKET));
-      default: ready_next = 1'b0;
+    case (index_step)
+      INDEX_ADVANCE: begin
+        index_next = index_plus_one;
+        index_plus_one_next = index_plus_one + 9'd1;
+        index_at_end_next = (index_plus_one == 9'd511);
+      end
+      INDEX_CLEAR: begin
+        index_next = 9'd0;
+        index_plus_one_next = 9'd1;
+        index_at_end_next = 1'b0;
+      end
+      INDEX_FIRST: begin
+        index_next = 9'd1;
+        index_plus_one_next = 9'd2;
+        index_at_end_next = 1'b0;
+      end
+      default: begin
+        index_next = index;
+        index_plus_one_next = index_plus_one;
+        index_at_end_next = index_at_end;
+      end
+    endcase
+  end
+
+  // accept every beat of a tile; a payload beat every second cycle
+  // Decide from the present mode and the raw port bits, to keep the inputs'
+  // path to the s_axis_tready flop short. This gives the same value as a
+  // decision on the next mode: ready in TILE and DISCARD, in IDLE once the
+  // acceptance window has counted down, and in PACKET every second cycle.
+  assign window_zero = (window_count == 10'd0);
+
+  always_comb begin
+    case (mode)
+      IDLE: ready_next = accept ? (~s_axis_tuser & ~s_axis_tlast) : window_zero;
+      TILE: ready_next = ~accept | (~s_axis_tuser & ~s_axis_tlast);
+      DISCARD: ready_next = ~accept | (~s_axis_tuser & (~s_axis_tlast | window_zero));
+      FILL: ready_next = 1'b0;
+      HOLD: ready_next = take_up & (~beat_last | window_zero);
+      default: ready_next = accept ? (s_axis_tlast & window_zero) : 1'b1;
     endcase
   end
 
@@ -191,6 +239,8 @@ module ntt_ingress
     if (rst) begin
       mode <= IDLE;
       index <= 9'd0;
+      index_plus_one <= 9'd1;
+      index_at_end <= 1'b0;
       tile_set <= 1'b0;
       window_count <= 10'd0;
       header_held <= 1'b0;
@@ -213,6 +263,8 @@ module ntt_ingress
     else begin
       mode <= mode_next;
       index <= index_next;
+      index_plus_one <= index_plus_one_next;
+      index_at_end <= index_at_end_next;
       tile_end <= tile_end_next;
 
       // start a tile in the other bank set

@@ -14,9 +14,9 @@ module ntt_lane_multiplier
   output logic [31:0] result
 );
 
-  logic [2:1]  multiply_valid;
-  logic [3:1]  bypass_valid;
-  logic [4:1]  busy;
+  logic [3:1]  multiply_valid;
+  logic [4:1]  bypass_valid;
+  logic [5:1]  busy;
 
   logic [31:0] partial_low_low;
   logic [30:0] partial_low_high;
@@ -29,6 +29,9 @@ module ntt_lane_multiplier
 
   logic [61:0] product;
   logic [61:0] product_q;
+  logic [31:0] correction;
+  logic [29:0] high_q;
+  logic [31:0] correction_q;
   logic [31:0] remainder;
   logic [31:0] remainder_q;
   logic [31:0] remainder_wrapped;
@@ -37,6 +40,7 @@ module ntt_lane_multiplier
   logic [31:0] bypass_data_1;
   logic [31:0] bypass_data_2;
   logic [31:0] bypass_data_3;
+  logic [31:0] bypass_data_4;
 
   // advance the control chains
   always_ff @(posedge clk)
@@ -45,12 +49,12 @@ module ntt_lane_multiplier
       bypass_valid <= '0;
       busy <= '0;
     end else begin
-      multiply_valid <= {multiply_valid[1], in_valid};
-      bypass_valid <= {bypass_valid[2:1], in_bypass};
-      busy <= {busy[3:1], in_valid | in_bypass};
+      multiply_valid <= {multiply_valid[2:1], in_valid};
+      bypass_valid <= {bypass_valid[3:1], in_bypass};
+      busy <= {busy[4:1], in_valid | in_bypass};
     end
 
-  assign out_valid = busy[4];
+  assign out_valid = busy[5];
 
   // form half-word products (stage 1)
   // Use 15-bit upper halves, because canonical inputs are below 2^31.
@@ -78,29 +82,39 @@ module ntt_lane_multiplier
     .q (product_q)
   );
 
-  // reduce by 2^32 (stage 3)
+  // form the reduction's correction from the low word (stage 3)
   ntt_montgomery_reduce u_reduce (
     .product_low (product_q[31:0]),
-    .product_high (product_q[61:32]),
-    .remainder (remainder)
+    .correction (correction)
   );
+
+  ntt_gated_register #(.WIDTH(62)) u_reduction (
+    .clk (clk),
+    .scan_en (scan_en),
+    .enable (multiply_valid[2]),
+    .d ({product_q[61:32], correction}),
+    .q ({high_q, correction_q})
+  );
+
+  // reduce by 2^32 (stage 4)
+  assign remainder = {2'b00, high_q} + correction_q;
 
   ntt_gated_register #(.WIDTH(32)) u_remainder (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (multiply_valid[2]),
+    .enable (multiply_valid[3]),
     .d (remainder),
     .q (remainder_q)
   );
 
-  // correct, or pass the bypassed operand (stage 4)
+  // correct, or pass the bypassed operand (stage 5)
   assign remainder_wrapped = remainder_q + MODULUS;
-  assign result_next = bypass_valid[3] ? bypass_data_3 : (remainder_q[31] ? remainder_wrapped : remainder_q);
+  assign result_next = bypass_valid[4] ? bypass_data_4 : (remainder_q[31] ? remainder_wrapped : remainder_q);
 
   ntt_gated_register #(.WIDTH(32)) u_result (
     .clk (clk),
     .scan_en (scan_en),
-    .enable (busy[3]),
+    .enable (busy[4]),
     .d (result_next),
     .q (result)
   );
@@ -128,6 +142,14 @@ module ntt_lane_multiplier
     .enable (bypass_valid[2]),
     .d (bypass_data_2),
     .q (bypass_data_3)
+  );
+
+  ntt_gated_register #(.WIDTH(32)) u_bypass_4 (
+    .clk (clk),
+    .scan_en (scan_en),
+    .enable (bypass_valid[3]),
+    .d (bypass_data_3),
+    .q (bypass_data_4)
   );
 
   // check the input protocol

@@ -19,8 +19,15 @@ package ntt_pkg;
   localparam int TRANSFORM_CYCLES = 192 * POSITION_CYCLES;
 
   // pipeline depths
-  localparam int MULTIPLIER_LATENCY = 4;
-  localparam int BUTTERFLY_LATENCY = 9;
+  localparam int MULTIPLIER_LATENCY = 5;
+  localparam int BUTTERFLY_LATENCY = 10;
+
+  // stage offsets from the bank read request
+  // The operands reach the lanes 7 cycles after the read request. The
+  // read-to-write distance must stay even, so that reads and writes of one set
+  // fall on opposite bank halves in every cycle.
+  localparam int OUTPUT_OFFSET = 5 + MULTIPLIER_LATENCY + BUTTERFLY_LATENCY;
+  localparam int READ_TO_WRITE_CYCLES = OUTPUT_OFFSET + 6;
 
   // configuration packet types
   localparam logic [3:0] PACKET_TWIDDLE = 4'd1;

@@ -37,8 +37,8 @@ module ntt_read_crossbar
   logic [2:1][1:0]  rotation_d;
   logic [1:0][7:0]  capture_enable;
   logic [1:0][7:0][63:0] stage_word;
-  logic [4:0]       chain_valid;
-  logic [4:0]       chain_phase;
+  logic [MULTIPLIER_LATENCY:0] chain_valid;
+  logic [MULTIPLIER_LATENCY:0] chain_phase;
   logic             lane_enable;
 
   always_ff @(posedge clk) begin
@@ -135,14 +135,14 @@ module ntt_read_crossbar
     else begin
       lane_valid <= {4{conversion_valid}} | ({4{valid_d[6]}} & {3'b111, ~lane_load_bypass});
       lane_bypass <= {3'b000, valid_d[6] & lane_load_bypass};
-      chain_valid <= {chain_valid[3:0], valid_d[6]};
+      chain_valid <= {chain_valid[MULTIPLIER_LATENCY-1:0], valid_d[6]};
       factor_transfer <= valid_d[4] & ~pair_d[4] & (phase_d[4] == 2'd0);
     end
-    chain_phase <= {chain_phase[3:0], phase_d[6][0]};
+    chain_phase <= {chain_phase[MULTIPLIER_LATENCY-1:0], phase_d[6][0]};
   end
 
   // the group's phase travels beside the multipliers
-  assign butterfly_valid = chain_valid[4];
-  assign butterfly_phase = chain_phase[4];
+  assign butterfly_valid = chain_valid[MULTIPLIER_LATENCY];
+  assign butterfly_phase = chain_phase[MULTIPLIER_LATENCY];
 
 endmodule

@@ -64,8 +64,8 @@ module ntt_sequencer
     .last (read_last)
   );
 
-  // butterfly results reach output staging 19 cycles after the read request
-  assign output_start = read_active & (read_count == 11'd18);
+  // butterfly results reach output staging OUTPUT_OFFSET + 1 cycles after the read request
+  assign output_start = read_active & (read_count == 11'(OUTPUT_OFFSET));
 
   ntt_stage_counter u_output_stage (
     .clk (clk),
@@ -125,7 +125,7 @@ module ntt_sequencer
         else $error("pass dependency read before its write");
     end
     if (!rst && read_active && write_active) begin
-      assert ((write_set != read_set) || (read_count - write_count == 11'd24))
+      assert ((write_set != read_set) || (read_count - write_count == 11'(READ_TO_WRITE_CYCLES)))
         else $error("read and write stages out of step");
     end
   end

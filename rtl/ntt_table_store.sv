@@ -28,9 +28,11 @@ module ntt_table_store
   logic [2:0]  read_k;
   logic [8:0]  read_entry;
   logic        read_request;
-  logic [6:1]  convert_d;
-  logic [6:1]  convert_coset_d;
-  logic [6:1][7:0] convert_word_d;
+  localparam int CONVERT_LAST = MULTIPLIER_LATENCY + 2;
+
+  logic [CONVERT_LAST:1]  convert_d;
+  logic [CONVERT_LAST:1]  convert_coset_d;
+  logic [CONVERT_LAST:1][7:0] convert_word_d;
   logic        write_request;
   logic        write_coset;
   logic [7:0]  write_word;
@@ -58,9 +60,9 @@ module ntt_table_store
   assign read_request = table_active & ((read_pass == 2'd0) | (read_k != 3'd0));
 
   // converted entries are written two words over two cycles
-  assign write_request = convert_d[5] | convert_d[6];
-  assign write_coset = convert_d[5] ? convert_coset_d[5] : convert_coset_d[6];
-  assign write_word = convert_d[5] ? convert_word_d[5] : (convert_word_d[6] + 8'd1);
+  assign write_request = convert_d[CONVERT_LAST-1] | convert_d[CONVERT_LAST];
+  assign write_coset = convert_d[CONVERT_LAST-1] ? convert_coset_d[CONVERT_LAST-1] : convert_coset_d[CONVERT_LAST];
+  assign write_word = convert_d[CONVERT_LAST-1] ? convert_word_d[CONVERT_LAST-1] : (convert_word_d[CONVERT_LAST] + 8'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -71,7 +73,7 @@ module ntt_table_store
       next_enable <= '0;
     end
     else begin
-      convert_d <= {convert_d[5:1], conversion_valid};
+      convert_d <= {convert_d[CONVERT_LAST-1:1], conversion_valid};
       enable_q[0] <= (read_request & (read_pass != 2'd0)) | (write_request & ~write_coset);
       enable_q[1] <= (read_request & (read_pass == 2'd0)) | (write_request & write_coset);
       write_q[0] <= write_request & ~write_coset;
@@ -99,8 +101,8 @@ module ntt_table_store
   );
 
   always_ff @(posedge convert_clk) begin
-    convert_coset_d <= {convert_coset_d[5:1], conversion_coset};
-    convert_word_d <= {convert_word_d[5:1], conversion_word};
+    convert_coset_d <= {convert_coset_d[CONVERT_LAST-1:1], conversion_coset};
+    convert_word_d <= {convert_word_d[CONVERT_LAST-1:1], conversion_word};
   end
 
   // hold the write word for its access cycle
@@ -112,7 +114,7 @@ module ntt_table_store
   );
 
   always_ff @(posedge write_data_clk) begin
-    write_data_q <= convert_d[5] ? {lane_result[1], lane_result[0]} : {lane_result[3], lane_result[2]};
+    write_data_q <= convert_d[CONVERT_LAST-1] ? {lane_result[1], lane_result[0]} : {lane_result[3], lane_result[2]};
   end
 
   // twiddle table in 0, coset table in 1

@@ -8,7 +8,7 @@ module ntt_constant_multiplier_tb;
 
   localparam longint unsigned P = 64'h7800_0001;
   localparam int CYCLES = 20000;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 4;
   localparam int UNITS = 3;
 
   // plain values of the constants, as pairs selected by in_select
@@ -23,6 +23,7 @@ module ntt_constant_multiplier_tb;
   logic                  in_select = 1'b0;
   logic [31:0]           operand = '0;
   logic [UNITS-1:0][31:0] result;
+  logic [31:0]           fixed_result;
 
   logic        expect_valid [0:CYCLES+LATENCY];
   logic [UNITS-1:0][31:0] expect_result [0:CYCLES+LATENCY];
@@ -30,9 +31,11 @@ module ntt_constant_multiplier_tb;
   int errors = 0;
   int products = 0;
 
+  // even and odd units as the butterfly builds them, with the reduction split
   ntt_constant_multiplier #(
     .CONSTANT_0 (MONTGOMERY_ONE),
-    .CONSTANT_1 (W4_MONT)
+    .CONSTANT_1 (W4_MONT),
+    .SPLIT_REDUCTION (1'b1)
   ) dut_even (
     .clk (clk),
     .rst (rst),
@@ -45,7 +48,8 @@ module ntt_constant_multiplier_tb;
 
   ntt_constant_multiplier #(
     .CONSTANT_0 (W8_MONT),
-    .CONSTANT_1 (W8_CUBED_MONT)
+    .CONSTANT_1 (W8_CUBED_MONT),
+    .SPLIT_REDUCTION (1'b1)
   ) dut_odd (
     .clk (clk),
     .rst (rst),
@@ -56,6 +60,7 @@ module ntt_constant_multiplier_tb;
     .result (result[1])
   );
 
+  // fixed unit in three stages, delayed here by one cycle to line up with the others
   ntt_constant_multiplier #(
     .CONSTANT_0 (W4_MONT),
     .CONSTANT_1 (W4_MONT)
@@ -66,8 +71,11 @@ module ntt_constant_multiplier_tb;
     .in_valid (in_valid),
     .in_select (in_select),
     .operand (operand),
-    .result (result[2])
+    .result (fixed_result)
   );
+
+  always_ff @(posedge clk)
+    result[2] <= fixed_result;
 
   always #0.46875 clk = ~clk;
 
