@@ -14,9 +14,24 @@ if {$::mode ni {func shift}} {
   error "mode must be func or shift, not $::mode"
 }
 
+# Pick the speed grade
+# The Tcl variable grade (or GRADE in the environment) selects the functional
+# period: 937.5 ps for ntt_engine and 833.3 ps for ntt_engine_1200. Every
+# other figure here is the same for both grades.
+if {![info exists ::grade]} {
+  if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set ::grade $::env(GRADE)
+  } else {
+    set ::grade 1067
+  }
+}
+if {$::grade ni {1067 1200}} {
+  error "grade must be 1067 or 1200, not $::grade"
+}
+
 # Define clk
 if {$::mode eq "func"} {
-  set period 937.5
+  set period [expr {$::grade eq "1200" ? 833.3 : 937.5}]
 } else {
   set period 10000.0
 }
