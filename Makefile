@@ -1,17 +1,35 @@
 # Hutchinsonite-NTT build
 
 # Every stage keeps a stamp of what went into it (file contents and settings) and
-# is redone only when that stamp changes. RUN=NAME builds in build/flow/NAME.
+# is redone only when that stamp changes. RUN=NAME builds in build/flow/NAME
+# (build/flow_1200/NAME for GRADE=1200).
 RUN ?=
 THREADS ?= 8
-BUILD := build/flow$(if $(RUN),/$(RUN))
+
+# Speed grade
+# GRADE=1067 builds ntt_engine at 937.5 ps in build/flow, and GRADE=1200 builds
+# ntt_engine_1200 at 833.3 ps in build/flow_1200. Synthesis and the flow take
+# the period from the SDC through GRADE in the environment.
+GRADE ?= 1067
+ifeq ($(GRADE),1067)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1200)
+GRADE_SUFFIX := _1200
+else
+$(error GRADE must be 1067 or 1200, not $(GRADE))
+endif
+export GRADE
+MACRO := ntt_engine$(GRADE_SUFFIX)
+DESIGN_FILE := design$(GRADE_SUFFIX).json
+
+BUILD := build/flow$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
 RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 PYTHON ?= python3
 STAMP := $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC := constraints/ntt_engine.sdc
 NETLIST := $(BUILD)/synth/ntt_engine.synth.v
 
@@ -36,12 +54,12 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow check-flow check-floorplan check-floorplan-final equivalence early clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-1200 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early clean FORCE
 all: place
 
 # Synthesis
-$(BUILD)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL)
+$(BUILD)/synth.stamp: FORCE $(if $(GRADE_SUFFIX),check-designs)
+	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL) GRADE=$(GRADE)
 
 $(NETLIST): $(BUILD)/synth.stamp
 	@echo "== synthesis: $(BUILD)"
@@ -53,7 +71,7 @@ synth: $(NETLIST)
 
 # Floorplan, SRAM placement, scan swap and power grid
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
-	@$(STAMP) $@ $(FLOOR_INPUTS) -- "$(FLOW_VARIABLES)"
+	@$(STAMP) $@ $(FLOOR_INPUTS) -- "$(FLOW_VARIABLES)" GRADE=$(GRADE)
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	@echo "== floorplan: $(BUILD)"
@@ -141,7 +159,8 @@ gds: $(BUILD)/final/ntt_engine.gds
 
 # Hand-off views: abstract, a timing model for each corner, netlist, parasitics,
 # constraints of both modes and the GDS
-$(BUILD)/views/ntt_engine.lef: $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(SDC)
+VIEWS := $(BUILD)/views/ntt_engine.lef
+$(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(SDC)
 	@echo "== views: $(BUILD)"
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \
@@ -153,26 +172,29 @@ $(BUILD)/views/ntt_engine.lef: $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.
 	cp $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.gds
 	ls $(BUILD)/views
 
-views: $(BUILD)/views/ntt_engine.lef
+views: $(VIEWS)
 
 # Sign-off of the routed block
-signoff: $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.lef
+signoff: $(BUILD)/final/ntt_engine.gds $(VIEWS)
 	bash signoff/run.sh $(SIGNOFF_ARGS)
+
+signoff-1200:
+	$(MAKE) --no-print-directory signoff GRADE=1200
 
 # Floorplan, utilization and scan targets on the routed block
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --netlist $(NETLIST)
 
 # Own sign-off scripts on the routed block
-OWN := build/own$(if $(RUN),/$(RUN))
+OWN := build/own$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
 OWN_WORK ?= $(OWN)/work
 .PHONY: power scan-check clock-slew check-views
 
-power: $(BUILD)/views/ntt_engine.lef
+power: $(VIEWS)
 	$(PYTHON) signoff/scripts/power_ratios.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
 	  --out $(OWN)/power --scratch $(OWN_WORK)/power
 
-scan-check: $(BUILD)/views/ntt_engine.lef
+scan-check: $(VIEWS)
 	$(PYTHON) signoff/scripts/scan_shift.py --netlist $(BUILD)/views/ntt_engine.v --out $(OWN)/scan \
 	  --scratch $(OWN_WORK)/scan
 
@@ -181,8 +203,8 @@ clock-slew: $(BUILD)/final/ntt_engine.gds
 	  --scratch $(OWN_WORK)/clock_slew
 
 # Read the views back as an integrator does, against the layout and sign-off
-SIGNOFF_REPORT ?= build/signoff/ntt_engine/report.json
-check-views: $(BUILD)/views/ntt_engine.lef
+SIGNOFF_REPORT ?= build/signoff/$(MACRO)/report.json
+check-views: $(VIEWS)
 	$(PYTHON) flow/check_views.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
 	  --report $(SIGNOFF_REPORT) --out $(OWN)/views
 
@@ -194,12 +216,16 @@ check-floorplan: $(BUILD)/placed.def
 	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --netlist $(NETLIST)
 
 early: $(BUILD)/placed.def
-	signoff run signoff/ntt_engine.toml --early $(BUILD)/placed.def
+	signoff run signoff/$(MACRO).toml --early $(BUILD)/placed.def
 
 equivalence: $(BUILD)/placed.def
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/placed.v $(BUILD)/synth/stages $(RTL)
 
 ci-flow: check-flow check-floorplan
+
+# Both grades build the same RTL with the same bench
+check-designs:
+	@$(PYTHON) flow/check_designs.py design.json design_1200.json
 
 clean:
 	rm -rf $(BUILD)

@@ -27,6 +27,9 @@ step() {
 step model python3 -m unittest discover -s model
 step arithmetic_units bash tests/unit/run.sh
 
+# design files of both grades
+step design_files make --no-print-directory check-designs
+
 # sign-off's function checks on the RTL and the bench
 # The goals wait for make signoff, since the die area goal needs the layout.
 step signoff_function bash -c 'signoff run signoff/ntt_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'

@@ -165,3 +165,15 @@ signoff` runs the whole sign-off on the routed block and then the own
 scripts, and `make signoff SIGNOFF_ARGS=--record` records its figures in
 `runs/signoff.csv`. Make `build/` a link to a folder outside the checkout
 before a full build.
+
+The faster grade, `ntt_engine_1200`, is the same RTL clocked at 833.3 ps in
+the same outline with the same pins. Every target builds it with `GRADE=1200`,
+into `build/flow_1200/` with the own scripts' output in `build/own_1200/`, and
+
+```
+make signoff-1200
+```
+
+signs it off, as `make signoff GRADE=1200` does. Its design file,
+`design_1200.json`, must list the same files as `design.json`, which `make
+check-designs` checks in CI and before every synthesis of that grade.
