@@ -2,12 +2,13 @@ Hutchinsonite-NTT specification
 ===============================
 
 Hutchinsonite-NTT is a batched number-theoretic transform engine for a STARK
-proof accelerator, which carries sixteen copies of it. Each copy is the hard
-macro ``ntt_engine`` in ASAP7, closed flat at a clock of 937.5 ps (1.0667 GHz),
-with about 39,000 placed cells and ten 256x64 SRAM macros. It transforms
-tiles of four 512-point columns over the BabyBear field in three radix-8
-passes, one tile every 1536 cycles. What the engine does at its ports is
-specified in the interface specification (*Hutchinsonite-NTT interface*),
+proof accelerator, which carries sixteen copies of it. Each copy is a hard
+macro in ASAP7, closed flat, with about 39,000 placed cells and ten 256x64
+SRAM macros. It is built in two speed grades from one RTL: ``ntt_engine`` at
+937.5 ps (1.0667 GHz) and ``ntt_engine_1200`` at 833.3 ps (1.2 GHz). It
+transforms tiles of four 512-point columns over the BabyBear field in three
+radix-8 passes, one tile every 1536 cycles. What the engine does at its ports
+is specified in the interface specification (*Hutchinsonite-NTT interface*),
 which is the reference for the bench and the model. This document describes
 how the engine is built, and derives its main sizes and margins.
 
@@ -46,10 +47,10 @@ Units
        registers, table writes in Montgomery form.
    * - Lane multipliers
      - ``ntt_lane_multiplier``
-     - Four Montgomery multipliers, 4 stages, with a bypass of equal depth.
+     - Four Montgomery multipliers, 5 stages, with a bypass of equal depth.
    * - Radix-8 butterfly
      - ``ntt_butterfly``
-     - Folded 2:1, four elements a cycle, 9 stages.
+     - Folded 2:1, four elements a cycle, 10 stages.
    * - Output staging and write crossbar
      - ``ntt_output_staging``
      - Double result buffer and bank-ordered write words.
@@ -66,7 +67,59 @@ The planned size was about 50,000 placed cells until the first synthesis, and
 is now about 39,000. Four lanes is already the top of the lane range, and the
 lane multipliers and the butterfly came out smaller than first estimated
 (3,155 and 9,986 cells against 5,500 and 13,000). No logic is added to reach
-the old figure.
+the old figure. The stages added for the faster grade raise the count of both
+grades, to FIGURE-PENDING placed cells in ``ntt_engine`` and FIGURE-PENDING in
+``ntt_engine_1200``.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock period in mode ``func``
+     - Memory
+     - Build and sign-off
+   * - ``ntt_engine``
+     - 937.5 ps (1.0667 GHz)
+     - LPDDR5X-8533
+     - ``make signoff``, in ``build/flow``
+   * - ``ntt_engine_1200``
+     - 833.3 ps (1.2 GHz)
+     - LPDDR5X-9600
+     - ``make signoff-1200`` (or ``make signoff GRADE=1200``), in
+       ``build/flow_1200``
+
+The clock of each grade is the command clock of its memory, at which 128 bits
+a cycle is one x16 channel. ``ntt_engine_1200`` replaces ``ntt_engine``
+unchanged. It has the same outline (193.536 x 120.960 um), the same pins in
+the same order and the same behaviour at the ports. Its hand-off views carry
+the name ``ntt_engine_1200`` as LEF macro, GDS top cell, Liberty cell and
+netlist module, and its LEF differs from that of ``ntt_engine`` in the name
+alone.
+
+Both grades are built from one RTL, so that one verification (testbench,
+coverage, mutants and equivalence) serves both macros, and the grades differ
+only in clock period and layout. The price is paid by ``ntt_engine``. The
+stages that 833.3 ps needs raise its latency from 2081 cycles at release 1.0
+to 2083 and add registers to it, and it is signed off again at its own limits.
+
+The constraints take the functional period from the Tcl variable ``grade``,
+or ``GRADE`` in the environment (1067 or 1200). Everything else in them is
+common to both grades: the modes (``func``, and ``shift`` at 10 ns), the
+uncertainties (28 ps for setup, 8 ps for hold), the corners with 5% on-chip
+variation, and the external delays in picoseconds. Sign-off holds both grades
+to the same limits. The static IR drop must stay within 2% of the supply, SLVT
+cells within 25% of the cells, and at least 92% of the flops must be behind a
+clock gate. Idle and half-load power must stay within 16% and 60% of full
+load. Each SRAM is counted at 3 mW in ``ntt_engine`` and at 3.375 mW in
+``ntt_engine_1200``, which is 3 mW scaled by the clock. The limits of the
+faster grade also fix its die width and height.
+
+Figures that this document gives at 937.5 ps alone were measured on release
+1.0. They are kept where they still hold for ``ntt_engine``, and the sections
+below give both periods wherever the grades differ.
 
 Arithmetic
 ----------
@@ -79,9 +132,70 @@ in Montgomery form, t * 2^32 mod p, so that the multiplier returns the plain
 product a * t mod p. The engine converts every table entry on its way in: the
 payload entries pass through the four lane multipliers with the constant
 2^64 mod p (0x45DDDDE3) as factor, which is possible because tables are only
-written while the engine is empty. The butterfly's constant multipliers
+written while the engine is empty. The two converted words of a payload beat
+are written MULTIPLIER_LATENCY + 1 and MULTIPLIER_LATENCY + 2 cycles after
+the beat is accepted (6 and 7 cycles). The butterfly's constant multipliers
 multiply by the Montgomery forms of w8, w8^2 and w8^3 as shift-and-add sums
 and reduce in the same way.
+
+Multipliers
+-----------
+
+The lane multiplier has five stages (``MULTIPLIER_LATENCY`` in ``ntt_pkg``).
+Its bypass carries input 0 of passes 2 and 3 through five registers of its
+own, so that both paths have the same depth.
+
+.. list-table:: Lane multiplier
+   :header-rows: 1
+
+   * - Stage
+     - Register contents
+   * - 1
+     - Half-word partial products of operand and factor
+   * - 2
+     - Product, 62 bits
+   * - 3
+     - High word of the product, and the Montgomery correction formed from
+       its low word
+   * - 4
+     - Remainder, the high word plus the correction, a signed word in (-p, p)
+   * - 5
+     - Result in the canonical range, or the bypassed operand
+
+The correction is the negated high word of q * p, where q is the low word
+times p^-1 mod 2^32. It depends on the low word alone, so it is formed and
+registered a stage before the add that uses it.
+
+The butterfly has ten stages (``BUTTERFLY_LATENCY``). It takes a group's
+eight elements over two cycles, four at a time, and multiplies by the
+eighth-root constants in three constant multipliers.
+
+.. list-table:: Butterfly
+   :header-rows: 1
+
+   * - Stages
+     - Step
+   * - 1
+     - First add and subtract of the input pairs
+   * - 2 to 5
+     - Differences rotated by 1 or w4 and by w8 or w8^3, in two constant
+       multipliers of 4 stages. The sums are delayed beside them.
+   * - 6
+     - Second add and subtract
+   * - 7 to 9
+     - One output of the second half rotated by w4, in a constant multiplier
+       of 3 stages
+   * - 10
+     - Third add and subtract, slot exchange for the inverse, result
+
+A constant multiplier selects the signed-digit rows of either constant and
+adds them in a carry-save tree that stops at four rows (4 x 62 bits), which
+are registered. Stage 2 compresses the four rows to two and does the
+carry-propagate add. The two units of the first half (1 or w4, w8 or w8^3)
+then register the high word beside the correction, and add them and bring the
+sum into the canonical range in stage 4. The w4 unit of the second half forms
+the correction, adds it and brings the result into the canonical range in its
+stage 3.
 
 Bank map
 --------
@@ -130,29 +244,36 @@ accessed in every cycle, and no bank sees two requests.
        column 2P+1
    * - 7 to 10
      - Lane multiplier inputs
-   * - 11 to 14
+   * - 12 to 15
      - Butterfly inputs
-   * - 20 to 23
+   * - 22 to 25
      - Butterfly results into the output staging buffer of the pair
-   * - 24 to 27
-     - Bank write requests, two banks a cycle; writes land in cycles 25 to
-       28
+   * - 26 to 29
+     - Bank write requests, two banks a cycle. The writes land in cycles 27
+       to 30.
 
-The read-to-write distance is 24 cycles (3 positions). A pass-2 group
-depends on pass-1 positions at least 8 positions earlier, and a pass-3 group
-on pass-2 positions at least 57 earlier, so every read finds its data written
-with 40 cycles to spare. ``ntt_sequencer`` asserts this for every read, and
-asserts that the read and write stages of one set stay exactly 24 cycles
-apart.
+The read-to-write distance is 26 cycles. ``ntt_pkg`` derives it from the
+pipeline depths as ``READ_TO_WRITE_CYCLES`` = ``OUTPUT_OFFSET`` + 6, where
+``OUTPUT_OFFSET`` = 5 + ``MULTIPLIER_LATENCY`` + ``BUTTERFLY_LATENCY`` = 20.
+The distance must be even, because the reads and writes of one set must fall
+on opposite bank halves in every cycle. It must also be at most 40 cycles,
+which keeps the writes well ahead of the 64-cycle dependency distance below.
+
+A pass-2 group depends on pass-1 positions at least 8 positions (64 cycles)
+earlier, and a pass-3 group on pass-2 positions at least 57 earlier, so every
+read finds its data written with 38 cycles to spare. ``ntt_sequencer``
+asserts this dependency for every read, and asserts that the read and write
+stages of one set stay exactly ``READ_TO_WRITE_CYCLES`` apart, in every
+testbench run.
 
 Five stage counters in the sequencer drive this pipeline, each running 1536
 cycles: the table stage from the cycle after a tile's ingress end, the read
-stage 5 cycles later, the output stage 19 cycles after the read stage, the
-write stage 5 cycles after the output stage, and then the 512-cycle egress
-stage. Because the next tile's transform starts at least 1536 cycles after
-this one, each counter serves one tile at a time while the next tile is in
-the earlier stages. ``ntt_stage_counter`` asserts that a running stage is
-never started again.
+stage 5 cycles later, the output stage 21 cycles after the read stage
+(``OUTPUT_OFFSET`` + 1), the write stage 5 cycles after the output stage, and
+then the 512-cycle egress stage. Because the next tile's transform starts at
+least 1536 cycles after this one, each counter serves one tile at a time while
+the next tile is in the earlier stages. ``ntt_stage_counter`` asserts that a
+running stage is never started again.
 
 Factors
 -------
@@ -173,7 +294,7 @@ Tile timing
 A tile whose beats arrive without gaps is accepted in cycles T to T + 511. Its
 ingress ends in cycle E = T + 512, and the last element reaches its bank in
 cycle E + 1. The table stage starts at E + 1, the first bank read request is
-at E + 6 and its access at E + 7. The last write access is 1559 cycles after
+at E + 6 and its access at E + 7. The last write access is 1561 cycles after
 the first read access, the egress reads the set from the following cycle, and
 the first result beat is valid 3 cycles after its read request.
 
@@ -187,43 +308,51 @@ the first result beat is valid 3 cycles after its read request.
    * - Ingress end to first read access
      - 7
    * - First read access to last write access
-     - 1559
+     - 1561
    * - Last write access to first result beat
      - 3
    * - Total
-     - 2081
+     - 2083
 
 The next tile's first beat is accepted 1024 cycles after this tile's ingress
 end, so tiles follow each other every 1536 cycles, against the required 1600,
 and the transforms of two tiles never overlap in any stage. A tile that
 arrives with gaps moves its own ingress end and everything after it, and the
 next tile keeps its 1024 cycles from that ingress end, so its own latency is
-again 2081 cycles. The readout of a set makes its last access 2078 cycles
-after the ingress end of its tile, and the next tile into that set writes its
-first element no earlier than 2562 cycles after it, which leaves 484 cycles of
-slack.
+again 2083 cycles. The latency is the same in both grades. Release 1.0 of
+``ntt_engine`` had 2081 cycles, with one stage fewer in the lane multiplier
+and one fewer in the butterfly. The readout
+of a set makes its last access 2080 cycles after the ingress end of its tile,
+and the next tile into that set writes its first element no earlier than
+2562 cycles after it, which leaves 482 cycles of slack.
 
 Clocks and gating
 -----------------
 
-There is one clock port, ``clk``: 937.5 ps in mode ``func`` and 10 ns in mode
-``shift``, where ``scan_en`` is 1. Every flop is a scan flop without
+There is one clock port, ``clk``. In mode ``func`` its period is 937.5 ps in
+``ntt_engine`` and 833.3 ps in ``ntt_engine_1200``. In mode ``shift``, where
+``scan_en`` is 1, it is 10 ns in both grades. Every flop is a scan flop without
 asynchronous reset, stitched into eight chains by the layout flow.
 
 Register banks that hold data sit behind ``ntt_clock_gate`` cells (the kit's
 ICG, with its test enable on ``scan_en``). Each gate's enable is a flop that
 says, one cycle ahead, that the bank loads at the next edge, so that the path
 from enable to gate is short although the gate's clock arrives earlier than
-the flops'. Pipeline stages of the multipliers and the butterfly load only
-in cycles that carry work, so the arithmetic holds its operands in the idle
-multiplier slot and while the engine loads tables or idles.
+the flops'. The egress output gate is the one exception. Its enable
+(``out_valid | m_axis_tvalid | ~rst_n``) also opens the gate at the first edge
+of a reset, because the registered reset stages may start in any state, so it
+cannot come from a flop a cycle early. Pipeline stages of the multipliers and
+the butterfly load only in cycles that carry work, so the arithmetic holds its
+operands in the idle multiplier slot and while the engine loads tables or
+idles.
 
 The gates form one level, each on the free clock. Unit gates near the clock
 root, ahead of these bank gates, were left out, because without them the
 standard-cell power at idle is already 7.0% of full load (run ``signoff-2``)
 against a limit of 16%, and a gate ahead of a gate only adds insertion delay
-to the enable paths. At least 92% of the flops must be behind a gate; the
-routed block has 95.0%.
+to the enable paths. At least 92% of the flops must be behind a gate. The
+routed block of release 1.0 has 95.0%, and the share is FIGURE-PENDING in
+``ntt_engine`` and FIGURE-PENDING in ``ntt_engine_1200``.
 
 No flop with a reset sits behind a clock gate. Control flops (stage counters,
 valid chains, the ingress state) run on the free clock and take the reset
@@ -264,7 +393,7 @@ subtree. The placer had left some gates next to their enable logic, up to
 about 100 um from their banks. The longer enable path that results is a flop to a
 gate within one cycle and has several hundred picoseconds to spare.
 
-.. list-table:: Clock plan
+.. list-table:: Clock plan, both grades
    :header-rows: 1
 
    * - Item
@@ -277,9 +406,9 @@ gate within one cycle and has several hundred picoseconds to spare.
      - At most 75 ps at the slow corner (``set_max_transition -clock_path``)
    * - Skew, late arrivals at all register and SRAM clock pins
      - 25 ps for the builder at placement, at most 40 ps at the slow corner
-       after routing
+       after routing (4.3% of 937.5 ps, 4.8% of 833.3 ps)
    * - Insertion delay, clk pin to register
-     - At most 350 ps at the slow corner
+     - At most 350 ps at the slow corner (37% of 937.5 ps, 42% of 833.3 ps)
    * - Trunk and branch nets
      - Rule ``clock_double``: twice the width and spacing on M4 to M7
    * - Leaf nets
@@ -287,13 +416,14 @@ gate within one cycle and has several hundred picoseconds to spare.
    * - Clock routing layers
      - M4 to M7, lower layers only to reach pins
 
-The tree uses buffers only, so every clock pin sees the same edge through the
-same kind of cell, and is balanced by cell size and wire alone, without delay
-cells. LVT gives sharper edges and less insertion delay than RVT, and does not
-count against the SLVT budget. A full cluster of 32 SDFH clock pins (0.45 fF
-each) and its wire comes to about 25 fF, which a BUFx12f (LVT) drives with a
-30 ps edge at the slow corner and a BUFx4 with 74 ps. The builder sizes each
-leaf between the two.
+One plan serves both grades, with the same cells, clusters, rule, layers and
+limits. The tree uses buffers only, so every clock pin sees the same edge
+through the same kind of cell, and is balanced by cell size and wire alone,
+without delay cells. LVT gives sharper edges and less insertion delay than
+RVT, and does not count against the SLVT budget. A full cluster of 32 SDFH
+clock pins (0.45 fF each) and its wire comes to about 25 fF, which a BUFx12f
+(LVT) drives with a 30 ps edge at the slow corner and a BUFx4 with 74 ps. The
+builder sizes each leaf between the two.
 
 The slew limit of 75 ps follows from the kit's tables. Clock buffer edges are
 about 1.55 times as slow at the slow corner as at the typical one (BUFx4 into
@@ -301,17 +431,24 @@ about 1.55 times as slow at the slow corner as at the typical one (BUFx4 into
 typical corner, below the 60 ps that sign-off allows there. Between a 20 ps
 and a 75 ps clock edge, the clock-to-output delay of the SDFHx1 flop grows by
 about 16 ps at the slow corner, which the tree absorbs as long as the edges of
-neighbouring flops are alike.
+neighbouring flops are alike. None of this depends on the clock period, so
+both grades take the same limit.
 
-The skew target is 40 ps, 4.3% of the period. It stays below the 5% of the
-period (47 ps) that sign-off allows between a port register and the mean
-clock arrival. The builder balances against wire estimates at placement and
-is held to 25 ps there, since legalization and routing add to the spread.
+The skew target is 40 ps after routing. Sign-off allows 5% of the period
+between a port register and the mean clock arrival, which is 46.9 ps at
+937.5 ps and 41.7 ps at 833.3 ps. The target of 40 ps is 4.3% and 4.8% of the
+two periods, below the allowance of either grade, so it is kept for both.
+The builder balances against wire estimates at placement and is held to
+25 ps there, since legalization and routing add to the spread.
+
 The insertion delay budget is 350 ps. The trunk costs about 80 ps (two
 buffers and 89 um of wire), and below the root at most five buffer levels of
-about 40 ps and one gate of about 50 ps come to 330 ps. The accelerator sees
-this delay at each of its sixteen copies of the block, and its own tree must
-match it.
+about 40 ps and one gate of about 50 ps come to 330 ps. The tree does not
+change with the period, so the budget is the same for both grades, although
+it is 42% of 833.3 ps against 37% of 937.5 ps. The port budgets count from
+the mean clock arrival at the registers, so insertion delay takes nothing
+from them. The accelerator sees this delay at each of its sixteen copies of
+the block, and its own tree must match it.
 
 Trunk and branch nets are every clock net that drives no register pin. Twice
 the width halves their resistance, and twice the spacing halves their
@@ -329,17 +466,73 @@ first edge that samples ``rst_n`` low. ``s_axis_tready`` rises again in the
 third cycle with ``rst_n`` high, the first cycle in which the ingress logic is
 out of reset.
 
+At egress the port reset enters last, through the last gate in front of
+each output flop (``m_axis_tdata <= {128{rst_n}} & data_kept``), because it
+must cross the die from the west edge to the egress registers in the east
+flank within what the input budget leaves of the cycle. The registered reset
+stages join earlier in the cone. The flow keeps egress's registers in the
+east flank, and no separate reset buffer tree is built by script, because
+these paths had +12 to +34 ps at placement and over +30 ps after the clock
+tree at 833.3 ps (runs ``first-1200`` and ``dev1-1200``).
+
 A reset of one cycle already clears every control flop, since the second
 stage holds ``rst`` for one cycle after ``rst_n`` rises. The specification
 asks for at least 5 cycles, which covers the two reset stages, the enable
 stage and two cycles of margin. The SRAM contents survive a reset, but the
 configuration is loaded again after it.
 
+Port paths
+----------
+
+The external delays are the same in picoseconds in both grades, so the port
+paths inside the block lose all of the 104.2 ps by which the period shrinks.
+The table gives the time left for logic inside the block, the period less the
+external delay and the 28 ps of setup uncertainty, before derates and the
+flop's own setup or clock-to-output time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Left at 937.5 ps (ps)
+     - Left at 833.3 ps (ps)
+   * - ``s_axis_*`` inputs, ``rst_n``, ``scan_en``, ``scan_in``
+     - 420
+     - 489.5
+     - 385.3
+   * - ``s_axis_tready``
+     - 420
+     - 489.5
+     - 385.3
+   * - ``m_axis_*``, ``scan_out``
+     - 375
+     - 534.5
+     - 430.3
+
+Ingress keeps its inputs' paths short. The increment of the beat index and
+its end test (index equal to 511) are held a cycle ahead in registers of
+their own (``index_plus_one``, ``index_at_end``), so that the port bits only
+choose between values that are ready. The ``s_axis_tready`` decision is
+written on the present mode and the raw port bits. It is high in TILE and
+DISCARD, in IDLE once the acceptance window has counted down, and in PACKET
+every second cycle. The behaviour at the ports and the echo delays are those
+of release 1.0. A co-simulation of the old and the new ingress over 3 million
+random cycles gave identical outputs, and it failed on a planted error.
+
+The counters are not moved behind a boundary register, because
+``s_axis_tready`` must fall in the cycle after a header or the TLAST of a
+short tile, and the echo must stay exactly where the interface specification
+puts it.
+
 Floorplan
 ---------
 
 The outline is a rectangle 1.6 times as wide as tall, sized at RTL freeze for
-53% starting utilization (cells, taps and macros over the core). Ingress is on
+53% starting utilization (cells, taps and macros over the core), and it is
+the same in both grades. Sign-off of ``ntt_engine_1200`` checks its die width
+and height, and compares its pins, pin order and outline with the final
+layout of ``ntt_engine``. Ingress is on
 the west edge and egress on the east edge, because the block sits in a chain
 from the memory controller to the hash engine.
 
