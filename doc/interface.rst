@@ -9,6 +9,26 @@ Configuration packets on the same ingress port load the twiddle table, the
 coset table and the direction. This page gives everything that is seen at
 the ports, in enough detail to verify the engine from it.
 
+The engine is built in two speed grades, ``ntt_engine`` and
+``ntt_engine_1200``. They have the same ports and the same behaviour at them,
+and differ in their functional clock period alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Functional clock period
+     - Latency of a gap-free tile (cycles)
+   * - ``ntt_engine``
+     - 937.5 ps (1.0667 GHz)
+     - 2083
+   * - ``ntt_engine_1200``
+     - 833.3 ps (1.2 GHz)
+     - 2083
+
+Release 1.0 of ``ntt_engine`` had a latency of 2081 cycles. Every other
+figure on this page holds for both grades.
+
 Every port is synchronous to the rising edge of ``clk``. In the text below a
 beat is *accepted* in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high, and cycles are counted from that cycle.
@@ -26,7 +46,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Functional clock, 937.5 ps. Scan shift clock, 10 ns, in shift mode.
+     - Functional clock, 937.5 ps in ``ntt_engine`` and 833.3 ps in
+       ``ntt_engine_1200``. Scan shift clock, 10 ns, in shift mode.
    * - ``rst_n``
      - in
      - 1
@@ -267,10 +288,10 @@ Latency
 
 The latency of a tile is counted from the cycle in which its first beat is
 accepted to the cycle in which its first result beat is valid on egress. It is
-exactly 2081 cycles for every tile whose 512 beats are accepted in 512
-consecutive cycles, whatever came before it. A tile with gaps has its results
-2081 cycles after its first beat plus the cycles that its beats were late,
-that is 1569 cycles after its ingress end.
+exactly 2083 cycles in both grades for every tile whose 512 beats are
+accepted in 512 consecutive cycles, whatever came before it. A tile with gaps
+has its results 2083 cycles after its first beat plus the cycles that its
+beats were late, that is 1571 cycles after its ingress end.
 
 Direction and tables apply to every tile taken in after they were loaded.
 Requests never meet on one resource at the ports: a table write is only taken
