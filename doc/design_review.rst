@@ -2,10 +2,13 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and worked concrete cases through it. A second
-set of cases was raised later from the plan and the requirements. Each fault
-that held for the plan is listed here with its fix and the test or run that
-covers it. Bench runs are named by their plusargs (``test=NAME``).
+requirements and the plan, and worked concrete cases through it. A second set
+of cases was raised later from the plan and the requirements. A third set, T1
+to T5, was worked through the plan of the faster grade, ``ntt_engine_1200`` at
+833.3 ps, taking release 1.0's slack at the slow corner less 104.2 ps as the
+slack at the faster clock. Each fault that held for the plan is listed here
+with its fix and the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,8 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
        stages and 21,000 to 27,000 cells.
      - serious
      - Butterfly folded 2:1 with three constant multipliers, 9 stages; lane
-       multipliers at 4 stages; read-to-write distance 24 cycles.
+       multipliers at 4 stages; read-to-write distance 24 cycles. T3 later
+       took these to 10, 5 and 26.
      - Per-unit synthesis (record ``arith_units``); placed timing at the slow
        corner (runs/)
    * - R3
@@ -133,3 +137,59 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - Any header with start + count above 512 is rejected and flagged, and
        nothing is written.
      - ``test=framing``; the model's own tests
+   * - T1
+     - ``rst_n`` enters at the west edge and must clear ``m_axis_tdata``,
+       ``m_axis_tuser`` and ``m_axis_tlast`` and open the egress output gate
+       in the east flank within the same cycle. At 833.3 ps, 108 endpoints
+       were predicted at -12 to -27 ps, and a reset register cannot be added
+       because the testbench checks zero data while ``m_axis_tvalid`` is low
+       from the first cycle of reset.
+     - serious
+     - The port reset enters last, through the last gate before each output
+       flop, and the egress output gate is the named exception to the
+       early-enable rule. Egress's registers stay in the east flank. No
+       separate reset tree is built, because these paths kept more than
+       +30 ps after the clock tree.
+     - Sign-off slack of ``ntt_engine_1200`` on these endpoints;
+       ``test=reset`` in the locked testbench
+   * - T2
+     - ``s_axis_tuser`` to the ``s_axis_tready`` flop falls to about -51 ps,
+       and registering the inputs first would move ``s_axis_tready`` and
+       every echo by a cycle, against the interface specification.
+     - serious
+     - The beat index's increment and end test are held a cycle ahead in
+       registers of their own, and the ready decision is written on the
+       present mode and the raw port bits. The counters stay where they are,
+       so that ``s_axis_tready`` falls in the cycle after a header or a short
+       tile's TLAST and the echo keeps its delay.
+     - Sign-off slack on the input paths; ``test=framing``,
+       ``test=coset_reload``, ``test=reset``; co-simulation of the old and the
+       new ingress (record ``first-1200``)
+   * - T3
+     - Every stage of the lane multiplier and the butterfly fails at
+       833.3 ps, so moving logic between stages cannot close them.
+     - serious
+     - Lane multiplier at 5 stages, with the Montgomery correction
+       registered beside the high word. Constant multipliers with a
+       four-row carry-save tree, and the two first-half units at 4 stages.
+       Butterfly at 10 stages, read-to-write distance 26 cycles, latency
+       2083 cycles in both grades.
+     - Sign-off slack; the testbench's latency figures; the SLVT and
+       gated-flop check
+   * - T4
+     - The plan allowed the read-to-write distance two different figures, and
+       at 62 cycles the writes land after the dependent pass-2 reads.
+     - moderate
+     - One figure: at most 40 cycles, and even. The RTL has 26.
+     - Assertions in ``ntt_sequencer`` (distance and pass dependency); every
+       bench run
+   * - T5
+     - The faster grade's outline was held by die area alone, so a
+       200 x 117 um die would pass, and nothing compared its pins with
+       ``ntt_engine``.
+     - moderate
+     - The limits of ``ntt_engine_1200`` hold die width and height, and its
+       pins, pin order and outline are compared with the final layout of
+       ``ntt_engine``.
+     - Sign-off's frozen check in the faster grade's sign-off; the LEF
+       comparison of ``make check-views``
