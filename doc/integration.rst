@@ -6,11 +6,49 @@ unchanged, each copy in the chain from a memory controller to a hash engine.
 These notes are for the chip integrator. The behaviour at the ports is in the
 interface specification (*Hutchinsonite-NTT interface*).
 
+Speed grades
+------------
+
+The macro comes in two speed grades. Choose the one whose clock is the
+command clock of your memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Memory
+     - Clock period
+     - Latency (cycles)
+     - Build
+   * - ``ntt_engine``
+     - LPDDR5X-8533
+     - 937.5 ps (1.0667 GHz)
+     - 2083
+     - ``make signoff``
+   * - ``ntt_engine_1200``
+     - LPDDR5X-9600
+     - 833.3 ps (1.2 GHz)
+     - 2083
+     - ``make signoff-1200``
+
+The two grades are exchangeable in the floorplan. They have the same outline
+(193.536 x 120.960 um), the same pins in the same order and the same
+behaviour at the ports, and their LEF views differ in the macro name alone.
+What differs is the timing: each grade has its own Liberty views and
+constraints, written for its own period, and the SRAMs of the faster grade
+draw more power. The latency is now the same in both grades (release 1.0 of
+``ntt_engine`` had 2081 cycles). The power of ``ntt_engine_1200`` at full
+load is FIGURE-PENDING mW.
+
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/flow/views/``:
+``build/flow/views/``, and ``make views GRADE=1200`` writes those of
+``ntt_engine_1200`` into ``build/flow_1200/views/``. The files of the faster
+grade are named as below with ``ntt_engine_1200`` in place of
+``ntt_engine``, and the same name is the LEF macro, the GDS top cell, the
+Liberty cell and the netlist module.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +101,10 @@ integrator would, and compares them with the layout and with sign-off:
   clock so that the slacks give the input setup and hold and the clock-to-output
   times of each port group.
 
+For the faster grade, the LEF comparison of ``make check-views`` also
+compares the LEF of ``ntt_engine_1200`` with that of ``ntt_engine``, which
+must differ in the macro name alone.
+
 It exits 1 on any difference beyond its tolerances (1 nm on shapes, 10 ps on
 setup, 3 ps on hold and on port timing) and names each one.
 
@@ -87,11 +129,14 @@ Power
 
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
 accelerator's grid lands on them. The block's own static drop at its
-full-load power is 1.16% of the supply (run ``signoff-4``), fed over its own
-M9 straps, and must be added to the drop of the accelerator's grid, because
-the 2% budget is shared between the levels.
+full-load power is 1.16% of the supply in release 1.0 (run ``signoff-4``),
+FIGURE-PENDING% in ``ntt_engine`` and FIGURE-PENDING% in ``ntt_engine_1200``,
+fed over its own M9 straps. It must be added to the drop of the
+accelerator's grid, because the 2% budget is shared between the levels.
 
-The three power runs below come from run ``signoff-4``. Activity is that of
+The three power runs below come from run ``signoff-4`` of release 1.0. The
+figures of the present ``ntt_engine`` and of ``ntt_engine_1200`` are
+FIGURE-PENDING. Activity is that of
 the testbench's full-load (``test=workload``, a tile every 1536 cycles),
 half-load (``test=half``, a tile every 3072 cycles) and idle (``test=idle``)
 runs on the scan-inserted netlist, in a zero-delay simulation, read over a
@@ -125,13 +170,15 @@ glitch power out, and the SRAMs have a single typical view.
 
 Sign-off's own power check of the full-load run, over the whole run and with
 3 mW a macro added to the SRAMs' Liberty power as the specification assumes,
-reads 85.5 mW, of which 60.9 mW is in the SRAMs.
+reads 85.5 mW, of which 60.9 mW is in the SRAMs. For ``ntt_engine_1200`` it
+counts 3.375 mW a macro, 3 mW scaled by the clock, and reads FIGURE-PENDING mW.
 
 Clocks and resets
 -----------------
 
-``clk`` is the memory controller's command clock, 937.5 ps, with the stream
-ports in its domain and no crossing. In scan shift the same port carries a
+``clk`` is the memory controller's command clock, 937.5 ps for
+``ntt_engine`` and 833.3 ps for ``ntt_engine_1200``, with the stream ports in
+its domain and no crossing. In scan shift the same port carries a
 10 ns clock with ``scan_en`` at 1. Drive ``rst_n`` synchronously to ``clk``
 from the controller's domain, for at least 5 cycles. After every reset, load
 the geometry packet and both tables again before the first tile.
@@ -152,14 +199,18 @@ Port timing
    * - ``m_axis_*``, ``scan_out``
      - Output delay of 375 ps to the clock
 
-Budgets count from the mean clock arrival at the block's registers. The port
-driver is ``BUFx2_ASAP7_75t_R`` and the load 5 fF.
+The budgets are the same in picoseconds for both grades. They count from the
+mean clock arrival at the block's registers, so the clock insertion delay
+(at most 350 ps) does not reduce them. The port driver is
+``BUFx2_ASAP7_75t_R`` and the load 5 fF.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 835 or 836 flops
-each, and every flop is a scan flop. Each chain shifts on the rising edge of
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and every flop is a
+scan flop. Release 1.0 had 835 or 836 flops in each chain. The stages added
+for the faster grade lengthen the chains of both grades, to FIGURE-PENDING
+flops. Each chain shifts on the rising edge of
 ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
 Each chain runs through the flops of one clock gate at a time, ordered by
 place, and ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges
@@ -192,4 +243,5 @@ Its ``inverted`` column is 1 where the chain returns its data inverted. Which
 chains invert depends on how the build stitched them, so read it from the
 file. ``make scan-check`` shifts a pattern through every chain of the
 routed netlist and writes each chain's length, inversion, first and last flop
-to ``build/own/scan/scan_shift.json``.
+to ``build/own/scan/scan_shift.json`` (``build/own_1200/scan/`` for the faster
+grade).
