@@ -98,6 +98,15 @@ The RTL takes the classes that are logic depth, and the flow keeps the rest:
 The two added stages keep the read-to-write distance even (26 cycles). Run
 ``dev1-1200`` gives the result.
 
+The ingress rewrite must not move any port event by a cycle, since the bench
+checks TREADY and the echoes cycle by cycle. Before it went in, the old and
+the new ingress unit ran side by side in the simulator on the same random
+ports for 3 million cycles (568,246 accepted beats, 1,855 tile ends, packets
+of every kind, resets at random) and gave identical outputs in every cycle.
+The same co-simulation failed from cycle 244,378 on when the DISCARD case of
+the new ready decision was given a planted error. The harness was a one-off
+and is not kept, because the old unit lives only in the history.
+
 .. list-table::
    :header-rows: 1
 
