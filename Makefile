@@ -25,6 +25,7 @@ DESIGN_FILE := design$(GRADE_SUFFIX).json
 BUILD := build/flow$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
 RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 STAMP := $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
@@ -159,8 +160,9 @@ gds: $(BUILD)/final/ntt_engine.gds
 
 # Hand-off views: abstract, a timing model for each corner, netlist, parasitics,
 # constraints of both modes and the GDS
-VIEWS := $(BUILD)/views/ntt_engine.lef
-$(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(SDC)
+VIEWS := $(BUILD)/views/$(MACRO).lef
+$(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(SDC) \
+  $(if $(GRADE_SUFFIX),flow/rename_views.py)
 	@echo "== views: $(BUILD)"
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \
@@ -170,6 +172,10 @@ $(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl fl
 	$(PYTHON) flow/scan_chains.py $(BUILD)/views/ntt_engine.v $(BUILD)/views/ntt_engine_scan_chains.csv \
 	  || (rm -f $@; exit 1)
 	cp $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.gds
+# Rename the views of the faster grade, which integration instantiates as ntt_engine_1200
+ifneq ($(MACRO),ntt_engine)
+	$(PYTHON_EXE) flow/rename_views.py $(BUILD)/views ntt_engine $(MACRO)
+endif
 	ls $(BUILD)/views
 
 views: $(VIEWS)

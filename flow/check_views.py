@@ -15,6 +15,7 @@ KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/a
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
 GROUPS = ("ingress", "reset", "scan_inputs", "egress", "ready", "scan_outputs")
+GRADES = {"1067": "", "1200": "_1200"}
 SESSION_SECONDS = 900
 
 # Tolerances
@@ -105,10 +106,10 @@ def same(first, second):
     return all(abs(a - b) <= SHAPE_NM for a, b in zip(first, second))
 
 
-def check_layout(views, layout, out, threads):
+def check_layout(views, macro, layout, out, threads):
     """Die and pins of the LEF against the GDS and the final DEF."""
     differences = []
-    session("layout", out / "layout", threads, views=views, **{"def": layout})
+    session("layout", out / "layout", threads, views=views, macro=macro, **{"def": layout})
     lef_pins, def_pins, dies = {}, {}, {}
     for line in need(out / "layout.shapes").read_text().splitlines():
         fields = line.split("\t")
@@ -119,9 +120,9 @@ def check_layout(views, layout, out, threads):
             pins.setdefault(fields[2], []).append((fields[3], tuple(float(value) for value in fields[4:8])))
     if set(dies) != {"lef", "def"} or not lef_pins or not def_pins:
         raise Failure("the layout session wrote no die or no pins")
-    name, gds_die, gds_shapes, labels = read_gds(views / "ntt_engine.gds")
-    if name != "ntt_engine":
-        differences.append(f"GDS top cell is {name}, not ntt_engine")
+    name, gds_die, gds_shapes, labels = read_gds(views / f"{macro}.gds")
+    if name != macro:
+        differences.append(f"GDS top cell is {name}, not {macro}")
     say(f"die in um: LEF {dies['lef'][2] / 1000:.3f} x {dies['lef'][3] / 1000:.3f}, "
         f"DEF {(dies['def'][2] - dies['def'][0]) / 1000:.3f} x {(dies['def'][3] - dies['def'][1]) / 1000:.3f}, "
         f"GDS {(gds_die[2] - gds_die[0]) / 1000:.3f} x {(gds_die[3] - gds_die[1]) / 1000:.3f}")
@@ -174,18 +175,19 @@ def read_slacks(path):
     return values
 
 
-def check_flat(views, constraints, report, out, threads):
+def check_flat(views, macro, constraints, report, out, threads):
     """Netlist, parasitics and each mode's written constraints against sign-off's slacks."""
     figures = json.loads(need(report).read_text())["figures"]
-    say("parasitics: ntt_engine.spef, extracted in the slow corner's session of make views; the kit's extraction "
+    say(f"parasitics: {macro}.spef, extracted in the slow corner's session of make views; the kit's extraction "
         "rules have a single corner, so it serves all three")
     differences = []
     rows = []
     for mode in MODES:
         for corner, short in CORNERS.items():
             prefix = out / f"flat_{mode}_{corner}"
-            say(f"{mode} {corner}: timing the netlist with the parasitics and ntt_engine_{mode}.sdc")
-            session("flat", prefix, threads, views=views, corner=corner, mode=mode, constraints=constraints)
+            say(f"{mode} {corner}: timing the netlist with the parasitics and {macro}_{mode}.sdc")
+            session("flat", prefix, threads, views=views, macro=macro, corner=corner, mode=mode,
+                    constraints=constraints)
             slacks = read_slacks(f"{prefix}.slacks")
             if slacks.get(("unannotated",)):
                 differences.append(f"{mode} {corner}: {slacks[('unannotated',)]:.0f} loaded nets without parasitics")
@@ -207,16 +209,16 @@ def check_flat(views, constraints, report, out, threads):
     return differences, [dict(zip(("mode", "corner", "check", "views_ps", "signoff_ps"), row)) for row in rows]
 
 
-def write_wrapper(netlist, path):
+def write_wrapper(netlist, macro, path):
     """An empty top with the block's ports, for timing its Liberty view."""
     header = netlist.read_text()[:200000]
     declarations = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", header, re.M)
     if not declarations:
         raise Failure(f"no port declarations in {netlist}")
     names = [name for _, _, name in declarations]
-    lines = [f"module ntt_engine_top ({', '.join(names)});"]
+    lines = [f"module {macro}_top ({', '.join(names)});"]
     lines += [f"  {direction} {width or ''}{name};" for direction, width, name in declarations]
-    lines.append(f"  ntt_engine u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {macro} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
 
@@ -239,23 +241,23 @@ def port_figures(path, period):
     return figures
 
 
-def check_ports(views, out, threads):
+def check_ports(views, macro, out, threads):
     """Each corner's Liberty view against the flat block's timing at the ports."""
     period = None
-    for line in need(views / "ntt_engine_func.sdc").read_text().splitlines():
+    for line in need(views / f"{macro}_func.sdc").read_text().splitlines():
         match = re.match(r"create_clock\s.*-period\s+([0-9.]+)", line)
         if match:
             period = float(match.group(1))
     if period is None:
         raise Failure("no clock period in the written functional constraints")
-    wrapper = out / "ntt_engine_top.v"
-    write_wrapper(views / "ntt_engine.v", wrapper)
+    wrapper = out / f"{macro}_top.v"
+    write_wrapper(views / f"{macro}.v", macro, wrapper)
     differences = []
     rows = []
     for corner in CORNERS:
-        say(f"{corner}: port timing of the flat block and of ntt_engine_{corner}.lib")
-        session("ports", out / f"ports_{corner}", threads, views=views, corner=corner)
-        session("model", out / f"model_{corner}", threads, views=views, corner=corner, wrapper=wrapper)
+        say(f"{corner}: port timing of the flat block and of {macro}_{corner}.lib")
+        session("ports", out / f"ports_{corner}", threads, views=views, macro=macro, corner=corner)
+        session("model", out / f"model_{corner}", threads, views=views, macro=macro, corner=corner, wrapper=wrapper)
         flat = port_figures(out / f"ports_{corner}.slacks", period)
         model = port_figures(out / f"model_{corner}.slacks", period)
         for group in GROUPS:
@@ -280,24 +282,30 @@ def check_ports(views, out, threads):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", default=str(ROOT / "build/flow/views"))
-    parser.add_argument("--def", dest="layout", default=str(ROOT / "build/flow/final/ntt_engine.def"))
-    parser.add_argument("--report", default=str(ROOT / "build/signoff/ntt_engine/report.json"))
+    parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
+                        help="1067 for ntt_engine, 1200 for ntt_engine_1200 (default: GRADE in the environment)")
+    parser.add_argument("--views", help="default: build/flow/views of the grade")
+    parser.add_argument("--def", dest="layout", help="default: build/flow/final/ntt_engine.def of the grade")
+    parser.add_argument("--report", help="default: the grade's sign-off report")
     parser.add_argument("--constraints", default=str(ROOT / "constraints/ntt_engine.sdc"))
-    parser.add_argument("--out", default=str(ROOT / "build/own/views"))
+    parser.add_argument("--out", help="default: build/own/views of the grade")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--checks", default="layout,flat,ports", help="a subset of layout, flat and ports")
     args = parser.parse_args()
     chosen = args.checks.split(",")
     if not chosen or not set(chosen) <= {"layout", "flat", "ports"}:
         raise Failure("--checks takes layout, flat and ports")
+    if args.grade not in GRADES:
+        raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
+    suffix = GRADES[args.grade]
+    macro = f"ntt_engine{suffix}"
 
-    views = pathlib.Path(args.views).resolve()
-    for name in ("ntt_engine.lef", "ntt_engine.gds", "ntt_engine.v", "ntt_engine.spef", "ntt_engine_func.sdc",
-                 "ntt_engine_shift.sdc") + tuple(f"ntt_engine_{corner}.lib" for corner in CORNERS):
+    views = pathlib.Path(args.views or ROOT / f"build/flow{suffix}/views").resolve()
+    for name in (f"{macro}.lef", f"{macro}.gds", f"{macro}.v", f"{macro}.spef", f"{macro}_func.sdc",
+                 f"{macro}_shift.sdc") + tuple(f"{macro}_{corner}.lib" for corner in CORNERS):
         need(views / name)
-    layout = need(args.layout).resolve()
-    report = need(args.report).resolve()
+    layout = need(args.layout or ROOT / f"build/flow{suffix}/final/ntt_engine.def").resolve()
+    report = need(args.report or ROOT / f"build/signoff/{macro}/report.json").resolve()
     constraints = need(args.constraints).resolve()
     if not shutil.which("openroad"):
         raise Failure("openroad is not on PATH")
@@ -305,15 +313,15 @@ def main():
         import klayout.db  # noqa: F401
     except ImportError:
         raise Failure("the klayout module is not installed for this Python")
-    out = pathlib.Path(args.out).resolve()
+    out = pathlib.Path(args.out or ROOT / f"build/own{suffix}/views").resolve()
     out.mkdir(parents=True, exist_ok=True)
-    say(f"views {views}, layout {layout}, sign-off report {report}")
+    say(f"{macro} views {views}, layout {layout}, sign-off report {report}")
 
     differences = []
     summary = {}
-    for name, check in (("layout", lambda: check_layout(views, layout, out, args.threads)),
-                        ("flat", lambda: check_flat(views, constraints, report, out, args.threads)),
-                        ("ports", lambda: check_ports(views, out, args.threads))):
+    for name, check in (("layout", lambda: check_layout(views, macro, layout, out, args.threads)),
+                        ("flat", lambda: check_flat(views, macro, constraints, report, out, args.threads)),
+                        ("ports", lambda: check_ports(views, macro, out, args.threads))):
         if name not in chosen:
             say(f"{name}: not run")
             continue

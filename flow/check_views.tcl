@@ -7,6 +7,7 @@ set libs $platform/lib/NLDM
 set views $::env(CHECK_VIEWS)
 set out $::env(CHECK_OUT)
 set step $::env(CHECK_STEP)
+set macro $::env(CHECK_MACRO)
 
 proc read_kit_lefs {platform} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -59,11 +60,14 @@ proc write_port_slacks {out} {
 if {$step eq "layout"} {
   # Read the abstract and the final layout
   read_kit_lefs $platform
-  read_lef $views/ntt_engine.lef
+  read_lef $views/$macro.lef
   read_def $::env(CHECK_DEF)
   set stream [open $out.shapes w]
 
-  set master [[ord::get_db] findMaster ntt_engine]
+  set master [[ord::get_db] findMaster $macro]
+  if {$master eq "NULL"} {
+    error "$views/$macro.lef has no macro $macro"
+  }
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   puts $stream "die\tlef\t0\t0\t[nm [$master getWidth] $dbu]\t[nm [$master getHeight] $dbu]"
   foreach mterm [$master getMTerms] {
@@ -97,9 +101,9 @@ if {$step eq "flat"} {
   # come before read_spef, since this timer crashes on a port change after it.
   read_kit_lefs $platform
   read_kit_libs $libs $::env(CHECK_CORNER)
-  read_verilog $views/ntt_engine.v
-  link_design ntt_engine
-  read_sdc $views/ntt_engine_$::env(CHECK_MODE).sdc
+  read_verilog $views/$macro.v
+  link_design $macro
+  read_sdc $views/${macro}_$::env(CHECK_MODE).sdc
   set stream [open $::env(CHECK_CONSTRAINTS)]
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -108,7 +112,7 @@ if {$step eq "flat"} {
     }
   }
   close $stream
-  read_spef $views/ntt_engine.spef
+  read_spef $views/$macro.spef
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 
   # Count drivers without parasitics whose net has a load
@@ -138,7 +142,7 @@ if {$step eq "flat"} {
 # Constrain every port at 0 ps from the clock edge at clk, so that the slacks
 # give the port timing itself, with the written constraints' clock, loads,
 # case analysis and derates
-set stream [open $views/ntt_engine_func.sdc]
+set stream [open $views/${macro}_func.sdc]
 set written [split [read $stream] \n]
 close $stream
 set period ""
@@ -153,7 +157,7 @@ foreach line $written {
   }
 }
 if {$period eq ""} {
-  error "no clock period in $views/ntt_engine_func.sdc"
+  error "no clock period in $views/${macro}_func.sdc"
 }
 
 proc constrain_ports {period loads derates} {
@@ -173,10 +177,10 @@ proc constrain_ports {period loads derates} {
 if {$step eq "ports"} {
   read_kit_lefs $platform
   read_kit_libs $libs $::env(CHECK_CORNER)
-  read_verilog $views/ntt_engine.v
-  link_design ntt_engine
+  read_verilog $views/$macro.v
+  link_design $macro
   constrain_ports $period $loads $derates
-  read_spef $views/ntt_engine.spef
+  read_spef $views/$macro.spef
   write_port_slacks $out
   puts "check views: port slacks of the flat block written to $out.slacks"
   exit
@@ -185,10 +189,10 @@ if {$step eq "ports"} {
 if {$step eq "model"} {
   # Time an empty top that holds only the block's timing view
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $views/ntt_engine.lef
-  read_liberty $views/ntt_engine_$::env(CHECK_CORNER).lib
+  read_lef $views/$macro.lef
+  read_liberty $views/${macro}_$::env(CHECK_CORNER).lib
   read_verilog $::env(CHECK_WRAPPER)
-  link_design ntt_engine_top
+  link_design ${macro}_top
 
   # Derate the timing view as a cell, without the SRAM's own derate
   # Its clock-to-output times leave out the block's derates while its setup and

@@ -174,6 +174,9 @@ into `build/flow_1200/` with the own scripts' output in `build/own_1200/`, and
 make signoff-1200
 ```
 
-signs it off, as `make signoff GRADE=1200` does. Its design file,
+signs it off, as `make signoff GRADE=1200` does. Its hand-off views are named
+`ntt_engine_1200` throughout (file names, LEF macro, GDS top cell, Liberty
+cell and netlist module), and its LEF must equal that of `ntt_engine` in
+everything but that name. Its design file,
 `design_1200.json`, must list the same files as `design.json`, which `make
 check-designs` checks in CI and before every synthesis of that grade.
