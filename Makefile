@@ -201,7 +201,7 @@ power: $(VIEWS)
 	  --out $(OWN)/power --scratch $(OWN_WORK)/power
 
 scan-check: $(VIEWS)
-	$(PYTHON) signoff/scripts/scan_shift.py --netlist $(BUILD)/views/ntt_engine.v --out $(OWN)/scan \
+	$(PYTHON) signoff/scripts/scan_shift.py --netlist $(BUILD)/views/$(MACRO).v --out $(OWN)/scan \
 	  --scratch $(OWN_WORK)/scan
 
 clock-slew: $(BUILD)/final/ntt_engine.gds

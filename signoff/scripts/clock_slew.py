@@ -24,6 +24,7 @@ KINDS = (
     ("sram_in", "SRAM clk"),
 )
 SESSION_SECONDS = 900
+GRADES = {"1067": "", "1200": "_1200"}
 
 
 class Failure(Exception):
@@ -142,26 +143,31 @@ def judge(corner, mode, facts, pins):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="layout", default=str(ROOT / "build/flow/final/ntt_engine.def"))
+    parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
+                        help="1067 for ntt_engine, 1200 for ntt_engine_1200 (default: GRADE in the environment)")
+    parser.add_argument("--def", dest="layout", help="default: build/flow/final/ntt_engine.def of the grade")
     parser.add_argument("--sdc", action="append", help="constraints, read in the order given")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--modes", default=",".join(MODES))
-    parser.add_argument("--out", default=str(ROOT / "build/own/clock_slew"))
-    parser.add_argument("--scratch", default=str(ROOT / "build/own/work/clock_slew"))
+    parser.add_argument("--out", help="default: build/own/clock_slew of the grade")
+    parser.add_argument("--scratch", help="default: build/own/work/clock_slew of the grade")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
+    if args.grade not in GRADES:
+        raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
+    grade_suffix = GRADES[args.grade]
 
     corners = args.corners.split(",")
     modes = args.modes.split(",")
     if not set(corners) <= set(CORNERS) or not set(modes) <= set(MODES) or not corners or not modes:
         raise Failure(f"corners must be among {', '.join(CORNERS)} and modes among {', '.join(MODES)}")
     constraints = [need(path).resolve() for path in (args.sdc or [ROOT / "constraints/ntt_engine.sdc"])]
-    layout = need(args.layout).resolve()
+    layout = need(args.layout or ROOT / f"build/flow{grade_suffix}/final/ntt_engine.def").resolve()
     script = need(ROOT / "signoff/scripts/clock_slew.tcl")
     if not shutil.which("openroad"):
         raise Failure("openroad is not on PATH")
-    out = pathlib.Path(args.out)
-    scratch = pathlib.Path(args.scratch)
+    out = pathlib.Path(args.out or ROOT / f"build/own{grade_suffix}/clock_slew")
+    scratch = pathlib.Path(args.scratch or ROOT / f"build/own{grade_suffix}/work/clock_slew")
     out.mkdir(parents=True, exist_ok=True)
     scratch.mkdir(parents=True, exist_ok=True)
 
@@ -169,7 +175,7 @@ def main():
     copy = scratch / "ntt_engine.def"
     shutil.copyfile(layout, copy)
     say(f"layout {layout}, copied to {copy}")
-    say(f"constraints {' '.join(str(path) for path in constraints)}")
+    say(f"constraints {' '.join(str(path) for path in constraints)}, grade {args.grade}")
 
     summaries = []
     for corner in corners:
@@ -177,8 +183,9 @@ def main():
             prefix = out / f"{corner}_{mode}"
             for suffix in (".pins", ".facts", ".sdc", ".parasitics"):
                 pathlib.Path(f"{prefix}{suffix}").unlink(missing_ok=True)
-            environment = dict(os.environ, SLEW_OUT=str(prefix), SLEW_CORNER=corner, SLEW_MODE=mode,
-                               SLEW_DEF=str(copy), SLEW_SDC=" ".join(str(path) for path in constraints),
+            environment = dict(os.environ, GRADE=args.grade, SLEW_OUT=str(prefix), SLEW_CORNER=corner,
+                               SLEW_MODE=mode, SLEW_DEF=str(copy),
+                               SLEW_SDC=" ".join(str(path) for path in constraints),
                                SLEW_SPEF=str(scratch / f"{corner}_{mode}.spef"))
             log = pathlib.Path(f"{prefix}.log")
             say(f"{corner} {mode}: extracting and timing in OpenROAD")

@@ -15,6 +15,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 RUNS = ("workload", "half", "idle")
 SCOPE = "ntt_engine_power_tb/bench/dut"
+GRADES = {"1067": "", "1200": "_1200"}
 
 # Keep the idle window 1000 cycles clear of the drain and of the tile after it,
 # far beyond the longest pipeline tail, so that it holds idle cycles alone.
@@ -74,6 +75,16 @@ def snapshot(paths, folder):
             raise Failure(f"{path} changed while it was copied")
         copies.append(copy)
     return copies
+
+
+def bench_module(path, macro):
+    """Give the netlist's module the name that the testbench instantiates, ntt_engine."""
+    text = path.read_text()
+    text, count = re.subn(rf"^module {macro}\b", "module ntt_engine", text, count=1, flags=re.M)
+    if not count:
+        raise Failure(f"{path} has no module {macro}")
+    path.write_text(text)
+    say(f"module {macro} renamed to ntt_engine in the copy")
 
 
 def build(name, sources, top, folder, options):
@@ -230,19 +241,25 @@ def read_power(name, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", default=str(ROOT / "build/flow/views"))
-    parser.add_argument("--def", dest="layout", default=str(ROOT / "build/flow/final/ntt_engine.def"))
-    parser.add_argument("--out", default=str(ROOT / "build/own/power"))
-    parser.add_argument("--scratch", default=str(ROOT / "build/own/work/power"))
+    parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
+                        help="1067 for ntt_engine, 1200 for ntt_engine_1200 (default: GRADE in the environment)")
+    parser.add_argument("--views", help="default: build/flow/views of the grade")
+    parser.add_argument("--def", dest="layout", help="default: build/flow/final/ntt_engine.def of the grade")
+    parser.add_argument("--out", help="default: build/own/power of the grade")
+    parser.add_argument("--scratch", help="default: build/own/work/power of the grade")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
                         help="take this window's activity (SAIF) for RUN instead of simulating it")
     parser.add_argument("--half-limit-pct", type=float, default=60.0)
     parser.add_argument("--idle-limit-pct", type=float, default=16.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     args = parser.parse_args()
+    if args.grade not in GRADES:
+        raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
+    suffix = GRADES[args.grade]
+    macro = f"ntt_engine{suffix}"
 
-    out = pathlib.Path(args.out)
-    scratch = pathlib.Path(args.scratch)
+    out = pathlib.Path(args.out or ROOT / f"build/own{suffix}/power")
+    scratch = pathlib.Path(args.scratch or ROOT / f"build/own{suffix}/work/power")
     out.mkdir(parents=True, exist_ok=True)
     given = {}
     for item in args.activity:
@@ -252,24 +269,29 @@ def main():
         given[name] = need(path).resolve()
 
     # Check the inputs
-    views = pathlib.Path(args.views)
-    netlist = need(views / "ntt_engine.v")
-    spef = need(views / "ntt_engine.spef")
-    layout = need(args.layout)
+    views = pathlib.Path(args.views or ROOT / f"build/flow{suffix}/views")
+    netlist = need(views / f"{macro}.v")
+    spef = need(views / f"{macro}.spef")
+    layout = need(args.layout or ROOT / f"build/flow{suffix}/final/ntt_engine.def")
     constraints = need(ROOT / "constraints/ntt_engine.sdc")
-    design = json.loads(need(ROOT / "design.json").read_text())
-    period_ps = 1000.0 * design["clocks"][0]["period_ns"]
+    design_file = need(ROOT / f"design{suffix}.json")
+    design = json.loads(design_file.read_text())
+    period_ns = design["clocks"][0]["period_ns"]
+    period_ps = 1000.0 * period_ns
     bench = [need(ROOT / "tb/ntt_engine_tb.sv"), need(ROOT / "tb/ntt_engine_power_tb.sv")]
     sram = need(ROOT / "tb/models/fakeram_256x64.v")
     for tool in ("verilator", "openroad"):
         if not shutil.which(tool):
             raise Failure(f"{tool} is not on PATH")
     say(f"netlist {netlist}, layout {layout}, parasitics {spef}")
+    say(f"grade {args.grade}: clock period {period_ps:g} ps from {design_file.name}")
 
     # Copy the views, which must come from the layout's own database
     if layout.stat().st_mtime > netlist.stat().st_mtime:
         raise Failure(f"{layout} is newer than the views, which must be written again (make views)")
     netlist, layout, spef = snapshot([netlist, layout, spef], scratch / "views")
+    if macro != "ntt_engine":
+        bench_module(netlist, macro)
 
     # Take the schedule from the RTL runs
     rtl = [ROOT / name for name in design["files"]] + [sram, need(ROOT / "tb/models/ICGx1_ASAP7_75t_R.v"), bench[0]]
@@ -277,7 +299,8 @@ def main():
     schedules = {}
     for name in RUNS:
         log = out / f"{name}.rtl.log"
-        if run([str(binary), f"+test={name}"], log) != 0 or "BENCH PASS" not in log.read_text():
+        if run([str(binary), f"+test={name}", f"+period_ns={period_ns}"], log) != 0 \
+                or "BENCH PASS" not in log.read_text():
             raise Failure(f"RTL run {name} did not pass, see {log}")
         schedules[name] = log.read_text()
     spans, period = windows(schedules)
@@ -300,7 +323,8 @@ def main():
             say(f"{name}: simulating the netlist to cycle {last}")
             with open(out / f"{name}.sim.log", "w") as log:
                 processes[name] = subprocess.Popen(
-                    [str(binary), f"+test={name}", f"+window_from={first}", f"+window_to={last}",
+                    [str(binary), f"+test={name}", f"+period_ns={period_ns}", f"+window_from={first}",
+                     f"+window_to={last}",
                      f"+activity={scratch / (name + '.raw.saif')}", "+verilator+rand+reset+2", "+verilator+seed+1"],
                     stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
         for name, process in processes.items():
@@ -320,7 +344,8 @@ def main():
     # Analyse power at the typical corner
     processes = {}
     for name in RUNS:
-        environment = dict(os.environ, POWER_OUT=str(out / name), POWER_DEF=str(layout), POWER_SDC=str(constraints),
+        environment = dict(os.environ, GRADE=args.grade, POWER_OUT=str(out / name), POWER_DEF=str(layout),
+                           POWER_SDC=str(constraints),
                            POWER_SPEF=str(spef), POWER_SCOPE=SCOPE, POWER_ACTIVITY=str(activity[name]))
         for stale in (".json", ".annotation", ".parasitics"):
             (out / f"{name}{stale}").unlink(missing_ok=True)

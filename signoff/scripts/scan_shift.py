@@ -14,6 +14,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 CHAINS = 8
+GRADES = {"1067": "", "1200": "_1200"}
 SIMULATE = os.environ.get("SIMULATE") or str(ROOT / "tools/simulate.sh")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
@@ -249,18 +250,33 @@ def judge(chain, pattern, samples):
     return f"FAIL, {wrong} of {len(compared)} bits wrong, {unknown} unknown"
 
 
+def bench_module(path, macro):
+    """Give the netlist's module the name that the bench instantiates, ntt_engine."""
+    text = path.read_text()
+    text, count = re.subn(rf"^module {macro}\b", "module ntt_engine", text, count=1, flags=re.M)
+    if count:
+        path.write_text(text)
+        say(f"module {macro} renamed to ntt_engine in the copy")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=str(ROOT / "build/flow/views/ntt_engine.v"))
-    parser.add_argument("--out", default=str(ROOT / "build/own/scan"))
-    parser.add_argument("--scratch", default=str(ROOT / "build/own/work/scan"))
+    parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
+                        help="1067 for ntt_engine, 1200 for ntt_engine_1200 (default: GRADE in the environment)")
+    parser.add_argument("--netlist", help="default: the grade's netlist view")
+    parser.add_argument("--out", help="default: build/own/scan of the grade")
+    parser.add_argument("--scratch", help="default: build/own/work/scan of the grade")
     parser.add_argument("--margin", type=int, default=200, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+    if args.grade not in GRADES:
+        raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
+    suffix = GRADES[args.grade]
+    macro = f"ntt_engine{suffix}"
 
-    netlist = pathlib.Path(args.netlist).absolute()
-    out = pathlib.Path(args.out)
-    scratch = pathlib.Path(args.scratch)
+    netlist = pathlib.Path(args.netlist or ROOT / f"build/flow{suffix}/views/{macro}.v").absolute()
+    out = pathlib.Path(args.out or ROOT / f"build/own{suffix}/scan")
+    scratch = pathlib.Path(args.scratch or ROOT / f"build/own{suffix}/work/scan")
     if not netlist.is_file():
         raise Failure(f"{netlist} is missing")
     if not os.access(SIMULATE, os.X_OK):
@@ -272,6 +288,8 @@ def main():
     copy = scratch / "ntt_engine.v"
     shutil.copyfile(netlist, copy)
     say(f"netlist {netlist}, {copy.stat().st_size} bytes, copied to {copy}")
+    if macro != "ntt_engine":
+        bench_module(copy, macro)
     netlist = copy
 
     # Trace the chains in the netlist
