@@ -39,6 +39,7 @@ step reset_xcheck bash tools/reset_xcheck.sh
 step reset_xcheck_fails_on_unreset_flop bash tests/cases/own/expect_fail.sh unreset_flop
 step netlist_figures_fails_on_bad_input bash tests/cases/own/expect_fail.sh ungated
 step power_ratios_fails_on_missing_activity bash tests/cases/own/expect_fail.sh missing_activity
+step abstracts_fail_on_moved_pin bash tests/cases/own/expect_fail.sh pin_moved
 
 # flow through global placement, its checks, equivalence and the early sign-off run
 flow=build/flow${RUN:+/$RUN}

@@ -46,6 +46,11 @@ case $case_name in
     command=(env RTL_FILES="$work/rtl.f" OUT="$work/reset" bash tools/reset_xcheck.sh)
     expected=('never known: .*\.u_ingress\.mode$' '^RESET CHECK FAIL$')
     ;;
+  pin_moved)
+    command=(python3 signoff/scripts/compare_abstracts.py $own/abstract.lef $own/abstract_pin_moved.lef)
+    expected=("difference: pin s_axis_tdata\[0\], line 35: 'RECT 0.0 0.864 0.084 0.888 ;' against 'RECT 0.0 0.96 0.084 0.984 ;'"
+              '^ABSTRACT FAIL: 1 differences besides the macro name \(ntt_engine, ntt_engine_1200\)$')
+    ;;
   missing_activity)
     command=(python3 signoff/scripts/power_ratios.py --activity "idle=$own/missing.saif"
              --out "$work/power" --scratch "$work/scratch")
