@@ -184,7 +184,10 @@ views: $(VIEWS)
 signoff: $(BUILD)/final/ntt_engine.gds $(VIEWS)
 	bash signoff/run.sh $(SIGNOFF_ARGS)
 
+# The faster grade's frozen check compares its pins and outline with the
+# routed ntt_engine, so that layout is built first
 signoff-1200:
+	$(MAKE) --no-print-directory gds GRADE=1067
 	$(MAKE) --no-print-directory signoff GRADE=1200
 
 # Floorplan, utilization and scan targets on the routed block

@@ -1,8 +1,8 @@
 # Pin placement
 
 # Ingress goes on the west edge and egress on the east edge, both on M4 in bit
-# order from south to north. clk takes the middle of the west edge, scan_in[i]
-# the height of chain i's first flop and scan_out[i] that of its last.
+# order from south to north. clk takes the middle of the west edge, and the
+# scan ports the heights that release 1.0 gave them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -45,38 +45,20 @@ proc place_edge {x bottom height names specials} {
   }
 }
 
-# Find the cell that drives a net
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  utl::error FLW 931 "net [$net getName] has no driver"
-}
-
-proc height {inst dbu} {
-  set box [$inst getBBox]
-  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# Pin the clock and the scan ports at the chain ends, which the stitching set
+# Pin the clock and the scan ports
+# Release 1.0 put scan_in[i] and scan_out[i] at the heights of chain i's
+# first and last flops in its own placement. The heights are fixed here, so
+# that every later build of either grade keeps release 1.0's pins and pin
+# order and drops into a floorplan made for it, wherever the stitching now
+# ends the chains. The chains reach their pins over longer wires, which the
+# 10 ns shift clock allows.
+set scan_in_heights {31.788 38.988 52.428 64.044 67.644 69.420 72.108 88.236}
+set scan_out_heights {23.196 61.404 65.916 60.492 69.564 62.316 73.212 108.684}
 set west_pinned [dict create clk [expr {$die_bottom + $die_height / 2}]]
 set east_pinned [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first ""
-  foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set first [$iterm getInst]
-    }
-  }
-  if {$first eq ""} {
-    utl::error FLW 932 "scan_in\[$chain\] feeds no scan flop"
-  }
-  set gate [driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-  set last [driver [[$gate findITerm A] getNet]]
-  dict set west_pinned "scan_in\[$chain\]" [height $first $dbu]
-  dict set east_pinned "scan_out\[$chain\]" [height $last $dbu]
+  dict set west_pinned "scan_in\[$chain\]" [lindex $scan_in_heights $chain]
+  dict set east_pinned "scan_out\[$chain\]" [lindex $scan_out_heights $chain]
 }
 
 # Place the west edge
