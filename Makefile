@@ -185,9 +185,10 @@ signoff: $(BUILD)/final/ntt_engine.gds $(VIEWS)
 	bash signoff/run.sh $(SIGNOFF_ARGS)
 
 # The faster grade's frozen check compares its pins and outline with the
-# routed ntt_engine, so that layout is built first
+# routed ntt_engine, and its abstract is compared with ntt_engine's, so that
+# layout and its views are built first
 signoff-1200:
-	$(MAKE) --no-print-directory gds GRADE=1067
+	$(MAKE) --no-print-directory views GRADE=1067
 	$(MAKE) --no-print-directory signoff GRADE=1200
 
 # Floorplan, utilization and scan targets on the routed block

@@ -177,9 +177,9 @@ make signoff-1200
 signs it off, as `make signoff GRADE=1200` does. Its hand-off views are named
 `ntt_engine_1200` throughout (file names, LEF macro, GDS top cell, Liberty
 cell and netlist module), and its LEF must equal that of `ntt_engine` in
-everything but that name. `make signoff-1200` therefore needs the routed
-`ntt_engine` and its views in `build/flow/`, since sign-off holds the outline,
-pins and pin order to `build/flow/final/ntt_engine.def` and an own script
-compares the two LEFs. The design file of the grade, `design_1200.json`, must
-list the same files as `design.json`, which `make check-designs` checks in CI
-and before every synthesis of that grade.
+everything but that name. `make signoff-1200` therefore builds the routed
+`ntt_engine` and its views in `build/flow/` first, since sign-off holds the
+outline, pins and pin order to `build/flow/final/ntt_engine.def` and an own
+script compares the two LEFs. The design file of the grade,
+`design_1200.json`, must list the same files as `design.json`, which `make
+check-designs` checks in CI and before every synthesis of that grade.
