@@ -2,7 +2,7 @@
 
 # Keep ingress, the sequencer and the reset stages in the west flank, by the
 # ingress pins, and the registers of egress in the east flank, by the egress
-# pins. Egress's bank read mux stays out of the flank, so that it can sit with
+# pins, with the gates that the port reset passes on its way to them. Egress's bank read mux stays out of the flank, so that it can sit with
 # the read crossbar on the eight banks' read data instead of drawing all 512
 # read wires to the east edge. The placer keeps every other cell out of a
 # region, whether it is inclusive or not.
@@ -31,6 +31,37 @@ set units {
 }
 set registers_only {u_egress}
 
+# Find egress's gates in the port reset's cone
+# The port reset clears the egress outputs in the next cycle. Its gates up to
+# the output flops join egress's registers in the east flank, so the reset
+# crosses the die on one net and fans out beside the flops it clears, instead
+# of fanning out wherever the placer leaves the enable gate.
+set reset_cone {}
+set nets [list [[$block findBTerm rst_n] getNet]]
+for {set depth 0} {$depth < 3} {incr depth} {
+  set next_nets {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]
+          || ![string match u_egress.* [$inst getName]] || [$inst getName] in $reset_cone} {
+        continue
+      }
+      lappend reset_cone [$inst getName]
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend next_nets [$pin getNet]
+        }
+      }
+    }
+  }
+  set nets $next_nets
+}
+if {[llength $reset_cone] == 0} {
+  utl::error FLW 913 "the port reset reaches no gate of egress"
+}
+puts "Regions: [llength $reset_cone] egress gates in the port reset's cone"
+
 # Make a region and a group for each flank
 dict for {flank box} $flanks {
   set region [odb::dbRegion_create $block ${flank}_flank]
@@ -42,7 +73,7 @@ dict for {flank box} $flanks {
     if {$unit ni [dict get $units $flank]} {
       continue
     }
-    if {$unit in $registers_only && ![[$inst getMaster] isSequential]} {
+    if {$unit in $registers_only && ![[$inst getMaster] isSequential] && [$inst getName] ni $reset_cone} {
       continue
     }
     $group addInst $inst

@@ -89,6 +89,18 @@ def main():
     slvt_pct = 100.0 * slvt / len(cells)
     print(f"flops {flops}, behind a clock gate {gated}: {gated_pct:.1f}% (at least {args.min_gated_pct}%)")
     print(f"standard cells {len(cells)}, SLVT {slvt}: {slvt_pct:.1f}% (at most {args.max_slvt_pct}%)")
+
+    # count SLVT cells by unit; flow-made buffers and the clock tree have no unit
+    units = {}
+    for name, (cell, _) in instances.items():
+        if not cell.endswith(("_R", "_L", "_SL")) or cell.startswith(PHYSICAL):
+            continue
+        unit = name.lstrip("\\").split(".")[0]
+        unit = re.sub(r"\[\d+\]$", "[*]", unit) if "." in name else "(no unit)"
+        total, fast = units.get(unit, (0, 0))
+        units[unit] = (total + 1, fast + cell.endswith("_SL"))
+    for unit, (total, fast) in sorted(units.items(), key=lambda item: -item[1][1]):
+        print(f"  SLVT {fast:6d} of {total:6d} cells ({100.0 * fast / total:5.1f}%) in {unit}")
     failed = []
     if gated_pct < args.min_gated_pct:
         failed.append("gated share")
