@@ -53,6 +53,12 @@ step scan_shift_fails_on_cut_chain bash tests/cases/own/expect_fail.sh cut_chain
 step equivalence make equivalence
 step early bash -c 'make --no-print-directory early | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
 
+# the faster grade: its bench runs at 833.3 ps, and its constraints are judged
+# early on its synthesized netlist, since CI places only the release 1.0 grade
+step signoff_function_1200 bash -c 'signoff run signoff/ntt_engine_1200.toml --only lock,design,bench --out build/ci/signoff_1200 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
+step synthesis_1200 make --no-print-directory synth GRADE=1200
+step early_1200 bash -c 'signoff run signoff/ntt_engine_1200.toml --early build/flow_1200/synth/ntt_engine.synth.v | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
+
 echo "CI: ${passed} passed, ${failed} failed${failures:+ (${failures[*]})}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
