@@ -25,3 +25,10 @@ place-4-guided,placement,-352.1,-96240.5,,91636,,,
 route-6,final,27.1,0.0,8.7,1,0,5760,0
 signoff-3,signoff,17.1,0.0,11.8,1,0,5778,2
 signoff-4,signoff,33.2,0.0,9.8,1,0,5760,0
+first-1200,placement,-179.5,,,,,,
+first-1200,clock tree,13.1,0.0,,,,5783,
+resynth-1200,placement,-177.1,-3080.6,,,,5794,
+dev1,signoff,24.7,0.0,11.0,3,0,6240,1
+dev1-1200,signoff,19.3,0.0,11.7,2,0,6419,0
+dev2,signoff,27.2,0.0,12.1,1,0,6213,0
+dev2-1200,signoff,16.8,0.0,8.7,2,0,6458,4
