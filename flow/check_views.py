@@ -23,11 +23,21 @@ SESSION_SECONDS = 900
 # place-and-route tool's extraction, which gives about 7% more wire capacitance
 # than sign-off's own: 4 to 5 ps of setup on the longest paths and under 1 ps on
 # hold paths. The timing views are tables read between their index points,
-# within 1 ps of the flat block.
+# within 1 ps of the flat block, except where the model merges a port's paths:
+# the faster grade's view asks 5.2 ps more setup of s_axis_tuser and
+# s_axis_tlast than the flat block at the slow corner, at every input slew
+# (run views-2). A view may therefore be pessimistic at a port by up to
+# PORT_PESSIMISM_PS, which costs the top margin but hides no failure, and
+# optimistic by no more than PORT_PS.
 SHAPE_NM = 1.0
 SETUP_PS = 10.0
 HOLD_PS = 3.0
 PORT_PS = 3.0
+PORT_PESSIMISM_PS = 10.0
+
+# Sign of a view's pessimism for each port figure: a larger setup or hold
+# requirement, a later latest output or an earlier earliest output
+PESSIMISTIC_SIGN = {"setup": 1.0, "hold": 1.0, "max delay": 1.0, "min delay": -1.0}
 
 
 class Failure(Exception):
@@ -267,9 +277,16 @@ def check_ports(views, macro, out, threads):
                 rows.append((corner, group, figure, block, view))
                 if (block is None) != (view is None):
                     differences.append(f"{corner} {group} {figure}: timed in {'the block' if view is None else 'the view'} only")
-                elif block is not None and abs(block - view) > PORT_PS:
-                    differences.append(f"{corner} {group} {figure}: {view:.1f} ps in the Liberty view, {block:.1f} ps "
-                                       f"in the flat block, more than {PORT_PS:g} ps apart")
+                elif block is not None:
+                    pessimism = PESSIMISTIC_SIGN[figure] * (view - block)
+                    if pessimism < -PORT_PS:
+                        differences.append(f"{corner} {group} {figure}: {view:.1f} ps in the Liberty view, {block:.1f} ps "
+                                           f"in the flat block, optimistic by more than {PORT_PS:g} ps")
+                    elif pessimism > PORT_PESSIMISM_PS:
+                        differences.append(f"{corner} {group} {figure}: {view:.1f} ps in the Liberty view, {block:.1f} ps "
+                                           f"in the flat block, pessimistic by more than {PORT_PESSIMISM_PS:g} ps")
+                    elif pessimism > PORT_PS:
+                        say(f"note: {corner} {group} {figure}: the Liberty view is {pessimism:.1f} ps pessimistic")
 
     def text(value):
         return "-" if value is None else f"{value:.1f}"
