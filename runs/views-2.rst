@@ -45,11 +45,13 @@ With an input transition of 30 ps on every input in both sessions the
 differences stay at 5.2 and 4.4 ps, so they do not come from reading the
 view's tables outside their index points. ``s_axis_tuser`` and
 ``s_axis_tlast`` are the two ports that reach the ingress state, the beat
-index, the window counter and the ready flop through the rewritten framing
-logic, 30 registers in all with clock arrivals 30 ps apart. The timing model
-merges all paths from a port into one setup arc, and for these two ports it
-asks more than the worst single path does. At release 1.0's period the worst
-ingress figure came from other ports, so the merge did not show.
+index, the window counter and the ready flop through the framing logic,
+about 30 registers whose required times spread over 34 ps. The view gives
+each port one setup arc for all of its paths, and for these two ports that
+arc asks more than the worst single path does. This fits a merge of paths to
+registers with different clock arrivals, but the model writer itself was not
+examined. At release 1.0's period the worst ingress figure came from other
+ports, so the difference did not show there.
 
 The error is on the safe side. A top that times ``ntt_engine_1200`` by its
 view sees 5.2 ps less slack on these inputs than the block has (sign-off gives
