@@ -151,6 +151,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that sized the outline")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067", choices=("1067", "1200"))
     arguments = parser.parse_args()
     check = Check()
     config = settings(arguments.config)
@@ -177,8 +178,15 @@ def main():
     cells = netlist_area(arguments.netlist, areas, "fakeram_256x64")
     used = cells + sum(areas[inst.getMaster().getName()] for inst in macros + taps)
     utilization = used / (core.dx() * core.dy() / dbu / dbu)
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_SLACK,
-                 f"starting utilization {utilization:.1%} (cells {cells:.0f}, macros and taps {used - cells:.0f} um2)")
+    # Judge the starting utilization of ntt_engine only
+    # The faster grade takes ntt_engine's outline unchanged, and sign-off holds
+    # it there, so its starting utilization follows from its own netlist and is
+    # reported without a target.
+    figure = f"starting utilization {utilization:.1%} (cells {cells:.0f}, macros and taps {used - cells:.0f} um2)"
+    if arguments.grade == "1067":
+        check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_SLACK, figure)
+    else:
+        print(f"note  {figure}, not judged: the outline is ntt_engine's")
 
     # Macros: rows, orientation, pairs and keep-outs
     check.expect(len(macros) == 10, f"{len(macros)} SRAMs")
