@@ -37,8 +37,10 @@ behaviour at the ports, and their LEF views differ in the macro name alone.
 What differs is the timing: each grade has its own Liberty views and
 constraints, written for its own period, and the SRAMs of the faster grade
 draw more power. The latency is now the same in both grades (release 1.0 of
-``ntt_engine`` had 2081 cycles). The power of ``ntt_engine_1200`` at full
-load is FIGURE-PENDING mW.
+``ntt_engine`` had 2081 cycles). At full load the standard cells of
+``ntt_engine_1200`` take 35.37 mW against 29.96 mW in ``ntt_engine`` (runs
+``signoff-1200-1`` and ``signoff-5``), and the block as a whole 99.9 mW
+against 87.7 mW by sign-off's count.
 
 Views
 -----
@@ -106,7 +108,13 @@ compares the LEF of ``ntt_engine_1200`` with that of ``ntt_engine``, which
 must differ in the macro name alone.
 
 It exits 1 on any difference beyond its tolerances (1 nm on shapes, 10 ps on
-setup, 3 ps on hold and on port timing) and names each one.
+setup, 3 ps on hold) and names each one. At the ports a Liberty view may be
+optimistic by at most 3 ps and pessimistic by at most 10 ps. The slow view of
+``ntt_engine_1200`` asks 5.2 ps more setup of ``s_axis_tuser`` and
+``s_axis_tlast`` than the flat block (3.5 ps at the typical corner), so a top
+timed with it sees that much less slack on those two inputs than the block has
+(run ``views-2``). Every other port figure of both grades agrees within
+0.5 ps.
 
 The shift constraints hold ``scan_en`` at 1 on the scan flops' ``SE`` pins
 instead of on the port, and time no path from ``scan_en`` itself, which does
@@ -129,22 +137,22 @@ Power
 
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
 accelerator's grid lands on them. The block's own static drop at its
-full-load power is 1.16% of the supply in release 1.0 (run ``signoff-4``),
-FIGURE-PENDING% in ``ntt_engine`` and FIGURE-PENDING% in ``ntt_engine_1200``,
-fed over its own M9 straps. It must be added to the drop of the
-accelerator's grid, because the 2% budget is shared between the levels.
+full-load power, fed over its own M9 straps, is 1.16% of the supply in
+``ntt_engine`` and 1.58% in ``ntt_engine_1200`` (runs ``signoff-5`` and
+``signoff-1200-1``), against 1.16% in release 1.0 (run ``signoff-4``). It
+must be added to the drop of the accelerator's grid, because the 2% budget is
+shared between the levels. With ``ntt_engine_1200`` that leaves 0.42% for the
+accelerator's grid.
 
-The three power runs below come from run ``signoff-4`` of release 1.0. The
-figures of the present ``ntt_engine`` and of ``ntt_engine_1200`` are
-FIGURE-PENDING. Activity is that of
-the testbench's full-load (``test=workload``, a tile every 1536 cycles),
-half-load (``test=half``, a tile every 3072 cycles) and idle (``test=idle``)
-runs on the scan-inserted netlist, in a zero-delay simulation, read over a
-window of each run. Power is computed at the typical corner with the
+The power runs below come from the testbench's full-load (``test=workload``,
+a tile every 1536 cycles), half-load (``test=half``, a tile every 3072
+cycles) and idle (``test=idle``) runs on the scan-inserted netlist, in a
+zero-delay simulation, read over a window of each run, and each grade is
+clocked at its own period. Power is computed at the typical corner with the
 extracted parasitics. Every figure is an estimate: zero-delay activity leaves
 glitch power out, and the SRAMs have a single typical view.
 
-.. list-table::
+.. list-table:: ``ntt_engine`` at 937.5 ps, run ``signoff-5``
    :header-rows: 1
 
    * - Run
@@ -153,25 +161,55 @@ glitch power out, and the SRAMs have a single typical view.
      - Total (mW)
      - Standard cells, share of full load
    * - Full load
-     - 27.59
+     - 29.96
      - 30.09
-     - 57.68
+     - 60.05
      - 100%
    * - Half load
-     - 15.08
+     - 16.30
      - 30.04
-     - 45.12
-     - 54.7% (limit 60%)
+     - 46.33
+     - 54.4% (limit 60%)
    * - Idle
-     - 2.04
+     - 2.21
      - 29.98
-     - 32.02
+     - 32.19
      - 7.4% (limit 16%)
+
+.. list-table:: ``ntt_engine_1200`` at 833.3 ps, run ``signoff-1200-1``
+   :header-rows: 1
+
+   * - Run
+     - Standard cells (mW)
+     - SRAM models (mW)
+     - Total (mW)
+     - Standard cells, share of full load
+   * - Full load
+     - 35.37
+     - 33.69
+     - 69.06
+     - 100%
+   * - Half load
+     - 19.02
+     - 33.63
+     - 52.65
+     - 53.8% (limit 60%)
+   * - Idle
+     - 2.19
+     - 33.57
+     - 35.76
+     - 6.2% (limit 16%)
+
+Release 1.0's ``ntt_engine`` (run ``signoff-4``) took 27.59, 15.08 and
+2.04 mW in its standard cells in the same three runs. The faster grade's
+standard cells take 18% more at full load than ``ntt_engine``'s, for the
+12.5% higher clock and the cells that repair sized up for it.
 
 Sign-off's own power check of the full-load run, over the whole run and with
 3 mW a macro added to the SRAMs' Liberty power as the specification assumes,
-reads 85.5 mW, of which 60.9 mW is in the SRAMs. For ``ntt_engine_1200`` it
-counts 3.375 mW a macro, 3 mW scaled by the clock, and reads FIGURE-PENDING mW.
+reads 87.7 mW for ``ntt_engine``, of which 60.9 mW is in the SRAMs. For
+``ntt_engine_1200`` it counts 3.375 mW a macro, 3 mW scaled by the clock, and
+reads 99.9 mW, of which 68.4 mW is in the SRAMs.
 
 Clocks and resets
 -----------------
@@ -209,12 +247,14 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and every flop is a
 scan flop. Release 1.0 had 835 or 836 flops in each chain. The stages added
-for the faster grade lengthen the chains of both grades, to FIGURE-PENDING
+for the faster grade lengthen the chains of both grades, to 957 or 958
 flops. Each chain shifts on the rising edge of
 ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
 Each chain runs through the flops of one clock gate at a time, ordered by
-place, and ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges
-at the heights of the chain's first and last flops.
+place. ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges at
+the heights that release 1.0 gave them, so that every build of either grade
+has the same pins. The chains' first and last flops lie near those heights but
+not at them.
 
 The kit's scan flop has only an inverted output, so every stage inverts, and
 the flow may also put buffers or inverters on a hop. ``make views`` writes the

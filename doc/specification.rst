@@ -68,8 +68,8 @@ is now about 39,000. Four lanes is already the top of the lane range, and the
 lane multipliers and the butterfly came out smaller than first estimated
 (3,155 and 9,986 cells against 5,500 and 13,000). No logic is added to reach
 the old figure. The stages added for the faster grade raise the count of both
-grades, to FIGURE-PENDING placed cells in ``ntt_engine`` and FIGURE-PENDING in
-``ntt_engine_1200``.
+grades, to 38,813 placed cells in ``ntt_engine`` and 41,656 in
+``ntt_engine_1200`` (runs ``signoff-5`` and ``signoff-1200-1``).
 
 Speed grades
 ------------
@@ -351,8 +351,8 @@ root, ahead of these bank gates, were left out, because without them the
 standard-cell power at idle is already 7.0% of full load (run ``signoff-2``)
 against a limit of 16%, and a gate ahead of a gate only adds insertion delay
 to the enable paths. At least 92% of the flops must be behind a gate. The
-routed block of release 1.0 has 95.0%, and the share is FIGURE-PENDING in
-``ntt_engine`` and FIGURE-PENDING in ``ntt_engine_1200``.
+routed block of release 1.0 has 95.0%, and the share is 95.2% in both
+grades now (runs ``signoff-5`` and ``signoff-1200-1``).
 
 No flop with a reset sits behind a clock gate. Control flops (stage counters,
 valid chains, the ingress state) run on the free clock and take the reset
