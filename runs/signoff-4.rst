@@ -32,6 +32,11 @@ met on the extracted block, so the database went on unchanged. Global routing
 left 1 track of overflow on one gcell edge where detailed routing started
 (``route-6``), and detailed routing ended without violations.
 
+The number of compare points that rest on random cycles depends on the time
+budget of the equivalence proof, not on the netlist alone: a clean rebuild
+of this release at commit 2dcc050, with the same figures otherwise, left 738
+of the 20,938 points to random cycles where this run left 409.
+
 .. list-table::
    :header-rows: 1
 
