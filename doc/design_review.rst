@@ -147,11 +147,13 @@ plusargs (``test=NAME``).
      - serious
      - The port reset enters last, through the last gate before each output
        flop, and the egress output gate is the named exception to the
-       early-enable rule. Egress's registers stay in the east flank. No
-       separate reset tree is built, because these paths kept more than
-       +30 ps after the clock tree.
-     - Sign-off slack of ``ntt_engine_1200`` on these endpoints;
-       ``test=reset`` in the locked testbench
+       early-enable rule. The fan-out is planned across the die: the 135
+       gates of egress in the reset's cone join the output registers in the
+       east flank, so the reset crosses the die on one net and fans out
+       beside the flops it clears (run ``dev2``).
+     - Sign-off slack of ``ntt_engine_1200`` on these endpoints, +33.7 ps
+       at the gate and +35.2 ps at the 128 data registers (run
+       ``signoff-1200-2``); ``test=reset`` in the locked testbench
    * - T2
      - ``s_axis_tuser`` to the ``s_axis_tready`` flop falls to about -51 ps,
        and registering the inputs first would move ``s_axis_tready`` and
@@ -162,9 +164,10 @@ plusargs (``test=NAME``).
        present mode and the raw port bits. The counters stay where they are,
        so that ``s_axis_tready`` falls in the cycle after a header or a short
        tile's TLAST and the echo keeps its delay.
-     - Sign-off slack on the input paths; ``test=framing``,
-       ``test=coset_reload``, ``test=reset``; co-simulation of the old and the
-       new ingress (record ``first-1200``)
+     - Sign-off slack on the input paths, +24.8 ps from ``s_axis_tuser`` and
+       +38.5 ps to the ``s_axis_tready`` flop (run ``signoff-1200-2``);
+       ``test=framing``, ``test=coset_reload``, ``test=reset``;
+       co-simulation of the old and the new ingress (record ``first-1200``)
    * - T3
      - Every stage of the lane multiplier and the butterfly fails at
        833.3 ps, so moving logic between stages cannot close them.
@@ -174,8 +177,9 @@ plusargs (``test=NAME``).
        four-row carry-save tree, and the two first-half units at 4 stages.
        Butterfly at 10 stages, read-to-write distance 26 cycles, latency
        2083 cycles in both grades.
-     - Sign-off slack; the testbench's latency figures; the SLVT and
-       gated-flop check
+     - Sign-off slack, +16.8 ps worst, in the lane multipliers' partial
+       products (run ``signoff-1200-2``); the testbench's latency figures;
+       the SLVT and gated-flop check (17.3% SLVT, 95.2% gated)
    * - T4
      - The plan allowed the read-to-write distance two different figures, and
        at 62 cycles the writes land after the dependent pass-2 reads.

@@ -470,10 +470,14 @@ At egress the port reset enters last, through the last gate in front of
 each output flop (``m_axis_tdata <= {128{rst_n}} & data_kept``), because it
 must cross the die from the west edge to the egress registers in the east
 flank within what the input budget leaves of the cycle. The registered reset
-stages join earlier in the cone. The flow keeps egress's registers in the
-east flank, and no separate reset buffer tree is built by script, because
-these paths had +12 to +34 ps at placement and over +30 ps after the clock
-tree at 833.3 ps (runs ``first-1200`` and ``dev1-1200``).
+stages join earlier in the cone. Synthesis merges the reset into one egress
+enable that a single gate fans out to the data registers. The region script
+finds egress's gates in the port reset's cone (135 of them, up to the output
+flops' inputs) and places them in the east flank with the output registers,
+so the reset crosses the die on one net, which repair buffers along its
+route, and fans out beside the flops it clears. At 833.3 ps sign-off gives
+these paths +33.7 ps at the output gate and +35.2 ps at the data registers
+(run ``signoff-1200-2``).
 
 A reset of one cycle already clears every control flop, since the second
 stage holds ``rst`` for one cycle after ``rst_n`` rises. The specification
@@ -557,10 +561,13 @@ from the memory controller to the hash engine.
   by place, so that a hop between two flops rarely crosses from one clock
   branch to another.
 - Ingress, configuration decode and the sequencer take the west flank, and
-  egress's output registers the east flank. Egress's bank read mux and echo
-  merge sit with the read crossbar on the read data.
+  egress's output registers the east flank, with the egress gates of the
+  port reset's cone. Egress's bank read mux and echo merge sit with the read
+  crossbar on the read data.
 - Pins: ``s_axis_*``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge
   with ``clk`` at its middle; ``m_axis_*`` and ``scan_out`` on the east edge.
+  The scan pins keep the heights that release 1.0 gave them, so that both
+  grades and every later build have the same pins in the same order.
 - Power: M1 rails, M5 and M6 straps (M5 also over the macros, joining their M4
   supply pins), M7, and an M8/M9 mesh whose M9 straps are the block's supply
   pins. Signals route on M1 to M7.
