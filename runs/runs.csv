@@ -32,3 +32,7 @@ dev1,signoff,24.7,0.0,11.0,3,0,6240,1
 dev1-1200,signoff,19.3,0.0,11.7,2,0,6419,0
 dev2,signoff,27.2,0.0,12.1,1,0,6213,0
 dev2-1200,signoff,16.8,0.0,8.7,2,0,6458,4
+signoff-5,signoff,27.2,0.0,12.1,1,0,6213,0
+signoff-1200-1,signoff,16.8,0.0,8.7,2,0,6458,4
+signoff-6,signoff,27.2,0.0,12.1,1,0,6213,0
+signoff-1200-2,signoff,16.8,0.0,8.7,2,0,6458,4
