@@ -36,7 +36,7 @@ at 8 threads with the locked limits beside it:
 Sign-off does not take ``--record`` and ``--release`` in one run, so the
 figures were recorded first and committed (8ea2fe2), and the release runs
 then rebuilt both layouts from that commit. Between the two commits only the
-floorplan check, the views check, the documents and the records changed.
+floorplan and views checks and the run records changed.
 The final DEFs of the release runs are byte for byte those of the record
 runs and of builds ``dev2`` and ``dev2-1200``, so every figure below holds for
 all three.
@@ -193,6 +193,10 @@ than release 1.0's 4,383, within the plan's headroom of about 4,750. Of these
 4,239 are in the lane multipliers (28% of their cells, mostly in the
 partial-product stage), 1,443 in the butterfly (13%) and 987 among the tree,
 hold and repair buffers.
+
+Mutants: both grades leave the same two survivors as release 1.0, both
+equivalent by reasoning (run ``verification-1``), and no new one. Coverage is
+100% of lines and branches in both.
 
 Not checked: the 2 tracks of overflow of the faster grade at the start of
 detailed routing were not traced to their gcells, since detailed routing

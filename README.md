@@ -100,13 +100,15 @@ that change.
 
 ## Open items
 
-There is no `signoff/pending` or `tb/pending`: no sign-off item is open in
-either grade. Known weaknesses and targets of the project's own that are not
-met:
+No sign-off item is open in either grade, and there is no `tb/pending`.
+`signoff/pending` holds one row of the project's own, which sign-off does not
+read. Known weaknesses and targets of the project's own that are not met:
 
 - Global routing leaves 1 track of overflow in `ntt_engine` and 2 in
-  `ntt_engine_1200` where detailed routing starts, against an aim of none.
-  Detailed routing ends without violations in both.
+  `ntt_engine_1200` where detailed routing starts, against an aim of none
+  (the row in `signoff/pending`). Release 1.0 made five attempts on the same
+  overflow (`route-6`), and release 1.1 made none. Detailed routing ends
+  without violations in both.
 - The slow Liberty view of `ntt_engine_1200` asks 5.2 ps more setup of
   `s_axis_tuser` and `s_axis_tlast` than the flat block (`views-2`): safe,
   but a top timed with it sees that much less slack there.
