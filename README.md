@@ -47,6 +47,12 @@ rebuilt the same layouts bit for bit. Release 1.0 (commit 5a10dc3, run
 | Clock skew (clock plan, after routing) | <= 40 ps at the slow corner | 30.8 ps (sign-off) | 29.6 ps (sign-off) |
 | Placed cells | about 39,000 | 38,813 | 41,656 |
 
+Against release 1.0 (run `signoff-4`), `ntt_engine` now has +27.2 ps of
+setup slack against +33.2 ps, +12.1 ps of hold against +9.8 ps, 38,813 placed
+cells against 36,529, 29.96 mW of standard-cell power at full load against
+27.59 mW, and a latency of 2083 cycles against 2081, for the same outline,
+pins and limits (record `release-1.1`).
+
 The power runs, all at the typical corner from zero-delay activity of the
 testbench's runs on the scan-inserted netlist, each grade at its own period
 (estimates):
