@@ -38,3 +38,5 @@ signoff-6,signoff,27.2,0.0,12.1,1,0,6213,0
 signoff-1200-2,signoff,16.8,0.0,8.7,2,0,6458,4
 hold-margin-2,analysis,,,11.7,,,,
 views-2,own check,,,,,,,
+route-7-ndr,global route,,,,4,,,
+route-7-density,global route,,,,5,,,
