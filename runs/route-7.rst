@@ -34,7 +34,7 @@ Attempts
      - 1 track
      - 2 tracks
    * - double-width rule only on nets above the clock gates (49 nets against
-       about 120), gated branches on the default rule
+       250), gated branches on the default rule
      - a clock branch net on the double rule crosses the faster grade's
        overflow, and the rule takes two tracks a layer
      - not reached (stopped once the other grade had failed)
