@@ -113,8 +113,9 @@ read. Known weaknesses and targets of the project's own that are not met:
 - Global routing leaves 1 track of overflow in `ntt_engine` and 2 in
   `ntt_engine_1200` where detailed routing starts, against an aim of none
   (the row in `signoff/pending`). Release 1.0 made five attempts on the same
-  overflow (`route-6`), and release 1.1 made none. Detailed routing ends
-  without violations in both.
+  kind of overflow (`route-6`) and release 1.1 two more (`route-7`), and each
+  moved it or made it worse. Detailed routing ends without violations in
+  both.
 - The slow Liberty view of `ntt_engine_1200` asks 5.2 ps more setup of
   `s_axis_tuser` and `s_axis_tlast` than the flat block (`views-2`): safe,
   but a top timed with it sees that much less slack there.
