@@ -4,7 +4,7 @@
 # is redone only when that stamp changes. RUN=NAME builds in build/flow/NAME
 # (build/flow_1200/NAME for GRADE=1200).
 RUN ?=
-THREADS ?= 8
+THREADS ?= 7
 
 # Speed grade
 # GRADE=1067 builds ntt_engine at 937.5 ps in build/flow, and GRADE=1200 builds
@@ -50,7 +50,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl
+PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
@@ -116,7 +116,10 @@ cts: $(BUILD)/cts_slow.def
 $(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
 	@$(STAMP) $@ $(BUILD)/cts.stamp $(ROUTE_INPUTS)
 
+# Remove the congestion reports of an earlier run, because the router writes
+# one only while overflow is left
 $(RESULTS)/5_3_fillcell.odb: $(BUILD)/route.stamp $(RESULTS)/4_cts.odb
+	rm -f $(BUILD)/reports/asap7/ntt_engine/base/congestion*.rpt
 	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 route: $(RESULTS)/5_3_fillcell.odb

@@ -575,3 +575,74 @@ from the memory controller to the hash engine.
 The figures of the floorplan (die size, channel widths, region densities)
 come from the first synthesis and are derived in the floorplan record under
 runs/.
+
+Spare cells
+-----------
+
+Both grades carry groups of spare cells in their base layers, so that a fix
+after tape-out can be made in the metal layers alone. The groups are placed
+by ``flow/spares.tcl`` after global placement and before the clock tree, and
+the detailed placer legalizes them with the rest of the logic. Each group
+contains the gates that a small fix most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Threshold
+     - Where
+   * - ``TIELOx1``, ``TIEHIx1``
+     - RVT
+     - every group
+   * - ``INVx2``, ``NAND2x1``, ``AND2x2``, ``AOI21x1``, ``AO22x1``, ``BUFx4f``
+     - LVT
+     - every group
+   * - ``NOR2x1``, ``OR2x2``, ``OAI21x1``, ``XOR2x1``
+     - RVT
+     - every group
+   * - ``SDFHx1`` (the registers' scan flip-flop)
+     - RVT
+     - every group
+   * - ``INVx2``, ``NAND2x1``, ``AND2x2``, ``AO22x1``
+     - SLVT
+     - groups in the two flanks
+
+The gates a fix on a timed path is likeliest to take (inverter, NAND, AND,
+AOI, AO22 and the buffer) are LVT, and the rest RVT, as most of the logic is.
+The flanks hold the port registers, whose paths have the least slack (about
++35 ps from the port reset to the egress flops at 833.3 ps), and an RVT gate
+20 um away costs about that much, so their groups add SLVT gates. ASAP7 has
+no scan flip-flop with an enable or a reset, so the spare flip-flop is the
+plain ``SDFHx1`` and its group has the AO22, AND2 and inverter that make an
+enable or a synchronous clear in front of it.
+
+Every input of a group is tied to the group's tie-low cell, which an ECO can
+also take a low from. The tie-high cell's output is left open for an ECO.
+Outputs of the other cells are open. The logic spares and the tie nets are
+``dont_touch``, so that repair neither sizes nor buffers them.
+
+The spare flip-flops are clocked by the free clock, so the tree builder
+balances them with the other sinks. A flip-flop taken into use by an ECO then
+needs only its D and QN wires, and the clock tree keeps its cells, wires and
+sinks. A flip-flop tied off instead would add a sink to the tree in the ECO,
+which would change the clock wires on the upper layers. The 41 spare
+flip-flops are ungated, which lowers the gated share by about half a point.
+They are not on the scan chains, because their state is constant in the base
+and an ECO that uses one would have to cut a chain. The chain table of the
+views lists them with chain ``none``.
+
+Groups stand on five horizontal stripes, 23.76 um apart, two across each SRAM
+row and one along the middle of the band. On each stripe they are spread
+evenly over each free stretch between macros, one group for every 28 um or
+part of it, and each flank gets one group a stripe. This puts a group in
+every channel between an SRAM pair. Every row position is then at most
+20 um from a group in a straight line. At that distance the design review
+(item E1) puts the cost of an RVT spare on the port reset path at 35 to
+40 ps, which the flank groups' SLVT gates are there to cut. A finer grid soon costs too many cells
+(about twice the groups for a reach of 14 um), and a coarser one leaves the
+channels between SRAM pairs without a group. The script adds a group at
+any row position that the stripes leave farther away, and the floorplan
+check measures the reach on the placed and the routed layout.
+
+There are 41 groups (10 in the flanks) and 573 cells, about 1.5% of the
+placed cells. They are counted in the cell ceiling and in the SLVT share.

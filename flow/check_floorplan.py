@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan check."""
 import argparse
+import math
 import os
 import re
 import sys
@@ -24,6 +25,19 @@ SLOTS = {
     r"u_table_store\.g_table\[0\]\.": "twiddle",
     r"u_table_store\.g_table\[1\]\.": "coset",
 }
+SPARE_KINDS = {
+    "tie_low": "TIELOx1_ASAP7_75t_R", "tie_high": "TIEHIx1_ASAP7_75t_R", "inv": "INVx2_ASAP7_75t_L",
+    "nand2": "NAND2x1_ASAP7_75t_L", "nor2": "NOR2x1_ASAP7_75t_R", "and2": "AND2x2_ASAP7_75t_L",
+    "or2": "OR2x2_ASAP7_75t_R", "aoi21": "AOI21x1_ASAP7_75t_L", "oai21": "OAI21x1_ASAP7_75t_R",
+    "ao22": "AO22x1_ASAP7_75t_L", "xor2": "XOR2x1_ASAP7_75t_R", "buf": "BUFx4f_ASAP7_75t_L",
+    "flop": "SDFHx1_ASAP7_75t_R",
+}
+SPARE_FLANK_KINDS = {
+    "inv_slvt": "INVx2_ASAP7_75t_SL", "nand2_slvt": "NAND2x1_ASAP7_75t_SL",
+    "and2_slvt": "AND2x2_ASAP7_75t_SL", "ao22_slvt": "AO22x1_ASAP7_75t_SL",
+}
+SPARE_REACH_UM = 20.0
+SPARE_SHARE = (0.008, 0.018)
 PINS_WEST = ("R0", "MX")
 PINS_EAST = ("MY", "R180")
 
@@ -146,12 +160,99 @@ def clock_branch(inst, known):
     return branch
 
 
+def check_spares(check, block, used):
+    """Spare groups: kinds, tied inputs, open outputs and their reach over the rows."""
+    dbu = block.getDbUnitsPerMicron()
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(r"spare_(\d+)_(\w+)$", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = inst
+    flanks = {}
+    for region in block.getRegions():
+        if region.getName().endswith("_flank"):
+            box = region.getBoundaries()[0]
+            flanks[region.getName()] = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+    # Count the kinds of each group
+    counts = {}
+    wrong = []
+    for name, members in sorted(groups.items()):
+        boxes = [inst.getBBox() for inst in members.values()]
+        middle_x = (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2
+        middle_y = (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2
+        in_flank = any(x0 <= middle_x <= x1 and y0 <= middle_y <= y1 for x0, y0, x1, y1 in flanks.values())
+        kinds = dict(SPARE_KINDS, **(SPARE_FLANK_KINDS if in_flank else {}))
+        for kind, inst in members.items():
+            counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
+        if {kind: inst.getMaster().getName() for kind, inst in members.items()} != kinds:
+            wrong.append(name)
+    flank_groups = sum(1 for members in groups.values() if "inv_slvt" in members)
+    cells = sum(1 for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and not re.match(r"(FILLER|DECAP|TAPCELL)", inst.getMaster().getName()))
+    spares = sum(counts.values())
+    print(f"      spare groups {len(groups)} ({flank_groups} in the flanks), {spares} cells")
+    for master, count in sorted(counts.items()):
+        print(f"      spare {master:<22} {count:4d}")
+    check.expect(groups and not wrong, f"{len(groups) - len(wrong)} of {len(groups)} spare groups hold every kind"
+                 f"{': wrong in ' + ' '.join(wrong[:5]) if wrong else ''}")
+    check.expect(flank_groups >= 2 * 2, f"{flank_groups} spare groups with SLVT gates in the flanks")
+    share = spares / cells if cells else 0.0
+    check.expect(SPARE_SHARE[0] <= share <= SPARE_SHARE[1], f"spares are {share:.2%} of {cells} placed cells")
+
+    # See that inputs are tied low in the group and outputs are open
+    loose = []
+    for name, members in groups.items():
+        tie = members.get("tie_low")
+        tie_net = tie.findITerm("L").getNet() if tie else None
+        for kind, inst in members.items():
+            if inst.getName() in used:
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = iterm.getNet()
+                pin = iterm.getMTerm().getName()
+                if iterm.isInputSignal() and pin == "CLK":
+                    ok = net is not None
+                elif iterm.isInputSignal():
+                    ok = net is not None and tie_net is not None and net.getName() == tie_net.getName()
+                elif kind == "tie_low":
+                    ok = net is not None and all(other.getInst().getName().startswith(f"spare_{name}_")
+                                                 or other.getInst().getName() in used for other in net.getITerms())
+                else:
+                    ok = net is None or len(net.getITerms()) == 1
+                if not ok:
+                    loose.append(f"{inst.getName()}/{pin}")
+    check.expect(not loose, f"{len(loose)} spare pins not tied low or left open{': ' + ' '.join(loose[:5]) if loose else ''}")
+
+    # Measure the reach: every row position against the nearest group's outline
+    outlines = []
+    for members in groups.values():
+        boxes = [inst.getBBox() for inst in members.values()]
+        outlines.append((min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+                         max(box.xMax() for box in boxes), max(box.yMax() for box in boxes)))
+    farthest, where = 0.0, None
+    for row in block.getRows():
+        box = row.getBBox()
+        y = (box.yMin() + box.yMax()) / 2
+        for x in range(box.xMin(), box.xMax() + 1, dbu):
+            nearest = min((math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1)) for x0, y0, x1, y1 in outlines),
+                          default=math.inf)
+            if nearest > farthest:
+                farthest, where = nearest, (x, y)
+    place = f" at ({where[0] / dbu:.1f}, {where[1] / dbu:.1f}) um" if where else ""
+    check.expect(farthest <= SPARE_REACH_UM * dbu,
+                 f"every row position within {farthest / dbu:.1f} um of a spare group{place}, at most {SPARE_REACH_UM:.0f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that sized the outline")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067", choices=("1067", "1200"))
+    parser.add_argument("--used-spares", default="", help="spare cells that an ECO has connected, comma separated")
     arguments = parser.parse_args()
     check = Check()
     config = settings(arguments.config)
@@ -304,7 +405,8 @@ def main():
     check.expect(not high, f"{len(high)} signal pins above M7")
 
     # Scan chains
-    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    flops = {inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")}
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not re.match(r"(SDFH|ICG)", inst.getMaster().getName())]
@@ -320,7 +422,10 @@ def main():
         chained.update(members)
         outputs = [port for port in ends if port.startswith("scan_out")]
         check.expect(outputs == [f"scan_out[{chain}]"], f"chain {chain}: {len(members)} flops to {' '.join(outputs) or 'nothing'}")
-    check.expect(len(chained) == len(flops), f"{len(chained)} of {len(flops)} scan flops chained")
+    check.expect(chained == flops, f"{len(chained & flops)} of {len(flops)} scan flops chained")
+    spare_flops = sorted(inst.getName() for inst in block.getInsts()
+                         if inst.getMaster().isSequential() and inst.getName().startswith("spare_"))
+    check.expect(not chained & set(spare_flops), f"{len(chained & set(spare_flops))} of {len(spare_flops)} spare flops on a chain")
     check.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD, f"chains within {max(lengths) - min(lengths)} flops")
 
     # Count scan hops between clock branches. The flops of each clock gate, and each
@@ -336,6 +441,8 @@ def main():
     hops = sum(branches.get(first) != branches.get(second) for members in orders for first, second in zip(members, members[1:]))
     limit = gates + CHAINS - 1
     check.expect(hops <= limit, f"{hops} scan hops between clock branches, at most {limit} for {gates} clock gates")
+
+    check_spares(check, block, arguments.used_spares.split(",") if arguments.used_spares else [])
 
     print(f"{check.faults} faults")
     sys.exit(1 if check.faults else 0)

@@ -105,13 +105,20 @@ class Netlist:
 
 def trace(netlist):
     """Return the chains as lists of (flop, inverted), with scan_out's inversion, and the faults."""
-    flops = sorted(name for name in netlist.cells if netlist.is_flop(name))
+    flops = sorted(name for name in netlist.cells if netlist.is_flop(name) and not name.startswith("spare_"))
     if not flops:
         raise Failure("no scan flops in the netlist")
 
+    # Keep the spare flops off the chains, with their scan inputs tied low
+    spares = sorted(name for name in netlist.cells if netlist.is_flop(name) and name.startswith("spare_"))
+    faults = []
+    for spare in spares:
+        kind, _, _ = netlist.source(netlist.cells[spare][1].get("SI", ""))
+        if not re.search(r"\(TIELO\w+\)$", kind) and kind != "the constant 1'b0":
+            faults.append(f"spare flop {spare}: SI comes from {kind}, not a tie-low cell")
+
     # Find each flop's scan predecessor
     following = {}
-    faults = []
     for flop in flops:
         pins = netlist.cells[flop][1]
         if "SI" not in pins:
@@ -166,7 +173,7 @@ def trace(netlist):
     missing = len(flops) - len(placed)
     if missing:
         faults.append(f"{missing} of {len(flops)} scan flops are on no chain")
-    return chains, len(flops), faults
+    return chains, len(flops), spares, faults
 
 
 def main():
@@ -181,7 +188,7 @@ def main():
     if not netlist_path.is_file():
         raise Failure(f"{netlist_path} is missing")
     say(f"tracing {netlist_path}")
-    chains, flops, faults = trace(Netlist(netlist_path))
+    chains, flops, spares, faults = trace(Netlist(netlist_path))
     for fault in faults:
         say(f"fault: {fault}")
     if faults:
@@ -196,7 +203,9 @@ def main():
                 writer.writerow([index, position, flop, parity])
             writer.writerow([index, len(chain) + 1, f"scan_out[{index}]", inverted])
             say(f"chain {index}: {len(chain)} flops, scan_out {'inverted' if inverted else 'not inverted'}")
-    say(f"{len(chains)} chains, {flops} flops, written to {out}")
+        for spare in spares:
+            writer.writerow(["none", "", spare, ""])
+    say(f"{len(chains)} chains, {flops} flops, {len(spares)} spare flops on no chain, written to {out}")
     return 0
 
 

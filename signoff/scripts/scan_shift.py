@@ -123,7 +123,7 @@ class Tracer:
 def trace_chains(netlist):
     """Chain order, length and inversion of every chain, from scan_in[i] to scan_out[i]."""
     instances, aliases, ports = read_netlist(netlist)
-    flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell)]
+    flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and not name.startswith("spare_")]
     if not flops:
         raise Failure(f"no scan flops in {netlist}")
     tracer = Tracer(instances, aliases, ports)

@@ -10,6 +10,12 @@ SRAM = r"u_data_buffer.g_set\[0\].g_bank\[1\].u_sram.u_ram"
 SRAM_DROP_UM = 10.8
 PORT = "s_axis_tdata[0]"
 
+# A spare group of the central band, moved onto another, and a spare of the
+# wrong threshold
+SPARE_GROUP = "spare_20_"
+SPARE_GROUP_TO = "spare_21_tie_low"
+SPARE_CELL = ("spare_05_xor2", "XOR2x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_L")
+
 
 def fail(message):
     print(f"derive: {message}")
@@ -50,8 +56,32 @@ def cut_chain(text):
     return text[:match.start(2)] + ".SI(1'b0)" + text[match.end(2):]
 
 
+def spare_moved(text):
+    place = re.compile(r"^(\s*- (\S+) \S+ \+ \w+ \( )(-?\d+) (-?\d+)( \) \w+ ;)$", re.M)
+    target = next((match for match in place.finditer(text) if match.group(2) == SPARE_GROUP_TO), None)
+    if not target:
+        fail(f"no placed spare {SPARE_GROUP_TO}")
+    moved = 0
+
+    def move(match):
+        nonlocal moved
+        if not match.group(2).startswith(SPARE_GROUP):
+            return match.group(0)
+        moved += 1
+        return f"{match.group(1)}{target.group(3)} {target.group(4)}{match.group(5)}"
+
+    text = place.sub(move, text)
+    name, old, new = SPARE_CELL
+    text, swapped = re.subn(r"^(\s*- " + name + r" )" + old + r"\b", r"\g<1>" + new, text, flags=re.M)
+    if not moved or not swapped:
+        fail(f"spare group {SPARE_GROUP}* or spare {name} not found")
+    print(f"derive: {moved} cells of {SPARE_GROUP}* moved onto {SPARE_GROUP_TO}, {name} made {new}")
+    return text
+
+
 def main():
-    kinds = {"sram-off-row": sram_off_row, "pin-off-edge": pin_off_edge, "cut-chain": cut_chain}
+    kinds = {"sram-off-row": sram_off_row, "pin-off-edge": pin_off_edge, "cut-chain": cut_chain,
+             "spare-moved": spare_moved}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=kinds)
     parser.add_argument("source", help="placed DEF, or the netlist for cut-chain")
