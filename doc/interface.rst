@@ -87,7 +87,7 @@ Ports
      - out
      - 2
      - Bit 0 is 1 on an echoed configuration beat. Bit 1 is the framing error
-       flag.
+       flag, on the beats that the revision's rule gives (see Tiles).
    * - ``m_axis_tlast``
      - out
      - 1
@@ -259,7 +259,26 @@ four columns.
        the tile is transformed and flagged. The beat is the header of a new
        packet, which waits for the engine to empty.
 
-A flagged tile has ``m_axis_tuser[1]`` = 1 on its last result beat.
+A flagged tile has ``m_axis_tuser[1]`` = 1 on the result beats that the
+revision gives below, and an unflagged tile has it on none of its result
+beats. The base is the RTL of release 1.1; eco1, the metal-only ECO of
+release 1.2, changes this rule alone, and every other behaviour at the ports,
+latency included, is the same cycle for cycle in both.
+
+.. list-table:: Tile flag on the result beats
+   :header-rows: 1
+
+   * - Revision
+     - Result beats of a flagged tile with ``m_axis_tuser[1]`` = 1
+   * - Base (release 1.1 RTL)
+     - The last (position 511) only
+   * - eco1 (release 1.2)
+     - Every one of the 512
+
+In both revisions an echoed packet keeps the flag on the echo of its last
+beat only (see Configuration packets). The flag of a tile is decided at its
+ingress end, 1571 cycles or more before its first result beat, and does not
+change until its last result beat has left.
 
 The results of a tile are 512 beats on 512 consecutive cycles, in order of
 position 0 to 511, with ``m_axis_tuser`` = 0 and ``m_axis_tlast`` = 1 on the

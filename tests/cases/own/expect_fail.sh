@@ -25,6 +25,12 @@ case $case_name in
       expected=('^FAULT ports on their edges \(1 misplaced: s_axis_tdata\[0\]\)')
     fi
     ;;
+  spare_moved)
+    python3 $own/derive.py spare-moved "$build/placed.def" "$work/placed.def" || exit 1
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --netlist "$build/synth/ntt_engine.synth.v")
+    expected=('^FAULT 40 of 41 spare groups hold every kind: wrong in 05$'
+              '^FAULT every row position within [0-9.]+ um of a spare group .*, at most 20$')
+    ;;
   unknown_port)
     # Report the placed database again with the bad constraints, into a folder of
     # its own, so that the build's own report stays as it is
@@ -55,6 +61,24 @@ case $case_name in
     command=(python3 signoff/scripts/power_ratios.py --activity "idle=$own/missing.saif"
              --out "$work/power" --scratch "$work/scratch")
     expected=('^POWER FAIL: .*missing\.saif is missing$')
+    ;;
+  eco_flag_last_only)
+    # The eco1 bench and cases on the RTL with the unpatched egress, which puts
+    # a tile's flag on its last result beat alone; the bench fails when its last
+    # line is not BENCH PASS, as sign-off reads it
+    python3 eco/apply.py eco1 build/eco1 > "$work/apply.log" 2>&1 || { cat "$work/apply.log"; exit 1; }
+    eco=build/eco1/src
+    python3 -c 'import json; print("\n".join(json.load(open("build/eco1/design.json"))["files"]))' \
+      | sed "s#^$eco/rtl/ntt_egress.sv\$#rtl/ntt_egress.sv#" > "$work/rtl.f"
+    grep -qx rtl/ntt_egress.sv "$work/rtl.f" || { echo "no egress in build/eco1/design.json"; exit 1; }
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD -j 8 --Mdir "$work/obj" -o bench --top-module ntt_engine_tb -I$eco/rtl \
+      tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v -f "$work/rtl.f" $eco/tb/ntt_engine_tb.sv \
+      > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+    command=(bash -c '"$@" > "$0" 2>&1; status=$?; cat "$0"; [ $status -eq 0 ] && [ "$(grep -v "^- " "$0" | tail -1)" = "BENCH PASS" ]'
+             "$work/run.log" "$work/obj/bench" +test=eco1_flag +cases=$eco/tests/cases)
+    expected=('^FLAG ERROR cycle [0-9]+: m_axis_tuser\[1\] 0 on result beat 0 of flagged tile [0-9]+, not 1 \(eco1 rule\)$'
+              '^FLAG MONITOR FAIL: [0-9]+ egress beats against the eco1 flag rule$' '^BENCH FAIL$')
     ;;
   *)
     echo "unknown case $case_name"
