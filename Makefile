@@ -20,13 +20,35 @@ $(error GRADE must be 1067 or 1200, not $(GRADE))
 endif
 export GRADE
 MACRO := ntt_engine$(GRADE_SUFFIX)
-DESIGN_FILE := design$(GRADE_SUFFIX).json
-
-BUILD := build/flow$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
-RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 STAMP := $(PYTHON) flow/stamp.py
+
+# Revision
+# REVISION=base builds the grade from rtl/. REVISION=eco1 makes the metal-only
+# ECO eco1 on the grade's routed base, in build/eco1/flow (build/eco1/flow_1200),
+# from the patched copy that eco/apply.py keeps in build/eco1/src. Its level is
+# ntt_engine_eco1 (ntt_engine_1200_eco1), and its views keep the macro's name.
+REVISION ?= base
+BASE_BUILD := build/flow$(GRADE_SUFFIX)
+BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
+ifeq ($(REVISION),base)
+LEVEL := $(MACRO)
+DESIGN_FILE := design$(GRADE_SUFFIX).json
+BUILD := $(BASE_BUILD)$(if $(RUN),/$(RUN))
+OWN := build/own$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
+else ifeq ($(REVISION),eco1)
+ifeq ($(shell mkdir -p build/eco1 && $(PYTHON) eco/apply.py eco1 build/eco1 > build/eco1/apply.log 2>&1 && echo ok),)
+$(error eco/apply.py could not make the eco1 sources, see build/eco1/apply.log)
+endif
+LEVEL := $(MACRO)_eco1
+DESIGN_FILE := build/eco1/design$(GRADE_SUFFIX).json
+BUILD := build/eco1/flow$(GRADE_SUFFIX)
+OWN := build/eco1/own$(GRADE_SUFFIX)
+else
+$(error REVISION must be base or eco1, not $(REVISION))
+endif
+RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 
 include tools/tools.mk
 
@@ -55,7 +77,7 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-1200 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-eco1 signoff-1200-eco1 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early clean FORCE
 all: place
 
 # Synthesis
@@ -125,6 +147,7 @@ $(RESULTS)/5_3_fillcell.odb: $(BUILD)/route.stamp $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_3_fillcell.odb
 
 # ECO on the routed block: the last fixes, with the touched nets routed again
+ifeq ($(REVISION),base)
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
 	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS)
@@ -137,6 +160,57 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	  $(FLOW_TCL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	@cat $(BUILD)/eco.summary
+
+else
+# Metal-only ECO eco1 on the routed base
+# The base is rebuilt from the flow of the commit that signed it off. Where the
+# base's inputs are the same now, that is the grade's own build; otherwise the
+# commit is unpacked under build/eco_start and built there. Either way the base
+# must equal the digest committed at its sign-off, since the ECO's masks are
+# made for those base layers. The patch is found by comparing the synthesized
+# netlists of the base and the patched RTL, and is applied to the base's routed
+# database, with only the changed nets routed again.
+ECO_BASE_COMMIT := 39e6b63
+ECO_BASE_INPUTS := rtl constraints tools design.json design_1200.json $(filter-out $(NETLIST),$(FLOOR_INPUTS)) \
+  $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) flow/eco.tcl flow/report.tcl flow/stamp.py
+ifeq ($(shell git diff --quiet $(ECO_BASE_COMMIT) -- $(ECO_BASE_INPUTS) 2>/dev/null && echo same),same)
+ECO_START := .
+else
+ECO_START := build/eco_start/$(ECO_BASE_COMMIT)
+BASE_BUILD := $(ECO_START)/build/flow$(GRADE_SUFFIX)
+BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
+endif
+ECO_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_route.tcl flow/base_digest.py \
+  flow/def_wires.py eco/base/$(MACRO).digest
+
+.PHONY: eco-base
+eco-base:
+ifeq ($(ECO_START),.)
+	$(MAKE) --no-print-directory REVISION=base GRADE=$(GRADE) gds
+else
+	@echo "== the base inputs differ from $(ECO_BASE_COMMIT): building its base in $(ECO_START)"
+	if [ ! -f $(ECO_START)/Makefile ]; then \
+	  mkdir -p $(ECO_START) && git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_START); fi
+	$(MAKE) -C $(ECO_START) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) gds
+endif
+
+$(BUILD)/eco.stamp: eco-base $(NETLIST) FORCE
+	@$(STAMP) $@ $(NETLIST) $(BASE_BUILD)/synth/ntt_engine.synth.v $(BASE_RESULTS)/6_final.odb $(ECO_STAGE_INPUTS)
+
+$(RESULTS)/5_route.odb: $(BUILD)/eco.stamp
+	@echo "== ECO eco1 on the routed base: $(BUILD)"
+	$(PYTHON) flow/base_digest.py --check eco/base/$(MACRO).digest $(BASE_BUILD)/final/ntt_engine.def
+	mkdir -p $(BUILD)/eco $(BUILD)/start $(RESULTS)
+	cp $(BASE_BUILD)/final/ntt_engine.def $(BUILD)/start/ntt_engine.def
+	$(PYTHON) flow/eco_patch.py --scope u_egress --base $(BASE_BUILD)/synth/ntt_engine.synth.v \
+	  --patched $(NETLIST) --layout $(BASE_RESULTS)/6_final.v --out $(BUILD)/eco/patch.json \
+	  > $(BUILD)/eco/patch.log 2>&1 || (tail -20 $(BUILD)/eco/patch.log; exit 1)
+	@grep -v "same function" $(BUILD)/eco/patch.log
+	BASE_DB=$(BASE_RESULTS)/6_final.odb EDITS=$(BUILD)/eco/patch.tcl ECO_DB=$@ OUT=$(BUILD)/eco/eco \
+	  $(FLOW_TCL) flow/eco_functional.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
+	@cat $(BUILD)/eco/eco.summary
+endif
 
 eco: $(RESULTS)/5_route.odb
 
@@ -184,22 +258,39 @@ endif
 views: $(VIEWS)
 
 # Sign-off of the routed block
-signoff: $(BUILD)/final/ntt_engine.gds $(VIEWS)
-	bash signoff/run.sh $(SIGNOFF_ARGS)
+# Every level, from a clean checkout: both grades, then both ECOs, each signed
+# off with the own scripts after it
+signoff:
+	bash signoff/run_all.sh $(SIGNOFF_ARGS)
+
+# One level, for work
+signoff-level: $(BUILD)/final/ntt_engine.gds $(VIEWS)
+	REVISION=$(REVISION) bash signoff/run.sh $(GRADE) $(SIGNOFF_ARGS)
 
 # The faster grade's frozen check compares its pins and outline with the
-# routed ntt_engine, and its abstract is compared with ntt_engine's, so that
-# layout and its views are built first
+# routed ntt_engine, and its abstract is compared with ntt_engine's, and each
+# ECO starts from its grade's base, so that those are built first
+signoff-1067:
+	$(MAKE) --no-print-directory signoff-level GRADE=1067
 signoff-1200:
 	$(MAKE) --no-print-directory views GRADE=1067
-	$(MAKE) --no-print-directory signoff GRADE=1200
+	$(MAKE) --no-print-directory signoff-level GRADE=1200
+signoff-eco1:
+	$(MAKE) --no-print-directory views GRADE=1067
+	$(MAKE) --no-print-directory signoff-level GRADE=1067 REVISION=eco1
+signoff-1200-eco1:
+	$(MAKE) --no-print-directory views GRADE=1067
+	$(MAKE) --no-print-directory views GRADE=1200
+	$(MAKE) --no-print-directory signoff-level GRADE=1200 REVISION=eco1
 
 # Floorplan, utilization and scan targets on the routed block
+# The outline was sized on the base netlist, and an ECO may take spares into use.
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
-	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --netlist $(NETLIST)
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def \
+	  --netlist $(if $(filter eco1,$(REVISION)),$(BASE_BUILD)/synth/ntt_engine.synth.v,$(NETLIST)) \
+	  $(if $(filter eco1,$(REVISION)),--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
 
 # Own sign-off scripts on the routed block
-OWN := build/own$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
 OWN_WORK ?= $(OWN)/work
 .PHONY: power scan-check clock-slew check-views
 
@@ -216,7 +307,7 @@ clock-slew: $(BUILD)/final/ntt_engine.gds
 	  --scratch $(OWN_WORK)/clock_slew
 
 # Read the views back as an integrator does, against the layout and sign-off
-SIGNOFF_REPORT ?= build/signoff/$(MACRO)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 check-views: $(VIEWS)
 	$(PYTHON) flow/check_views.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
 	  --report $(SIGNOFF_REPORT) --out $(OWN)/views
@@ -229,7 +320,7 @@ check-floorplan: $(BUILD)/placed.def
 	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --netlist $(NETLIST)
 
 early: $(BUILD)/placed.def
-	signoff run signoff/$(MACRO).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def
 
 equivalence: $(BUILD)/placed.def
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/placed.v $(BUILD)/synth/stages $(RTL)

@@ -27,3 +27,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement"
+
+# The routed base, changed in metal alone
+[frozen]
+start = "build/eco1/flow/start/ntt_engine.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "eco1 is a metal-only ECO on the routed base of release 1.2: every cell, fill included, keeps its master and place, and the pins, outline and clock tree stay as they are"
+
+# The ECO's own goals: no cell added, removed, resized or moved, and only the
+# nets that the patch needs routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2

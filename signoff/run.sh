@@ -2,9 +2,10 @@
 # Sign-off of the routed block: the sign-off command, then the project's own scripts
 cd "$(dirname "$0")/.."
 
-# Pick the grade
-# GRADE, or a first argument of 1067 or 1200, picks the level. Every other
-# argument goes to the sign-off command.
+# Pick the level
+# GRADE, or a first argument of 1067 or 1200, picks the grade, and REVISION
+# (base or eco1) the revision. Every other argument goes to the sign-off
+# command.
 grade=${GRADE:-1067}
 if [[ ${1:-} == 1067 || ${1:-} == 1200 ]]; then
   grade=$1
@@ -18,10 +19,25 @@ case $grade in
     exit 1
     ;;
 esac
-export GRADE=$grade
-level=ntt_engine$suffix
-flow=build/flow$suffix
-own=build/own$suffix
+revision=${REVISION:-base}
+export GRADE=$grade REVISION=$revision
+macro=ntt_engine$suffix
+case $revision in
+  base)
+    level=$macro
+    flow=build/flow$suffix
+    own=build/own$suffix
+    ;;
+  eco1)
+    level=${macro}_eco1
+    flow=build/eco1/flow$suffix
+    own=build/eco1/own$suffix
+    ;;
+  *)
+    echo "REVISION must be base or eco1, not $revision"
+    exit 1
+    ;;
+esac
 mkdir -p "$own"
 passed=0
 failed=0
@@ -43,17 +59,28 @@ step() {
   fi
 }
 
+# Check reset on the RTL of the revision
+reset_check_rtl() {
+  if [ "$revision" = base ]; then
+    OUT=$own/reset_xcheck bash tools/reset_xcheck.sh
+  else
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+      "build/$revision/design$suffix.json" > "$own/rtl.f" || return 1
+    RTL_FILES=$own/rtl.f OUT=$own/reset_xcheck bash tools/reset_xcheck.sh
+  fi
+}
+
 # Check reset on the routed netlist
 # The reset bench instantiates ntt_engine, so a level of another name is
 # simulated from a copy under that name.
 reset_check_netlist() {
-  local netlist=$flow/views/$level.v
-  if [ "$level" != ntt_engine ]; then
+  local netlist=$flow/views/$macro.v
+  if [ "$macro" != ntt_engine ]; then
     mkdir -p "$own/work/reset"
-    sed -E "s/^module $level\b/module ntt_engine/" "$netlist" > "$own/work/reset/ntt_engine.v" || return 1
+    sed -E "s/^module $macro\b/module ntt_engine/" "$netlist" > "$own/work/reset/ntt_engine.v" || return 1
     netlist=$own/work/reset/ntt_engine.v
   fi
-  NETLIST=$netlist OUT=build/reset_xcheck_netlist$suffix bash tools/reset_xcheck.sh
+  NETLIST=$netlist OUT=$own/reset_xcheck_netlist bash tools/reset_xcheck.sh
 }
 
 # sign-off: every group, both modes, slow and fast corners
@@ -62,16 +89,19 @@ signoff run "signoff/$level.toml" "$@" | tee "$own/signoff.log"
 verdict=$(tail -1 "$own/signoff.log")
 
 # own scripts on the routed block
-step netlist_figures python3 signoff/scripts/netlist_figures.py "$flow/views/$level.v"
-step floorplan make --no-print-directory GRADE="$grade" check-floorplan-final
-step reset_check_rtl env OUT=build/reset_xcheck$suffix bash tools/reset_xcheck.sh
+step netlist_figures python3 signoff/scripts/netlist_figures.py "$flow/views/$macro.v"
+step floorplan make --no-print-directory GRADE="$grade" REVISION="$revision" check-floorplan-final
+step reset_check_rtl reset_check_rtl
 step reset_check_netlist reset_check_netlist
-step scan_shift make --no-print-directory GRADE="$grade" scan-check
-step clock_slew make --no-print-directory GRADE="$grade" clock-slew
-step views make --no-print-directory GRADE="$grade" check-views
-step power_ratios make --no-print-directory GRADE="$grade" power
-if [ "$level" != ntt_engine ]; then
-  step abstracts python3 signoff/scripts/compare_abstracts.py build/flow/views/ntt_engine.lef "$flow/views/$level.lef"
+step scan_shift make --no-print-directory GRADE="$grade" REVISION="$revision" scan-check
+step clock_slew make --no-print-directory GRADE="$grade" REVISION="$revision" clock-slew
+step views make --no-print-directory GRADE="$grade" REVISION="$revision" check-views
+step power_ratios make --no-print-directory GRADE="$grade" REVISION="$revision" power
+if [ "$macro" != ntt_engine ]; then
+  step abstracts python3 signoff/scripts/compare_abstracts.py build/flow/views/ntt_engine.lef "$flow/views/$macro.lef"
+fi
+if [ "$revision" != base ]; then
+  step abstract_of_base cmp "build/flow$suffix/views/$macro.lef" "$flow/views/$macro.lef"
 fi
 
 echo "sign-off: $verdict"

@@ -16,6 +16,10 @@ SPARE_GROUP = "spare_20_"
 SPARE_GROUP_TO = "spare_21_tie_low"
 SPARE_CELL = ("spare_05_xor2", "XOR2x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_L")
 
+# A cell of the base moved by one placement site
+MOVED_CELL = "spare_00_flop"
+SITE = 54
+
 
 def fail(message):
     print(f"derive: {message}")
@@ -79,9 +83,19 @@ def spare_moved(text):
     return text
 
 
+def cell_moved(text):
+    pattern = re.compile(r"^(\s*- " + re.escape(MOVED_CELL) + r" \S+ \+ \w+ \( )(-?\d+)( -?\d+ \) \w+ ;)$", re.M)
+    match = pattern.search(text)
+    if not match:
+        fail(f"no placed cell {MOVED_CELL}")
+    x = int(match.group(2)) + SITE
+    print(f"derive: {MOVED_CELL} moved from x {match.group(2)} to {x}")
+    return text[:match.start()] + f"{match.group(1)}{x}{match.group(3)}" + text[match.end():]
+
+
 def main():
     kinds = {"sram-off-row": sram_off_row, "pin-off-edge": pin_off_edge, "cut-chain": cut_chain,
-             "spare-moved": spare_moved}
+             "spare-moved": spare_moved, "cell-moved": cell_moved}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=kinds)
     parser.add_argument("source", help="placed DEF, or the netlist for cut-chain")

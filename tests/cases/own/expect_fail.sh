@@ -31,6 +31,12 @@ case $case_name in
     expected=('^FAULT 40 of 41 spare groups hold every kind: wrong in 05$'
               '^FAULT every row position within [0-9.]+ um of a spare group .*, at most 20$')
     ;;
+  base_cell_moved)
+    python3 flow/base_digest.py "$build/placed.def" --write "$work/base.digest" || exit 1
+    python3 $own/derive.py cell-moved "$build/placed.def" "$work/placed.def" || exit 1
+    command=(python3 flow/base_digest.py "$work/placed.def" --check "$work/base.digest")
+    expected=('^base digest: instances differs' '^base digest: FAIL: .* is not the base of ')
+    ;;
   unknown_port)
     # Report the placed database again with the bad constraints, into a folder of
     # its own, so that the build's own report stays as it is
