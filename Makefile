@@ -170,7 +170,7 @@ else
 # made for those base layers. The patch is found by comparing the synthesized
 # netlists of the base and the patched RTL, and is applied to the base's routed
 # database, with only the changed nets routed again.
-ECO_BASE_COMMIT := 39e6b63
+ECO_BASE_COMMIT := dc5311e
 ECO_BASE_INPUTS := rtl constraints tools design.json design_1200.json $(filter-out $(NETLIST),$(FLOOR_INPUTS)) \
   $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) flow/eco.tcl flow/report.tcl flow/stamp.py
 ifeq ($(shell git diff --quiet $(ECO_BASE_COMMIT) -- $(ECO_BASE_INPUTS) 2>/dev/null && echo same),same)

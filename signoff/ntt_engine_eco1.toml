@@ -32,7 +32,8 @@ reason = "the flow swaps every flop for its scan twin and stitches eight chains 
 [frozen]
 start = "build/eco1/flow/start/ntt_engine.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "eco1 is a metal-only ECO on the routed base of release 1.2: every cell, fill included, keeps its master and place, and the pins, outline and clock tree stay as they are"
+layers = ["M5", "M6", "M7", "M8", "M9"]
+reason = "eco1 is a metal-only ECO on the routed base of release 1.2: every cell, fill included, keeps its master and place, the pins, outline and clock tree stay as they are, and M5 to M9 with the vias that land on them are unchanged, so that only the masks of M1 to M4 and V1 to V3 change"
 
 # The ECO's own goals: no cell added, removed, resized or moved, and only the
 # nets that the patch needs routed again
