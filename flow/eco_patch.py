@@ -200,7 +200,8 @@ class Netlist:
         return memo[net]
 
     def fanout_registers(self, name):
-        """Registers and output ports that a comb cell's output reaches."""
+        """Nets that a comb cell's output reaches at output ports and at the inputs of
+        registers, clock gates and macros, scan inputs included, as (kind, name, net)."""
         reached = set()
         stack = [net for pin, net in self.cells[name][1].items() if pin in OUTPUT_PINS]
         seen = set()
@@ -210,16 +211,15 @@ class Netlist:
                 continue
             seen.add(net)
             if net in self.outputs:
-                reached.add(("port", net))
+                reached.add(("port", net, net))
             for alias, target in self.aliases.items():
                 if target == net:
                     stack.append(alias)
             for load, pin in self.loads.get(net, []):
                 master = self.cells[load][0]
-                if self.is_register(load):
-                    if pin == "D":
-                        reached.add(("register", load))
-                elif not self.is_leaf_cell(master):
+                if self.is_leaf_cell(master):
+                    reached.add(("register" if self.is_register(load) and pin == "D" else "pin", f"{load}/{pin}", net))
+                else:
                     stack.extend(net for output_pin, net in self.cells[load][1].items() if output_pin in OUTPUT_PINS)
         return reached
 
@@ -407,10 +407,12 @@ def main():
                         continue
 
                     # See that no other register or port changes
-                    others = layout.fanout_registers(gate) - {("register", register)}
+                    # A scan input, clock gate or macro pin on the way counts as
+                    # another load, so a change that would cut a scan chain is refused.
+                    others = {other for other in layout.fanout_registers(gate)
+                              if other[:2] != ("register", f"{register}/D")}
                     harmless = True
-                    for kind, name in sorted(others):
-                        net = name if kind == "port" else layout.cells[name][1]["D"]
+                    for kind, name, net in sorted(others):
                         other_leaves, other_gates = set(), set()
                         layout.cone(net, other_leaves, other_gates)
                         if isinstance(source, str):
