@@ -77,7 +77,7 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-eco1 signoff-1200-eco1 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-eco1 signoff-1200-eco1 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
 
 # Synthesis
@@ -311,6 +311,14 @@ SIGNOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 check-views: $(VIEWS)
 	$(PYTHON) flow/check_views.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
 	  --report $(SIGNOFF_REPORT) --out $(OWN)/views
+
+# Trace the global-route overflow where detailed routing starts to its gcell
+# edges, from a scratch copy of the post-tree database
+overflow-trace: $(RESULTS)/4_cts.odb
+	TRACE_DB=$(CURDIR)/$(RESULTS)/4_cts.odb TRACE_FLOW_LOG=$(CURDIR)/$(BUILD)/logs/asap7/ntt_engine/base/5_1_grt.log \
+	  $(FLOW) WORK_HOME=$(CURDIR)/build/trace/flow$(GRADE_SUFFIX) \
+	  RUN_SCRIPT=$(CURDIR)/flow/overflow_trace.tcl RUN_LOG_NAME_STEM=overflow_trace run
+	@grep -E "^(Overflow|Trace:)" build/trace/flow$(GRADE_SUFFIX)/logs/asap7/ntt_engine/base/overflow_trace.log
 
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def

@@ -646,3 +646,76 @@ check measures the reach on the placed and the routed layout.
 
 There are 41 groups (10 in the flanks) and 573 cells, about 1.5% of the
 placed cells. They are counted in the cell ceiling and in the SLVT share.
+
+Revision eco1
+-------------
+
+In the base RTL a flagged tile has ``m_axis_tuser[1]`` = 1 on its last result
+beat only. The hash engine absorbs result beats as they arrive, so it learns of
+a framing error only after it has absorbed 511 beats of a bad tile. In eco1
+the flag is on every result beat of a flagged tile. An echoed packet keeps the
+flag on the echo of its last beat only, because a packet's error is known only
+at its end. Every other behaviour at the ports, latency included, stays the
+same cycle for cycle. The interface specification gives the rule of each
+revision.
+
+The change is one term of the egress output select (``eco/eco1/rtl.patch``):
+the flag of a result beat no longer waits for the last-beat marker. The flag
+of a bank set is decided during the tile's ingress, at the latest at its
+ingress end, 1571 cycles before the first result beat. It is written again
+only when the first beat of the next tile into the same set is accepted, at
+least 2560 cycles after that ingress end, while the tile's last result beat
+is valid 2082 cycles after it. The flag therefore holds through the whole
+readout, with 478 cycles to spare, and a reset clears it with the outputs.
+
+Metal-only ECO
+--------------
+
+A change after tape-out is made on the routed base of a grade with its base
+layers unchanged. ``make views REVISION=eco1`` (with ``GRADE`` as for the
+base) builds the ECO ``eco1`` in ``build/eco1/flow`` or
+``build/eco1/flow_1200`` in these steps:
+
+1. ``eco/apply.py`` copies the RTL, the model and the bench to
+   ``build/eco1/src`` and applies the patches of ``eco/eco1/``. The committed
+   ``rtl/`` is the base RTL and stays as it is.
+2. The patched RTL is synthesized with the base's script and settings.
+3. The routed base is checked against the digest that its sign-off committed
+   (``eco/base/ntt_engine.digest``, ``eco/base/ntt_engine_1200.digest``).
+   The digest covers the master, origin and orientation of every instance,
+   fill included, and every shape on V4 to M9. A base that differs stops the
+   build, because the ECO's masks are drawn for the base layers that were
+   released. The base is rebuilt from the flow of the commit that signed it
+   off, in ``build/eco_start``, when the base's inputs have changed since.
+4. ``flow/eco_patch.py`` compares the synthesized netlists of the base and
+   the patched RTL. Synthesis maps the whole block again, so thousands of
+   registers differ in structure. Only those whose cone holds logic of the
+   changed instance (``u_egress``) are judged by function, over every
+   combination of up to 20 cone inputs, or 16,384 random ones beyond that.
+   For each register whose next state changes, it tries every input pin of
+   the register's cone in the routed netlist, tied low or high, or moved to
+   another net of the cone or of the changed instance. An edit is kept when it
+   gives the patched function and leaves every other register input, scan
+   input, clock gate enable, macro pin and port as it was.
+5. ``flow/eco_functional.tcl`` takes the kept edit whose new source is
+   nearest the pin. A tie comes from the nearest spare tie cell, and is taken
+   over a move to a live net within 100 um, because it adds no load to a net
+   that switches. A source whose wire reaches M5 or above is taken only when
+   no other serves. The old net is cut off the pin: the shapes that land on
+   the pin go, and so does every path on M1 to M4 that is then left hanging,
+   up to the net's other pins or an upper via, which keeps its landing. The
+   rest of the old wire stays. The new net is routed on M2 to M4 with every
+   other net held (``flow/eco_route.tcl``), and the whole block is checked for
+   routing faults.
+6. The stock flow's final steps write the database, DEF and GDS, and the
+   views are written as for the base.
+
+The ECO adds, removes, resizes and moves no cell, and it changes no wire on
+M5 and above, so only the masks of M1 to M4 and V1 to V3 change. Sign-off's
+frozen check holds the base layers, pins, pin order, outline, clock tree and
+M5 to M9 with the vias that land on them, and the ECO level's goals hold the
+cell figures at zero and the rerouted nets at two.
+
+The search changes one pin for each register. A change that needs a new gate
+would map onto the spare gates, which the stage does not yet do; it then
+stops and names the register.

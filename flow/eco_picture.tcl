@@ -1,0 +1,40 @@
+# Layout picture of an ECO level
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+
+# Mark the spare groups, the spares that the ECO used and its nets
+# Group 0 (yellow) holds every spare, group 1 (red) the used ones and the moved
+# pin's cell, group 2 (cyan) the nets that the ECO changed.
+set used [split $::env(ECO_SPARES) ,]
+set nets [split $::env(ECO_NETS) ,]
+set moved [split $::env(ECO_CELLS) ,]
+set commands {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/names" visible false
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name in $used || $name in $moved} {
+      gui::highlight_inst $name 1
+    } elseif {[string match spare_* $name]} {
+      gui::highlight_inst $name 0
+    }
+  }
+  foreach net $nets {
+    gui::highlight_net $net 2
+  }
+  save_image -width 640 $::env(PICTURE_PNG)
+  if {[info exists ::env(PICTURE_AREA)]} {
+    save_image -area $::env(PICTURE_AREA) -width 640 $::env(PICTURE_ZOOM_PNG)
+  }
+}
+gui::show $commands false
