@@ -6,7 +6,10 @@ requirements and the plan, and worked concrete cases through it. A second set
 of cases was raised later from the plan and the requirements. A third set, T1
 to T5, was worked through the plan of the faster grade, ``ntt_engine_1200`` at
 833.3 ps, taking release 1.0's slack at the slow corner less 104.2 ps as the
-slack at the faster clock. Each fault that held for the plan is listed here
+slack at the faster clock. A fourth set, E1 to E4, was worked through the plan
+of release 1.2 (spare cells and the metal-only ECO eco1) against the
+interface specification and the release 1.1 RTL and scripts. Each fault that
+held for the plan is listed here
 with its fix and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``).
 
@@ -197,3 +200,46 @@ plusargs (``test=NAME``).
        ``ntt_engine``.
      - Sign-off's frozen check in the faster grade's sign-off; the LEF
        comparison of ``make check-views``
+   * - E1
+     - If synthesis merged ``last_d[2]`` into the gate where ``rst_n`` meets
+       the ``m_axis_tuser[1]`` flop, remapping that gate onto an RVT spare
+       20 um away costs about 35 to 40 ps, against +35 ps on that path at
+       833.3 ps.
+     - serious
+     - The ECO keeps every gate and moves one input pin: a tie from a spare
+       tie cell or a net that already carries the needed function. The
+       flank groups carry SLVT gates.
+     - The ECO moved ``u_egress._0434_/B2`` (the OA33 ahead of the flop) in
+       both grades, and the reset's pins stay; sign-off of
+       ``ntt_engine_1200_eco1`` gives the egress endpoints the slack of its
+       base, +34.6 ps worst from ``rst_n`` and +72.7 ps or more at the
+       ``m_axis_tuser`` flops (run ``eco1-1``); the floorplan check's count
+       of SLVT spares in the flanks
+   * - E2
+     - ``[frozen]`` compares the ECO with a base rebuilt from the head of
+       main, so a later flow change that moves base cells still passes
+       ``base_layers``, while the new masks no longer fit the released base.
+     - serious
+     - A digest of each grade's base (every instance's master, origin and
+       orientation, fill included, and every shape on V4 to M9) is committed
+       at the base's sign-off, and the ECO stage stops when its start
+       differs. The start is built from the base commit's flow when the base
+       inputs have changed.
+     - ``flow/base_digest.py`` in the ECO stage; the bad-input case
+       ``base_cell_moved`` (one cell moved one site) in CI
+   * - E3
+     - With the flag rule changed only in a patch, the shipped interface
+       specification still says last beat only, and a monitor written from
+       it fires on beat 0 of every flagged tile of the ECO macro.
+     - moderate
+     - The interface specification and the integration notes state the flag
+       rule of each revision, base and eco1.
+     - The eco1 bench's flag monitor, written from that rule, on every bench
+       run of the eco1 levels, and ``eco_flag_last_only`` (the eco1 bench on
+       the base egress fails) (record ``eco1-function``)
+   * - E4
+     - ASAP7 has plain scan flip-flops only, with no enable or reset flavour.
+     - minor
+     - The spare flip-flop is ``SDFHx1``, the registers' own kind, with an
+       AO22, an AND2 and an inverter in its group.
+     - The floorplan check's count by kind on every routed layout

@@ -24,7 +24,7 @@ command clock of your memory.
      - LPDDR5X-8533
      - 937.5 ps (1.0667 GHz)
      - 2083
-     - ``make signoff``
+     - ``make signoff-1067``
    * - ``ntt_engine_1200``
      - LPDDR5X-9600
      - 833.3 ps (1.2 GHz)
@@ -41,6 +41,47 @@ draw more power. The latency is now the same in both grades (release 1.0 of
 ``ntt_engine_1200`` take 35.37 mW against 29.96 mW in ``ntt_engine`` (runs
 ``signoff-1200-1`` and ``signoff-5``), and the block as a whole 99.9 mW
 against 87.7 mW by sign-off's count.
+
+Revisions
+---------
+
+Each grade comes in two revisions with the same macro name, outline, pins
+and LEF view. Keep track of which revision a set of views is, because the
+file names do not tell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Levels
+     - Flag ``m_axis_tuser[1]`` of a flagged tile
+     - Built by
+   * - base (release 1.2 base layers)
+     - ``ntt_engine``, ``ntt_engine_1200``
+     - On its last result beat only
+     - ``make views``, ``make views GRADE=1200``, into ``build/flow*/views``
+   * - eco1
+     - ``ntt_engine_eco1``, ``ntt_engine_1200_eco1``
+     - On every one of its 512 result beats
+     - ``make views REVISION=eco1`` (with ``GRADE``), into
+       ``build/eco1/flow*/views``
+
+An echoed packet has the flag on the echo of its last beat only in both
+revisions, and every other behaviour at the ports, latency included, is the
+same. The interface specification gives the full rule of each revision, so
+write your monitors for the revision that you place.
+
+eco1 is a metal-only change on the base layers of release 1.2. Every cell,
+filler and decap keeps its master and place, and M5 to M9 with the vias that
+land on them are unchanged, so only the masks of M1 to M4 and V1 to V3
+differ. In ``ntt_engine`` one input pin of the gate ahead of the
+``m_axis_tuser[1]`` flop moves to an existing net 1.3 um away. In
+``ntt_engine_1200`` the same pin is tied low from a spare tie cell 15.2 um
+away. Two nets change in each grade. The Liberty views and the netlist of
+eco1 are written from the ECO's own layout, and its LEF equals the base's.
+
+Both grades carry 41 groups of spare cells (573 cells) for later changes of
+the same kind, and 41 spare flip-flops that are clocked but on no scan chain.
 
 Views
 -----
@@ -246,7 +287,8 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and every flop is a
-scan flop. Release 1.0 had 835 or 836 flops in each chain. The stages added
+scan flop. Every flop of the design is on a chain, and the 41 spare
+flip-flops are on none: their scan inputs and data inputs are tied low. Release 1.0 had 835 or 836 flops in each chain. The stages added
 for the faster grade lengthen the chains of both grades, to 957 or 958
 flops. Each chain shifts on the rising edge of
 ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
@@ -279,6 +321,8 @@ is on no chain. The file has one row for each flop, from ``scan_in`` to
        ``scan_in[i]``
 
 The last row of each chain names the port ``scan_out[i]`` in place of a flop.
+The spare flip-flops follow the chains, one row each with chain ``none`` and
+the other columns empty.
 Its ``inverted`` column is 1 where the chain returns its data inverted. Which
 chains invert depends on how the build stitched them, so read it from the
 file. ``make scan-check`` shifts a pattern through every chain of the

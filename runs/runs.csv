@@ -40,3 +40,11 @@ hold-margin-2,analysis,,,11.7,,,,
 views-2,own check,,,,,,,
 route-7-ndr,global route,,,,4,,,
 route-7-density,global route,,,,5,,,
+overflow-trace-1,analysis,,,,2,,,
+paths-1,analysis,,,,,,,
+eco-route-1,eco route,,,,,0,,
+eco1-function,function,,,,,,,
+base-1,signoff,3.5,0.0,11.4,0,0,6276,1
+base-1-1200,signoff,11.2,0.0,7.2,1,0,6540,4
+eco1-1,signoff,3.5,0.0,11.4,0,0,6276,0
+eco1-1-1200,signoff,11.2,0.0,7.2,1,0,6540,0
