@@ -191,7 +191,7 @@ else
 	@echo "== the base inputs differ from $(ECO_BASE_COMMIT): building its base in $(ECO_START)"
 	if [ ! -f $(ECO_START)/Makefile ]; then \
 	  mkdir -p $(ECO_START) && git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_START); fi
-	$(MAKE) -C $(ECO_START) --no-print-directory GRADE=$(GRADE) THREADS=$(THREADS) gds
+	$(MAKE) -C $(ECO_START) --no-print-directory GRADE=$(GRADE) REVISION=base THREADS=$(THREADS) gds
 endif
 
 $(BUILD)/eco.stamp: eco-base $(NETLIST) FORCE
