@@ -107,6 +107,18 @@ one cell moved by one site (``tests/cases/own/derive.py cell-moved``)::
     base digest: instances differs: 106003 against 106003 committed
     base digest: FAIL: /tmp/moved/ntt_engine.def is not the base of eco/base/ntt_engine.digest
 
+The start from the base commit's flow was tried in a scratch clone with a
+comment added to ``flow/pins.tcl``, a base input. ``make eco REVISION=eco1``
+then unpacked commit dc5311e under ``build/eco_start``, built its base there
+and made the ECO on it::
+
+    == the base inputs differ from dc5311e: building its base in build/eco_start/dc5311e
+    base digest: PASS, build/eco_start/dc5311e/build/flow/final/ntt_engine.def equals eco/base/ntt_engine.digest
+
+The first try failed, because make passed ``REVISION=eco1`` on to the
+unpacked commit's own make, which then looked for a start of its own. The
+Makefile now builds that base with ``REVISION=base``.
+
 Not checked
 -----------
 
