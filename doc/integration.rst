@@ -38,9 +38,10 @@ What differs is the timing: each grade has its own Liberty views and
 constraints, written for its own period, and the SRAMs of the faster grade
 draw more power. The latency is now the same in both grades (release 1.0 of
 ``ntt_engine`` had 2081 cycles). At full load the standard cells of
-``ntt_engine_1200`` take 35.37 mW against 29.96 mW in ``ntt_engine`` (runs
-``signoff-1200-1`` and ``signoff-5``), and the block as a whole 99.9 mW
-against 87.7 mW by sign-off's count.
+``ntt_engine_1200`` take 35.69 mW against 29.83 mW in ``ntt_engine`` (run
+``signoff-7``), and the block as a whole 100.2 mW against 87.5 mW by
+sign-off's count. The eco1 revision of each grade draws the same power as
+its base.
 
 Revisions
 ---------
@@ -178,12 +179,11 @@ Power
 
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
 accelerator's grid lands on them. The block's own static drop at its
-full-load power, fed over its own M9 straps, is 1.16% of the supply in
-``ntt_engine`` and 1.58% in ``ntt_engine_1200`` (runs ``signoff-5`` and
-``signoff-1200-1``), against 1.16% in release 1.0 (run ``signoff-4``). It
-must be added to the drop of the accelerator's grid, because the 2% budget is
-shared between the levels. With ``ntt_engine_1200`` that leaves 0.42% for the
-accelerator's grid.
+full-load power, fed over its own M9 straps, is 1.40% of the supply in
+``ntt_engine`` and 1.46% in ``ntt_engine_1200`` (run ``signoff-7``), against
+1.16% and 1.58% in release 1.1. It must be added to the drop of the
+accelerator's grid, because the 2% budget is shared between the levels. With
+``ntt_engine_1200`` that leaves 0.54% for the accelerator's grid.
 
 The power runs below come from the testbench's full-load (``test=workload``,
 a tile every 1536 cycles), half-load (``test=half``, a tile every 3072
@@ -193,7 +193,7 @@ clocked at its own period. Power is computed at the typical corner with the
 extracted parasitics. Every figure is an estimate: zero-delay activity leaves
 glitch power out, and the SRAMs have a single typical view.
 
-.. list-table:: ``ntt_engine`` at 937.5 ps, run ``signoff-5``
+.. list-table:: ``ntt_engine`` at 937.5 ps, run ``signoff-7``
    :header-rows: 1
 
    * - Run
@@ -202,22 +202,22 @@ glitch power out, and the SRAMs have a single typical view.
      - Total (mW)
      - Standard cells, share of full load
    * - Full load
-     - 29.96
+     - 29.83
      - 30.09
-     - 60.05
+     - 59.92
      - 100%
    * - Half load
-     - 16.30
+     - 16.23
      - 30.04
-     - 46.33
+     - 46.27
      - 54.4% (limit 60%)
    * - Idle
-     - 2.21
+     - 2.20
      - 29.98
-     - 32.19
+     - 32.18
      - 7.4% (limit 16%)
 
-.. list-table:: ``ntt_engine_1200`` at 833.3 ps, run ``signoff-1200-1``
+.. list-table:: ``ntt_engine_1200`` at 833.3 ps, run ``signoff-7``
    :header-rows: 1
 
    * - Run
@@ -226,31 +226,34 @@ glitch power out, and the SRAMs have a single typical view.
      - Total (mW)
      - Standard cells, share of full load
    * - Full load
-     - 35.37
+     - 35.69
      - 33.69
-     - 69.06
+     - 69.38
      - 100%
    * - Half load
-     - 19.02
+     - 19.32
      - 33.63
-     - 52.65
-     - 53.8% (limit 60%)
+     - 52.95
+     - 54.1% (limit 60%)
    * - Idle
-     - 2.19
+     - 2.46
      - 33.57
-     - 35.76
-     - 6.2% (limit 16%)
+     - 36.03
+     - 6.9% (limit 16%)
 
-Release 1.0's ``ntt_engine`` (run ``signoff-4``) took 27.59, 15.08 and
-2.04 mW in its standard cells in the same three runs. The faster grade's
-standard cells take 18% more at full load than ``ntt_engine``'s, for the
-12.5% higher clock and the cells that repair sized up for it.
+Release 1.1 took 29.96, 16.30 and 2.21 mW in the standard cells of
+``ntt_engine`` and 35.37, 19.02 and 2.19 mW in those of ``ntt_engine_1200``
+(runs ``signoff-5`` and ``signoff-1200-1``). With the spare cells, the three
+runs of ``ntt_engine`` moved by less than 0.5%, and the idle power of
+``ntt_engine_1200`` rose by 0.27 mW, with 814 more SLVT cells. The faster
+grade's standard cells take 20% more at full load than ``ntt_engine``'s, for
+the 12.5% higher clock and the cells that repair sized up for it.
 
 Sign-off's own power check of the full-load run, over the whole run and with
 3 mW a macro added to the SRAMs' Liberty power as the specification assumes,
-reads 87.7 mW for ``ntt_engine``, of which 60.9 mW is in the SRAMs. For
+reads 87.5 mW for ``ntt_engine``, of which 60.9 mW is in the SRAMs. For
 ``ntt_engine_1200`` it counts 3.375 mW a macro, 3 mW scaled by the clock, and
-reads 99.9 mW, of which 68.4 mW is in the SRAMs.
+reads 100.2 mW, of which 68.4 mW is in the SRAMs.
 
 Clocks and resets
 -----------------
