@@ -11,125 +11,144 @@ LPDDR5X-9600). Each is a 193.536 x 120.960 um block with ten 256x64 SRAMs and
 about 39,000 to 42,000 placed cells, and the two have the same outline, pins
 and port behaviour, so that either drops into the same place.
 
-![Layout of ntt_engine_1200: SRAM rows on the north and south edges, datapath in the central band](doc/images/layout_1200.png)
+![Layout of ntt_engine: SRAM rows on the north and south edges, datapath in the central band](doc/images/layout.png)
 
-*Cells (red) and the ten SRAMs of `ntt_engine_1200` in run `signoff-1200-2`;
-ingress on the west edge, egress on the east edge. The picture of
-`ntt_engine` from run `signoff-6` is [doc/images/layout.png](doc/images/layout.png).*
+*Cells (red) and the ten SRAMs of `ntt_engine` in run `signoff-7`; ingress on
+the west edge, egress on the east edge. The faster grade is
+[doc/images/layout_1200.png](doc/images/layout_1200.png).*
 
-**Release 1.1** is commit 8ea2fe2. From a fresh clone at that commit, `make
-signoff SIGNOFF_ARGS=--release` (run `signoff-6`) and `make signoff-1200
-SIGNOFF_ARGS=--release` (run `signoff-1200-2`) each gave `SIGNOFF PASS` under
-the release bars, and every one of the project's own sign-off scripts passed
-(8 for `ntt_engine`, 9 for `ntt_engine_1200`). The recorded figures in
-`runs/signoff.csv` come from runs `signoff-5` and `signoff-1200-1`, made from
-a fresh clone at b6c9632 with the same layout inputs, and the release runs
-rebuilt the same layouts bit for bit. Release 1.0 (commit 5a10dc3, run
-`signoff-4`) stays buildable from its commit.
+**Release 1.2** is commit dc5e7fd. It adds spare cells to the base
+layers of both grades and a metal-only ECO, eco1, on each grade's routed
+base, which puts a flagged tile's `m_axis_tuser[1]` on every result beat. The
+project now has four levels: `ntt_engine` and `ntt_engine_1200` (the base of
+each grade) and `ntt_engine_eco1` and `ntt_engine_1200_eco1` (eco1 on each).
+From a fresh clone at the release commit, `make signoff SIGNOFF_ARGS=--release`
+(run `signoff-8`) rebuilt all four levels and gave `SIGNOFF PASS` for each
+under the release bars, with every own sign-off script passing. The figures
+in `runs/signoff.csv` come from run `signoff-7` (`--record`, a fresh clone
+at 65b4f15), whose layouts the release run rebuilt bit for bit.
+Releases 1.0 (5a10dc3) and 1.1 (8ea2fe2) stay buildable from their commits.
 
-| Target | Limit | `ntt_engine`, run `signoff-6` | `ntt_engine_1200`, run `signoff-1200-2` |
-|---|---|---|---|
-| Setup, slow corner (SS, 0.63 V, 100 C, 5% OCV), both modes | >= 0 at the grade's period, 28 ps uncertainty | +27.2 ps at 937.5 ps | +16.8 ps at 833.3 ps |
-| Hold, fast and slow corners, both modes | >= 0, 8 ps uncertainty | +12.1 ps | +8.7 ps |
-| Port budgets | inputs 420 ps, `s_axis_tready` 420 ps, egress 375 ps | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
-| Tile period | 6400 / 4 = 1600 cycles | 1536 cycles | 1536 cycles |
-| Tile latency, gap-free | <= 2200 cycles, equal for every tile | 2083 cycles, spread 0 | 2083 cycles, spread 0 |
-| Read-to-write distance | <= 40 cycles | 26 cycles | 26 cycles |
-| Outline | 193.536 x 120.960 um, fixed at RTL freeze | 193.536 x 120.960 um | 193.536 x 120.960 um |
-| Pins, pin order and outline of `ntt_engine` | equal | (reference) | equal (sign-off `frozen`); LEF differs in the name alone |
-| Starting utilization | 53% at RTL freeze | 54.5% | 55.4% (not judged: the outline is `ntt_engine`'s) |
-| SLVT share of cells | <= 25% | 10.5% | 17.3% |
-| Flops behind clock gates | >= 92% | 95.2% | 95.2% |
-| Static IR drop, each rail | <= 2% | 1.16% at 3 mW a macro (estimate) | 1.58% at 3.375 mW a macro (estimate) |
-| Idle / full-load standard-cell power | <= 16% | 7.4% (2.21 of 29.96 mW) | 6.2% (2.19 of 35.37 mW) |
-| Half-load / full-load standard-cell power | <= 60% | 54.4% (16.30 of 29.96 mW) | 53.8% (19.02 of 35.37 mW) |
-| Clock slew at every clock pin, every corner and mode | <= 75 ps | 65.5 ps worst, slow corner | 65.8 ps worst, slow corner |
-| Clock skew (clock plan, after routing) | <= 40 ps at the slow corner | 30.8 ps (sign-off) | 29.6 ps (sign-off) |
-| Placed cells | about 39,000 | 38,813 | 41,656 |
+| Target | Limit | `ntt_engine` | `ntt_engine_1200` | `ntt_engine_eco1` | `ntt_engine_1200_eco1` |
+|---|---|---|---|---|---|
+| Setup, slow corner (SS, 0.63 V, 100 C, 5% OCV), both modes | >= 0 at the grade's period, 28 ps uncertainty | +3.5 ps at 937.5 ps | +11.2 ps at 833.3 ps | +3.5 ps | +11.2 ps |
+| Hold, fast and slow corners, both modes | >= 0, 8 ps uncertainty | +11.4 ps | +7.2 ps | +11.4 ps | +7.2 ps |
+| Port budgets | inputs 420 ps, `s_axis_tready` 420 ps, egress 375 ps | met | met | met | met |
+| Tile period | 1600 cycles | 1536 | 1536 | 1536 | 1536 |
+| Tile latency, gap-free | <= 2200 cycles, equal for every tile | 2083, spread 0 | 2083, spread 0 | 2083, spread 0 | 2083, spread 0 |
+| Flag `m_axis_tuser[1]` of a flagged tile | as the interface specification gives for the revision | last result beat | last result beat | every result beat | every result beat |
+| Outline, pins and pin order | 193.536 x 120.960 um, those of `ntt_engine` | reference | equal | equal | equal |
+| Metal-only change on the base | no cell added, removed, resized or moved; no wire on M5 and above changed | | | 0 cells, 2 nets, M1 to M4 only | 0 cells, 2 nets, M1 to M4 only |
+| Spare cells | about 1% of the cells, every row position within 20 um of a group | 573 (1.45%), 15.5 um | 573 (1.35%), 15.8 um | 573, none used | 573, 1 tie cell used |
+| SLVT share of cells | <= 25% | 11.3% | 19.0% | 11.3% | 19.0% |
+| Flops behind clock gates | >= 92% | 94.7% | 94.7% | 94.7% | 94.7% |
+| Static IR drop, each rail | <= 2% | 1.40% | 1.46% | 1.40% | 1.46% |
+| Idle / full-load standard-cell power | <= 16% | 7.4% | 6.9% | 7.4% | 6.9% |
+| Half-load / full-load standard-cell power | <= 60% | 54.4% | 54.1% | 54.4% | 54.1% |
+| Clock slew at every clock pin | <= 75 ps | 65.6 ps | 65.3 ps | 65.6 ps | 65.3 ps |
+| Clock skew at the slow corner | <= 40 ps | 36.9 ps | 34.7 ps | 36.9 ps | 34.7 ps |
+| Global-route overflow into detailed routing | none (own aim) | 0 | 1 track (open) | 0 | 1 track (open) |
+| Placed cells | about 39,000 | 39,536 | 42,301 | 39,536 | 42,301 |
 
-Against release 1.0 (run `signoff-4`), `ntt_engine` now has +27.2 ps of
-setup slack against +33.2 ps, +12.1 ps of hold against +9.8 ps, 38,813 placed
-cells against 36,529, 29.96 mW of standard-cell power at full load against
-27.59 mW, and a latency of 2083 cycles against 2081, for the same outline,
-pins and limits (record `release-1.1`).
+Both grades are limited first by the ingress inputs. In `ntt_engine` the
+worst is on the ingress inputs, where a 91 ps hold buffer sits behind the `s_axis_tuser` port
+buffer (+3.5 ps to `u_ingress.mode`), and then by the lane multipliers'
+partial products (+14.3 ps). In `ntt_engine_1200` the same input path has
++11.2 ps, and the lane multipliers follow at +14.4 ps. Hold is closest
+on a scan path of the read crossbar in `ntt_engine` (+11.4 ps) and on the
+butterfly's held rotation in `ntt_engine_1200` (+7.2 ps). The ECO levels have
+their bases' worst paths. [runs/release-1.2.rst](runs/release-1.2.rst) gives
+the worst endpoints of each path class of every level, with lines of the
+reports.
 
-The power runs, all at the typical corner from zero-delay activity of the
+Against release 1.1, the bases carry 573 spare cells each and lost setup
+slack on the ingress inputs (record `base-1`): `ntt_engine` has +3.5 ps of
+setup against +27.2 ps and `ntt_engine_1200` +11.2 ps against +16.8 ps. The
+overflow into detailed routing fell from 2 tracks to 1 in the faster grade,
+and `ntt_engine`, which release 1.1 counted at 1 track, has none: that count
+came from a stale entry of the router's report (record `overflow-trace-1`).
+
+The power runs, at the typical corner from zero-delay activity of the
 testbench's runs on the scan-inserted netlist, each grade at its own period
-(estimates):
+(estimates, run `signoff-7`):
 
-| Run | `ntt_engine`: standard cells / SRAM models / total | `ntt_engine_1200`: standard cells / SRAM models / total |
+| Run | `ntt_engine`: standard cells / SRAM models | `ntt_engine_1200`: standard cells / SRAM models |
 |---|---|---|
-| Full load (`test=workload`) | 29.96 / 30.09 / 60.05 mW | 35.37 / 33.69 / 69.06 mW |
-| Half load (`test=half`) | 16.30 / 30.04 / 46.33 mW | 19.02 / 33.63 / 52.65 mW |
-| Idle (`test=idle`) | 2.21 / 29.98 / 32.19 mW | 2.19 / 33.57 / 35.76 mW |
+| Full load (`test=workload`) | 29.83 / 30.09 mW | 35.69 / 33.69 mW |
+| Half load (`test=half`) | 16.23 / 30.04 mW | 19.32 / 33.63 mW |
+| Idle (`test=idle`) | 2.20 / 29.98 mW | 2.46 / 33.57 mW |
 
-Sign-off reads a clock insertion delay of 294 ps and 3.8 mW of clock power in
-`ntt_engine`, and 317 ps and 4.5 mW in `ntt_engine_1200`. The final stage
-reports of the same databases (builds `dev2` and `dev2-1200`, whose final DEFs
-equal the release runs') count 1,035 and 1,179 hold buffers.
+The eco1 levels draw the standard-cell power of their bases in all three runs
+to within 1 uW (29.834 and 35.691 mW at full load).
 
-Run records are in [runs/](runs/), with the table of all runs in
-`runs/runs.csv` and the recorded sign-off figures in `runs/signoff.csv`.
-Timing through the SRAMs and the IR drop rest on the SRAM's single Liberty
-view and the specification's SRAM power, so they are estimates. Glitch power
-is not counted, since activity comes from zero-delay simulation.
+## The metal-only ECO
 
-**RTL freeze.** The RTL was frozen at commit 91a1acb, and the outline that
-53% starting utilization at aspect 1.6 gave then (run `first-synthesis`) is
-held by the limits of both grades. Release 1.1 changed the RTL for the
-reasons that run `first-1200` gives, in commit ce3e96f, and both grades take
-that change.
+![ntt_engine_1200_eco1: spare groups (green), the ECO's two nets (cyan) and the moved pin's gate](doc/images/eco1_1200.png)
 
-## What changed for release 1.1
+*Spare groups (green) of `ntt_engine_1200_eco1` in run `signoff-7`, with the
+two nets that eco1 changed (cyan): the tie net of `spare_13_tie_low` now also
+feeds `u_egress._0434_/B2`, and `net914` lost that pin. The gate is in the
+zoomed picture [doc/images/eco1_1200_zoom.png](doc/images/eco1_1200_zoom.png);
+`ntt_engine_eco1` is [doc/images/eco1.png](doc/images/eco1.png).*
 
-- Run `first-1200` placed release 1.0's netlist at 833.3 ps: 50 endpoints
-  failed, led by the butterfly's carry-save trees (-180 ps), and repair alone
-  closed it only by taking SLVT from 12% to 22.3% of the cells.
-- The lane multiplier has five stages and the butterfly ten. The butterfly's
-  constant multipliers register their trees at four rows, and its first-half
-  units split the reduction. The read-to-write distance is 26 cycles and the
-  latency 2083 cycles in both grades (2081 at release 1.0).
-- The ingress keeps the beat index's increment and end test a cycle ahead and
-  decides `s_axis_tready` from the present mode and the raw port bits. The
-  port reset enters the egress outputs through their last gate, and its gates
-  in egress sit in the east flank with the output registers.
-- Both grades keep release 1.0's scan pin heights, so that pins and pin order
-  are the same in every build (runs `dev1`, `dev2`). Sign-off's frozen check
-  holds `ntt_engine_1200` to the routed `ntt_engine`'s pins, pin order and
-  outline, and an own script compares the two LEFs.
-- The 12 ps hold margin of repair was measured again on the faster grade's
-  block: flop endpoints read at most 14.6 ps optimistic at global route, 10.5
-  ps at the 99th percentile (`hold-margin-2`).
-- The views check judges a Liberty view by the sign of its error at the ports
-  (`views-2`), and the floorplan check judges the starting utilization of
-  `ntt_engine` alone.
+`make views REVISION=eco1` (with `GRADE` as for the base) applies
+`eco/eco1/*.patch` to a copy of the RTL, model and bench under `build/eco1/src`,
+synthesizes it, checks the routed base against the digest that its sign-off
+committed (`eco/base/`), finds the edit from the two synthesized netlists and
+applies it to the base's routed database. It moves one input pin of the gate
+ahead of the `m_axis_tuser[1]` flop, cuts the old net off that pin, routes
+only the new net on M2 to M4 with every other wire held, and writes the
+database, DEF, GDS and views. The specification describes the steps
+(section *Metal-only ECO*).
+
+| Figure | `ntt_engine_eco1` | `ntt_engine_1200_eco1` |
+|---|---|---|
+| Edit | `u_egress._0434_/B2` to the existing net `u_egress._0010_`, 1.3 um away | `u_egress._0434_/B2` tied low from `spare_13_tie_low`, 15.2 um away |
+| Spare cells used | none | 1 (`spare_13_tie_low`) |
+| Nets rerouted | 2 | 2 |
+| Cells added, removed, resized, moved | 0 | 0 |
+| Layers changed | M1 to M3, V1 and V2 | M1 to M4, V1 to V3 |
+| Masks held | M5 to M9 with the vias that land on them, every cell and fill | the same |
+
+Sign-off's frozen check holds each ECO level to its base's layers, pins, pin
+order, outline, clock tree and M5 to M9, and the ECO's own goals hold the cell
+figures at 0 and the rerouted nets at 2. The ECO levels keep the macro names
+`ntt_engine` and `ntt_engine_1200`, and their LEFs equal their bases'.
 
 ## Open items
 
-No sign-off item is open in either grade, and there is no `tb/pending`.
+No sign-off item is open in any level, and there is no `tb/pending`.
 `signoff/pending` holds one row of the project's own, which sign-off does not
 read. Known weaknesses and targets of the project's own that are not met:
 
-- Global routing leaves 1 track of overflow in `ntt_engine` and 2 in
-  `ntt_engine_1200` where detailed routing starts, against an aim of none
-  (the row in `signoff/pending`). Release 1.0 made five attempts on the same
-  kind of overflow (`route-6`) and release 1.1 two more (`route-7`), and each
-  moved it or made it worse. Detailed routing ends without violations in
-  both.
+- Global routing leaves 1 track of overflow in `ntt_engine_1200` where
+  detailed routing starts, against an aim of none: an M6 gcell edge in the
+  central band at x 152.76 um, y 58.1 to 58.7 um, beside the M5 supply straps
+  (the row in `signoff/pending`, traced by `make overflow-trace GRADE=1200`).
+  Releases 1.0 and 1.1 made seven attempts on this kind of overflow
+  (`route-6`, `route-7`), each moving it or making it worse. Detailed routing
+  ends without violations.
+- `ntt_engine` has +3.5 ps of setup, limited by a 91 ps hold buffer on the
+  `s_axis_tuser` input path, which the flow's hold repair put in although
+  sign-off reads at least +49 ps of hold on those inputs (record `base-1`).
+  Taking it out would change the base layers that eco1 starts from.
+- The ECO stage changes one pin per changed register. eco1 needs no new gate,
+  so the spare gates and flip-flops were not used, and a change that needs
+  one stops the stage; mapping onto spare gates is not written.
+- The old net of each ECO edit keeps a stub of wire that no longer reaches the
+  moved pin (on M4 and M5 in `ntt_engine_1200_eco1`).
 - The slow Liberty view of `ntt_engine_1200` asks 5.2 ps more setup of
-  `s_axis_tuser` and `s_axis_tlast` than the flat block (`views-2`): safe,
-  but a top timed with it sees that much less slack there.
-- The lane multipliers' partial-product stage was not split. It holds 4,239
-  of the faster grade's 7,225 SLVT cells (28% of the lanes' cells).
-- Two mutants survive in both grades, the two of release 1.0, both
-  equivalent by reasoning (run `verification-1`).
-- The routed netlist's equality with the RTL is a proof but for a number of
-  compare points in the lane multipliers' partial products, which rest on
-  20,000 random cycles. The number depends on the proof's time budget, so it
-  moves between runs of one netlist: 409 of 20,938 in `signoff-4` and 738 in
-  a clean rebuild of release 1.0 at 2dcc050, and 402 to 562 of 23,860 in the
-  builds of release 1.1 (`dev1`, `dev1-1200`, `dev2`, `dev2-1200`). Scan
-  outputs are compared in functional mode only.
+  `s_axis_tuser` and `s_axis_tlast` than the flat block at release 1.1
+  (`views-2`); the views check still allows a view to be pessimistic by up
+  to 10 ps.
+- The lane multipliers' partial-product stage was not split. It holds most
+  of the faster grade's SLVT cells.
+- Two mutants survive in every level, the two of release 1.0, both
+  equivalent by reasoning (run `verification-1`, record `eco1-function`).
+- The routed netlist's equality with the RTL is a proof but for 400 to 570
+  of 23,860 compare points in the lane multipliers' partial products, which
+  rest on 20,000 random cycles; the number depends on the proof's time budget.
+  Scan outputs are compared in functional mode only.
 - The RTL is built for four lanes only; `LANES` = 2 is not implemented
   (record `lanes`).
 - The IR drop is fed over the block's own M9 straps; the accelerator's bump
@@ -138,11 +157,12 @@ read. Known weaknesses and targets of the project's own that are not met:
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): units, bank map, schedule,
-  latency, clocking and the clock plan, reset and floorplan.
+  latency, clocking and the clock plan, reset, floorplan, spare cells, the
+  eco1 revision and the metal-only ECO.
 - [doc/interface.rst](doc/interface.rst): ports, packets, framing, timing at
   the ports and reset, as the bench and the model read them.
-- [doc/integration.rst](doc/integration.rst): views, pins, power runs, scan
-  chains and port budgets for chip integration.
+- [doc/integration.rst](doc/integration.rst): revisions, views, pins, power
+  runs, scan chains and port budgets for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): the review's failing cases
   and what covers each.
 
@@ -150,12 +170,13 @@ read. Known weaknesses and targets of the project's own that are not met:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | The engine, one module per file; `ntt_pkg.sv` first |
+| `rtl/` | The engine, one module per file; `ntt_pkg.sv` first (the base RTL, locked) |
+| `eco/` | The ECO eco1 as patches of the RTL, model and bench, the script that applies them, and the digests of the routed bases |
 | `tb/` | Top-level bench, four-state reset bench, simulation models of the SRAM and clock-gate cells |
 | `model/` | Python reference model and its tests |
 | `tests/` | Case generator and generated cases, unit benches, CI driver, own checks' bad inputs (`tests/cases/own/`) |
 | `constraints/` | SDC of both modes (`func`, `shift`) |
-| `flow/` | Flow settings, floorplan, pin, grid, scan, clock tree, routing and ECO hooks, views, checks |
+| `flow/` | Flow settings, floorplan, pin, grid, spare, scan, clock tree, routing and ECO hooks, the metal-only ECO stage, views, checks |
 | `signoff/` | Sign-off configuration, locked limits, own scripts |
 | `tools/` | Everything specific to the synthesis, place-and-route, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `runs/` | Run table and records |
@@ -174,39 +195,49 @@ equivalence tools, and which of them runs each step, are listed in
 make ci
 ```
 
-runs what CI runs on every landing (about 6 minutes on 8 threads): the
+runs what CI runs on every landing (about 10 minutes): the
 model's tests, the arithmetic unit benches, the check that both grades' design
 files list the same sources, `signoff run --only
 lock,design,bench,coverage,mutants`, the four-state reset check and the
 gated-flop and SLVT check, the flow through global placement with its
 floorplan and scan checks, each own check on its bad input from
 `tests/cases/own/`, the scan shift on the placed netlist, equivalence of the
-placed netlist with the RTL, `signoff run --early` on the placed DEF, and for
+placed netlist with the RTL, `signoff run --early` on the placed DEF, for
 `ntt_engine_1200` the bench at 833.3 ps and `signoff run --early` on its
-synthesized netlist. It ends with a line `N passed, N failed`. The goals wait for `make signoff`,
-because the die area goal needs the layout.
-
-`make place`, `make cts`, `make route`, `make eco`, `make final`, `make
-views` and `make signoff` build the later stages into `build/flow/`; `make
-signoff` runs the whole sign-off on the routed block and then the own
-scripts, and `make signoff SIGNOFF_ARGS=--record` records its figures in
-`runs/signoff.csv`. Make `build/` a link to a folder outside the checkout
-before a full build.
-
-The faster grade, `ntt_engine_1200`, is the same RTL clocked at 833.3 ps in
-the same outline with the same pins. Every target builds it with `GRADE=1200`,
-into `build/flow_1200/` with the own scripts' output in `build/own_1200/`, and
+synthesized netlist, and for eco1 the patched sources, model and bench,
+coverage and mutants, and `signoff run --early` of both ECO levels on their
+synthesized netlists. It ends with a line `N passed, N failed`. The goals
+wait for `make signoff`, because the die area goal needs the layout.
 
 ```
-make signoff-1200
+make signoff
 ```
 
-signs it off, as `make signoff GRADE=1200` does. Its hand-off views are named
-`ntt_engine_1200` throughout (file names, LEF macro, GDS top cell, Liberty
-cell and netlist module), and its LEF must equal that of `ntt_engine` in
-everything but that name. `make signoff-1200` therefore builds the routed
-`ntt_engine` and its views in `build/flow/` first, since sign-off holds the
-outline, pins and pin order to `build/flow/final/ntt_engine.def` and an own
-script compares the two LEFs. The design file of the grade,
-`design_1200.json`, must list the same files as `design.json`, which `make
-check-designs` checks in CI and before every synthesis of that grade.
+rebuilds every level from the checkout and signs it off with the own scripts
+after it (`signoff/run_all.sh`): both grades side by side at 7 threads, then
+both ECOs, then sign-off of the two bases and of the two ECO levels, two at a
+time. It ends with each level's verdict, and `make signoff
+SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`. The whole
+run took 81 minutes on 15 cores (run `signoff-8`). Make `build/` a link to a folder outside
+the checkout first.
+
+For work on one level, every stage target (`make place`, `cts`, `route`,
+`eco`, `final`, `views`) takes `GRADE=1067` (the default) or `GRADE=1200`,
+and `REVISION=base` (the default) or `REVISION=eco1`:
+
+| Level | Build folder | Sign-off alone |
+|---|---|---|
+| `ntt_engine` | `build/flow/` | `make signoff-1067` |
+| `ntt_engine_1200` | `build/flow_1200/` | `make signoff-1200` |
+| `ntt_engine_eco1` | `build/eco1/flow/` | `make signoff-eco1` |
+| `ntt_engine_1200_eco1` | `build/eco1/flow_1200/` | `make signoff-1200-eco1` |
+
+The faster grade is the same RTL clocked at 833.3 ps in the same outline with
+the same pins. Its views are named `ntt_engine_1200` throughout (file names,
+LEF macro, GDS top cell, Liberty cell and netlist module), and sign-off holds
+its outline, pins and pin order to the routed `ntt_engine`, so its targets
+build `ntt_engine` first. Its design file, `design_1200.json`, must list the
+same files as `design.json`, which `make check-designs` checks. An ECO level
+keeps the macro name of its grade. It starts from its grade's routed base,
+which must equal the digest in `eco/base/`, and `ECO_BASE_COMMIT` in the
+Makefile names the commit whose flow built that base.
