@@ -50,14 +50,14 @@ Releases 1.0 (5a10dc3) and 1.1 (8ea2fe2) stay buildable from their commits.
 | Global-route overflow into detailed routing | none (own aim) | 0 | 1 track (open) | 0 | 1 track (open) |
 | Placed cells | about 39,000 | 39,536 | 42,301 | 39,536 | 42,301 |
 
-Both grades are limited first by the ingress inputs. In `ntt_engine` the
-worst is on the ingress inputs, where a 91 ps hold buffer sits behind the `s_axis_tuser` port
-buffer (+3.5 ps to `u_ingress.mode`), and then by the lane multipliers'
-partial products (+14.3 ps). In `ntt_engine_1200` the same input path has
-+11.2 ps, and the lane multipliers follow at +14.4 ps. Hold is closest
-on a scan path of the read crossbar in `ntt_engine` (+11.4 ps) and on the
-butterfly's held rotation in `ntt_engine_1200` (+7.2 ps). The ECO levels have
-their bases' worst paths. [runs/release-1.2.rst](runs/release-1.2.rst) gives
+Both grades are limited first by the ingress inputs. In `ntt_engine` a
+91 ps hold buffer sits behind the `s_axis_tuser` port buffer, which leaves
++3.5 ps to `u_ingress.mode`, and the lane multipliers' partial products
+follow at +14.3 ps. In `ntt_engine_1200` the same input path has +11.2 ps,
+and the lane multipliers follow at +14.4 ps. Hold is closest on a scan path
+of the read crossbar in `ntt_engine` (+11.4 ps) and on the butterfly's held
+rotation in `ntt_engine_1200` (+7.2 ps). The ECO levels have their bases'
+worst paths. [runs/release-1.2.rst](runs/release-1.2.rst) gives
 the worst endpoints of each path class of every level, with lines of the
 reports.
 
@@ -141,8 +141,9 @@ read. Known weaknesses and targets of the project's own that are not met:
   `s_axis_tuser` and `s_axis_tlast` than the flat block at release 1.1
   (`views-2`); the views check still allows a view to be pessimistic by up
   to 10 ps.
-- The lane multipliers' partial-product stage was not split. It holds most
-  of the faster grade's SLVT cells.
+- The lane multipliers' partial-product stage was not split. At release 1.1
+  it held 4,239 of the faster grade's 7,225 SLVT cells, and the share has
+  not been counted by unit again.
 - Two mutants survive in every level, the two of release 1.0, both
   equivalent by reasoning (run `verification-1`, record `eco1-function`).
 - The routed netlist's equality with the RTL is a proof but for 400 to 570
