@@ -141,9 +141,9 @@ read. Known weaknesses and targets of the project's own that are not met:
   `s_axis_tuser` and `s_axis_tlast` than the flat block at release 1.1
   (`views-2`); the views check still allows a view to be pessimistic by up
   to 10 ps.
-- The lane multipliers' partial-product stage was not split. At release 1.1
-  it held 4,239 of the faster grade's 7,225 SLVT cells, and the share has
-  not been counted by unit again.
+- The lane multipliers' partial-product stage was not split. The lanes hold
+  4,331 of the faster grade's 8,039 SLVT cells (run `signoff-8`), against
+  4,239 of 7,225 at release 1.1.
 - Two mutants survive in every level, the two of release 1.0, both
   equivalent by reasoning (run `verification-1`, record `eco1-function`).
 - The routed netlist's equality with the RTL is a proof but for 400 to 570
