@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Build the sources of an ECO: python3 eco/apply.py ECO OUT, e.g. eco1 build/eco1.
-
-Copies rtl/, model/, tb/ and tests/gen_cases.py into OUT/src, applies every
-eco/ECO/*.patch there with patch -p1, regenerates every bench case with the
-patched model into OUT/src/tests/cases (the base cases and the ECO's own), and
-writes OUT/design.json and OUT/design_1200.json: copies of the base design
-files whose RTL, bench, case and model paths point into OUT/src and whose
-bench runs read their cases from there, with the ECO's runs added.
-
-Everything is made in a scratch folder first and then copied over, file by
-file where the content differs, so that an unchanged file keeps its time and
-a failure leaves OUT as it was. A hunk that does not apply exactly where the
-patch says (fuzz, an offset, a reversed or failed hunk) stops the script.
-"""
+"""Sources of an ECO: the base copied and patched."""
 
 import argparse
 import json
