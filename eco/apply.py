@@ -19,10 +19,18 @@ CASES = "tests/cases"
 DESIGNS = ["design.json", "design_1200.json"]
 MAX_RUNS = 12
 
+# Metal revisions stack: each ECO's sources are the base with the patches of
+# every revision up to it, applied in order
+CHAIN = {
+    "eco1": ["eco1"],
+    "eco2": ["eco1", "eco2"],
+}
+
 # The bench runs that each ECO adds, each reading a case that gen_cases.py
 # writes with --eco ECO
 NEW_RUNS = {
     "eco1": ["+test=eco1_flag"],
+    "eco2": ["+test=eco2_segments"],
 }
 
 
@@ -66,9 +74,12 @@ def patched_paths(patch):
 
 
 def apply_patches(eco, stage):
-    patches = sorted((ROOT / "eco" / eco).glob("*.patch"))
-    if not patches:
-        fail(f"eco/{eco} holds no patch")
+    patches = []
+    for revision in CHAIN[eco]:
+        found = sorted((ROOT / "eco" / revision).glob("*.patch"))
+        if not found:
+            fail(f"eco/{revision} holds no patch")
+        patches += found
     for patch in patches:
         for path in patched_paths(patch):
             if not any(path == name or path.startswith(name + "/") for name in COPIED):
@@ -184,7 +195,7 @@ def main():
     parser.add_argument("out", type=Path, help="build folder, e.g. build/eco1")
     options = parser.parse_args()
 
-    if options.eco not in NEW_RUNS or not (ROOT / "eco" / options.eco).is_dir():
+    if options.eco not in CHAIN or not all((ROOT / "eco" / revision).is_dir() for revision in CHAIN[options.eco]):
         fail(f"unknown ECO {options.eco}")
     # Paths stay as written (build/ may be a link out of the checkout), since
     # sign-off reads the design files' paths from the project's root
