@@ -86,6 +86,30 @@ case $case_name in
     expected=('^FLAG ERROR cycle [0-9]+: m_axis_tuser\[1\] 0 on result beat 0 of flagged tile [0-9]+, not 1 \(eco1 rule\)$'
               '^FLAG MONITOR FAIL: [0-9]+ egress beats against the eco1 flag rule$' '^BENCH FAIL$')
     ;;
+  eco2_last_511_only | eco2_segment_early)
+    # The eco2 bench and cases on the eco2 RTL with another egress: eco1's,
+    # which sets TLAST on a tile's result beat 511 alone, or one whose segments
+    # end a beat early
+    python3 eco/apply.py eco2 build/eco2 > "$work/apply.log" 2>&1 || { cat "$work/apply.log"; exit 1; }
+    eco=build/eco2/src
+    if [ "$case_name" = eco2_last_511_only ]; then
+      patch -s --fuzz=0 -o - rtl/ntt_egress.sv eco/eco1/rtl.patch > "$work/ntt_egress.sv" || exit 1
+      expected=('^TLAST ERROR cycle [0-9]+: m_axis_tlast 0 on result beat 127 of tile [0-9]+, not 1 \(eco2 rule\)$')
+    else
+      patch -s --fuzz=0 -o - $eco/rtl/ntt_egress.sv $own/egress_segment_early.patch > "$work/ntt_egress.sv" || exit 1
+      expected=('^TLAST ERROR cycle [0-9]+: m_axis_tlast 1 on result beat 126 of tile [0-9]+, not 0 \(eco2 rule\)$')
+    fi
+    expected+=('^TLAST MONITOR FAIL: [0-9]+ egress beats against the eco2 TLAST rule$' '^BENCH FAIL$')
+    python3 -c 'import json; print("\n".join(json.load(open("build/eco2/design.json"))["files"]))' \
+      | sed "s#^$eco/rtl/ntt_egress.sv\$#$work/ntt_egress.sv#" > "$work/rtl.f"
+    grep -qx "$work/ntt_egress.sv" "$work/rtl.f" || { echo "no egress in build/eco2/design.json"; exit 1; }
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD -j 4 --Mdir "$work/obj" -o bench --top-module ntt_engine_tb -I$eco/rtl \
+      tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v -f "$work/rtl.f" $eco/tb/ntt_engine_tb.sv \
+      > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+    command=(bash -c '"$@" > "$0" 2>&1; status=$?; cat "$0"; [ $status -eq 0 ] && [ "$(grep -v "^- " "$0" | tail -1)" = "BENCH PASS" ]'
+             "$work/run.log" "$work/obj/bench" +test=eco2_segments +cases=$eco/tests/cases)
+    ;;
   *)
     echo "unknown case $case_name"
     exit 1
