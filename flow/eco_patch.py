@@ -199,6 +199,40 @@ class Netlist:
             stack.pop()
         return memo[net]
 
+    def nets_within(self, leaves):
+        """Nets driven by comb gates whose whole cone lies on the given leaves.
+
+        A node that the netlist already computes elsewhere, such as a counter's
+        carry, can serve a changed register through a pin move, though it lies
+        outside that register's cone.
+        """
+        within = {}
+        for start in self.driver:
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in within:
+                    stack.pop()
+                    continue
+                kind = self.source(net)
+                if kind[0] == "constant":
+                    within[net] = True
+                    stack.pop()
+                    continue
+                if kind[0] == "leaf":
+                    within[net] = kind[1] in leaves
+                    stack.pop()
+                    continue
+                inputs = [self.resolve(input_net) for pin, input_net in sorted(self.cells[kind[1]][1].items())
+                          if pin not in OUTPUT_PINS]
+                waiting = [input_net for input_net in inputs if input_net not in within]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                within[net] = all(within[input_net] for input_net in inputs)
+                stack.pop()
+        return sorted(net for net, inside in within.items() if inside and self.source(net)[0] == "gate")
+
     def fanout_registers(self, name):
         """Nets that a comb cell's output reaches at output ports and at the inputs of
         registers, clock gates and macros, scan inputs included, as (kind, name, net)."""
@@ -380,11 +414,15 @@ def main():
                 if pin not in OUTPUT_PINS:
                     stack.append(input_net)
 
-        # Add the nets that the changed instances drive, where their function
-        # depends on the same leaves
+        # Add the nets that the changed instances drive, and every other net
+        # whose function depends on the same leaves alone
         for name, (master, pins) in layout.cells.items():
             if name.startswith(prefixes) and not layout.is_leaf_cell(master):
                 nets.extend(net for pin, net in sorted(pins.items()) if pin in OUTPUT_PINS and net not in nets)
+        outside = [net for net in layout.nets_within(leaves) if net not in nets]
+        say(f"{register}: {len(nets)} nets of the cone and of {' '.join(arguments.scope)}, "
+            f"{len(outside)} more on the same leaves")
+        nets.extend(outside)
         behind = {}
         for net in list(nets):
             net_leaves, net_gates = set(), set()
