@@ -107,6 +107,7 @@ proc cut_at_pin {net iterm} {
 
   # Take off the paths that land on the moved pin
   set kept {}
+  set removed {}
   set cut 0
   foreach path $paths {
     set touches 0
@@ -117,6 +118,7 @@ proc cut_at_pin {net iterm} {
     }
     if {$touches} {
       incr cut
+      lappend removed $path
     } else {
       lappend kept $path
     }
@@ -162,12 +164,47 @@ proc cut_at_pin {net iterm} {
       }
       if {$open} {
         incr cut
+        lappend removed $path
         set trimmed 1
       } else {
         lappend next $path
       }
     }
     set kept $next
+  }
+
+  # Keep the landing of each removed via on a wire that stays
+  # A via's top enclosure can be what gives a kept landing its minimum area, as
+  # under an upper via whose lower path was cut, so its footprint stays as a
+  # patch on that layer and the layer's shapes do not change.
+  set used_nodes {}
+  foreach path $kept {
+    lappend used_nodes {*}[path_nodes $path]
+  }
+  set used_nodes [lsort -unique $used_nodes]
+  foreach path $removed {
+    set layer [lindex $path 0 1]
+    set point {}
+    foreach item [lrange $path 1 end] {
+      switch [lindex $item 0] {
+        point { set point [lrange $item 1 2] }
+        via {
+          set via [lindex $item 1]
+          set top [expr {[$layer getRoutingLevel] + 1}]
+          if {[lsearch -exact $used_nodes "[join $point ,],$top"] < 0} {
+            continue
+          }
+          foreach box [$via getBoxes] {
+            set box_layer [$box getTechLayer]
+            if {[$box_layer getRoutingLevel] == $top} {
+              lappend kept [list [list path $box_layer ROUTED] [list point {*}$point] \
+                [list rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+              puts "eco: [$net getName]: landing of [$via getName] kept on [$box_layer getName] at [join $point ,]"
+            }
+          }
+        }
+      }
+    }
   }
 
   # Write the wire again without them

@@ -78,9 +78,9 @@ foreach edit $eco_edits {
 }
 
 # Move each chosen pin to its new source
-set changed {}
-set cut_nets {}
-set used {}
+set ::eco_nets {}
+set ::eco_cut_nets {}
+set ::eco_used_spares {}
 dict for {register choice} $chosen {
   lassign $choice distance iterm kind source
   set old [$iterm getNet]
@@ -96,7 +96,7 @@ dict for {register choice} $chosen {
       $net setSigType SIGNAL
       $output connect $net
     }
-    lappend used [$source getName]
+    lappend ::eco_used_spares [$source getName]
   } else {
     set net $source
   }
@@ -108,8 +108,8 @@ dict for {register choice} $chosen {
   $iterm disconnect
   $iterm connect $net
   $net setDoNotTouch $held
-  lappend cut_nets [$old getName]
-  lappend changed [$net getName]
+  lappend ::eco_cut_nets [$old getName]
+  lappend ::eco_nets [$net getName]
   puts [format "eco: %s: %s/%s moved from %s to %s (%.2f um)" $register [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$old getName] [$net getName] [expr {(fmod($distance, $upper_cost) - ($kind eq "net" ? $live_cost : 0)) / double($dbu)}]]
   puts "eco: $shapes shapes of [$old getName] cut off the pin"
@@ -117,8 +117,16 @@ dict for {register choice} $chosen {
     utl::warn FLW 954 "$register: the new source [$net getName] has wires above M4, which the route takes off"
   }
 }
-set eco_nets [lsort -unique $changed]
-set cut_nets [lsort -unique $cut_nets]
+
+# Apply the timing edits that the revision names for this level
+if {[info exists ::env(TIMING_EDITS)]} {
+  source [file join [file dirname [info script]] eco_timing.tcl]
+  source $::env(TIMING_EDITS)
+  eco_timing_apply $::env(LEVEL)
+}
+set eco_nets [lsort -unique $::eco_nets]
+set cut_nets [lsort -unique $::eco_cut_nets]
+set used [lsort -unique $::eco_used_spares]
 
 # Route the changed nets with every other wire held
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -126,11 +134,11 @@ write_db $::env(ECO_DB)
 
 set summary [open $::env(OUT).summary w]
 puts $summary "edits [dict size $chosen]"
-puts $summary "spare_cells_used [llength [lsort -unique $used]]"
-puts $summary "spare_cells [join [lsort -unique $used] ,]"
+puts $summary "spare_cells_used [llength $used]"
+puts $summary "spare_cells [join $used ,]"
 puts $summary "nets_rerouted [llength [lsort -unique [concat $eco_nets $cut_nets]]]"
 puts $summary "nets [join [lsort -unique [concat $eco_nets $cut_nets]] ,]"
 puts $summary "nets_routed [join $eco_nets ,]"
 puts $summary "nets_cut [join $cut_nets ,]"
 close $summary
-puts "eco: [dict size $chosen] edits, [llength [lsort -unique $used]] spare cells, [llength $eco_nets] nets routed and [llength $cut_nets] cut"
+puts "eco: [dict size $chosen] functional edits, [llength $used] spare cells, [llength $eco_nets] nets routed and [llength $cut_nets] cut"
