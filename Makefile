@@ -27,8 +27,10 @@ STAMP := $(PYTHON) flow/stamp.py
 # Revision
 # REVISION=base builds the grade from rtl/. REVISION=eco1 makes the metal-only
 # ECO eco1 on the grade's routed base, in build/eco1/flow (build/eco1/flow_1200),
-# from the patched copy that eco/apply.py keeps in build/eco1/src. Its level is
-# ntt_engine_eco1 (ntt_engine_1200_eco1), and its views keep the macro's name.
+# and REVISION=eco2 the second metal revision on eco1's routed database, in
+# build/eco2/flow (build/eco2/flow_1200), each from the patched copy that
+# eco/apply.py keeps in build/ECO/src. Their levels are ntt_engine_ECO
+# (ntt_engine_1200_ECO), and their views keep the macro's name.
 REVISION ?= base
 BASE_BUILD := build/flow$(GRADE_SUFFIX)
 BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
@@ -37,16 +39,16 @@ LEVEL := $(MACRO)
 DESIGN_FILE := design$(GRADE_SUFFIX).json
 BUILD := $(BASE_BUILD)$(if $(RUN),/$(RUN))
 OWN := build/own$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
-else ifeq ($(REVISION),eco1)
-ifeq ($(shell mkdir -p build/eco1 && $(PYTHON) eco/apply.py eco1 build/eco1 > build/eco1/apply.log 2>&1 && echo ok),)
-$(error eco/apply.py could not make the eco1 sources, see build/eco1/apply.log)
+else ifneq ($(filter eco1 eco2,$(REVISION)),)
+ifeq ($(shell mkdir -p build/$(REVISION) && $(PYTHON) eco/apply.py $(REVISION) build/$(REVISION) > build/$(REVISION)/apply.log 2>&1 && echo ok),)
+$(error eco/apply.py could not make the $(REVISION) sources, see build/$(REVISION)/apply.log)
 endif
-LEVEL := $(MACRO)_eco1
-DESIGN_FILE := build/eco1/design$(GRADE_SUFFIX).json
-BUILD := build/eco1/flow$(GRADE_SUFFIX)
-OWN := build/eco1/own$(GRADE_SUFFIX)
+LEVEL := $(MACRO)_$(REVISION)
+DESIGN_FILE := build/$(REVISION)/design$(GRADE_SUFFIX).json
+BUILD := build/$(REVISION)/flow$(GRADE_SUFFIX)
+OWN := build/$(REVISION)/own$(GRADE_SUFFIX)
 else
-$(error REVISION must be base or eco1, not $(REVISION))
+$(error REVISION must be base, eco1 or eco2, not $(REVISION))
 endif
 RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 
@@ -162,16 +164,16 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	@cat $(BUILD)/eco.summary
 
 else
-# Metal-only ECO eco1 on the routed base
-# The base is rebuilt from the flow of the commit that signed it off. Where the
-# base's inputs are the same now, that is the grade's own build; otherwise the
-# commit is unpacked under build/eco_start and built there. Either way the base
-# must equal the digest committed at its sign-off, since the ECO's masks are
-# made for those base layers. The patch is found by comparing the synthesized
-# netlists of the base and the patched RTL, and is applied to the base's routed
-# database, with only the changed nets routed again.
+# Metal revisions
+# Each revision starts from the routed database of the one before it, as
+# released: eco1 from the grade's base, eco2 from eco1. The base is rebuilt from
+# the flow of the commit that signed it off. Where the base's inputs are the
+# same now, that is the grade's own build; otherwise the commit is unpacked
+# under build/eco_start and built there. The tools' documents are no input.
+# Either way the base must equal the digest committed at its sign-off, since
+# the revisions' masks are made for those base layers.
 ECO_BASE_COMMIT := dc5311e
-ECO_BASE_INPUTS := rtl constraints tools design.json design_1200.json $(filter-out $(NETLIST),$(FLOOR_INPUTS)) \
+ECO_BASE_INPUTS := rtl constraints tools/tools.mk tools/synth.tcl design.json design_1200.json $(filter-out $(NETLIST),$(FLOOR_INPUTS)) \
   $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) flow/eco.tcl flow/report.tcl flow/stamp.py
 ifeq ($(shell git diff --quiet $(ECO_BASE_COMMIT) -- $(ECO_BASE_INPUTS) 2>/dev/null && echo same),same)
 ECO_START := .
@@ -180,8 +182,6 @@ ECO_START := build/eco_start/$(ECO_BASE_COMMIT)
 BASE_BUILD := $(ECO_START)/build/flow$(GRADE_SUFFIX)
 BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
 endif
-ECO_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_route.tcl flow/base_digest.py \
-  flow/def_wires.py eco/base/$(MACRO).digest
 
 .PHONY: eco-base
 eco-base:
@@ -193,6 +193,31 @@ else
 	  mkdir -p $(ECO_START) && git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_START); fi
 	$(MAKE) -C $(ECO_START) --no-print-directory GRADE=$(GRADE) REVISION=base THREADS=$(THREADS) gds
 endif
+
+# eco1 is built by the ECO stage of the commit that released it, as the base is
+# by its own. Where eco1's inputs are the same now, this checkout builds it;
+# otherwise that commit is unpacked under build/eco_start, its build folders
+# are linked to this checkout's base and build/eco1, and it builds build/eco1.
+# Either way eco1's routed database must equal the digest of its release build.
+ECO1_COMMIT := dc5e7fd
+ECO1_INPUTS := $(ECO_BASE_INPUTS) eco/apply.py eco/eco1 eco/base model tb tests/gen_cases.py \
+  flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/base_digest.py flow/def_wires.py
+ifeq ($(shell git diff --quiet $(ECO1_COMMIT) -- $(ECO1_INPUTS) 2>/dev/null && echo same),same)
+ECO1_START := .
+else
+ECO1_START := build/eco_start/$(ECO1_COMMIT)
+endif
+ECO1_BUILD := build/eco1/flow$(GRADE_SUFFIX)
+ECO1_RESULTS := $(ECO1_BUILD)/results/asap7/ntt_engine/base
+
+ifeq ($(REVISION),eco1)
+ifeq ($(ECO1_START),.)
+# eco1 on the routed base
+# The patch is found by comparing the synthesized netlists of the base and the
+# patched RTL, and is applied to the base's routed database, with only the
+# changed nets routed again.
+ECO_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/base_digest.py \
+  flow/def_wires.py eco/base/$(MACRO).digest
 
 $(BUILD)/eco.stamp: eco-base $(NETLIST) FORCE
 	@$(STAMP) $@ $(NETLIST) $(BASE_BUILD)/synth/ntt_engine.synth.v $(BASE_RESULTS)/6_final.odb $(ECO_STAGE_INPUTS)
@@ -210,11 +235,65 @@ $(RESULTS)/5_route.odb: $(BUILD)/eco.stamp
 	  $(FLOW_TCL) flow/eco_functional.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
 	@cat $(BUILD)/eco/eco.summary
+else
+# eco1 from its release commit
+# The unpacked commit takes this checkout's base as built, so that its own test
+# of the base inputs, which needs this repository, is left out.
+FROM_RELEASE := yes
+$(BUILD)/release.stamp: eco-base FORCE
+	@echo "== eco1's inputs differ from $(ECO1_COMMIT): building eco1 with that commit's flow in $(ECO1_START)"
+	mkdir -p build/eco_start build/eco1
+	flock build/eco_start/.unpack -c 'test -f $(ECO1_START)/Makefile || { rm -rf $(ECO1_START).part && \
+	  mkdir -p $(ECO1_START).part && git archive $(ECO1_COMMIT) | tar -x -C $(ECO1_START).part && \
+	  mv $(ECO1_START).part $(ECO1_START); }'
+	mkdir -p $(ECO1_START)/build
+	ln -sfn $(abspath $(BASE_BUILD)) $(ECO1_START)/build/flow$(GRADE_SUFFIX)
+	ln -sfn $(CURDIR)/build/eco1 $(ECO1_START)/build/eco1
+	$(MAKE) -C $(ECO1_START) --no-print-directory -o eco-base GRADE=$(GRADE) REVISION=eco1 THREADS=$(THREADS) \
+	  ECO_START=. BASE_BUILD=build/flow$(GRADE_SUFFIX) BASE_RESULTS=build/flow$(GRADE_SUFFIX)/results/asap7/ntt_engine/base gds
+	@$(STAMP) $@ $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.def $(BUILD)/final/ntt_engine.gds
+
+$(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds: $(BUILD)/release.stamp
+	@test -f $@
+endif
+endif
+
+ifeq ($(REVISION),eco2)
+# eco2 on eco1's routed database
+# The start must equal the digest of eco1 as released. The functional patch is
+# found by comparing the synthesized netlists of eco1 and the eco2-patched RTL;
+# the ingress edits are the ones that eco/eco2/ingress.tcl names for the level.
+ECO2_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_timing.tcl flow/eco_route.tcl \
+  flow/base_digest.py flow/def_wires.py eco/eco1/$(MACRO)_eco1.digest eco/eco2/ingress.tcl
+
+.PHONY: eco1-start
+eco1-start:
+	$(MAKE) --no-print-directory REVISION=eco1 GRADE=$(GRADE) THREADS=$(THREADS) gds
+
+$(BUILD)/eco.stamp: eco1-start $(NETLIST) FORCE
+	@$(STAMP) $@ $(NETLIST) $(ECO1_BUILD)/synth/ntt_engine.synth.v $(ECO1_RESULTS)/6_final.odb $(ECO2_STAGE_INPUTS)
+
+$(RESULTS)/5_route.odb: $(BUILD)/eco.stamp
+	@echo "== ECO eco2 on eco1's routed database: $(BUILD)"
+	$(PYTHON) flow/base_digest.py --check eco/eco1/$(MACRO)_eco1.digest $(ECO1_BUILD)/final/ntt_engine.def
+	mkdir -p $(BUILD)/eco $(BUILD)/start $(RESULTS)
+	cp $(ECO1_BUILD)/final/ntt_engine.def $(BUILD)/start/ntt_engine.def
+	$(PYTHON) flow/eco_patch.py --scope u_egress --base $(ECO1_BUILD)/synth/ntt_engine.synth.v \
+	  --patched $(NETLIST) --layout $(ECO1_RESULTS)/6_final.v --out $(BUILD)/eco/patch.json \
+	  > $(BUILD)/eco/patch.log 2>&1 || (tail -20 $(BUILD)/eco/patch.log; exit 1)
+	@grep -v "same function" $(BUILD)/eco/patch.log
+	BASE_DB=$(ECO1_RESULTS)/6_final.odb EDITS=$(BUILD)/eco/patch.tcl TIMING_EDITS=eco/eco2/ingress.tcl LEVEL=$(LEVEL) \
+	  ECO_DB=$@ OUT=$(BUILD)/eco/eco $(FLOW_TCL) flow/eco_functional.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	  || (tail -30 $(BUILD)/eco/eco.log; exit 1)
+	cp $(ECO1_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
+	@cat $(BUILD)/eco/eco.summary
+endif
 endif
 
 eco: $(RESULTS)/5_route.odb
 
 # Final database, GDS and the files that sign-off reads
+ifneq ($(FROM_RELEASE),yes)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 
@@ -223,6 +302,7 @@ $(BUILD)/final/ntt_engine.gds: $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.def $(BUILD)/final/ntt_engine.def
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/ntt_engine.gds
+endif
 
 $(BUILD)/final_slow.def: $(RESULTS)/6_final.odb flow/report.tcl
 	@echo "== final reports: $(BUILD)"
@@ -287,8 +367,9 @@ signoff-1200-eco1:
 # The outline was sized on the base netlist, and an ECO may take spares into use.
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def \
-	  --netlist $(if $(filter eco1,$(REVISION)),$(BASE_BUILD)/synth/ntt_engine.synth.v,$(NETLIST)) \
-	  $(if $(filter eco1,$(REVISION)),--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
+	  --netlist $(if $(filter eco1 eco2,$(REVISION)),$(BASE_BUILD)/synth/ntt_engine.synth.v,$(NETLIST)) \
+	  $(if $(filter eco1 eco2,$(REVISION)),--used-spares "$$(sed -n 's/^spare_cells //p' \
+	    $(if $(filter eco2,$(REVISION)),$(ECO1_BUILD)/eco/eco.summary) $(BUILD)/eco/eco.summary | paste -sd, -)")
 
 # Own sign-off scripts on the routed block
 OWN_WORK ?= $(OWN)/work

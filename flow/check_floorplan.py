@@ -442,7 +442,7 @@ def main():
     limit = gates + CHAINS - 1
     check.expect(hops <= limit, f"{hops} scan hops between clock branches, at most {limit} for {gates} clock gates")
 
-    check_spares(check, block, arguments.used_spares.split(",") if arguments.used_spares else [])
+    check_spares(check, block, [name for name in arguments.used_spares.split(",") if name])
 
     print(f"{check.faults} faults")
     sys.exit(1 if check.faults else 0)
