@@ -20,6 +20,11 @@ SPARE_CELL = ("spare_05_xor2", "XOR2x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_L")
 MOVED_CELL = "spare_00_flop"
 SITE = 54
 
+# A wire segment moved by one M2 track: the first of the signal nets, or of the
+# supply nets where no signal net is routed yet
+TRACK = 36
+SEGMENT = re.compile(r"^(\s*(?:\+ ROUTED|NEW) M\d+ [^(\n]*\(\s*)(-?\d+)( -?\d+ \) \( (?:-?\d+|\*) (?:-?\d+|\*) \))", re.M)
+
 
 def fail(message):
     print(f"derive: {message}")
@@ -93,9 +98,21 @@ def cell_moved(text):
     return text[:match.start()] + f"{match.group(1)}{x}{match.group(3)}" + text[match.end():]
 
 
+def wire_moved(text):
+    for section in ("\nNETS ", "\nSPECIALNETS "):
+        start = text.find(section)
+        end = text.find("\nEND " + section.strip().split()[0], start)
+        match = SEGMENT.search(text, start, end) if start >= 0 and end >= 0 else None
+        if match:
+            x = int(match.group(2)) + TRACK
+            print(f"derive: wire at x {match.group(2)} moved to {x} in {section.strip()}: {match.group(0).strip()}")
+            return text[:match.start()] + f"{match.group(1)}{x}{match.group(3)}" + text[match.end():]
+    fail("no routed wire segment")
+
+
 def main():
     kinds = {"sram-off-row": sram_off_row, "pin-off-edge": pin_off_edge, "cut-chain": cut_chain,
-             "spare-moved": spare_moved, "cell-moved": cell_moved}
+             "spare-moved": spare_moved, "cell-moved": cell_moved, "wire-moved": wire_moved}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=kinds)
     parser.add_argument("source", help="placed DEF, or the netlist for cut-chain")

@@ -37,6 +37,16 @@ case $case_name in
     command=(python3 flow/base_digest.py "$work/placed.def" --check "$work/base.digest")
     expected=('^base digest: instances differs' '^base digest: FAIL: .* is not the base of ')
     ;;
+  eco1_wire_changed)
+    # A digest of every layer, as eco1's committed digests hold, of a DEF and of
+    # a copy with one wire moved; DIGEST_DEF names a routed DEF in place of the
+    # placed one, whose wiring is the power grid alone
+    def=${DIGEST_DEF:-$build/placed.def}
+    python3 flow/base_digest.py "$def" --all-layers --write "$work/eco1.digest" || exit 1
+    python3 $own/derive.py wire-moved "$def" "$work/moved.def" || exit 1
+    command=(python3 flow/base_digest.py "$work/moved.def" --check "$work/eco1.digest")
+    expected=('^base digest: held_shapes differs' '^base digest: FAIL: .* is not the base of ')
+    ;;
   unknown_port)
     # Report the placed database again with the bad constraints, into a folder of
     # its own, so that the build's own report stays as it is
