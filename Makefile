@@ -79,7 +79,7 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-eco1 signoff-1200-eco1 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-eco1 signoff-1200-eco1 signoff-eco2 signoff-1200-eco2 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
 
 # Synthesis
@@ -244,7 +244,7 @@ $(BUILD)/release.stamp: eco-base FORCE
 	@echo "== eco1's inputs differ from $(ECO1_COMMIT): building eco1 with that commit's flow in $(ECO1_START)"
 	mkdir -p build/eco_start build/eco1
 	flock build/eco_start/.unpack -c 'test -f $(ECO1_START)/Makefile || { rm -rf $(ECO1_START).part && \
-	  mkdir -p $(ECO1_START).part && git archive $(ECO1_COMMIT) | tar -x -C $(ECO1_START).part && \
+	  mkdir -p $(ECO1_START).part && git archive $(ECO1_COMMIT) | tar -x --no-same-permissions -C $(ECO1_START).part && \
 	  mv $(ECO1_START).part $(ECO1_START); }'
 	mkdir -p $(ECO1_START)/build
 	ln -sfn $(abspath $(BASE_BUILD)) $(ECO1_START)/build/flow$(GRADE_SUFFIX)
@@ -349,7 +349,7 @@ signoff-level: $(BUILD)/final/ntt_engine.gds $(VIEWS)
 
 # The faster grade's frozen check compares its pins and outline with the
 # routed ntt_engine, and its abstract is compared with ntt_engine's, and each
-# ECO starts from its grade's base, so that those are built first
+# revision starts from its grade's base, so that those are built first
 signoff-1067:
 	$(MAKE) --no-print-directory signoff-level GRADE=1067
 signoff-1200:
@@ -362,6 +362,13 @@ signoff-1200-eco1:
 	$(MAKE) --no-print-directory views GRADE=1067
 	$(MAKE) --no-print-directory views GRADE=1200
 	$(MAKE) --no-print-directory signoff-level GRADE=1200 REVISION=eco1
+signoff-eco2:
+	$(MAKE) --no-print-directory views GRADE=1067
+	$(MAKE) --no-print-directory signoff-level GRADE=1067 REVISION=eco2
+signoff-1200-eco2:
+	$(MAKE) --no-print-directory views GRADE=1067
+	$(MAKE) --no-print-directory views GRADE=1200
+	$(MAKE) --no-print-directory signoff-level GRADE=1200 REVISION=eco2
 
 # Floorplan, utilization and scan targets on the routed block
 # The outline was sized on the base netlist, and an ECO may take spares into use.

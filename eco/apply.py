@@ -2,6 +2,7 @@
 """Sources of an ECO: the base copied and patched."""
 
 import argparse
+import fcntl
 import json
 import os
 import re
@@ -204,7 +205,11 @@ def main():
     if source.startswith(".."):
         fail(f"{options.out} is not inside the project, whose design files name paths from its root")
 
+    # Hold the folder while writing it, because both grades' builds make the
+    # same sources at once
     out.mkdir(parents=True, exist_ok=True)
+    lock = open(out / ".apply.lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
     with tempfile.TemporaryDirectory(prefix=".apply.", dir=out) as scratch:
         stage = Path(scratch)
         copy_base(stage / "src")

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 # Pick the level
 # GRADE, or a first argument of 1067 or 1200, picks the grade, and REVISION
-# (base or eco1) the revision. Every other argument goes to the sign-off
+# (base, eco1 or eco2) the revision. Every other argument goes to the sign-off
 # command.
 grade=${GRADE:-1067}
 if [[ ${1:-} == 1067 || ${1:-} == 1200 ]]; then
@@ -28,13 +28,13 @@ case $revision in
     flow=build/flow$suffix
     own=build/own$suffix
     ;;
-  eco1)
-    level=${macro}_eco1
-    flow=build/eco1/flow$suffix
-    own=build/eco1/own$suffix
+  eco1 | eco2)
+    level=${macro}_$revision
+    flow=build/$revision/flow$suffix
+    own=build/$revision/own$suffix
     ;;
   *)
-    echo "REVISION must be base or eco1, not $revision"
+    echo "REVISION must be base, eco1 or eco2, not $revision"
     exit 1
     ;;
 esac
@@ -103,6 +103,12 @@ fi
 if [ "$revision" != base ]; then
   step abstract_of_base cmp "build/flow$suffix/views/$macro.lef" "$flow/views/$macro.lef"
 fi
+
+# eco1's routed database is the one released, and eco2 starts from it
+case $revision in
+  eco1) step release_digest python3 flow/base_digest.py --check "eco/eco1/$level.digest" "$flow/final/ntt_engine.def" ;;
+  eco2) step start_digest python3 flow/base_digest.py --check "eco/eco1/${macro}_eco1.digest" "$flow/start/ntt_engine.def" ;;
+esac
 
 echo "sign-off: $verdict"
 echo "own scripts: ${passed} passed, ${failed} failed${failures:+ (${failures[*]})}"

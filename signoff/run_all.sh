@@ -3,16 +3,18 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
 
-# Both grades build side by side at a pinned thread count, then both ECOs on
-# them, and the four levels are signed off two at a time. Every argument goes
-# to the sign-off command; its thread count is pinned unless one is given.
+# Both grades build side by side at a pinned thread count. Their sign-off then
+# starts while the revisions build on them, eco1 and then eco2, and every level
+# is signed off as soon as it is built, two at a time. Every argument goes to
+# the sign-off command; its thread count is pinned unless one is given.
 threads=${THREADS:-7}
+slots=${SIGNOFF_SLOTS:-2}
 arguments=("$@")
 if [[ " $* " != *" -j "* ]]; then
   arguments+=(-j "$threads")
 fi
-status=0
-declare -A verdicts
+levels=(ntt_engine ntt_engine_1200 ntt_engine_eco1 ntt_engine_1200_eco1 ntt_engine_eco2 ntt_engine_1200_eco2)
+rm -f build/logs/built-* build/logs/verdict-*
 
 build() {
   local name=$1
@@ -20,9 +22,11 @@ build() {
   echo "== build $name: make $*"
   if make --no-print-directory THREADS="$threads" "$@" > "build/logs/build-$name.log" 2>&1; then
     echo "   built $name"
+    echo pass > "build/logs/built-$name"
   else
     tail -20 "build/logs/build-$name.log"
     echo "   FAILED to build $name (build/logs/build-$name.log)"
+    echo FAIL > "build/logs/built-$name"
     return 1
   fi
 }
@@ -30,47 +34,65 @@ build() {
 level() {
   local name=$1 grade=$2 revision=$3
   echo "== sign-off of $name"
-  REVISION=$revision bash signoff/run.sh "$grade" "${arguments[@]}" > "build/logs/signoff-$name.log" 2>&1
-  local result=$?
+  if REVISION=$revision bash signoff/run.sh "$grade" "${arguments[@]}" > "build/logs/signoff-$name.log" 2>&1; then
+    echo pass > "build/logs/verdict-$name"
+  else
+    echo FAIL > "build/logs/verdict-$name"
+  fi
   grep -E "^(sign-off|own scripts):" "build/logs/signoff-$name.log" | sed "s/^/   $name /"
-  return $result
 }
 
-# Build both grades, then both ECOs
-build ntt_engine views GRADE=1067 & first=$!
-build ntt_engine_1200 views GRADE=1200 & second=$!
-wait $first || status=1
-wait $second || status=1
-if [ $status -eq 0 ]; then
-  build ntt_engine_eco1 views GRADE=1067 REVISION=eco1 & first=$!
-  build ntt_engine_1200_eco1 views GRADE=1200 REVISION=eco1 & second=$!
-  wait $first || status=1
-  wait $second || status=1
-fi
-if [ $status -ne 0 ]; then
-  echo "SIGNOFF FAIL: a level did not build"
-  exit 1
-fi
+# Build both grades, then the revisions of each grade in the background
+build ntt_engine views GRADE=1067 &
+build ntt_engine_1200 views GRADE=1200 &
+wait
+{
+  build ntt_engine_eco1 views GRADE=1067 REVISION=eco1 &
+  build ntt_engine_1200_eco1 views GRADE=1200 REVISION=eco1 &
+  wait
+  build ntt_engine_eco2 views GRADE=1067 REVISION=eco2 &
+  build ntt_engine_1200_eco2 views GRADE=1200 REVISION=eco2 &
+  wait
+} &
+builder=$!
 
-# Sign off the grades, then the ECOs
-for pair in "ntt_engine 1067 base ntt_engine_1200 1200 base" \
-            "ntt_engine_eco1 1067 eco1 ntt_engine_1200_eco1 1200 eco1"; do
-  set -- $pair
-  level "$1" "$2" "$3" & first=$!
-  level "$4" "$5" "$6" & second=$!
-  wait $first && verdicts[$1]=pass || { verdicts[$1]=FAIL; status=1; }
-  wait $second && verdicts[$4]=pass || { verdicts[$4]=FAIL; status=1; }
+# Sign off each level once it is built, with at most two sign-offs running
+for name in "${levels[@]}"; do
+  grade=1067
+  [[ $name == ntt_engine_1200* ]] && grade=1200
+  revision=base
+  [[ $name == *_eco1 ]] && revision=eco1
+  [[ $name == *_eco2 ]] && revision=eco2
+  while [ ! -f "build/logs/built-$name" ] || [ "$(jobs -rp | grep -vx "$builder" | wc -l)" -ge "$slots" ]; do
+    if [ ! -f "build/logs/built-$name" ] && ! kill -0 "$builder" 2> /dev/null && [ "$revision" != base ]; then
+      break
+    fi
+    sleep 10
+  done
+  if [ "$(cat "build/logs/built-$name" 2> /dev/null)" = pass ]; then
+    level "$name" "$grade" "$revision" &
+  else
+    echo FAIL > "build/logs/verdict-$name"
+  fi
 done
+wait
 
 # Name each level's verdict
 echo "== summary"
-for name in ntt_engine ntt_engine_1200 ntt_engine_eco1 ntt_engine_1200_eco1; do
-  verdict=$(sed -n 's/^sign-off: //p' "build/logs/signoff-$name.log")
-  own=$(sed -n 's/^own scripts: //p' "build/logs/signoff-$name.log")
-  printf "%-22s %-5s %s; own scripts: %s\n" "$name" "${verdicts[$name]}" "${verdict:-no verdict}" "${own:-not run}"
+status=0
+for name in "${levels[@]}"; do
+  built=$(cat "build/logs/built-$name" 2> /dev/null)
+  verdict=$(sed -n 's/^sign-off: //p' "build/logs/signoff-$name.log" 2> /dev/null)
+  own=$(sed -n 's/^own scripts: //p' "build/logs/signoff-$name.log" 2> /dev/null)
+  result=$(cat "build/logs/verdict-$name" 2> /dev/null)
+  [ "$result" = pass ] || status=1
+  if [ "$built" != pass ]; then
+    verdict="not built"
+  fi
+  printf "%-22s %-5s %s; own scripts: %s\n" "$name" "${result:-FAIL}" "${verdict:-no verdict}" "${own:-not run}"
 done
 if [ $status -eq 0 ]; then
-  echo "ALL LEVELS PASS: 4 levels signed off, every own script passing"
+  echo "ALL LEVELS PASS: ${#levels[@]} levels signed off, every own script passing"
 else
   echo "NOT ALL LEVELS PASS"
 fi
