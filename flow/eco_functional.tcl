@@ -122,7 +122,7 @@ dict for {register choice} $chosen {
 if {[info exists ::env(TIMING_EDITS)]} {
   source [file join [file dirname [info script]] eco_timing.tcl]
   source $::env(TIMING_EDITS)
-  eco_timing_apply $::env(LEVEL)
+  eco_timing_edits [dict get $ingress_edits $::env(MACRO)]
 }
 set eco_nets [lsort -unique $::eco_nets]
 set cut_nets [lsort -unique $::eco_cut_nets]
