@@ -263,8 +263,9 @@ ifeq ($(REVISION),eco2)
 # The start must equal the digest of eco1 as released. The functional patch is
 # found by comparing the synthesized netlists of eco1 and the eco2-patched RTL;
 # the ingress edits are the ones that eco/eco2/ingress.tcl names for the level.
+INGRESS_EDITS ?= eco/eco2/ingress.tcl
 ECO2_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_timing.tcl flow/eco_route.tcl \
-  flow/base_digest.py flow/def_wires.py eco/eco1/$(MACRO)_eco1.digest eco/eco2/ingress.tcl
+  flow/base_digest.py flow/def_wires.py eco/eco1/$(MACRO)_eco1.digest $(INGRESS_EDITS)
 
 .PHONY: eco1-start
 eco1-start:
@@ -282,7 +283,7 @@ $(RESULTS)/5_route.odb: $(BUILD)/eco.stamp
 	  --patched $(NETLIST) --layout $(ECO1_RESULTS)/6_final.v --out $(BUILD)/eco/patch.json \
 	  > $(BUILD)/eco/patch.log 2>&1 || (tail -20 $(BUILD)/eco/patch.log; exit 1)
 	@grep -v "same function" $(BUILD)/eco/patch.log
-	BASE_DB=$(ECO1_RESULTS)/6_final.odb EDITS=$(BUILD)/eco/patch.tcl TIMING_EDITS=eco/eco2/ingress.tcl LEVEL=$(LEVEL) \
+	BASE_DB=$(ECO1_RESULTS)/6_final.odb EDITS=$(BUILD)/eco/patch.tcl $(if $(INGRESS_EDITS),TIMING_EDITS=$(INGRESS_EDITS)) MACRO=$(MACRO) \
 	  ECO_DB=$@ OUT=$(BUILD)/eco/eco $(FLOW_TCL) flow/eco_functional.tcl > $(BUILD)/eco/eco.log 2>&1 \
 	  || (tail -30 $(BUILD)/eco/eco.log; exit 1)
 	cp $(ECO1_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
