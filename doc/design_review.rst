@@ -8,7 +8,9 @@ to T5, was worked through the plan of the faster grade, ``ntt_engine_1200`` at
 833.3 ps, taking release 1.0's slack at the slow corner less 104.2 ps as the
 slack at the faster clock. A fourth set, E1 to E4, was worked through the plan
 of release 1.2 (spare cells and the metal-only ECO eco1) against the
-interface specification and the release 1.1 RTL and scripts. Each fault that
+interface specification and the release 1.1 RTL and scripts, and a fifth, F1
+to F5, through the plan of release 1.3 (the second metal revision eco2)
+against eco1's routed databases and ECO stage. Each fault that
 held for the plan is listed here
 with its fix and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``).
@@ -243,3 +245,58 @@ plusargs (``test=NAME``).
      - The spare flip-flop is ``SDFHx1``, the registers' own kind, with an
        AO22, an AND2 and an inverter in its group.
      - The floorplan check's count by kind on every routed layout
+   * - F1
+     - The new compare spans the die: the readout counter sits in the west
+       flank and ``last_d`` in the east flank, about 175 um apart, and a
+       7-input AND of 2-input spares plus an unbuffered wire would add over
+       100 ps against at least +24.2 ps on that path.
+     - serious
+     - The change is made where the existing buffered route begins, from a
+       node that the netlist already has: one pin at the head of the route
+       moves onto the sequencer's carry net (NAND of count bits 0 to 6). A
+       negative setup or hold on a changed path in either grade would send
+       the change to the next all-layer revision in both.
+     - Sign-off's slack on the changed paths of ``ntt_engine_eco2`` and
+       ``ntt_engine_1200_eco2`` (record ``eco2-1``)
+   * - F2
+     - The route step reroutes each changed net whole on M2 to M4, so a new
+       load on a net with wire on M5 to M7 takes those shapes off and the
+       frozen M5 to M9 check fails.
+     - serious
+     - New loads are taken from nets with no wire above M4 wherever one
+       serves, and a timing edit whose net has wire above M4 is refused;
+       holding M5 to M9 is an own target, and an edit that cannot hold it
+       names the masks that change.
+     - Sign-off's frozen check (layers M5 to M9) of both eco2 levels;
+       ``flow/def_wires.py`` against eco1 shows no change on M5 to M7
+       (record ``eco2-1``)
+   * - F3
+     - Bypass and replacement were both judged on hold without the cell, so
+       the spare-buffer replacement was ruled out wherever a bypass was, and
+       the plan cited block-worst slacks in place of the ingress paths' own.
+     - serious
+     - The order is bypass, else a spare buffer judged with that buffer in
+       place, else record; the ingress paths' own figures are given.
+     - Sign-off's hold and setup on the ingress endpoints in the trials of
+       record ``ingress-1`` and in both eco2 levels (record ``eco2-1``)
+   * - F4
+     - eco1's edit comes from the head's ECO stage, which eco2 changes, so a
+       rebuilt eco1 may differ from the released one and eco2 would start
+       from masks that were never released.
+     - serious
+     - eco1 is built by its release commit's ECO stage, unpacked, whenever
+       its inputs differ from that commit's; a digest of each eco1 routed
+       database (every instance and every shape on M1 to M9) from release
+       1.2's build is committed, the eco1 levels check their database
+       against it, and the eco2 stage stops when its start differs.
+     - The own steps ``release_digest`` (eco1 levels) and ``start_digest``
+       (eco2 levels); the bad-input case ``eco1_wire_changed`` (one wire
+       moved a track) in CI, and by hand on eco1's routed DEF
+   * - F5
+     - Synthesis uses AND3, AND4, NAND3, OA33 and AO332, which no spare group
+       holds, and the spare ``SDFHx1`` has output QN only.
+     - minor
+     - The mapping stage resynthesizes a cone with the groups' kinds alone
+       before assigning spares, and a spare flip-flop's inversion is
+       absorbed in the cone or taken by a spare inverter.
+     - The scratch mapping edits of record ``eco-map-1``

@@ -46,7 +46,7 @@ its base.
 Revisions
 ---------
 
-Each grade comes in two revisions with the same macro name, outline, pins
+Each grade comes in three revisions with the same macro name, outline, pins
 and LEF view. Keep track of which revision a set of views is, because the
 file names do not tell.
 
@@ -55,31 +55,63 @@ file names do not tell.
 
    * - Revision
      - Levels
+     - ``m_axis_tlast`` on result beats
      - Flag ``m_axis_tuser[1]`` of a flagged tile
      - Built by
    * - base (release 1.2 base layers)
      - ``ntt_engine``, ``ntt_engine_1200``
+     - Position 511
      - On its last result beat only
      - ``make views``, ``make views GRADE=1200``, into ``build/flow*/views``
-   * - eco1
+   * - eco1 (release 1.2)
      - ``ntt_engine_eco1``, ``ntt_engine_1200_eco1``
+     - Position 511
      - On every one of its 512 result beats
      - ``make views REVISION=eco1`` (with ``GRADE``), into
        ``build/eco1/flow*/views``
+   * - eco2 (release 1.3)
+     - ``ntt_engine_eco2``, ``ntt_engine_1200_eco2``
+     - Positions 127, 255, 383 and 511
+     - On every one of its 512 result beats
+     - ``make views REVISION=eco2`` (with ``GRADE``), into
+       ``build/eco2/flow*/views``
 
-An echoed packet has the flag on the echo of its last beat only in both
-revisions, and every other behaviour at the ports, latency included, is the
-same. The interface specification gives the full rule of each revision, so
-write your monitors for the revision that you place.
+An echoed packet has its TLAST on the echo of its last beat and the flag on
+the echo of its last beat only in every revision, and every other behaviour
+at the ports, latency included, is the same. The interface specification
+gives the full rules of each revision, so write your monitors and your
+receiver for the revision that you place. An eco2 receiver closes a segment
+on each TLAST and must drop an open segment on reset.
 
-eco1 is a metal-only change on the base layers of release 1.2. Every cell,
-filler and decap keeps its master and place, and M5 to M9 with the vias that
-land on them are unchanged, so only the masks of M1 to M4 and V1 to V3
-differ. In ``ntt_engine`` one input pin of the gate ahead of the
-``m_axis_tuser[1]`` flop moves to an existing net 1.3 um away. In
-``ntt_engine_1200`` the same pin is tied low from a spare tie cell 15.2 um
-away. Two nets change in each grade. The Liberty views and the netlist of
-eco1 are written from the ECO's own layout, and its LEF equals the base's.
+The revisions are metal-only changes on the base layers of release 1.2.
+Every cell, filler and decap keeps its master and place in all three, and M5
+to M9 with the vias that land on them are the base's in all three, so the
+revisions differ in these masks alone:
+
+.. list-table:: Masks changed
+   :header-rows: 1
+
+   * - Revision
+     - Against the base
+     - Against eco1
+   * - eco1
+     - M1 to M4, V1 to V3
+     - none
+   * - eco2
+     - M1 to M4, V1 to V3
+     - M1 to M4, V1 to V3
+
+In eco1 one input pin of the gate ahead of the ``m_axis_tuser[1]`` flop
+moves, to an existing net 1.3 um away in ``ntt_engine`` and to a spare tie
+cell 15.2 um away in ``ntt_engine_1200``; two nets change in each grade. eco2
+starts from eco1. It moves one input pin at the head of the route to the
+TLAST flop onto the readout counter's carry net, and bypasses one hold buffer
+on an ingress input, whose input is tied from a spare tie cell; five nets
+change in each grade. The Liberty views and the netlist of each revision are
+written from its own layout, and its LEF equals the base's. eco2 recovers
+ingress setup (``ntt_engine`` +3.5 to +5.7 ps at the level, ``ntt_engine_1200``
++11.2 to +14.4 ps), so its Liberty views give the ingress pins more room than
+eco1's.
 
 Both grades carry 41 groups of spare cells (573 cells) for later changes of
 the same kind, and 41 spare flip-flops that are clocked but on no scan chain.

@@ -91,7 +91,8 @@ Ports
    * - ``m_axis_tlast``
      - out
      - 1
-     - Last beat of a result tile or of an echoed packet.
+     - Last beat of an echoed packet, and of a result tile or of each
+       128-beat segment of it, as the revision's rule gives (see Tiles).
    * - ``scan_en``
      - in
      - 1
@@ -259,31 +260,43 @@ four columns.
        the tile is transformed and flagged. The beat is the header of a new
        packet, which waits for the engine to empty.
 
-A flagged tile has ``m_axis_tuser[1]`` = 1 on the result beats that the
-revision gives below, and an unflagged tile has it on none of its result
-beats. The base is the RTL of release 1.1; eco1, the metal-only ECO of
-release 1.2, changes this rule alone, and every other behaviour at the ports,
-latency included, is the same cycle for cycle in both.
+The results of a tile are 512 beats on 512 consecutive cycles, in order of
+position 0 to 511. Tiles leave in the order in which they arrived. The base is
+the RTL of release 1.1; eco1, the metal-only ECO of release 1.2, changes the
+tile flag, and eco2, the second metal revision of release 1.3, changes
+``m_axis_tlast`` on result beats as well. Every other behaviour at the ports,
+latency included, is the same cycle for cycle in all three.
 
-.. list-table:: Tile flag on the result beats
+.. list-table:: TLAST and the tile flag on result beats
    :header-rows: 1
 
    * - Revision
+     - Result beats with ``m_axis_tlast`` = 1
      - Result beats of a flagged tile with ``m_axis_tuser[1]`` = 1
    * - Base (release 1.1 RTL)
-     - The last (position 511) only
+     - Position 511
+     - Position 511
    * - eco1 (release 1.2)
+     - Position 511
+     - Every one of the 512
+   * - eco2 (release 1.3)
+     - Positions 127, 255, 383 and 511
      - Every one of the 512
 
-In both revisions an echoed packet keeps the flag on the echo of its last
-beat only (see Configuration packets). The flag of a tile is decided at its
-ingress end, 1571 cycles or more before its first result beat, and does not
-change until its last result beat has left.
+An unflagged tile has ``m_axis_tuser[1]`` = 0 on every result beat, and
+``m_axis_tuser[0]`` is 0 on every result beat. In eco2 a receiver takes a
+tile's results as four segments of 128 beats and closes each on TLAST, with
+no beat count of its own. Note that TLAST does not tell the four segments of a
+tile apart, so a receiver that must find the tile's end counts segments. A
+reset during readout ends the results where they stand (see Reset), so a
+segment that was open then never sees its TLAST, and the receiver must drop
+it on reset.
 
-The results of a tile are 512 beats on 512 consecutive cycles, in order of
-position 0 to 511, with ``m_axis_tuser`` = 0 and ``m_axis_tlast`` = 1 on the
-last beat only, apart from the flag above. Tiles leave in the order in which
-they arrived.
+In every revision an echoed packet keeps its TLAST on the echo of its last
+beat, and the flag on the echo of its last beat only (see Configuration
+packets). The flag of a tile is decided at its ingress end, 1571 cycles or
+more before its first result beat, and does not change until its last result
+beat has left.
 
 Tile schedule and throughput
 ----------------------------

@@ -716,6 +716,144 @@ frozen check holds the base layers, pins, pin order, outline, clock tree and
 M5 to M9 with the vias that land on them, and the ECO level's goals hold the
 cell figures at zero and the rerouted nets at two.
 
-The search changes one pin for each register. A change that needs a new gate
-would map onto the spare gates, which the stage does not yet do; it then
-stops and names the register.
+The search changes one pin for each register, and may move it to any net
+whose function rests on the register's cone inputs alone, inside the cone or
+not (a counter's carry, for example). A change that no pin edit gives is
+mapped onto the spare cells (see Mapping onto spare cells).
+
+Revision eco2
+-------------
+
+In eco1 ``m_axis_tlast`` = 1 on the last result beat of a tile only. In eco2
+it is 1 on the result beats at positions 127, 255, 383 and 511, so that each
+tile's results leave as four segments of 128 beats. The hash engine absorbs
+results in 128-beat blocks and closes each block on TLAST, and with a TLAST
+at every block end it needs no beat counter of its own. The flag rule of eco1
+stays, echoes keep their TLAST and flag, and every other behaviour at the
+ports, latency included, is the same cycle for cycle. The interface
+specification gives the rules of every revision.
+
+The change is the compare of the readout position that feeds ``last_d`` in
+the egress (``eco/eco2/rtl.patch``), which now looks at the low seven bits.
+The readout counter sits in the sequencer in the west flank and ``last_d`` in
+the east flank, some 175 um away, and the path between them needed buffering
+at 833.3 ps. The change is therefore made where that buffered route begins.
+The sequencer's incrementer already computes the NAND of count bits 0 to 6
+(its carry into bit 7, net ``u_sequencer.u_egress_stage._021_``), and in both
+grades one input pin at the head of the route moves onto that net. The node
+that the old compare drives also ends the sequencer's own readout, so it
+keeps its function and its other loads.
+
+.. list-table:: eco2's functional edit
+   :header-rows: 1
+
+   * - Grade
+     - Pin moved
+     - From
+     - Distance
+   * - ``ntt_engine``
+     - ``u_sequencer.u_egress_stage._035_/A``
+     - ``net2110``, ``count`` = 511 inverted
+     - 0.3 um
+   * - ``ntt_engine_1200``
+     - ``rebuffer3234/A``, the route's first inverter
+     - ``u_sequencer.u_egress_stage._004_``, ``count`` = 511 inverted
+     - 49.6 um
+
+The carry net has no wire above M4 in either grade, so its new route keeps
+the upper masks. In both grades the cut of the old net off the moved pin
+leaves an M4 landing under an upper via, which would lose its minimum area
+with the V3 via below it, so the cut keeps that via's M4 enclosure as a patch
+and the M4 shape stays as it was.
+
+Ingress timing
+--------------
+
+Release 1.2 lost setup on the ingress inputs in both grades, from +63.3 ps to
++3.5 ps on ``s_axis_tuser`` in ``ntt_engine`` and from +24.8 ps to +11.2 ps
+into ``u_ingress.mode[1]`` in ``ntt_engine_1200``, to hold buffers that the
+flow's hold repair put in after global routing (record ``ingress-1``). That
+repair times the clock tree from global-route estimates. In ``ntt_engine`` the
+tree reaches the ingress registers through one 78 um net between two tree
+buffers, which the estimate prices at 36.9 ps at the fast corner against
+13.1 ps once routed and extracted. The flow therefore saw the ingress
+registers clocked 35 to 45 ps after the port reference register, where
+sign-off sees 8 to 16 ps, and repaired hold misses that did not exist, among
+them ``hold5191`` (91 ps of setup at the slow corner). In ``ntt_engine_1200``
+the estimate was close to sign-off, but the repair put two hold buffers where
+one would have served, on the path that ``s_axis_tlast`` and
+``s_axis_tuser`` share into ``u_ingress.mode[1]``.
+
+eco2 bypasses one hold buffer in each grade in metal: its loads move to its
+driver's net, its input is tied from the nearest spare tie cell, and the cell
+stays in place (``flow/eco_timing.tcl``, with the choice of each grade in
+``eco/eco2/ingress.tcl``). A bypass is taken where hold without the buffer
+stays at or above the level's worst hold slack elsewhere, judged by
+sign-off at both corners; otherwise the nearest spare ``BUFx4f`` of the flank
+groups would replace it, judged with that buffer in place. A buffer whose
+driver net has wire above M4 is refused, because the route step would lay it
+on M2 to M4 alone.
+
+.. list-table:: Ingress edits of eco2 (sign-off, record ingress-1)
+   :header-rows: 1
+
+   * - Grade
+     - Buffer bypassed
+     - Ingress setup (SS)
+     - Hold without it (FF)
+     - Floor
+   * - ``ntt_engine``
+     - ``hold5191`` (HB3xp67)
+     - +3.5 to +41.1 ps into ``u_ingress.mode``
+     - +38.7 ps on the ``s_axis_tuser`` paths
+     - +11.4 ps
+   * - ``ntt_engine_1200``
+     - ``hold6082`` (HB1xp67)
+     - +11.2 to +33.3 ps into ``u_ingress.mode[1]``
+     - +27.1 ps from ``s_axis_tlast``
+     - +7.2 ps
+
+In ``ntt_engine`` the level's worst setup moves only from +3.5 ps to +5.7 ps,
+because eleven ``s_axis_tvalid`` paths into ``u_ingress.beat_data`` pass
+``hold5268``, whose driver net runs on M1 to M7 and so cannot be bypassed in
+a metal revision.
+
+The flow that builds the released bases is left as it is in this release.
+The next all-layer revision should repair hold of the port inputs, or of
+every endpoint, in the routed-block ECO stage, which times extracted
+parasitics at both corners, and keep the repair after global routing to
+setup and to hold misses larger than the estimate's measured error
+(``flow/hold_compare.tcl``). The constraints should also be read again
+before each repair, so that the port reference register is the one nearest
+the mean clock arrival at that stage; after the clock tree it had drifted
+5.7 ps early.
+
+Second metal revision
+---------------------
+
+Metal revisions stack: eco2 starts from each grade's eco1 routed database as
+released in 1.2, so its masks are eco1's with eco2's changes, and the base
+layers stay those of release 1.2. ``make views REVISION=eco2`` builds it in
+``build/eco2/flow`` or ``build/eco2/flow_1200``:
+
+1. ``eco/apply.py`` applies the patches of eco1 and then those of eco2 to a
+   copy under ``build/eco2/src``.
+2. eco1 is built as released. Its routed database must equal the digest
+   committed from the release 1.2 build (``eco/eco1/ntt_engine_eco1.digest``,
+   ``eco/eco1/ntt_engine_1200_eco1.digest``), which covers every instance,
+   fill included, and every shape of every net on M1 to M9. eco2 changes the
+   ECO stage's scripts, so when eco1's inputs differ from those of its
+   release commit (dc5e7fd), that commit is unpacked under
+   ``build/eco_start`` and builds ``build/eco1`` with its own scripts, on this
+   checkout's base. The eco1 levels check their own database against the
+   digest too.
+3. The functional patch is found between the synthesized netlists of eco1
+   and of the eco2 sources, and applied to eco1's routed database as for
+   eco1. The ingress edits of the grade follow, and the changed nets are
+   routed on M2 to M4 with every other net held.
+
+Each grade changes five nets and no cell: the carry net and the two bypass
+nets are routed again, and the two old nets are cut back. Sign-off's frozen
+check holds the base layers, pins, pin order, outline, clock tree and M5 to
+M9 against eco1's database, and the level's goals hold the cell figures at
+zero and the rerouted nets at five.
