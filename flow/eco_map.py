@@ -290,6 +290,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed block")
     parser.add_argument("--scope", required=True, action="append", help="instance whose RTL changed")
     parser.add_argument("--out", required=True, help="mapping to write, as JSON, with a Tcl list beside it")
+    parser.add_argument("--prefix", default="eco_map", help="name of the new nets, before their number")
     parser.add_argument("--slack", help="sign-off timing facts (sta.tsv) of the routed block at the slow corner")
     parser.add_argument("--slack-margin", type=float, default=0.030,
                         help="setup slack in ns that must stay after the new gates, below which SLVT spares are taken")
@@ -581,7 +582,7 @@ def main():
 
     def new_net():
         counter[0] += 1
-        return f"eco_map_{counter[0]}"
+        return f"{arguments.prefix}_{counter[0]}"
 
     def anchor(tree, here):
         """Where the existing nets under a new gate lie, as one point."""
@@ -618,7 +619,7 @@ def main():
         gates.append({"spare": chosen, "master": layout.cells[chosen][0], "kind": kind, "inputs": inputs, "output": output,
                       "place_um": here, "load_um": round(distance(here, load_point), 2),
                       "input_um": {pin: round(reach(net, here), 2) for pin, net in inputs.items()
-                                   if not net.startswith(("@", "eco_map_"))}})
+                                   if not net.startswith(("@", f"{arguments.prefix}_"))}})
         return output
 
     edits = []
@@ -658,7 +659,7 @@ def main():
         output = new_net()
         flop_spares[register] = {"spare": chosen, "master": layout.cells[chosen][0], "D": d_source, "QN": output,
                                  "polarity": "same" if polarity else "inverted", "place_um": here,
-                                 "d_um": round(reach(d_source, here), 2) if not d_source.startswith("eco_map_") else None,
+                                 "d_um": round(reach(d_source, here), 2) if not d_source.startswith(f"{arguments.prefix}_") else None,
                                  "load_um": [round(distance(here, point), 2) for point in loads]}
         for gate in gates:
             gate["inputs"] = {pin: (output if net == f"@{register}" else net) for pin, net in gate["inputs"].items()}
@@ -734,7 +735,8 @@ def main():
         moves.append((flop["spare"], "QN", "", flop["QN"]))
     for edit in edits:
         moves.append((edit["instance"], edit["pin"], edit["old_net"], edit["net"]))
-    created = sorted({net for move in moves for net in move[3:] if net.startswith("eco_map_")}, key=lambda net: int(net.split("_")[-1]))
+    created = sorted({net for move in moves for net in move[3:] if net.startswith(f"{arguments.prefix}_")},
+                     key=lambda net: int(net.rsplit("_", 1)[-1]))
     with open(arguments.out, "w") as stream:
         json.dump({"added_registers": added, "changed_registers": sorted(plans), "gates": gates, "flops": flop_spares,
                    "edits": edits, "moves": [list(move) for move in moves], "new_nets": created}, stream, indent=2)
@@ -776,10 +778,6 @@ def candidates_flat(layout, leaves, net_of, places):
 
 
 if __name__ == "__main__":
-    # Fix string hashing, on which the structural comparison of registers rests,
-    # so that every run of one input counts and chooses alike
-    if os.environ.get("PYTHONHASHSEED") != "0":
-        os.execve(sys.executable, [sys.executable] + sys.argv, dict(os.environ, PYTHONHASHSEED="0"))
     try:
         sys.exit(main())
     except Failure as failure:

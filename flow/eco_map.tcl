@@ -77,7 +77,7 @@ foreach move $eco_map_moves {
     [expr {[lindex $where 0] / double($dbu)}] [expr {[lindex $where 1] / double($dbu)}]]
 }
 
-# Keep the lists free of repeats, and route no net that is only cut
+# Drop repeats, and cut no net that is routed whole
 set ::eco_nets [lsort -unique $::eco_nets]
 set ::eco_used_spares [lsort -unique $::eco_used_spares]
 set ::eco_cut_nets [lsort -unique $::eco_cut_nets]
