@@ -243,6 +243,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
                         help="1067 for ntt_engine, 1200 for ntt_engine_1200 (default: GRADE in the environment)")
+    parser.add_argument("--design", help="design file of the revision, whose bench and cases the runs take; "
+                        "default: design.json of the grade")
     parser.add_argument("--views", help="default: build/flow/views of the grade")
     parser.add_argument("--def", dest="layout", help="default: build/flow/final/ntt_engine.def of the grade")
     parser.add_argument("--out", help="default: build/own/power of the grade")
@@ -274,17 +276,25 @@ def main():
     spef = need(views / f"{macro}.spef")
     layout = need(args.layout or ROOT / f"build/flow{suffix}/final/ntt_engine.def")
     constraints = need(ROOT / "constraints/ntt_engine.sdc")
-    design_file = need(ROOT / f"design{suffix}.json")
+    design_file = need(ROOT / (args.design or f"design{suffix}.json"))
     design = json.loads(design_file.read_text())
     period_ns = design["clocks"][0]["period_ns"]
     period_ps = 1000.0 * period_ns
-    bench = [need(ROOT / "tb/ntt_engine_tb.sv"), need(ROOT / "tb/ntt_engine_power_tb.sv")]
-    sram = need(ROOT / "tb/models/fakeram_256x64.v")
+
+    # Take the bench and cases of the revision, whose expected results are its own
+    bench_folder = need(ROOT / design["bench"]["files"][0]).parent
+    bench = [need(bench_folder / "ntt_engine_tb.sv"), need(bench_folder / "ntt_engine_power_tb.sv")]
+    sram = need(bench_folder / "models/fakeram_256x64.v")
+    case_folder = ROOT / design["bench"]["data"][0]
+    if not case_folder.is_dir():
+        raise Failure(f"{case_folder} is missing")
+    cases = f"+cases={case_folder}"
     for tool in ("verilator", "openroad"):
         if not shutil.which(tool):
             raise Failure(f"{tool} is not on PATH")
     say(f"netlist {netlist}, layout {layout}, parasitics {spef}")
-    say(f"grade {args.grade}: clock period {period_ps:g} ps from {design_file.name}")
+    say(f"grade {args.grade}: clock period {period_ps:g} ps from {design_file}")
+    say(f"bench {bench[0]}, cases {cases[7:]}")
 
     # Copy the views, which must come from the layout's own database
     if layout.stat().st_mtime > netlist.stat().st_mtime:
@@ -294,12 +304,12 @@ def main():
         bench_module(netlist, macro)
 
     # Take the schedule from the RTL runs
-    rtl = [ROOT / name for name in design["files"]] + [sram, need(ROOT / "tb/models/ICGx1_ASAP7_75t_R.v"), bench[0]]
+    rtl = [ROOT / name for name in design["files"]] + [sram, need(bench_folder / "models/ICGx1_ASAP7_75t_R.v"), bench[0]]
     binary = build("schedule", rtl, "ntt_engine_tb", scratch / "rtl", [])
     schedules = {}
     for name in RUNS:
         log = out / f"{name}.rtl.log"
-        if run([str(binary), f"+test={name}", f"+period_ns={period_ns}"], log) != 0 \
+        if run([str(binary), f"+test={name}", f"+period_ns={period_ns}", cases], log) != 0 \
                 or "BENCH PASS" not in log.read_text():
             raise Failure(f"RTL run {name} did not pass, see {log}")
         schedules[name] = log.read_text()
@@ -323,7 +333,7 @@ def main():
             say(f"{name}: simulating the netlist to cycle {last}")
             with open(out / f"{name}.sim.log", "w") as log:
                 processes[name] = subprocess.Popen(
-                    [str(binary), f"+test={name}", f"+period_ns={period_ns}", f"+window_from={first}",
+                    [str(binary), f"+test={name}", f"+period_ns={period_ns}", cases, f"+window_from={first}",
                      f"+window_to={last}",
                      f"+activity={scratch / (name + '.raw.saif')}", "+verilator+rand+reset+2", "+verilator+seed+1"],
                     stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
