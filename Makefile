@@ -379,12 +379,31 @@ check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 	  $(if $(filter eco1 eco2,$(REVISION)),--used-spares "$$(sed -n 's/^spare_cells //p' \
 	    $(if $(filter eco2,$(REVISION)),$(ECO1_BUILD)/eco/eco.summary) $(BUILD)/eco/eco.summary | paste -sd, -)")
 
+# Picture of a revision: its spare groups, the spares and cells whose pins it
+# moved, and the nets that it changed
+.PHONY: eco-picture
+eco-picture: $(BUILD)/final/ntt_engine.gds
+	mkdir -p build/pictures
+	PICTURE_DEF=$(BUILD)/final/ntt_engine.def PICTURE_PNG=build/pictures/$(LEVEL).png \
+	  $(if $(PICTURE_AREA),PICTURE_AREA="$(PICTURE_AREA)" PICTURE_ZOOM_PNG=build/pictures/$(LEVEL)_zoom.png) \
+	  ECO_SPARES="$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)" \
+	  ECO_CELLS="$$(sed -n 's/^moved_cells //p' $(BUILD)/eco/eco.summary)" \
+	  ECO_NETS="$$(sed -n 's/^nets //p' $(BUILD)/eco/eco.summary)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/eco_picture.tcl
+	ls -l build/pictures/$(LEVEL)*.png
+
+# Spare mapping trials on the faster grade's eco1 routed database (TRIAL is a
+# folder of eco/trials), timed by sign-off; they do not ship
+.PHONY: eco-map-trial
+eco-map-trial:
+	bash flow/eco_map_trial.sh $(TRIAL) all
+
 # Own sign-off scripts on the routed block
 OWN_WORK ?= $(OWN)/work
 .PHONY: power scan-check clock-slew check-views
 
 power: $(VIEWS)
-	$(PYTHON) signoff/scripts/power_ratios.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
+	$(PYTHON) signoff/scripts/power_ratios.py --design $(DESIGN_FILE) --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
 	  --out $(OWN)/power --scratch $(OWN_WORK)/power
 
 scan-check: $(VIEWS)

@@ -10,6 +10,16 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(EDITS)
 source [file join [file dirname [info script]] eco_edit.tcl]
 
+# Note every pin's net, to name the pins that the edits move
+set start_nets [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set start_nets "[$inst getName]/[[$iterm getMTerm] getName]" [[$iterm getNet] getName]
+    }
+  }
+}
+
 set upper_cost [expr {1000000 * $dbu}]
 
 # Take a tie within 100 um over a move to a live net, because a tie adds no
@@ -128,6 +138,18 @@ set eco_nets [lsort -unique $::eco_nets]
 set cut_nets [lsort -unique $::eco_cut_nets]
 set used [lsort -unique $::eco_used_spares]
 
+# Name the pins on the changed nets that were on another net at the start
+set moved_pins {}
+foreach name $eco_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $start_nets $pin] || [dict get $start_nets $pin] ne $name} {
+      lappend moved_pins $pin
+    }
+  }
+}
+set moved_pins [lsort -unique $moved_pins]
+
 # Route the changed nets with every other wire held
 source [file join [file dirname [info script]] eco_route.tcl]
 write_db $::env(ECO_DB)
@@ -140,5 +162,7 @@ puts $summary "nets_rerouted [llength [lsort -unique [concat $eco_nets $cut_nets
 puts $summary "nets [join [lsort -unique [concat $eco_nets $cut_nets]] ,]"
 puts $summary "nets_routed [join $eco_nets ,]"
 puts $summary "nets_cut [join $cut_nets ,]"
+puts $summary "moved_pins [join $moved_pins ,]"
+puts $summary "moved_cells [join [lsort -unique [lmap pin $moved_pins {string range $pin 0 [expr {[string last / $pin] - 1}]}]] ,]"
 close $summary
 puts "eco: [dict size $chosen] functional edits, [llength $used] spare cells, [llength $eco_nets] nets routed and [llength $cut_nets] cut"
