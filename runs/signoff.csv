@@ -56,6 +56,25 @@ ntt_engine_1200_eco1,synth_cells,36635
 ntt_engine_1200_eco1,tile_period_lane_cycles,6144
 ntt_engine_1200_eco1,timed_endpoints,32444
 ntt_engine_1200_eco1,wire_length_um,406883
+ntt_engine_1200_eco2,bench_lanes,4
+ntt_engine_1200_eco2,bench_latency_cycles,2083
+ntt_engine_1200_eco2,bench_latency_spread_cycles,0
+ntt_engine_1200_eco2,bench_tile_cycles,1536
+ntt_engine_1200_eco2,cell_area_um2,6539.54
+ntt_engine_1200_eco2,core_area_um2,22735.5
+ntt_engine_1200_eco2,die_area_um2,23410.1
+ntt_engine_1200_eco2,excepted_endpoints,0
+ntt_engine_1200_eco2,exceptions,1
+ntt_engine_1200_eco2,hold_slack_ns,0.007243
+ntt_engine_1200_eco2,latency_beyond_period_cycles,483
+ntt_engine_1200_eco2,latency_run_spread_cycles,0
+ntt_engine_1200_eco2,period_ns,0.8333
+ntt_engine_1200_eco2,power_mw,100.235
+ntt_engine_1200_eco2,setup_slack_ns,0.014405
+ntt_engine_1200_eco2,synth_cells,36672
+ntt_engine_1200_eco2,tile_period_lane_cycles,6144
+ntt_engine_1200_eco2,timed_endpoints,32444
+ntt_engine_1200_eco2,wire_length_um,406951
 ntt_engine_eco1,bench_lanes,4
 ntt_engine_eco1,bench_latency_cycles,2083
 ntt_engine_eco1,bench_latency_spread_cycles,0
@@ -75,3 +94,22 @@ ntt_engine_eco1,synth_cells,34781
 ntt_engine_eco1,tile_period_lane_cycles,6144
 ntt_engine_eco1,timed_endpoints,32444
 ntt_engine_eco1,wire_length_um,393232
+ntt_engine_eco2,bench_lanes,4
+ntt_engine_eco2,bench_latency_cycles,2083
+ntt_engine_eco2,bench_latency_spread_cycles,0
+ntt_engine_eco2,bench_tile_cycles,1536
+ntt_engine_eco2,cell_area_um2,6275.63
+ntt_engine_eco2,core_area_um2,22735.5
+ntt_engine_eco2,die_area_um2,23410.1
+ntt_engine_eco2,excepted_endpoints,0
+ntt_engine_eco2,exceptions,1
+ntt_engine_eco2,hold_slack_ns,0.011369
+ntt_engine_eco2,latency_beyond_period_cycles,483
+ntt_engine_eco2,latency_run_spread_cycles,0
+ntt_engine_eco2,period_ns,0.9375
+ntt_engine_eco2,power_mw,87.5457
+ntt_engine_eco2,setup_slack_ns,0.00574
+ntt_engine_eco2,synth_cells,34943
+ntt_engine_eco2,tile_period_lane_cycles,6144
+ntt_engine_eco2,timed_endpoints,32444
+ntt_engine_eco2,wire_length_um,393233

@@ -36,7 +36,8 @@ layers = ["M5", "M6", "M7", "M8", "M9"]
 reason = "eco2 is the second metal revision, on the routed ntt_engine_eco1 of release 1.2: every cell, fill and spares included, keeps its master and place, the pins, outline and clock tree stay as they are, and M5 to M9 with the vias that land on them are unchanged, so that only the masks of M1 to M4 and V1 to V3 change against eco1"
 
 # The revision's own goals: no cell added, removed, resized or moved, and only
-# the nets that the edits need routed again
+# the five nets that the edits need routed again (the carry net, and the
+# bypass's driver and tie nets, routed; the two old nets cut back)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -55,4 +56,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 5
