@@ -58,3 +58,5 @@ signoff-8-eco1,signoff,3.5,0.0,11.4,0,0,6276,0
 signoff-8-1200-eco1,signoff,11.2,0.0,7.2,1,0,6540,0
 ingress-1,eco trial,5.7,0.0,11.4,,,,0
 ingress-1-1200,eco trial,14.4,0.0,7.2,,,,0
+eco2-1,signoff,5.7,0.0,11.4,0,0,6276,0
+eco2-1-1200,signoff,14.4,0.0,7.2,1,0,6540,0
