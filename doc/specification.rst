@@ -857,3 +857,56 @@ nets are routed again, and the two old nets are cut back. Sign-off's frozen
 check holds the base layers, pins, pin order, outline, clock tree and M5 to
 M9 against eco1's database, and the level's goals hold the cell figures at
 zero and the rerouted nets at five.
+
+Mapping onto spare cells
+------------------------
+
+A change that no single pin edit gives is built from the spare groups
+(``flow/eco_map.py``, applied in the router session by ``flow/eco_map.tcl``).
+For each changed register the stage finds the pins of the routed cone where
+the new function can enter, forces each to 0 and 1 to learn the function that
+it must carry, and builds that function from existing nets with the groups'
+kinds alone (NAND2, NOR2, AND2, OR2, INV, AOI21, OAI21, AO22, XOR2 and BUF).
+Synthesis maps logic onto AND3, AND4, NAND3, OA33, AO332 and a full adder,
+which no group holds, so the stage searches networks of up to four spare gates
+over the nets of the cone, of ``u_egress`` and of the gates near the leaves,
+fewest gates first, and takes a net with wire above M4 only when no network
+serves without it. The mapped cone is evaluated over every combination of its
+leaves against the patched function.
+
+Each gate goes to the free spare of its kind with the least distance to its
+load and its inputs, every spare taken once, and the flank groups' SLVT spares
+are taken where the endpoint's setup slack at the start, less 30 ps for each
+new gate, falls below 30 ps. An added register goes on a spare ``SDFHx1``.
+Its QN is absorbed by taking the inverse of the next state as D where a net
+carries it, or else a spare inverter. The flop stays on the free clock with
+its scan enable and scan input tied, and off the chains, so the chain table
+lists it under its spare name with chain ``none``, and the scan shift check
+does not count it. A used spare leaves its tie only on the inputs that it
+takes, keeps its ``dont_touch``, and a net that loses a pin is routed again
+when it has no wire above M4.
+
+eco2 itself needs no spare gate. Two scratch edits on ``ntt_engine_1200``'s
+eco1 database, which do not ship, exercised the mapping at 833.3 ps (record
+``eco-map-1``, ``make eco-map-trial TRIAL=map_cone`` or ``TRIAL=map_flop``):
+
+.. list-table:: Spare mapping trials
+   :header-rows: 1
+
+   * - Trial
+     - Spares used
+     - Nets routed
+     - Changed endpoint, setup at the slow corner
+   * - ``map_cone``: TLAST qualified by a 4-bit parity
+     - 3 ``XOR2`` and an SLVT ``NAND2``, 1.8 to 24.2 um from their loads
+     - 13
+     - +43.7 to +40.8 ps
+   * - ``map_flop``: a new register into ``m_axis_tuser[0]``
+     - ``SDFHx1`` and ``OAI21``, 2.0 and 3.2 um from their loads
+     - 7
+     - +72.7 to +93.9 ps
+
+Both trials pass sign-off's slack, electrical and frozen checks at 833.3 ps,
+and the block's worst slack stays at +11.2 ps setup and +7.2 ps hold. The
+search stops at four gates and 20 cone inputs, so a wider change may fail to
+map even where a mapping exists; the stage then stops and names the register.
