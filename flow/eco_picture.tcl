@@ -10,8 +10,8 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 
 # Mark the spare groups, the spares that the ECO used and its nets
-# Group 0 (yellow) holds every spare, group 1 (red) the used ones and the moved
-# pin's cell, group 2 (cyan) the nets that the ECO changed.
+# Group 0 (drawn green) holds every spare, group 1 (drawn yellow) the used ones
+# and the cells whose pins moved, group 2 (cyan) the nets that the ECO changed.
 set used [split $::env(ECO_SPARES) ,]
 set nets [split $::env(ECO_NETS) ,]
 set moved [split $::env(ECO_CELLS) ,]
