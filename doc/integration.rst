@@ -111,7 +111,9 @@ change in each grade. The Liberty views and the netlist of each revision are
 written from its own layout, and its LEF equals the base's. eco2 recovers
 ingress setup (``ntt_engine`` +3.5 to +5.7 ps at the level, ``ntt_engine_1200``
 +11.2 to +14.4 ps), so its Liberty views give the ingress pins more room than
-eco1's.
+eco1's: the slow view of ``ntt_engine_eco2`` asks 76.9 ps of setup of
+``s_axis_tuser`` at the smallest input slew, against 155.4 ps in eco1 (run
+``signoff-9``).
 
 Both grades carry 41 groups of spare cells (573 cells) for later changes of
 the same kind, and 41 spare flip-flops that are clocked but on no scan chain.

@@ -60,3 +60,9 @@ ingress-1,eco trial,5.7,0.0,11.4,,,,0
 ingress-1-1200,eco trial,14.4,0.0,7.2,,,,0
 eco2-1,signoff,5.7,0.0,11.4,0,0,6276,0
 eco2-1-1200,signoff,14.4,0.0,7.2,1,0,6540,0
+signoff-9,signoff,3.5,0.0,11.4,0,0,6276,1
+signoff-9-1200,signoff,11.2,0.0,7.2,1,0,6540,4
+signoff-9-eco1,signoff,3.5,0.0,11.4,0,0,6276,0
+signoff-9-1200-eco1,signoff,11.2,0.0,7.2,1,0,6540,0
+signoff-9-eco2,signoff,5.7,0.0,11.4,0,0,6276,0
+signoff-9-1200-eco2,signoff,14.4,0.0,7.2,1,0,6540,0
