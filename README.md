@@ -29,9 +29,10 @@ clone at the release commit, `make signoff SIGNOFF_ARGS=--release` (run
 `signoff-9`) rebuilt all six levels and gave `SIGNOFF PASS` for each under
 the release bars, with every own sign-off script passing. The figures in
 `runs/signoff.csv` come from run `signoff-7` (`--record`, release 1.2) for
-the base and eco1 levels, whose layouts every later run rebuilt bit for bit,
-and from run `eco2-1` (`--record` at 3e93d06) for the eco2 levels, whose
-layouts the release run rebuilt bit for bit as well. Releases 1.0 (5a10dc3),
+the base and eco1 levels (the release run's bases equal their committed
+digests, and its eco1 DEFs those of release 1.2 byte for byte), and from run
+`eco2-1` (`--record` at 3e93d06) for the eco2 levels, whose DEFs the release
+run rebuilt byte for byte. Releases 1.0 (5a10dc3),
 1.1 (8ea2fe2) and 1.2 (dc5e7fd) stay buildable from their commits.
 
 | Target | Limit | `ntt_engine` | `ntt_engine_1200` | `ntt_engine_eco1` | `ntt_engine_1200_eco1` | `ntt_engine_eco2` | `ntt_engine_1200_eco2` |
