@@ -56,6 +56,7 @@
       "+test=framing",
       "+test=reset",
       "+test=entry0",
+      "+test=eco2_segments",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -6,6 +6,7 @@ W512 = 0x688442F9
 
 POINTS = 512
 COLUMNS = 4
+SEGMENT = 128
 RADIX = 8
 
 TWIDDLE_WRITE = 1
@@ -249,9 +250,12 @@ class EngineModel:
         plan = transform_plan(self.twiddles, self.cosets)
         results = [run_plan([row[c] for row in rows], plan, self.inverse) for c in range(COLUMNS)]
 
+        # eco1: a flagged tile has m_axis_tuser[1] on every one of its result
+        # beats (the release 1.1 RTL has it on the last beat alone). eco2: TLAST
+        # closes each 128-beat segment of the results, not the tile alone.
         for j in range(POINTS):
-            last = j == POINTS - 1
-            tuser = 2 if last and flagged else 0
+            last = j % SEGMENT == SEGMENT - 1
+            tuser = 2 if flagged else 0
             self.outputs.append((pack(column[j] for column in results), tuser, int(last)))
 
     def open_packet(self, tdata, tlast):

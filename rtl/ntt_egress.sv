@@ -52,19 +52,23 @@ module ntt_egress
     end
     set_d <= {set_d[1], egress_set};
     bank_d <= {bank_d[1], element_bank(egress_count, 1'b0)};
-    last_d <= {last_d[1], egress_count == 9'd511};
+    // eco2: TLAST closes each 128-beat segment of a tile's results, at
+    // positions 127, 255, 383 and 511
+    last_d <= {last_d[1], egress_count[6:0] == 7'd127};
   end
 
   assign draining = result_d[1] | result_d[2];
 
   // results and echoes never meet, since configuration waits for an empty engine
+  // A flagged tile carries its flag on every result beat, and an echoed packet
+  // on the echo of its last beat only.
   always_comb begin
     out_data = '0;
     out_user = 2'b00;
     out_last = 1'b0;
     if (result_d[2]) begin
       out_data = {read_data[set_d[2]][bank_d[2] + 2'd2], read_data[set_d[2]][bank_d[2]]};
-      out_user = {last_d[2] & tile_flag[set_d[2]], 1'b0};
+      out_user = {tile_flag[set_d[2]], 1'b0};
       out_last = last_d[2];
     end
     else if (echo_valid) begin

@@ -14,13 +14,11 @@ CASE_DIR = ROOT / "tests" / "cases"
 
 def arguments(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("runs", nargs="*", help="runs to write (default: all of the base, and those of --eco)")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--model", type=Path, default=MODEL_DIR,
                         help="folder of the reference model ntt_model.py (default: model/ beside tests/)")
     parser.add_argument("--out", type=Path, default=CASE_DIR,
                         help="folder to write the cases into (default: tests/cases/ beside this script)")
-    parser.add_argument("--eco", action="append", default=[],
-                        help="add the runs of an ECO (eco1) to the default runs; they need that ECO's model")
     return parser.parse_args(argv)
 
 
@@ -448,7 +446,7 @@ def random_run(seed):
     return case
 
 
-# Runs of the ECO eco1, written only with --eco eco1 or by name
+# Flagged tiles
 
 def eco1_tile(case, beats, flagged, gaps=None):
     """Send a tile, and require the model's eco1 flag on all its result beats or on none."""
@@ -534,9 +532,69 @@ def eco1_flag(rng):
     return case
 
 
-ECO_RUNS = {
-    "eco1": {"eco1_flag": eco1_flag},
-}
+# TLAST segments
+
+SEGMENT = 128
+
+
+def require_segments(case):
+    """Require TLAST on result beats 127, 255, 383 and 511 of every tile of the expected stream, and on no other."""
+    position = 0
+    for flags, _ in case.expected:
+        if flags & OUT_MARKER:
+            require(position % POINTS == 0, f"{case.name}: a reset mark after {position} result beats")
+            position = 0
+        elif not flags & 1:
+            tlast = int(bool(flags & OUT_TLAST))
+            require(tlast == int(position % SEGMENT == SEGMENT - 1),
+                    f"{case.name}: the model at {Path(model.__file__).parent} gives TLAST {tlast} on result beat "
+                    f"{position % POINTS} of a tile, against the eco2 segment ends")
+            position += 1
+    require(position % POINTS == 0, f"{case.name}: {position} result beats, not whole tiles")
+
+
+def eco2_segments(rng):
+    # Every shape of eco1_flag first, each flagged tile and the reset inside a
+    # flagged tile's results included, so that this run stands in for that one
+    case = eco1_flag(rng)
+    case.name = "eco2_segments"
+    case.drain()
+
+    def normal():
+        return model.tile_beats(random_columns(rng))
+
+    def short(length):
+        return model.tile_beats(truncated(random_columns(rng), length))
+
+    def header_at(i, packet):
+        return [(tdata, 0, 0) for tdata, _, _ in normal()[:i]] + packet
+
+    geometry = [(model.geometry_beat(False), 1, 1)]
+
+    # Tiles whose ingress ends on either side of a segment end, back to back
+    for beats, flagged in ((short(127), True), (short(128), True), (short(129), True), (normal(), False),
+                           (header_at(127, geometry), True), (normal(), False),
+                           (header_at(128, geometry), True), (header_at(384, geometry), True), (normal(), False)):
+        eco1_tile(case, beats, flagged)
+    case.drain()
+
+    # Resets in a tile's results right after its first segment and inside its
+    # last, each with a tile behind it in the other bank set; the first result
+    # beat leaves 2083 cycles after the tile's first beat, and the tile
+    # behind ends 2047 cycles after it
+    for first, read in ((short(300), 128), (normal(), 450)):
+        eco1_tile(case, first, len(first) < POINTS)
+        eco1_tile(case, normal(), False)
+        case.wait(2083 + read - 2 - 2047)
+        case.reset(6)
+        configure(case)
+        case.drain()
+    eco1_tile(case, normal(), False)
+    eco1_tile(case, short(5), True)
+
+    case.collect()
+    require_segments(case)
+    return case
 
 
 RUNS = {
@@ -549,17 +607,13 @@ RUNS = {
     "framing": framing,
     "reset": reset,
     "entry0": entry0,
+    "eco2_segments": eco2_segments,
 }
 
 
 def main():
     options = arguments()
-    eco_runs = {name: run for eco in ECO_RUNS.values() for name, run in eco.items()}
-    for eco in options.eco:
-        require(eco in ECO_RUNS, f"no runs for the ECO {eco}; known: {', '.join(ECO_RUNS)}")
-
-    names = options.runs or (list(RUNS) + [f"random_{seed}" for seed in RANDOM_SEEDS]
-                             + [name for eco in options.eco for name in ECO_RUNS[eco]])
+    names = options.runs or (list(RUNS) + [f"random_{seed}" for seed in RANDOM_SEEDS])
     if options.model.resolve() != MODEL_DIR:
         print(f"model: {Path(model.__file__).resolve()}")
     options.out.mkdir(parents=True, exist_ok=True)
@@ -568,8 +622,6 @@ def main():
             case = random_run(int(name.split("_", 1)[1]))
         elif name in RUNS:
             case = RUNS[name](random.Random(zlib.crc32(name.encode())))
-        elif name in eco_runs:
-            case = eco_runs[name](random.Random(zlib.crc32(name.encode())))
         else:
             sys.exit(f"gen_cases: unknown run {name}")
         case.write(options.out)
