@@ -10,7 +10,9 @@ file mkdir $out_dir
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 # Read the slow corner, RVT first and the SRAM last
-foreach vt {RVT LVT SLVT} {
+# SYNTH_VTS names the thresholds that synthesis may choose from.
+set thresholds [expr {[info exists ::env(SYNTH_VTS)] ? $::env(SYNTH_VTS) : "RVT LVT SLVT"}]
+foreach vt $thresholds {
   read_liberty \
     $libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
     $libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
