@@ -25,12 +25,11 @@ PYTHON_EXE ?= $(PYTHON)
 STAMP := $(PYTHON) flow/stamp.py
 
 # Revision
-# REVISION=base builds the grade from rtl/. REVISION=eco1 makes the metal-only
-# ECO eco1 on the grade's routed base, in build/eco1/flow (build/eco1/flow_1200),
-# and REVISION=eco2 the second metal revision on eco1's routed database, in
-# build/eco2/flow (build/eco2/flow_1200), each from the patched copy that
-# eco/apply.py keeps in build/ECO/src. Their levels are ntt_engine_ECO
-# (ntt_engine_1200_ECO), and their views keep the macro's name.
+# REVISION=base builds the grade from rtl/. A metal revision NAME (a folder of
+# eco/ with its patches) is made on the grade's routed base, in
+# build/NAME/flow (build/NAME/flow_1200), from the patched copy that
+# eco/apply.py keeps in build/NAME/src. Its level is ntt_engine_NAME
+# (ntt_engine_1200_NAME), and its views keep the macro's name.
 REVISION ?= base
 BASE_BUILD := build/flow$(GRADE_SUFFIX)
 BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
@@ -39,7 +38,7 @@ LEVEL := $(MACRO)
 DESIGN_FILE := design$(GRADE_SUFFIX).json
 BUILD := $(BASE_BUILD)$(if $(RUN),/$(RUN))
 OWN := build/own$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
-else ifneq ($(filter eco1 eco2,$(REVISION)),)
+else ifneq ($(wildcard eco/$(REVISION)/*.patch),)
 ifeq ($(shell mkdir -p build/$(REVISION) && $(PYTHON) eco/apply.py $(REVISION) build/$(REVISION) > build/$(REVISION)/apply.log 2>&1 && echo ok),)
 $(error eco/apply.py could not make the $(REVISION) sources, see build/$(REVISION)/apply.log)
 endif
@@ -48,11 +47,15 @@ DESIGN_FILE := build/$(REVISION)/design$(GRADE_SUFFIX).json
 BUILD := build/$(REVISION)/flow$(GRADE_SUFFIX)
 OWN := build/$(REVISION)/own$(GRADE_SUFFIX)
 else
-$(error REVISION must be base, eco1 or eco2, not $(REVISION))
+$(error REVISION must be base or a metal revision with patches in eco/REVISION, not $(REVISION))
 endif
 RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 
 include tools/tools.mk
+
+# Thresholds that synthesis maps to
+# SLVT is left to timing repair on the paths that need it (run vt-1).
+SYNTH_VTS ?= RVT LVT
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC := constraints/ntt_engine.sdc
@@ -79,12 +82,12 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-eco1 signoff-1200-eco1 signoff-eco2 signoff-1200-eco2 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE $(if $(GRADE_SUFFIX),check-designs)
-	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL) GRADE=$(GRADE)
+	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL) GRADE=$(GRADE) SYNTH_VTS="$(SYNTH_VTS)"
 
 $(NETLIST): $(BUILD)/synth.stamp
 	@echo "== synthesis: $(BUILD)"
@@ -150,80 +153,40 @@ route: $(RESULTS)/5_3_fillcell.odb
 
 # ECO on the routed block: the last fixes, with the touched nets routed again
 ifeq ($(REVISION),base)
+ECO_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
-	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS)
+	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	@echo "== ECO: $(BUILD)"
 	ROUTED_DB=$(RESULTS)/5_3_fillcell.odb ECO_DB=$@ OUT=$(BUILD)/eco CONSTRAINTS=$(SDC) \
-	  HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 	  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
 	  $(FLOW_TCL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	@cat $(BUILD)/eco.summary
 
 else
-# Metal revisions
-# Each revision starts from the routed database of the one before it, as
-# released: eco1 from the grade's base, eco2 from eco1. The base is rebuilt from
-# the flow of the commit that signed it off. Where the base's inputs are the
-# same now, that is the grade's own build; otherwise the commit is unpacked
-# under build/eco_start and built there. The tools' documents are no input.
-# Either way the base must equal the digest committed at its sign-off, since
-# the revisions' masks are made for those base layers.
-ECO_BASE_COMMIT := dc5311e
-ECO_BASE_INPUTS := rtl constraints tools/tools.mk tools/synth.tcl design.json design_1200.json $(filter-out $(NETLIST),$(FLOOR_INPUTS)) \
-  $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS) flow/eco.tcl flow/report.tcl flow/stamp.py
-ifeq ($(shell git diff --quiet $(ECO_BASE_COMMIT) -- $(ECO_BASE_INPUTS) 2>/dev/null && echo same),same)
-ECO_START := .
-else
-ECO_START := build/eco_start/$(ECO_BASE_COMMIT)
-BASE_BUILD := $(ECO_START)/build/flow$(GRADE_SUFFIX)
-BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
-endif
+# Metal revision on the routed base
+# The base must equal the digest committed at its release, since the
+# revision's masks are made for those base layers. The functional patch is
+# found by comparing the synthesized netlists of the base and the patched RTL,
+# and is applied to the base's routed database, with only the changed nets
+# routed again; eco/REVISION/timing.tcl, where it exists, names timing edits.
+TIMING_EDITS := $(wildcard eco/$(REVISION)/timing.tcl)
+ECO_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_timing.tcl flow/eco_route.tcl \
+  flow/base_digest.py flow/def_wires.py eco/base/$(MACRO).digest $(TIMING_EDITS)
 
 .PHONY: eco-base
 eco-base:
-ifeq ($(ECO_START),.)
-	$(MAKE) --no-print-directory REVISION=base GRADE=$(GRADE) gds
-else
-	@echo "== the base inputs differ from $(ECO_BASE_COMMIT): building its base in $(ECO_START)"
-	if [ ! -f $(ECO_START)/Makefile ]; then \
-	  mkdir -p $(ECO_START) && git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_START); fi
-	$(MAKE) -C $(ECO_START) --no-print-directory GRADE=$(GRADE) REVISION=base THREADS=$(THREADS) gds
-endif
-
-# eco1 is built by the ECO stage of the commit that released it, as the base is
-# by its own. Where eco1's inputs are the same now, this checkout builds it;
-# otherwise that commit is unpacked under build/eco_start, its build folders
-# are linked to this checkout's base and build/eco1, and it builds build/eco1.
-# Either way eco1's routed database must equal the digest of its release build.
-ECO1_COMMIT := dc5e7fd
-ECO1_INPUTS := $(ECO_BASE_INPUTS) eco/apply.py eco/eco1 eco/base model tb tests/gen_cases.py \
-  flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/base_digest.py flow/def_wires.py
-ifeq ($(shell git diff --quiet $(ECO1_COMMIT) -- $(ECO1_INPUTS) 2>/dev/null && echo same),same)
-ECO1_START := .
-else
-ECO1_START := build/eco_start/$(ECO1_COMMIT)
-endif
-ECO1_BUILD := build/eco1/flow$(GRADE_SUFFIX)
-ECO1_RESULTS := $(ECO1_BUILD)/results/asap7/ntt_engine/base
-
-ifeq ($(REVISION),eco1)
-ifeq ($(ECO1_START),.)
-# eco1 on the routed base
-# The patch is found by comparing the synthesized netlists of the base and the
-# patched RTL, and is applied to the base's routed database, with only the
-# changed nets routed again.
-ECO_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/base_digest.py \
-  flow/def_wires.py eco/base/$(MACRO).digest
+	$(MAKE) --no-print-directory REVISION=base GRADE=$(GRADE) THREADS=$(THREADS) gds
 
 $(BUILD)/eco.stamp: eco-base $(NETLIST) FORCE
 	@$(STAMP) $@ $(NETLIST) $(BASE_BUILD)/synth/ntt_engine.synth.v $(BASE_RESULTS)/6_final.odb $(ECO_STAGE_INPUTS)
 
 $(RESULTS)/5_route.odb: $(BUILD)/eco.stamp
-	@echo "== ECO eco1 on the routed base: $(BUILD)"
+	@echo "== metal revision $(REVISION) on the routed base: $(BUILD)"
 	$(PYTHON) flow/base_digest.py --check eco/base/$(MACRO).digest $(BASE_BUILD)/final/ntt_engine.def
 	mkdir -p $(BUILD)/eco $(BUILD)/start $(RESULTS)
 	cp $(BASE_BUILD)/final/ntt_engine.def $(BUILD)/start/ntt_engine.def
@@ -231,70 +194,16 @@ $(RESULTS)/5_route.odb: $(BUILD)/eco.stamp
 	  --patched $(NETLIST) --layout $(BASE_RESULTS)/6_final.v --out $(BUILD)/eco/patch.json \
 	  > $(BUILD)/eco/patch.log 2>&1 || (tail -20 $(BUILD)/eco/patch.log; exit 1)
 	@grep -v "same function" $(BUILD)/eco/patch.log
-	BASE_DB=$(BASE_RESULTS)/6_final.odb EDITS=$(BUILD)/eco/patch.tcl ECO_DB=$@ OUT=$(BUILD)/eco/eco \
-	  $(FLOW_TCL) flow/eco_functional.tcl > $(BUILD)/eco/eco.log 2>&1 || (tail -30 $(BUILD)/eco/eco.log; exit 1)
-	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
-	@cat $(BUILD)/eco/eco.summary
-else
-# eco1 from its release commit
-# The unpacked commit takes this checkout's base as built, so that its own test
-# of the base inputs, which needs this repository, is left out.
-FROM_RELEASE := yes
-$(BUILD)/release.stamp: eco-base FORCE
-	@echo "== eco1's inputs differ from $(ECO1_COMMIT): building eco1 with that commit's flow in $(ECO1_START)"
-	mkdir -p build/eco_start build/eco1
-	flock build/eco_start/.unpack -c 'test -f $(ECO1_START)/Makefile || { rm -rf $(ECO1_START).part && \
-	  mkdir -p $(ECO1_START).part && git archive $(ECO1_COMMIT) | tar -x --no-same-permissions -C $(ECO1_START).part && \
-	  mv $(ECO1_START).part $(ECO1_START); }'
-	mkdir -p $(ECO1_START)/build
-	ln -sfn $(abspath $(BASE_BUILD)) $(ECO1_START)/build/flow$(GRADE_SUFFIX)
-	ln -sfn $(CURDIR)/build/eco1 $(ECO1_START)/build/eco1
-	$(MAKE) -C $(ECO1_START) --no-print-directory -o eco-base GRADE=$(GRADE) REVISION=eco1 THREADS=$(THREADS) \
-	  ECO_START=. BASE_BUILD=build/flow$(GRADE_SUFFIX) BASE_RESULTS=build/flow$(GRADE_SUFFIX)/results/asap7/ntt_engine/base gds
-	@$(STAMP) $@ $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.def $(BUILD)/final/ntt_engine.gds
-
-$(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds: $(BUILD)/release.stamp
-	@test -f $@
-endif
-endif
-
-ifeq ($(REVISION),eco2)
-# eco2 on eco1's routed database
-# The start must equal the digest of eco1 as released. The functional patch is
-# found by comparing the synthesized netlists of eco1 and the eco2-patched RTL;
-# the ingress edits are the ones that eco/eco2/ingress.tcl names for the level.
-INGRESS_EDITS ?= eco/eco2/ingress.tcl
-ECO2_STAGE_INPUTS := flow/eco_patch.py flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_timing.tcl flow/eco_route.tcl \
-  flow/base_digest.py flow/def_wires.py eco/eco1/$(MACRO)_eco1.digest $(INGRESS_EDITS)
-
-.PHONY: eco1-start
-eco1-start:
-	$(MAKE) --no-print-directory REVISION=eco1 GRADE=$(GRADE) THREADS=$(THREADS) gds
-
-$(BUILD)/eco.stamp: eco1-start $(NETLIST) FORCE
-	@$(STAMP) $@ $(NETLIST) $(ECO1_BUILD)/synth/ntt_engine.synth.v $(ECO1_RESULTS)/6_final.odb $(ECO2_STAGE_INPUTS)
-
-$(RESULTS)/5_route.odb: $(BUILD)/eco.stamp
-	@echo "== ECO eco2 on eco1's routed database: $(BUILD)"
-	$(PYTHON) flow/base_digest.py --check eco/eco1/$(MACRO)_eco1.digest $(ECO1_BUILD)/final/ntt_engine.def
-	mkdir -p $(BUILD)/eco $(BUILD)/start $(RESULTS)
-	cp $(ECO1_BUILD)/final/ntt_engine.def $(BUILD)/start/ntt_engine.def
-	$(PYTHON) flow/eco_patch.py --scope u_egress --base $(ECO1_BUILD)/synth/ntt_engine.synth.v \
-	  --patched $(NETLIST) --layout $(ECO1_RESULTS)/6_final.v --out $(BUILD)/eco/patch.json \
-	  > $(BUILD)/eco/patch.log 2>&1 || (tail -20 $(BUILD)/eco/patch.log; exit 1)
-	@grep -v "same function" $(BUILD)/eco/patch.log
-	BASE_DB=$(ECO1_RESULTS)/6_final.odb EDITS=$(BUILD)/eco/patch.tcl $(if $(INGRESS_EDITS),TIMING_EDITS=$(INGRESS_EDITS)) MACRO=$(MACRO) \
+	BASE_DB=$(BASE_RESULTS)/6_final.odb EDITS=$(BUILD)/eco/patch.tcl $(if $(TIMING_EDITS),TIMING_EDITS=$(TIMING_EDITS)) MACRO=$(MACRO) \
 	  ECO_DB=$@ OUT=$(BUILD)/eco/eco $(FLOW_TCL) flow/eco_functional.tcl > $(BUILD)/eco/eco.log 2>&1 \
 	  || (tail -30 $(BUILD)/eco/eco.log; exit 1)
-	cp $(ECO1_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
 	@cat $(BUILD)/eco/eco.summary
-endif
 endif
 
 eco: $(RESULTS)/5_route.odb
 
 # Final database, GDS and the files that sign-off reads
-ifneq ($(FROM_RELEASE),yes)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish
 
@@ -303,7 +212,6 @@ $(BUILD)/final/ntt_engine.gds: $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.def $(BUILD)/final/ntt_engine.def
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/ntt_engine.gds
-endif
 
 $(BUILD)/final_slow.def: $(RESULTS)/6_final.odb flow/report.tcl
 	@echo "== final reports: $(BUILD)"
@@ -339,8 +247,7 @@ endif
 views: $(VIEWS)
 
 # Sign-off of the routed block
-# Every level, from a clean checkout: both grades, then both ECOs, each signed
-# off with the own scripts after it
+# Both grades from a clean checkout, each signed off with the own scripts after it
 signoff:
 	bash signoff/run_all.sh $(SIGNOFF_ARGS)
 
@@ -349,35 +256,20 @@ signoff-level: $(BUILD)/final/ntt_engine.gds $(VIEWS)
 	REVISION=$(REVISION) bash signoff/run.sh $(GRADE) $(SIGNOFF_ARGS)
 
 # The faster grade's frozen check compares its pins and outline with the
-# routed ntt_engine, and its abstract is compared with ntt_engine's, and each
-# revision starts from its grade's base, so that those are built first
+# routed ntt_engine, and its abstract is compared with ntt_engine's, so that
+# ntt_engine is built first
 signoff-1067:
 	$(MAKE) --no-print-directory signoff-level GRADE=1067
 signoff-1200:
 	$(MAKE) --no-print-directory views GRADE=1067
 	$(MAKE) --no-print-directory signoff-level GRADE=1200
-signoff-eco1:
-	$(MAKE) --no-print-directory views GRADE=1067
-	$(MAKE) --no-print-directory signoff-level GRADE=1067 REVISION=eco1
-signoff-1200-eco1:
-	$(MAKE) --no-print-directory views GRADE=1067
-	$(MAKE) --no-print-directory views GRADE=1200
-	$(MAKE) --no-print-directory signoff-level GRADE=1200 REVISION=eco1
-signoff-eco2:
-	$(MAKE) --no-print-directory views GRADE=1067
-	$(MAKE) --no-print-directory signoff-level GRADE=1067 REVISION=eco2
-signoff-1200-eco2:
-	$(MAKE) --no-print-directory views GRADE=1067
-	$(MAKE) --no-print-directory views GRADE=1200
-	$(MAKE) --no-print-directory signoff-level GRADE=1200 REVISION=eco2
 
 # Floorplan, utilization and scan targets on the routed block
 # The outline was sized on the base netlist, and an ECO may take spares into use.
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def \
-	  --netlist $(if $(filter eco1 eco2,$(REVISION)),$(BASE_BUILD)/synth/ntt_engine.synth.v,$(NETLIST)) \
-	  $(if $(filter eco1 eco2,$(REVISION)),--used-spares "$$(sed -n 's/^spare_cells //p' \
-	    $(if $(filter eco2,$(REVISION)),$(ECO1_BUILD)/eco/eco.summary) $(BUILD)/eco/eco.summary | paste -sd, -)")
+	  --netlist $(if $(filter base,$(REVISION)),$(NETLIST),$(BASE_BUILD)/synth/ntt_engine.synth.v) \
+	  $(if $(filter base,$(REVISION)),,--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
 
 # Picture of a revision: its spare groups, the spares and cells whose pins it
 # moved, and the nets that it changed

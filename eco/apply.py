@@ -20,19 +20,18 @@ CASES = "tests/cases"
 DESIGNS = ["design.json", "design_1200.json"]
 MAX_RUNS = 12
 
-# Metal revisions stack: each ECO's sources are the base with the patches of
-# every revision up to it, applied in order
-CHAIN = {
-    "eco1": ["eco1"],
-    "eco2": ["eco1", "eco2"],
-}
+# A metal revision's patches stand in eco/NAME/*.patch. Its bench runs are
+# the base's and those that eco/NAME/runs names, one a line, each reading a
+# case that the patched generator writes.
+def chain(eco):
+    return [eco]
 
-# The bench runs that each ECO adds, each reading a case that gen_cases.py
-# writes with --eco ECO
-NEW_RUNS = {
-    "eco1": ["+test=eco1_flag"],
-    "eco2": ["+test=eco2_segments"],
-}
+
+def new_runs(eco):
+    listed = ROOT / "eco" / eco / "runs"
+    if not listed.is_file():
+        return []
+    return [line.strip() for line in listed.read_text().splitlines() if line.strip() and not line.startswith("#")]
 
 
 def fail(message):
@@ -76,7 +75,7 @@ def patched_paths(patch):
 
 def apply_patches(eco, stage):
     patches = []
-    for revision in CHAIN[eco]:
+    for revision in chain(eco):
         found = sorted((ROOT / "eco" / revision).glob("*.patch"))
         if not found:
             fail(f"eco/{revision} holds no patch")
@@ -102,11 +101,14 @@ def apply_patches(eco, stage):
 def generate_cases(eco, stage):
     environment = dict(os.environ, PYTHONDONTWRITEBYTECODE="1")
     command = [sys.executable, "-B", str(stage / "tests" / "gen_cases.py"), "--model", str(stage / "model"),
-               "--out", str(stage / CASES), "--eco", eco]
-    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
-    if done.returncode != 0:
-        fail(f"the case generator failed:\n{(done.stdout + done.stderr).rstrip()}")
-    written = [line.split(":")[0] for line in done.stdout.splitlines() if "ingress beats" in line]
+               "--out", str(stage / CASES)]
+    added = [dict(word[1:].split("=", 1) for word in entry.split() if "=" in word)["test"] for entry in new_runs(eco)]
+    written = []
+    for names in ([], added) if added else ([],):
+        done = subprocess.run(command + names, cwd=ROOT, capture_output=True, text=True, env=environment)
+        if done.returncode != 0:
+            fail(f"the case generator failed:\n{(done.stdout + done.stderr).rstrip()}")
+        written += [line.split(":")[0] for line in done.stdout.splitlines() if "ingress beats" in line]
     print(f"apply: {len(written)} cases generated from the patched model: {', '.join(written)}")
 
 
@@ -141,7 +143,7 @@ def design(eco, name, source, stage):
 
     # Every run reads its case from the ECO's folder
     runs = []
-    for entry in bench["plusargs"] + NEW_RUNS[eco]:
+    for entry in bench["plusargs"] + new_runs(eco):
         if not isinstance(entry, str) or "+cases=" in entry:
             fail(f"{name}: the run {entry!r} is not a plain string without +cases")
         runs.append(f"{entry} +cases={source}/{CASES}")
@@ -196,7 +198,7 @@ def main():
     parser.add_argument("out", type=Path, help="build folder, e.g. build/eco1")
     options = parser.parse_args()
 
-    if options.eco not in CHAIN or not all((ROOT / "eco" / revision).is_dir() for revision in CHAIN[options.eco]):
+    if not list((ROOT / "eco" / options.eco).glob("*.patch")):
         fail(f"unknown ECO {options.eco}")
     # Paths stay as written (build/ may be a link out of the checkout), since
     # sign-off reads the design files' paths from the project's root

@@ -76,7 +76,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# The hold margin covers how far the global-route estimate of the last hold
-# repair reads flop endpoints above sign-off's extracted slack, at most 9.6 ps
-# on a routed block (run hold-margin-1), with 2.4 ps to spare.
-export HOLD_SLACK_MARGIN = 12
+# Hold repair
+# Before detailed routing the estimate of hold can read well below sign-off's
+# (run ingress-1), so the repairs after the tree and after global routing leave
+# every end that misses by less than the measured error to the last repair,
+# which runs on the routed block with extracted parasitics (flow/eco.tcl) and
+# aims a few picoseconds past zero.
+export HOLD_SLACK_MARGIN = -15
+export ECO_HOLD_MARGIN = 4

@@ -72,33 +72,37 @@ proc cell_record {block} {
   return $record
 }
 
-# Measure what routing left
+# Repair on the routed block in up to two rounds, with the fill taken out
+# A round routes only the nets of new, resized or moved cells, and the next
+# round times the result on extracted wires again, so that the hold buffers
+# that the last repair adds are placed by what sign-off will see.
 set before [measure before]
-set open [expr {[dict get $before setup_wns_ps] < 0 || [dict get $before hold_wns_ps] < 0 ||
-  [dict get $before shift_hold_wns_ps] < 0 || [dict get $before slew_violations] > 0 ||
-  [dict get $before capacitance_violations] > 0}]
-
+set figures $before
 set inserted 0
 set resized 0
 set rerouted 0
-if {$open} {
-  # Repair on the routed block, with the fill taken out
+set rounds 0
+while {$rounds < 2 && ([dict get $figures setup_wns_ps] < 0 || [dict get $figures hold_wns_ps] < 0 ||
+    [dict get $figures shift_hold_wns_ps] < 0 || [dict get $figures slew_violations] > 0 ||
+    [dict get $figures capacitance_violations] > 0)} {
+  incr rounds
   remove_fillers
   set old [cell_record $block]
+
   # Repair only what misses, so that a slew fix brings no hold padding
   global_route -start_incremental
-  if {[dict get $before slew_violations] > 0 || [dict get $before capacitance_violations] > 0} {
+  if {[dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0} {
     read_mode rules
     repair_design
     read_mode func
   }
-  if {[dict get $before setup_wns_ps] < 0} {
+  if {[dict get $figures setup_wns_ps] < 0} {
     repair_timing -setup
   }
-  if {[dict get $before hold_wns_ps] < 0} {
+  if {[dict get $figures hold_wns_ps] < 0} {
     repair_timing -hold -hold_margin $hold_margin
   }
-  if {[dict get $before shift_hold_wns_ps] < 0} {
+  if {[dict get $figures shift_hold_wns_ps] < 0} {
     read_mode shift
     repair_timing -hold -hold_margin $hold_margin
     read_mode func
@@ -129,18 +133,20 @@ if {$open} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set rerouted [dict size $touched]
+  incr rerouted [dict size $touched]
   global_route -end_incremental
   detailed_route -output_drc $out.drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
+  set figures [measure "round$rounds"]
 }
+set open [expr {$rounds > 0}]
 
 # Measure again and write the database
 # The soft blockages that guided placement round the SRAMs go with the ECO,
 # because a partial soft blockage cannot be written to a DEF that OpenROAD
 # reads again.
-set after [expr {$open ? [measure after] : $before}]
+set after $figures
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     odb::dbBlockage_destroy $blockage
@@ -150,6 +156,7 @@ write_db $::env(ECO_DB)
 
 set summary [open $out.summary w]
 puts $summary "changed [expr {$open ? "yes" : "none"}]"
+puts $summary "rounds $rounds"
 puts $summary "cells_inserted $inserted"
 puts $summary "cells_resized_or_moved $resized"
 puts $summary "nets_rerouted $rerouted"

@@ -4,8 +4,8 @@ cd "$(dirname "$0")/.."
 
 # Pick the level
 # GRADE, or a first argument of 1067 or 1200, picks the grade, and REVISION
-# (base, eco1 or eco2) the revision. Every other argument goes to the sign-off
-# command.
+# (base, or a metal revision of eco/) the revision. Every other argument goes
+# to the sign-off command.
 grade=${GRADE:-1067}
 if [[ ${1:-} == 1067 || ${1:-} == 1200 ]]; then
   grade=$1
@@ -28,14 +28,14 @@ case $revision in
     flow=build/flow$suffix
     own=build/own$suffix
     ;;
-  eco1 | eco2)
+  *)
+    if ! ls eco/"$revision"/*.patch > /dev/null 2>&1; then
+      echo "REVISION must be base or a metal revision with patches in eco/$revision, not $revision"
+      exit 1
+    fi
     level=${macro}_$revision
     flow=build/$revision/flow$suffix
     own=build/$revision/own$suffix
-    ;;
-  *)
-    echo "REVISION must be base, eco1 or eco2, not $revision"
-    exit 1
     ;;
 esac
 mkdir -p "$own"
@@ -100,15 +100,17 @@ step power_ratios make --no-print-directory GRADE="$grade" REVISION="$revision" 
 if [ "$macro" != ntt_engine ]; then
   step abstracts python3 signoff/scripts/compare_abstracts.py build/flow/views/ntt_engine.lef "$flow/views/$macro.lef"
 fi
-if [ "$revision" != base ]; then
+step release_abstract python3 signoff/scripts/compare_abstracts.py signoff/reference/ntt_engine_release_1.3.lef \
+  "$flow/views/$macro.lef"
+
+# The routed base is the start of the next metal revision, whose masks are
+# made for the layers of the committed digest
+if [ "$revision" = base ]; then
+  step base_digest python3 flow/base_digest.py --check "eco/base/$macro.digest" "$flow/final/ntt_engine.def"
+else
+  step start_digest python3 flow/base_digest.py --check "eco/base/$macro.digest" "$flow/start/ntt_engine.def"
   step abstract_of_base cmp "build/flow$suffix/views/$macro.lef" "$flow/views/$macro.lef"
 fi
-
-# eco1's routed database is the one released, and eco2 starts from it
-case $revision in
-  eco1) step release_digest python3 flow/base_digest.py --check "eco/eco1/$level.digest" "$flow/final/ntt_engine.def" ;;
-  eco2) step start_digest python3 flow/base_digest.py --check "eco/eco1/${macro}_eco1.digest" "$flow/start/ntt_engine.def" ;;
-esac
 
 echo "sign-off: $verdict"
 echo "own scripts: ${passed} passed, ${failed} failed${failures:+ (${failures[*]})}"

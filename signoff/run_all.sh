@@ -3,17 +3,15 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
 
-# Both grades build side by side at a pinned thread count. Their sign-off then
-# starts while the revisions build on them, eco1 and then eco2, and every level
-# is signed off as soon as it is built, two at a time. Every argument goes to
-# the sign-off command; its thread count is pinned unless one is given.
+# Both grades build side by side at a pinned thread count, and each is signed
+# off as soon as it is built. Every argument goes to the sign-off command; its
+# thread count is pinned unless one is given.
 threads=${THREADS:-7}
-slots=${SIGNOFF_SLOTS:-2}
 arguments=("$@")
 if [[ " $* " != *" -j "* ]]; then
   arguments+=(-j "$threads")
 fi
-levels=(ntt_engine ntt_engine_1200 ntt_engine_eco1 ntt_engine_1200_eco1 ntt_engine_eco2 ntt_engine_1200_eco2)
+levels=(ntt_engine ntt_engine_1200)
 rm -f build/logs/built-* build/logs/verdict-*
 
 build() {
@@ -32,9 +30,9 @@ build() {
 }
 
 level() {
-  local name=$1 grade=$2 revision=$3
+  local name=$1 grade=$2
   echo "== sign-off of $name"
-  if REVISION=$revision bash signoff/run.sh "$grade" "${arguments[@]}" > "build/logs/signoff-$name.log" 2>&1; then
+  if bash signoff/run.sh "$grade" "${arguments[@]}" > "build/logs/signoff-$name.log" 2>&1; then
     echo pass > "build/logs/verdict-$name"
   else
     echo FAIL > "build/logs/verdict-$name"
@@ -42,35 +40,17 @@ level() {
   grep -E "^(sign-off|own scripts):" "build/logs/signoff-$name.log" | sed "s/^/   $name /"
 }
 
-# Build both grades, then the revisions of each grade in the background
+# Build both grades, then sign each off
+# The faster grade's own checks read ntt_engine's abstract, which its build
+# writes, so both builds end before either sign-off starts.
 build ntt_engine views GRADE=1067 &
 build ntt_engine_1200 views GRADE=1200 &
 wait
-{
-  build ntt_engine_eco1 views GRADE=1067 REVISION=eco1 &
-  build ntt_engine_1200_eco1 views GRADE=1200 REVISION=eco1 &
-  wait
-  build ntt_engine_eco2 views GRADE=1067 REVISION=eco2 &
-  build ntt_engine_1200_eco2 views GRADE=1200 REVISION=eco2 &
-  wait
-} &
-builder=$!
-
-# Sign off each level once it is built, with at most two sign-offs running
 for name in "${levels[@]}"; do
   grade=1067
-  [[ $name == ntt_engine_1200* ]] && grade=1200
-  revision=base
-  [[ $name == *_eco1 ]] && revision=eco1
-  [[ $name == *_eco2 ]] && revision=eco2
-  while [ ! -f "build/logs/built-$name" ] || [ "$(jobs -rp | grep -vx "$builder" | wc -l)" -ge "$slots" ]; do
-    if [ ! -f "build/logs/built-$name" ] && ! kill -0 "$builder" 2> /dev/null && [ "$revision" != base ]; then
-      break
-    fi
-    sleep 10
-  done
+  [[ $name == ntt_engine_1200 ]] && grade=1200
   if [ "$(cat "build/logs/built-$name" 2> /dev/null)" = pass ]; then
-    level "$name" "$grade" "$revision" &
+    level "$name" "$grade" &
   else
     echo FAIL > "build/logs/verdict-$name"
   fi

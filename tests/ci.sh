@@ -40,6 +40,10 @@ step reset_xcheck_fails_on_unreset_flop bash tests/cases/own/expect_fail.sh unre
 step netlist_figures_fails_on_bad_input bash tests/cases/own/expect_fail.sh ungated
 step power_ratios_fails_on_missing_activity bash tests/cases/own/expect_fail.sh missing_activity
 step abstracts_fail_on_moved_pin bash tests/cases/own/expect_fail.sh pin_moved
+step release_abstract_fails_on_moved_pin bash tests/cases/own/expect_fail.sh release_pin_moved
+step bench_fails_on_flag_last_only bash tests/cases/own/expect_fail.sh flag_last_only
+step bench_fails_on_last_511_only bash tests/cases/own/expect_fail.sh last_511_only
+step bench_fails_on_segment_early bash tests/cases/own/expect_fail.sh segment_early
 
 # flow through global placement, its checks, equivalence and the early sign-off run
 flow=build/flow${RUN:+/$RUN}
@@ -49,7 +53,7 @@ step floorplan_fails_on_sram_off_row bash tests/cases/own/expect_fail.sh sram_of
 step floorplan_fails_on_pin_off_edge bash tests/cases/own/expect_fail.sh pin_off_edge
 step floorplan_fails_on_spare_moved bash tests/cases/own/expect_fail.sh spare_moved
 step base_digest_fails_on_cell_moved bash tests/cases/own/expect_fail.sh base_cell_moved
-step eco1_digest_fails_on_changed_wire bash tests/cases/own/expect_fail.sh eco1_wire_changed
+step digest_fails_on_changed_wire bash tests/cases/own/expect_fail.sh wire_changed
 step flow_check_fails_on_unknown_port bash tests/cases/own/expect_fail.sh unknown_port
 step scan_shift python3 signoff/scripts/scan_shift.py --netlist "$flow/placed.v" --out build/ci/scan --scratch build/ci/scan/work
 step scan_shift_fails_on_cut_chain bash tests/cases/own/expect_fail.sh cut_chain
@@ -61,32 +65,6 @@ step early bash -c 'make --no-print-directory early | tee /dev/stderr | grep -q 
 step signoff_function_1200 bash -c 'signoff run signoff/ntt_engine_1200.toml --only lock,design,bench --out build/ci/signoff_1200 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
 step synthesis_1200 make --no-print-directory synth GRADE=1200
 step early_1200 bash -c 'signoff run signoff/ntt_engine_1200.toml --early build/flow_1200/synth/ntt_engine.synth.v | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
-
-# the ECO eco1: patched sources, model, bench, coverage and mutants, and each
-# ECO level's constraints judged early on its patched synthesized netlist
-step eco1_sources python3 eco/apply.py eco1 build/eco1
-step eco1_model python3 -B -m unittest discover -s build/eco1/src/model
-step eco1_signoff_function bash -c 'signoff run signoff/ntt_engine_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco1 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
-step eco1_signoff_function_1200 bash -c 'signoff run signoff/ntt_engine_1200_eco1.toml --only lock,design,bench --out build/ci/signoff_eco1_1200 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
-step eco1_bench_fails_on_flag_last_only bash tests/cases/own/expect_fail.sh eco_flag_last_only
-step eco1_synthesis make --no-print-directory synth GRADE=1067 REVISION=eco1
-step eco1_early bash -c 'signoff run signoff/ntt_engine_eco1.toml --early build/eco1/flow/synth/ntt_engine.synth.v --out build/ci/early_eco1 | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
-step eco1_synthesis_1200 make --no-print-directory synth GRADE=1200 REVISION=eco1
-step eco1_early_1200 bash -c 'signoff run signoff/ntt_engine_1200_eco1.toml --early build/eco1/flow_1200/synth/ntt_engine.synth.v --out build/ci/early_eco1_1200 | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
-
-# the revision eco2: patched sources, model, bench, coverage and mutants, the
-# bench failing on egresses that break the segment rule, and each eco2 level's
-# constraints judged early on its patched synthesized netlist
-step eco2_sources python3 eco/apply.py eco2 build/eco2
-step eco2_model python3 -B -m unittest discover -s build/eco2/src/model
-step eco2_signoff_function bash -c 'signoff run signoff/ntt_engine_eco2.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco2 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
-step eco2_signoff_function_1200 bash -c 'signoff run signoff/ntt_engine_1200_eco2.toml --only lock,design,bench --out build/ci/signoff_eco2_1200 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
-step eco2_bench_fails_on_last_511_only bash tests/cases/own/expect_fail.sh eco2_last_511_only
-step eco2_bench_fails_on_segment_early bash tests/cases/own/expect_fail.sh eco2_segment_early
-step eco2_synthesis make --no-print-directory synth GRADE=1067 REVISION=eco2
-step eco2_early bash -c 'signoff run signoff/ntt_engine_eco2.toml --early build/eco2/flow/synth/ntt_engine.synth.v --out build/ci/early_eco2 | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
-step eco2_synthesis_1200 make --no-print-directory synth GRADE=1200 REVISION=eco2
-step eco2_early_1200 bash -c 'signoff run signoff/ntt_engine_1200_eco2.toml --early build/eco2/flow_1200/synth/ntt_engine.synth.v --out build/ci/early_eco2_1200 | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
 
 echo "CI: ${passed} passed, ${failed} failed${failures:+ (${failures[*]})}"
 echo "${passed} passed, ${failed} failed"

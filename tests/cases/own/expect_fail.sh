@@ -37,14 +37,14 @@ case $case_name in
     command=(python3 flow/base_digest.py "$work/placed.def" --check "$work/base.digest")
     expected=('^base digest: instances differs' '^base digest: FAIL: .* is not the base of ')
     ;;
-  eco1_wire_changed)
-    # A digest of every layer, as eco1's committed digests hold, of a DEF and of
+  wire_changed)
+    # A digest of every layer, as the committed digests hold, of a DEF and of
     # a copy with one wire moved; DIGEST_DEF names a routed DEF in place of the
     # placed one, whose wiring is the power grid alone
     def=${DIGEST_DEF:-$build/placed.def}
-    python3 flow/base_digest.py "$def" --all-layers --write "$work/eco1.digest" || exit 1
+    python3 flow/base_digest.py "$def" --all-layers --write "$work/all_layers.digest" || exit 1
     python3 $own/derive.py wire-moved "$def" "$work/moved.def" || exit 1
-    command=(python3 flow/base_digest.py "$work/moved.def" --check "$work/eco1.digest")
+    command=(python3 flow/base_digest.py "$work/moved.def" --check "$work/all_layers.digest")
     expected=('^base digest: held_shapes differs' '^base digest: FAIL: .* is not the base of ')
     ;;
   unknown_port)
@@ -73,52 +73,50 @@ case $case_name in
     expected=("difference: pin s_axis_tdata\[0\], line 35: 'RECT 0.0 0.864 0.084 0.888 ;' against 'RECT 0.0 0.96 0.084 0.984 ;'"
               '^ABSTRACT FAIL: 1 differences besides the macro name \(ntt_engine, ntt_engine_1200\)$')
     ;;
+  release_pin_moved)
+    # Release 1.3's abstract with s_axis_tdata[0] a track higher
+    sed '/^  PIN s_axis_tdata\[0\]$/,/^  END s_axis_tdata\[0\]$/s/RECT  0 0.864 0.084 0.888 ;/RECT  0 0.96 0.084 0.984 ;/' \
+      signoff/reference/ntt_engine_release_1.3.lef > "$work/ntt_engine.lef"
+    command=(python3 signoff/scripts/compare_abstracts.py signoff/reference/ntt_engine_release_1.3.lef "$work/ntt_engine.lef")
+    expected=("difference: pin s_axis_tdata\[0\], line 1089: 'RECT 0.0 0.864 0.084 0.888 ;' against 'RECT 0.0 0.96 0.084 0.984 ;'"
+              '^ABSTRACT FAIL: 1 differences besides the macro name \(ntt_engine, ntt_engine\)$')
+    ;;
   missing_activity)
     command=(python3 signoff/scripts/power_ratios.py --activity "idle=$own/missing.saif"
              --out "$work/power" --scratch "$work/scratch")
     expected=('^POWER FAIL: .*missing\.saif is missing$')
     ;;
-  eco_flag_last_only)
-    # The eco1 bench and cases on the RTL with the unpatched egress, which puts
-    # a tile's flag on its last result beat alone; the bench fails when its last
-    # line is not BENCH PASS, as sign-off reads it
-    python3 eco/apply.py eco1 build/eco1 > "$work/apply.log" 2>&1 || { cat "$work/apply.log"; exit 1; }
-    eco=build/eco1/src
-    python3 -c 'import json; print("\n".join(json.load(open("build/eco1/design.json"))["files"]))' \
-      | sed "s#^$eco/rtl/ntt_egress.sv\$#rtl/ntt_egress.sv#" > "$work/rtl.f"
-    grep -qx rtl/ntt_egress.sv "$work/rtl.f" || { echo "no egress in build/eco1/design.json"; exit 1; }
+  flag_last_only | last_511_only | segment_early)
+    # The bench and cases on the RTL with another egress: one that puts a
+    # tile's flag on its last result beat alone, one that sets TLAST on a
+    # tile's result beat 511 alone, or one whose segments end a beat early
+    case $case_name in
+      flag_last_only)
+        patch -s --fuzz=0 -o - rtl/ntt_egress.sv $own/egress_flag_last_only.patch > "$work/ntt_egress.sv" || exit 1
+        expected=('^FLAG ERROR cycle [0-9]+: m_axis_tuser\[1\] 0 on result beat 0 of flagged tile [0-9]+, not 1 \(eco1 rule\)$'
+                  '^FLAG MONITOR FAIL: [0-9]+ egress beats against the eco1 flag rule$')
+        ;;
+      last_511_only)
+        patch -s --fuzz=0 -o - rtl/ntt_egress.sv $own/egress_last_511_only.patch > "$work/ntt_egress.sv" || exit 1
+        expected=('^TLAST ERROR cycle [0-9]+: m_axis_tlast 0 on result beat 127 of tile [0-9]+, not 1 \(eco2 rule\)$'
+                  '^TLAST MONITOR FAIL: [0-9]+ egress beats against the eco2 TLAST rule$')
+        ;;
+      segment_early)
+        patch -s --fuzz=0 -o - rtl/ntt_egress.sv $own/egress_segment_early.patch > "$work/ntt_egress.sv" || exit 1
+        expected=('^TLAST ERROR cycle [0-9]+: m_axis_tlast 1 on result beat 126 of tile [0-9]+, not 0 \(eco2 rule\)$'
+                  '^TLAST MONITOR FAIL: [0-9]+ egress beats against the eco2 TLAST rule$')
+        ;;
+    esac
+    expected+=('^BENCH FAIL$')
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+      | sed "s#^rtl/ntt_egress.sv\$#$work/ntt_egress.sv#" > "$work/rtl.f"
+    grep -qx "$work/ntt_egress.sv" "$work/rtl.f" || { echo "no egress in design.json"; exit 1; }
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -Wno-TIMESCALEMOD -j 8 --Mdir "$work/obj" -o bench --top-module ntt_engine_tb -I$eco/rtl \
-      tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v -f "$work/rtl.f" $eco/tb/ntt_engine_tb.sv \
+      -Wno-TIMESCALEMOD -j 4 --Mdir "$work/obj" -o bench --top-module ntt_engine_tb -Irtl \
+      tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v -f "$work/rtl.f" tb/ntt_engine_tb.sv \
       > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
     command=(bash -c '"$@" > "$0" 2>&1; status=$?; cat "$0"; [ $status -eq 0 ] && [ "$(grep -v "^- " "$0" | tail -1)" = "BENCH PASS" ]'
-             "$work/run.log" "$work/obj/bench" +test=eco1_flag +cases=$eco/tests/cases)
-    expected=('^FLAG ERROR cycle [0-9]+: m_axis_tuser\[1\] 0 on result beat 0 of flagged tile [0-9]+, not 1 \(eco1 rule\)$'
-              '^FLAG MONITOR FAIL: [0-9]+ egress beats against the eco1 flag rule$' '^BENCH FAIL$')
-    ;;
-  eco2_last_511_only | eco2_segment_early)
-    # The eco2 bench and cases on the eco2 RTL with another egress: eco1's,
-    # which sets TLAST on a tile's result beat 511 alone, or one whose segments
-    # end a beat early
-    python3 eco/apply.py eco2 build/eco2 > "$work/apply.log" 2>&1 || { cat "$work/apply.log"; exit 1; }
-    eco=build/eco2/src
-    if [ "$case_name" = eco2_last_511_only ]; then
-      patch -s --fuzz=0 -o - rtl/ntt_egress.sv eco/eco1/rtl.patch > "$work/ntt_egress.sv" || exit 1
-      expected=('^TLAST ERROR cycle [0-9]+: m_axis_tlast 0 on result beat 127 of tile [0-9]+, not 1 \(eco2 rule\)$')
-    else
-      patch -s --fuzz=0 -o - $eco/rtl/ntt_egress.sv $own/egress_segment_early.patch > "$work/ntt_egress.sv" || exit 1
-      expected=('^TLAST ERROR cycle [0-9]+: m_axis_tlast 1 on result beat 126 of tile [0-9]+, not 0 \(eco2 rule\)$')
-    fi
-    expected+=('^TLAST MONITOR FAIL: [0-9]+ egress beats against the eco2 TLAST rule$' '^BENCH FAIL$')
-    python3 -c 'import json; print("\n".join(json.load(open("build/eco2/design.json"))["files"]))' \
-      | sed "s#^$eco/rtl/ntt_egress.sv\$#$work/ntt_egress.sv#" > "$work/rtl.f"
-    grep -qx "$work/ntt_egress.sv" "$work/rtl.f" || { echo "no egress in build/eco2/design.json"; exit 1; }
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -Wno-TIMESCALEMOD -j 4 --Mdir "$work/obj" -o bench --top-module ntt_engine_tb -I$eco/rtl \
-      tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v -f "$work/rtl.f" $eco/tb/ntt_engine_tb.sv \
-      > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
-    command=(bash -c '"$@" > "$0" 2>&1; status=$?; cat "$0"; [ $status -eq 0 ] && [ "$(grep -v "^- " "$0" | tail -1)" = "BENCH PASS" ]'
-             "$work/run.log" "$work/obj/bench" +test=eco2_segments +cases=$eco/tests/cases)
+             "$work/run.log" "$work/obj/bench" +test=eco2_segments +cases=tests/cases)
     ;;
   *)
     echo "unknown case $case_name"

@@ -1,58 +1,0 @@
-# Sign-off of ntt_engine after the metal-only ECO eco1
-
-include = "signoff/ntt_engine_eco1.limits.toml"
-design = "build/eco1/design.json"
-patience = 3
-
-[files]
-synth = "build/eco1/flow/synth/ntt_engine.synth.v"
-def = "build/eco1/flow/final/ntt_engine.def"
-gds = "build/eco1/flow/final/ntt_engine.gds"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ntt_engine.sdc"]
-vars = { mode = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ntt_engine.sdc"]
-vars = { mode = "shift" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches eight chains after placement"
-
-# The routed base, changed in metal alone
-[frozen]
-start = "build/eco1/flow/start/ntt_engine.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9"]
-reason = "eco1 is a metal-only ECO on the routed base of release 1.2: every cell, fill included, keeps its master and place, the pins, outline and clock tree stay as they are, and M5 to M9 with the vias that land on them are unchanged, so that only the masks of M1 to M4 and V1 to V3 change"
-
-# The ECO's own goals: no cell added, removed, resized or moved, and only the
-# nets that the patch needs routed again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2
