@@ -239,6 +239,33 @@ def read_power(name, out):
     return cells, annotated_pct, pins, int(unannotated.group(1)), macros
 
 
+def check_instances(name, out, cells, macros):
+    """Hold the per-instance table to the group figures of the same analysis."""
+    table = pathlib.Path(f"{out}.instances.tsv")
+    sums = {"Sequential": 0.0, "Combinational": 0.0, "Clock": 0.0, "Pad": 0.0, "Macro": 0.0, "None": 0.0}
+    rows = 0
+    try:
+        with open(table) as stream:
+            header = stream.readline().split()
+            if header != ["instance", "cell", "group", "internal_w", "switching_w", "leakage_w", "total_w"]:
+                raise Failure(f"{name}: {table} has the header {header}")
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                sums[fields[2].capitalize()] += float(fields[6])
+                rows += 1
+    except OSError as error:
+        raise Failure(f"{name}: instance table not read ({error})")
+    except (IndexError, KeyError, ValueError):
+        raise Failure(f"{name}: {table} line {rows + 2} not understood")
+    # Allow 0.1 uW or 10 ppm, since the report adds the instances up in single precision
+    expected = {**cells, "Macro": macros, "None": 0.0}
+    for group, figure in expected.items():
+        if abs(1e3 * sums[group] - figure) > max(1e-4, 1e-5 * abs(figure)):
+            raise Failure(f"{name}: instance table gives {group.lower()} {1e3 * sums[group]:.6f} mW, "
+                          f"the report {figure:.6f} mW")
+    say(f"{name}: {rows} instances in {table}, matching the groups")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
@@ -251,6 +278,8 @@ def main():
     parser.add_argument("--scratch", help="default: build/own/work/power of the grade")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
                         help="take this window's activity (SAIF) for RUN instead of simulating it")
+    parser.add_argument("--instances", action="store_true",
+                        help="also write each run's power by instance (RUN.instances.tsv beside RUN.json)")
     parser.add_argument("--half-limit-pct", type=float, default=60.0)
     parser.add_argument("--idle-limit-pct", type=float, default=16.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
@@ -356,8 +385,9 @@ def main():
     for name in RUNS:
         environment = dict(os.environ, GRADE=args.grade, POWER_OUT=str(out / name), POWER_DEF=str(layout),
                            POWER_SDC=str(constraints),
-                           POWER_SPEF=str(spef), POWER_SCOPE=SCOPE, POWER_ACTIVITY=str(activity[name]))
-        for stale in (".json", ".annotation", ".parasitics"):
+                           POWER_SPEF=str(spef), POWER_SCOPE=SCOPE, POWER_ACTIVITY=str(activity[name]),
+                           POWER_INSTANCES="1" if args.instances else "")
+        for stale in (".json", ".annotation", ".parasitics", ".instances.tsv"):
             (out / f"{name}{stale}").unlink(missing_ok=True)
         say(f"{name}: power analysis")
         with open(out / f"{name}.power.log", "w") as log:
@@ -374,6 +404,8 @@ def main():
         say(f"{name}: sequential {cells['Sequential']:.3f} mW, combinational {cells['Combinational']:.3f} mW, "
             f"clock {cells['Clock']:.3f} mW, standard cells {figures[name]:.3f} mW (SRAM models {macros:.3f} mW, "
             f"not counted)")
+        if args.instances:
+            check_instances(name, out / name, cells, macros)
         if annotated_pct < args.min_annotated_pct:
             raise Failure(f"{name}: {annotated_pct:.1f}% of pins annotated, at least {args.min_annotated_pct}% needed")
 

@@ -43,3 +43,41 @@ close $stream
 # Report by group
 report_power -digits 6
 report_power -format json -digits 6 > $out.json
+
+# Write each instance's power, grouped as report_power groups it
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set registers {}
+  foreach inst [all_registers -cells] {
+    dict set registers [get_full_name $inst] 1
+  }
+  set stream [open $out.instances.tsv w]
+  puts $stream "instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach inst [sta::network_leaf_instances] {
+    set name [get_full_name $inst]
+    set cell [get_property $inst ref_name]
+    set libcell [$inst liberty_cell]
+
+    # Fill and decap cells have no liberty cell here and no power in the report
+    if {$libcell eq "NULL"} {
+      puts $stream [join [list [string map {\\ {}} $name] $cell none 0.0 0.0 0.0 0.0] \t]
+      continue
+    }
+    set group combinational
+    if {[get_property $libcell is_memory]} {
+      set group macro
+    } else {
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+        if {[sta::is_clock $pin]} {
+          set group clock
+          break
+        }
+      }
+      if {$group ne "clock" && [dict exists $registers $name]} {
+        set group sequential
+      }
+    }
+    puts $stream [join [list [string map {\\ {}} $name] $cell $group \
+      {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+  }
+  close $stream
+}
