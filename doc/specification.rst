@@ -84,16 +84,15 @@ Speed grades
    * - ``ntt_engine``
      - 937.5 ps (1.0667 GHz)
      - LPDDR5X-8533
-     - ``make signoff``, in ``build/flow``
+     - ``make signoff-1067``, in ``build/flow``
    * - ``ntt_engine_1200``
      - 833.3 ps (1.2 GHz)
      - LPDDR5X-9600
-     - ``make signoff-1200`` (or ``make signoff GRADE=1200``), in
-       ``build/flow_1200``
+     - ``make signoff-1200``, in ``build/flow_1200``
 
-The clock of each grade is the command clock of its memory, at which 128 bits
-a cycle is one x16 channel. ``ntt_engine_1200`` replaces ``ntt_engine``
-unchanged. It has the same outline (193.536 x 120.960 um), the same pins in
+``make signoff`` builds both grades and signs off each. The clock of each
+grade is the command clock of its memory, at which 128 bits a cycle is one x16
+channel. ``ntt_engine_1200`` replaces ``ntt_engine`` unchanged. It has the same outline (193.536 x 120.960 um), the same pins in
 the same order and the same behaviour at the ports. Its hand-off views carry
 the name ``ntt_engine_1200`` as LEF macro, GDS top cell, Liberty cell and
 netlist module, and its LEF differs from that of ``ntt_engine`` in the name
@@ -326,6 +325,63 @@ of a set makes its last access 2080 cycles after the ingress end of its tile,
 and the next tile into that set writes its first element no earlier than
 2562 cycles after it, which leaves 482 cycles of slack.
 
+Egress
+------
+
+The egress stage counter reads a tile's results from its bank set in the 512
+cycles after the last write access, two bank words a cycle. ``ntt_egress``
+follows each read request for two cycles, with the bank set, the bank and the
+segment end of the request, and then loads the output registers from the read
+data or from the echo of a configuration beat. Results and echoes never meet
+in one cycle, because configuration waits for an empty engine.
+
+The engine frames its egress beats by the rules below, which the interface
+specification (*Hutchinsonite-NTT interface*, section Tiles) gives at the
+ports.
+
+.. list-table:: TLAST and flags on egress
+   :header-rows: 1
+
+   * - Beat
+     - ``m_axis_tlast``
+     - ``m_axis_tuser[1]``
+     - ``m_axis_tuser[0]``
+   * - Result beat at position 127, 255, 383 or 511
+     - 1
+     - flag of the tile
+     - 0
+   * - Any other result beat
+     - 0
+     - flag of the tile
+     - 0
+   * - Echo of a packet's last beat
+     - 1
+     - flag of the packet
+     - 1
+   * - Echo of any other packet beat
+     - 0
+     - 0
+     - 1
+
+TLAST closes each 128-beat segment of a tile's results, because the hash
+engine absorbs results in 128-beat blocks and closes each block on TLAST, and
+then needs no beat counter of its own. The segment end is the compare of the
+low seven bits of the readout count with 127 (``last_d``). A flagged tile
+carries its flag on every result beat, so that the hash engine, which absorbs
+results as they arrive, learns of a framing error with the first beat of a
+bad tile. The flag of a result beat is the flag of the bank set being read
+(``tile_flag``), with no term from the segment end. An echo takes its TLAST
+from the beat's ``s_axis_tlast``, and its flag from ingress, which sets it
+only with the packet's last beat, since a packet's error is known only at its
+end.
+
+The flag of a bank set is decided during the tile's ingress, at the latest at
+its ingress end, 1571 cycles before the first result beat. It is written again
+only when the first beat of the next tile into the same set is accepted, at
+least 2560 cycles after that ingress end, while the tile's last result beat
+is valid 2082 cycles after it. The flag therefore holds through the whole
+readout with 478 cycles to spare, and a reset clears it with the outputs.
+
 Clocks and gating
 -----------------
 
@@ -456,6 +512,24 @@ coupling to neighbouring signals. Leaf nets keep the default rule, so that
 they do not crowd pin access in the rows. Near pins, where the cuts of the
 wide rule do not fit, the router keeps the default width.
 
+Hold repair
+~~~~~~~~~~~
+
+Before detailed routing the flow times the clock tree and the signal wires
+from global-route estimates, and on a long tree net these can read hold well
+below what sign-off extracts. The repairs after the clock tree and after
+global routing therefore fix only misses larger than the estimate's measured
+error, which the flow takes as 15 ps (``HOLD_SLACK_MARGIN`` = -15 in
+``flow/config.mk``). A shorter miss is left to the last repair.
+
+The last repair runs after detailed routing, in the ECO stage
+(``flow/eco.tcl``), on extracted parasitics at both corners and in both modes,
+and aims 4 ps past zero (``ECO_HOLD_MARGIN``). It runs in up to two rounds.
+Each round routes again only the nets of new, resized or moved cells, and the
+next round times the result on extracted wires again. The constraints are read
+again for every round, so that the port budgets count from the register
+nearest the mean clock arrival of the routed tree.
+
 Reset
 -----
 
@@ -536,9 +610,11 @@ The outline is a rectangle 1.6 times as wide as tall, sized at RTL freeze for
 53% starting utilization (cells, taps and macros over the core), and it is
 the same in both grades. Sign-off of ``ntt_engine_1200`` checks its die width
 and height, and compares its pins, pin order and outline with the final
-layout of ``ntt_engine``. Ingress is on
-the west edge and egress on the east edge, because the block sits in a chain
-from the memory controller to the hash engine.
+layout of ``ntt_engine``. The own step ``release_abstract`` compares the
+abstract of each grade with that of release 1.3, so that revision B keeps
+revision A's outline, pins and obstructions. Ingress is on the west edge and
+egress on the east edge, because the block sits in a chain from the memory
+controller to the hash engine.
 
 - The four banks of set A and the twiddle SRAM stand in a row along the north
   edge, set B and the coset SRAM along the south edge, bank An above bank Bn.
@@ -616,20 +692,21 @@ no scan flip-flop with an enable or a reset, so the spare flip-flop is the
 plain ``SDFHx1`` and its group has the AO22, AND2 and inverter that make an
 enable or a synchronous clear in front of it.
 
-Every input of a group is tied to the group's tie-low cell, which an ECO can
-also take a low from. The tie-high cell's output is left open for an ECO.
-Outputs of the other cells are open. The logic spares and the tie nets are
+Every input of a group, except the scan input and scan enable of the
+flip-flop, is tied to the group's tie-low cell, which an ECO can also take a
+low from. The tie-high cell's output is left open for an ECO. Outputs of the
+other logic cells are open. The logic spares and the tie nets are
 ``dont_touch``, so that repair neither sizes nor buffers them.
 
 The spare flip-flops are clocked by the free clock, so the tree builder
 balances them with the other sinks. A flip-flop taken into use by an ECO then
-needs only its D and QN wires, and the clock tree keeps its cells, wires and
-sinks. A flip-flop tied off instead would add a sink to the tree in the ECO,
-which would change the clock wires on the upper layers. The 41 spare
-flip-flops are ungated, which lowers the gated share by about half a point.
-They are not on the scan chains, because their state is constant in the base
-and an ECO that uses one would have to cut a chain. The chain table of the
-views lists them with chain ``none``.
+needs only a new D wire and new loads on QN, and the clock tree keeps its
+cells, wires and sinks. A flip-flop tied off instead would add a sink to the
+tree in the ECO, which would change the clock wires on the upper layers. The
+41 spare flip-flops are ungated, which lowers the gated share by about half a
+point. In revision B the spare flip-flops are on the scan chains from the
+start, with D tied low, and the chains are balanced so that their lengths
+differ by at most one flop.
 
 Groups stand on five horizontal stripes, 23.76 um apart, two across each SRAM
 row and one along the middle of the band. On each stripe they are spread
@@ -637,56 +714,40 @@ evenly over each free stretch between macros, one group for every 28 um or
 part of it, and each flank gets one group a stripe. This puts a group in
 every channel between an SRAM pair. Every row position is then at most
 20 um from a group in a straight line. At that distance the design review
-(item E1) puts the cost of an RVT spare on the port reset path at 35 to
-40 ps, which the flank groups' SLVT gates are there to cut. A finer grid soon costs too many cells
-(about twice the groups for a reach of 14 um), and a coarser one leaves the
-channels between SRAM pairs without a group. The script adds a group at
-any row position that the stripes leave farther away, and the floorplan
-check measures the reach on the placed and the routed layout.
+(*Design review*, item E1) puts the cost of an RVT spare on the port reset
+path at 35 to 40 ps, which the flank groups' SLVT gates are there to cut. A
+finer grid soon costs too many cells (about twice the groups for a reach of
+14 um), and a coarser one leaves the channels between SRAM pairs without a
+group. The script adds a group at any row position that the stripes leave
+farther away, and the floorplan check measures the reach on the placed and
+the routed layout.
 
 There are 41 groups (10 in the flanks) and 573 cells, about 1.5% of the
 placed cells. They are counted in the cell ceiling and in the SLVT share.
 
-Revision eco1
--------------
+Metal revisions of revision B
+-----------------------------
 
-In the base RTL a flagged tile has ``m_axis_tuser[1]`` = 1 on its last result
-beat only. The hash engine absorbs result beats as they arrive, so it learns of
-a framing error only after it has absorbed 511 beats of a bad tile. In eco1
-the flag is on every result beat of a flagged tile. An echoed packet keeps the
-flag on the echo of its last beat only, because a packet's error is known only
-at its end. Every other behaviour at the ports, latency included, stays the
-same cycle for cycle. The interface specification gives the rule of each
-revision.
-
-The change is one term of the egress output select (``eco/eco1/rtl.patch``):
-the flag of a result beat no longer waits for the last-beat marker. The flag
-of a bank set is decided during the tile's ingress, at the latest at its
-ingress end, 1571 cycles before the first result beat. It is written again
-only when the first beat of the next tile into the same set is accepted, at
-least 2560 cycles after that ingress end, while the tile's last result beat
-is valid 2082 cycles after it. The flag therefore holds through the whole
-readout, with 478 cycles to spare, and a reset clears it with the outputs.
-
-Metal-only ECO
---------------
-
-A change after tape-out is made on the routed base of a grade with its base
-layers unchanged. ``make views REVISION=eco1`` (with ``GRADE`` as for the
-base) builds the ECO ``eco1`` in ``build/eco1/flow`` or
-``build/eco1/flow_1200`` in these steps:
+A change after tape-out is made in metal on the routed base of a grade, with
+the base layers unchanged. A metal revision ``NAME`` is a folder ``eco/NAME``
+that holds its patches of the RTL, the model and the bench (``*.patch``), and
+where needed ``timing.tcl`` with timing edits and ``runs`` with the bench runs
+that it adds. ``make views REVISION=NAME`` (with ``GRADE`` as for the base)
+builds level ``ntt_engine_NAME`` or ``ntt_engine_1200_NAME`` in
+``build/NAME/flow`` or ``build/NAME/flow_1200``, and its views keep the
+macro's name. The steps are these:
 
 1. ``eco/apply.py`` copies the RTL, the model and the bench to
-   ``build/eco1/src`` and applies the patches of ``eco/eco1/``. The committed
-   ``rtl/`` is the base RTL and stays as it is.
+   ``build/NAME/src``, applies the patches and writes the cases of the patched
+   model. The committed ``rtl/`` stays as it is.
 2. The patched RTL is synthesized with the base's script and settings.
-3. The routed base is checked against the digest that its sign-off committed
-   (``eco/base/ntt_engine.digest``, ``eco/base/ntt_engine_1200.digest``).
-   The digest covers the master, origin and orientation of every instance,
-   fill included, and every shape on V4 to M9. A base that differs stops the
-   build, because the ECO's masks are drawn for the base layers that were
-   released. The base is rebuilt from the flow of the commit that signed it
-   off, in ``build/eco_start``, when the base's inputs have changed since.
+3. The grade's base is built, and its routed DEF is checked against the digest
+   of revision B's routed base (``eco/base/ntt_engine.digest``,
+   ``eco/base/ntt_engine_1200.digest``), which is committed at revision B's
+   sign-off. The digest covers the master, origin and orientation of every
+   instance, fill included, and every shape on V4 to M9. A base that differs
+   stops the build, because the revision's masks are drawn for the base layers
+   that were released.
 4. ``flow/eco_patch.py`` compares the synthesized netlists of the base and
    the patched RTL. Synthesis maps the whole block again, so thousands of
    registers differ in structure. Only those whose cone holds logic of the
@@ -698,199 +759,82 @@ base) builds the ECO ``eco1`` in ``build/eco1/flow`` or
    gives the patched function and leaves every other register input, scan
    input, clock gate enable, macro pin and port as it was.
 5. ``flow/eco_functional.tcl`` takes the kept edit whose new source is
-   nearest the pin. A tie comes from the nearest spare tie cell, and is taken
-   over a move to a live net within 100 um, because it adds no load to a net
-   that switches. A source whose wire reaches M5 or above is taken only when
-   no other serves. The old net is cut off the pin: the shapes that land on
-   the pin go, and so does every path on M1 to M4 that is then left hanging,
-   up to the net's other pins or an upper via, which keeps its landing. The
-   rest of the old wire stays. The new net is routed on M2 to M4 with every
-   other net held (``flow/eco_route.tcl``), and the whole block is checked for
-   routing faults.
+   nearest the pin, then applies the timing edits of ``eco/NAME/timing.tcl``,
+   and routes the changed nets on M2 to M4 with every other net held
+   (``flow/eco_route.tcl``). The whole block is then checked for routing
+   faults.
 6. The stock flow's final steps write the database, DEF and GDS, and the
    views are written as for the base.
 
-The ECO adds, removes, resizes and moves no cell, and it changes no wire on
-M5 and above, so only the masks of M1 to M4 and V1 to V3 change. Sign-off's
-frozen check holds the base layers, pins, pin order, outline, clock tree and
-M5 to M9 with the vias that land on them, and the ECO level's goals hold the
-cell figures at zero and the rerouted nets at two.
-
-The search changes one pin for each register, and may move it to any net
-whose function rests on the register's cone inputs alone, inside the cone or
-not (a counter's carry, for example). A change that no pin edit gives is
+A tie comes from the nearest spare tie cell, and is taken over a move to a
+live net within 100 um, because it adds no load to a net that switches. A
+source whose wire reaches M5 or above is taken only when no other serves. The
+old net is cut off the pin: the shapes that land on the pin go, and so does
+every path on M1 to M4 that is then left hanging, up to the net's other pins
+or an upper via, which keeps its landing. The rest of the old wire stays. Where
+the cut leaves an M4 landing under an upper via that would lose its minimum
+area with the V3 via below it, the cut keeps that via's M4 enclosure as a
+patch. The search changes one pin for each register, and may move it to any
+net whose function rests on the register's cone inputs alone, inside the cone
+or not (a counter's carry, for example). A change that no pin edit gives is
 mapped onto the spare cells (see Mapping onto spare cells).
 
-Revision eco2
--------------
-
-In eco1 ``m_axis_tlast`` = 1 on the last result beat of a tile only. In eco2
-it is 1 on the result beats at positions 127, 255, 383 and 511, so that each
-tile's results leave as four segments of 128 beats. The hash engine absorbs
-results in 128-beat blocks and closes each block on TLAST, and with a TLAST
-at every block end it needs no beat counter of its own. The flag rule of eco1
-stays, echoes keep their TLAST and flag, and every other behaviour at the
-ports, latency included, is the same cycle for cycle. The interface
-specification gives the rules of every revision.
-
-The change is the compare of the readout position that feeds ``last_d`` in
-the egress (``eco/eco2/rtl.patch``), which now looks at the low seven bits.
-The readout counter sits in the sequencer in the west flank and ``last_d`` in
-the east flank, some 175 um away, and the path between them needed buffering
-at 833.3 ps. The change is therefore made where that buffered route begins.
-The sequencer's incrementer already computes the NAND of count bits 0 to 6
-(its carry into bit 7, net ``u_sequencer.u_egress_stage._021_``), and in both
-grades one input pin at the head of the route moves onto that net. The node
-that the old compare drives also ends the sequencer's own readout, so it
-keeps its function and its other loads.
-
-.. list-table:: eco2's functional edit
-   :header-rows: 1
-
-   * - Grade
-     - Pin moved
-     - From
-     - Distance
-   * - ``ntt_engine``
-     - ``u_sequencer.u_egress_stage._035_/A``
-     - ``net2110``, ``count`` = 511 inverted
-     - 0.3 um
-   * - ``ntt_engine_1200``
-     - ``rebuffer3234/A``, the route's first inverter
-     - ``u_sequencer.u_egress_stage._004_``, ``count`` = 511 inverted
-     - 49.6 um
-
-The carry net has no wire above M4 in either grade, so its new route keeps
-the upper masks. In both grades the cut of the old net off the moved pin
-leaves an M4 landing under an upper via, which would lose its minimum area
-with the V3 via below it, so the cut keeps that via's M4 enclosure as a patch
-and the M4 shape stays as it was.
-
-Ingress timing
---------------
-
-Release 1.2 lost setup on the ingress inputs in both grades, from +63.3 ps to
-+3.5 ps on ``s_axis_tuser`` in ``ntt_engine`` and from +24.8 ps to +11.2 ps
-into ``u_ingress.mode[1]`` in ``ntt_engine_1200``, to hold buffers that the
-flow's hold repair put in after global routing (record ``ingress-1``). That
-repair times the clock tree from global-route estimates. In ``ntt_engine`` the
-tree reaches the ingress registers through one 78 um net between two tree
-buffers, which the estimate prices at 36.9 ps at the fast corner against
-13.1 ps once routed and extracted. The flow therefore saw the ingress
-registers clocked 35 to 45 ps after the port reference register, where
-sign-off sees 8 to 16 ps, and repaired hold misses that did not exist, among
-them ``hold5191`` (91 ps of setup at the slow corner). In ``ntt_engine_1200``
-the estimate was close to sign-off, but the repair put two hold buffers where
-one would have served, on the path that ``s_axis_tlast`` and
-``s_axis_tuser`` share into ``u_ingress.mode[1]``.
-
-eco2 bypasses one hold buffer in each grade in metal: its loads move to its
-driver's net, its input is tied from the nearest spare tie cell, and the cell
-stays in place (``flow/eco_timing.tcl``, with the choice of each grade in
-``eco/eco2/ingress.tcl``). A bypass is taken where hold without the buffer
-stays at or above the level's worst hold slack elsewhere, judged by
-sign-off at both corners; otherwise the nearest spare ``BUFx4f`` of the flank
-groups would replace it, judged with that buffer in place. A buffer whose
-driver net has wire above M4 is refused, because the route step would lay it
+A timing edit bypasses a hold buffer in metal (``flow/eco_timing.tcl``). Its
+loads move to its driver's net, its input is tied from the nearest spare tie
+cell, and the cell stays in place. A bypass is taken where hold without the
+buffer stays at or above the level's worst hold slack elsewhere, judged by
+sign-off at both corners. Otherwise the nearest spare ``BUFx4f`` of the flank
+groups replaces it, judged with that buffer in place. A buffer whose driver
+net has wire above M4 is refused, because the route step would lay that net
 on M2 to M4 alone.
 
-.. list-table:: Ingress edits of eco2 (sign-off, record ingress-1)
-   :header-rows: 1
-
-   * - Grade
-     - Buffer bypassed
-     - Ingress setup (SS)
-     - Hold without it (FF)
-     - Floor
-   * - ``ntt_engine``
-     - ``hold5191`` (HB3xp67)
-     - +3.5 to +41.1 ps into ``u_ingress.mode``
-     - +38.7 ps on the ``s_axis_tuser`` paths
-     - +11.4 ps
-   * - ``ntt_engine_1200``
-     - ``hold6082`` (HB1xp67)
-     - +11.2 to +33.3 ps into ``u_ingress.mode[1]``
-     - +27.1 ps from ``s_axis_tlast``
-     - +7.2 ps
-
-In ``ntt_engine`` the level's worst setup moves only from +3.5 ps to +5.7 ps,
-because eleven ``s_axis_tvalid`` paths into ``u_ingress.beat_data`` pass
-``hold5268``, whose driver net runs on M1 to M7 and so cannot be bypassed in
-a metal revision.
-
-The flow that builds the released bases is left as it is in this release.
-The next all-layer revision should repair hold of the port inputs, or of
-every endpoint, in the routed-block ECO stage, which times extracted
-parasitics at both corners, and keep the repair after global routing to
-setup and to hold misses larger than the estimate's measured error
-(``flow/hold_compare.tcl``). The constraints should also be read again
-before each repair, so that the port reference register is the one nearest
-the mean clock arrival at that stage; after the clock tree it had drifted
-5.7 ps early.
-
-Second metal revision
----------------------
-
-Metal revisions stack: eco2 starts from each grade's eco1 routed database as
-released in 1.2, so its masks are eco1's with eco2's changes, and the base
-layers stay those of release 1.2. ``make views REVISION=eco2`` builds it in
-``build/eco2/flow`` or ``build/eco2/flow_1200``:
-
-1. ``eco/apply.py`` applies the patches of eco1 and then those of eco2 to a
-   copy under ``build/eco2/src``.
-2. eco1 is built as released. Its routed database must equal the digest
-   committed from the release 1.2 build (``eco/eco1/ntt_engine_eco1.digest``,
-   ``eco/eco1/ntt_engine_1200_eco1.digest``), which covers every instance,
-   fill included, and every shape of every net on M1 to M9. eco2 changes the
-   ECO stage's scripts, so when eco1's inputs differ from those of its
-   release commit (dc5e7fd), that commit is unpacked under
-   ``build/eco_start`` and builds ``build/eco1`` with its own scripts, on this
-   checkout's base. The eco1 levels check their own database against the
-   digest too.
-3. The functional patch is found between the synthesized netlists of eco1
-   and of the eco2 sources, and applied to eco1's routed database as for
-   eco1. The ingress edits of the grade follow, and the changed nets are
-   routed on M2 to M4 with every other net held.
-
-Each grade changes five nets and no cell: the carry net and the two bypass
-nets are routed again, and the two old nets are cut back. Sign-off's frozen
-check holds the base layers, pins, pin order, outline, clock tree and M5 to
-M9 against eco1's database, and the level's goals hold the cell figures at
-zero and the rerouted nets at five.
+A metal revision adds, removes, resizes and moves no cell, and it changes no
+wire on M5 and above, so only the masks of M1 to M4 and V1 to V3 change. It
+is made on the routed base alone. Revisions do not stack as they did in
+revision A, where eco2 was made on eco1. Sign-off of the level checks its
+start against the base's digest and its abstract against the base's (own
+steps ``start_digest`` and ``abstract_of_base``). Each level also needs a
+sign-off configuration of its own, with its limits, whose frozen check holds
+the base layers, pins, pin order, outline, clock tree and M5 to M9 against
+the base, and whose goals hold the cell figures at zero and the rerouted nets
+at the count that the edits need.
 
 Mapping onto spare cells
 ------------------------
 
-A change that no single pin edit gives is built from the spare groups
-(``flow/eco_map.py``, applied in the router session by ``flow/eco_map.tcl``).
-For each changed register the stage finds the pins of the routed cone where
-the new function can enter, forces each to 0 and 1 to learn the function that
-it must carry, and builds that function from existing nets with the groups'
-kinds alone (NAND2, NOR2, AND2, OR2, INV, AOI21, OAI21, AO22, XOR2 and BUF).
-Synthesis maps logic onto AND3, AND4, NAND3, OA33, AO332 and a full adder,
-which no group holds, so the stage searches networks of up to four spare gates
-over the nets of the cone, of ``u_egress`` and of the gates near the leaves,
-fewest gates first, and takes a net with wire above M4 only when no network
-serves without it. The mapped cone is evaluated over every combination of its
-leaves against the patched function.
+A change that no single pin edit gives is built from the spare groups of
+revision B's routed base (``flow/eco_map.py``, applied in the router session
+by ``flow/eco_map.tcl``). For each changed register the stage finds the pins
+of the routed cone where the new function can enter, forces each to 0 and 1 to
+learn the function that it must carry, and builds that function from existing
+nets with the groups' kinds alone (NAND2, NOR2, AND2, OR2, INV, AOI21, OAI21,
+AO22, XOR2 and BUF). Synthesis maps logic onto AND3, AND4, NAND3, OA33, AO332
+and a full adder, which no group holds, so the stage searches networks of up
+to four spare gates over the nets of the cone, of ``u_egress`` and of the
+gates near the leaves, fewest gates first, and takes a net with wire above M4
+only when no network serves without it. The mapped cone is evaluated over
+every combination of its leaves against the patched function.
 
 Each gate goes to the free spare of its kind with the least distance to its
 load and its inputs, every spare taken once, and the flank groups' SLVT spares
 are taken where the endpoint's setup slack at the start, less 30 ps for each
 new gate, falls below 30 ps. An added register goes on a spare ``SDFHx1``.
 Its QN is absorbed by taking the inverse of the next state as D where a net
-carries it, or else a spare inverter. The flop stays on the free clock with
-its scan enable and scan input tied, and off the chains, so the chain table
-lists it under its spare name with chain ``none``, and the scan shift check
-does not count it. A used spare leaves its tie only on the inputs that it
-takes, keeps its ``dont_touch``, and a net that loses a pin is routed again
-when it has no wire above M4.
+carries it, or else a spare inverter. In revision B the spare flop is already
+on a scan chain, and it keeps its place there: only its D moves, and its QN
+net, which drives the next flop's scan input, takes the cone's loads as well.
+A spare flop whose QN net has wire above M4 is passed over, because the new
+loads would take that net off the upper layers. A used spare leaves its tie
+only on the inputs that it takes, keeps its ``dont_touch``, and a net that
+loses a pin is routed again when it has no wire above M4.
 
-eco2 itself needs no spare gate. Two scratch edits on ``ntt_engine_1200``'s
-eco1 database, which do not ship, exercised the mapping at 833.3 ps (record
-``eco-map-1``, ``make eco-map-trial TRIAL=map_cone`` or ``TRIAL=map_flop``):
+``make eco-map-trial TRIAL=map_cone`` or ``TRIAL=map_flop`` runs one of two
+scratch edits, which do not ship, on ``ntt_engine_1200``'s routed base. Both
+were last run on revision A, on ``ntt_engine_1200``'s eco1 database, where
+the spare flop was off the chains with its scan inputs tied (record
+``eco-map-1``):
 
-.. list-table:: Spare mapping trials
+.. list-table:: Spare mapping trials on revision A (record eco-map-1)
    :header-rows: 1
 
    * - Trial
@@ -906,7 +850,73 @@ eco1 database, which do not ship, exercised the mapping at 833.3 ps (record
      - 7
      - +72.7 to +93.9 ps
 
-Both trials pass sign-off's slack, electrical and frozen checks at 833.3 ps,
-and the block's worst slack stays at +11.2 ps setup and +7.2 ps hold. The
+Both trials passed sign-off's slack, electrical and frozen checks at 833.3 ps,
+and the block's worst slack stayed at +11.2 ps setup and +7.2 ps hold. The
 search stops at four gates and 20 cone inputs, so a wider change may fail to
-map even where a mapping exists; the stage then stops and names the register.
+map even where a mapping exists. The stage then stops and names the register.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``m_axis_tlast`` on result beats
+     - Flag of a flagged tile
+     - Masks
+   * - A, base
+     - 1.0 and 1.1 (RTL), 1.2 (base layers with spares)
+     - Position 511
+     - Last result beat
+     - Full set
+   * - A, eco1
+     - 1.2
+     - Position 511
+     - Every result beat
+     - M1 to M4, V1 to V3
+   * - A, eco2
+     - 1.3
+     - Positions 127, 255, 383 and 511
+     - Every result beat
+     - M1 to M4, V1 to V3
+   * - B
+     - 2.0
+     - Positions 127, 255, 383 and 511
+     - Every result beat
+     - Full set
+
+Revision A is the first mask set. Its RTL is that of release 1.0 for
+``ntt_engine`` and of release 1.1, which added ``ntt_engine_1200`` and
+deepened the multipliers of both grades. Release 1.2 built both bases again
+with the spare cells in their base layers, and its layers are the base of both
+metal revisions.
+
+eco1 (release 1.2) puts the flag on every result beat of a flagged tile. With
+the flag on the last beat alone, the hash engine learned of a framing error
+only after it had absorbed 511 beats of a bad tile. In each grade one input
+pin of the gate ahead of the ``m_axis_tuser[1]`` flop moved, and two nets
+changed (record ``eco1-1``).
+
+eco2 (release 1.3) was made on eco1 and ends each 128-beat segment of a tile's
+results with TLAST, for the hash engine's 128-beat blocks. In each grade one
+input pin at the head of the buffered route from the readout counter to the
+TLAST flop moved onto the counter's carry net (the NAND of count bits 0 to 6).
+eco2 also bypassed one hold buffer on an ingress input in each grade
+(``hold5191`` in ``ntt_engine``, ``hold6082`` in ``ntt_engine_1200``), to
+give back the setup that release 1.2 had lost there. Both came from the hold
+repair before detailed routing. In ``ntt_engine`` that repair worked from a
+global-route estimate that priced one clock tree net at 36.9 ps against
+13.1 ps extracted, and in ``ntt_engine_1200`` it put two buffers in series
+where one would have served (record ``ingress-1``). Five nets changed in each
+grade (record ``eco2-1``).
+
+Revision B (release 2.0) is a full mask set of both grades. It folds eco1 and
+eco2 into the RTL, the model and the cases, which equal release 1.3's eco2
+sources byte for byte (record ``fold-1``), so its ports behave as eco2's. It
+keeps the macro names, the outline, every pin's shape, layer and place, the
+modes and the limits, so that a revision B macro takes a revision A macro's
+place. Its flow repairs hold as Hold repair describes. Revision A's six levels
+are built and signed off from release 1.3's commit f14c341 with
+``make signoff``.
