@@ -27,7 +27,8 @@ and differ in their functional clock period alone.
      - 2083
 
 Release 1.0 of ``ntt_engine`` had a latency of 2081 cycles. Every other
-figure on this page holds for both grades.
+figure on this page holds for both grades. This page describes revision B
+(release 2.0). Macros of revision A differ from it as Revision A gives.
 
 Every port is synchronous to the rising edge of ``clk``. In the text below a
 beat is *accepted* in a cycle in which ``s_axis_tvalid`` and
@@ -87,12 +88,12 @@ Ports
      - out
      - 2
      - Bit 0 is 1 on an echoed configuration beat. Bit 1 is the framing error
-       flag, on the beats that the revision's rule gives (see Tiles).
+       flag (see TLAST and flags).
    * - ``m_axis_tlast``
      - out
      - 1
-     - Last beat of an echoed packet, and of a result tile or of each
-       128-beat segment of it, as the revision's rule gives (see Tiles).
+     - Last beat of each 128-beat segment of a tile's results, and of an
+       echoed packet (see TLAST and flags).
    * - ``scan_en``
      - in
      - 1
@@ -216,10 +217,9 @@ written. When the packet ends short, the entries of the beats received stay
 written. A packet beat with ``s_axis_tuser`` = 0 is taken as a payload beat
 and flags the packet.
 
-Every beat of a packet is echoed on egress with ``m_axis_tuser[0]`` = 1,
-``m_axis_tdata`` equal to the beat's data and ``m_axis_tlast`` equal to the
-beat's ``s_axis_tlast``. A flagged packet has ``m_axis_tuser[1]`` = 1 on the
-echo of its last beat, and 0 on every other echo beat. A beat is echoed 3
+Every beat of a packet is echoed on egress, with ``m_axis_tdata`` equal to
+the beat's data and with TLAST and flags as TLAST and flags gives. A beat is
+echoed 3
 cycles after the cycle in which it is accepted, except a header that waits
 for the engine to empty (see below), which is echoed exactly 2 cycles after
 the last result beat of the tiles before it.
@@ -261,42 +261,50 @@ four columns.
        packet, which waits for the engine to empty.
 
 The results of a tile are 512 beats on 512 consecutive cycles, in order of
-position 0 to 511. Tiles leave in the order in which they arrived. The base is
-the RTL of release 1.1; eco1, the metal-only ECO of release 1.2, changes the
-tile flag, and eco2, the second metal revision of release 1.3, changes
-``m_axis_tlast`` on result beats as well. Every other behaviour at the ports,
-latency included, is the same cycle for cycle in all three.
+position 0 to 511. Tiles leave in the order in which they arrived.
 
-.. list-table:: TLAST and the tile flag on result beats
+TLAST and flags
+---------------
+
+``m_axis_tlast`` and ``m_axis_tuser`` mark the egress beats as below. A
+flagged tile or packet is one that the sections above flag.
+
+.. list-table::
    :header-rows: 1
 
-   * - Revision
-     - Result beats with ``m_axis_tlast`` = 1
-     - Result beats of a flagged tile with ``m_axis_tuser[1]`` = 1
-   * - Base (release 1.1 RTL)
-     - Position 511
-     - Position 511
-   * - eco1 (release 1.2)
-     - Position 511
-     - Every one of the 512
-   * - eco2 (release 1.3)
-     - Positions 127, 255, 383 and 511
-     - Every one of the 512
+   * - Egress beat
+     - ``m_axis_tlast``
+     - ``m_axis_tuser[1]``
+     - ``m_axis_tuser[0]``
+   * - Result beat at position 127, 255, 383 or 511
+     - 1
+     - 1 if the tile is flagged
+     - 0
+   * - Any other result beat
+     - 0
+     - 1 if the tile is flagged
+     - 0
+   * - Echo of a packet's last beat
+     - 1
+     - 1 if the packet is flagged
+     - 1
+   * - Echo of any other packet beat
+     - 0
+     - 0
+     - 1
 
-An unflagged tile has ``m_axis_tuser[1]`` = 0 on every result beat, and
-``m_axis_tuser[0]`` is 0 on every result beat. In eco2 a receiver takes a
-tile's results as four segments of 128 beats and closes each on TLAST, with
-no beat count of its own. Note that TLAST does not tell the four segments of a
-tile apart, so a receiver that must find the tile's end counts segments. A
-reset during readout ends the results where they stand (see Reset), so a
-segment that was open then never sees its TLAST, and the receiver must drop
-it on reset.
+A receiver takes a tile's results as four segments of 128 beats and closes
+each on TLAST, with no beat count of its own. Note that TLAST does not tell
+the four segments of a tile apart, so a receiver that must find the tile's
+end counts segments. A reset during readout ends the results where they stand
+(see Reset), so a segment that was open then never sees its TLAST, and the
+receiver must drop it on reset.
 
-In every revision an echoed packet keeps its TLAST on the echo of its last
-beat, and the flag on the echo of its last beat only (see Configuration
-packets). The flag of a tile is decided at its ingress end, 1571 cycles or
-more before its first result beat, and does not change until its last result
-beat has left.
+A flagged tile carries its flag from its first result beat. A packet's flag
+is known only at its end, so it stands on the echo of the packet's last beat
+alone. The flag of a tile is decided at its ingress end, 1571 cycles or more
+before its first result beat, and does not change until its last result beat
+has left.
 
 Tile schedule and throughput
 ----------------------------
@@ -353,3 +361,29 @@ With ``scan_en`` = 1, the engine's flip-flops form eight scan chains from
 chains are inserted by the layout flow, and their lengths and order are given
 in the hand-off files. With ``scan_en`` = 0, ``scan_in`` is ignored and the
 RTL drives ``scan_out`` to 0.
+
+Revision A
+----------
+
+Revision A macros (releases 1.0 to 1.3) have the ports and the behaviour
+that this page gives, except for TLAST and the tile flag on result beats, and
+the latency of release 1.0 given above. In every revision an echoed packet has
+its TLAST on the echo of its last beat and its flag on that echo alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision A level
+     - Result beats with ``m_axis_tlast`` = 1
+     - Result beats of a flagged tile with ``m_axis_tuser[1]`` = 1
+   * - Base (``ntt_engine``, ``ntt_engine_1200``)
+     - Position 511
+     - Position 511
+   * - eco1 (release 1.2)
+     - Position 511
+     - Every one of the 512
+   * - eco2 (release 1.3)
+     - Positions 127, 255, 383 and 511
+     - Every one of the 512
+
+eco2 behaves at the ports exactly as revision B.
