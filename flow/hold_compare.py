@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {message}")
 
 
-def read_signoff(path):
+def read_signoff(path, starts=None):
     slacks = {}
     ended = False
     try:
@@ -35,6 +35,8 @@ def read_signoff(path):
             except ValueError:
                 fail(f"{path}:{number}: slack is not a number: {fields[4]}")
             slacks[(fields[5], fields[2])] = slack
+            if starts is not None:
+                starts[(fields[5], fields[2])] = fields[6]
     if not ended:
         fail(f"{path} has no end record, so sign-off's timing did not finish")
     if not slacks:
@@ -42,7 +44,7 @@ def read_signoff(path):
     return slacks
 
 
-def read_estimate(path):
+def read_estimate(path, clock_paths=None):
     slacks = {}
     try:
         stream = open(path)
@@ -53,6 +55,12 @@ def read_estimate(path):
             if line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
+            if fields[0] == "@clock":
+                if len(fields) != 3:
+                    fail(f"{path}:{number}: expected sink and clock path, found {line.strip()!r}")
+                if clock_paths is not None:
+                    clock_paths[fields[1].replace("\\", "")] = fields[2].replace("\\", "").split()
+                continue
             if len(fields) != 3:
                 fail(f"{path}:{number}: expected pin, role and slack, found {line.strip()!r}")
             try:
@@ -83,6 +91,60 @@ def endpoint_class(pin):
     return "other"
 
 
+def port_stem(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+# Groups of an endpoint: its unit, the input port that starts its worst hold
+# path at sign-off, and the clock branch of its register.
+def endpoint_groups(pin, start, branches):
+    groups = []
+    if "/" in pin:
+        instance = pin.rsplit("/", 1)[0]
+        unit = instance.split(".", 1)[0] if "." in instance else "top"
+        groups.append(("unit", unit))
+        if instance in branches:
+            groups.append(("branch", branches[instance]))
+    else:
+        groups.append(("output", "output ports"))
+    if "/" not in start:
+        groups.append(("port", port_stem(start)))
+    return groups
+
+
+def group_definition(kind, name, trunk):
+    if kind == "unit":
+        if name == "top":
+            return "endpoints on instances without hierarchy"
+        return f"endpoints on instances {name}.*"
+    if kind == "output":
+        return "endpoints on output ports"
+    if kind == "port":
+        return f"endpoints whose worst hold path at sign-off starts at {name} or {name}[*]"
+    below = "first" if kind == "branch" else "second"
+    return f"endpoints whose register clock passes {name}, the {below} clock cell below the trunk ({' '.join(trunk)})"
+
+
+# The trunk is the clock path that every register shares. A branch is a clock
+# cell just below it, a sub-branch one level further down.
+def clock_trunk(clock_paths):
+    paths = [path for path in clock_paths.values() if path]
+    trunk = []
+    for cells in zip(*paths):
+        if len(set(cells)) > 1:
+            break
+        trunk.append(cells[0])
+    return trunk
+
+
+def clock_branches(clock_paths, depth):
+    branches = {}
+    for sink, path in clock_paths.items():
+        if path:
+            branches[sink.rsplit("/", 1)[0]] = path[min(depth, len(path)) - 1]
+    return branches
+
+
 def percentile(ordered, share):
     position = share * (len(ordered) - 1)
     lower = math.floor(position)
@@ -101,10 +163,14 @@ def main():
     parser.add_argument("--near", type=float, default=2.0,
                         help="also compare the endpoints that an estimate puts within this of the margin (ps)")
     parser.add_argument("--worst", type=int, default=5, help="endpoints to list where the estimate is most optimistic")
+    parser.add_argument("--groups", help="write each group's estimate error to this TSV")
+    parser.add_argument("--rule", type=float, default=10.0,
+                        help="median by which a group's estimate may read hold low (ps)")
     parser.add_argument("estimates", nargs="+", metavar="NAME=TSV", help="an estimate written by hold_compare.tcl")
     arguments = parser.parse_args()
 
-    signoff = read_signoff(arguments.signoff)
+    starts = {}
+    signoff = read_signoff(arguments.signoff, starts)
     chosen = {key: slack for key, slack in signoff.items() if slack < arguments.below}
     if not chosen:
         fail(f"no endpoint has sign-off hold slack under {arguments.below} ps")
@@ -112,11 +178,13 @@ def main():
           f"worst {min(signoff.values()):.1f} ps")
 
     rows = []
+    group_rows = []
     for item in arguments.estimates:
         name, _, path = item.partition("=")
         if not path:
             fail(f"estimate {item!r} must be NAME=TSV")
-        estimate = read_estimate(path)
+        clock_paths = {}
+        estimate = read_estimate(path, clock_paths)
         missing = [key for key in chosen if key not in estimate]
         if missing and not arguments.partial:
             fail(f"{name}: {len(missing)} endpoints missing, first {missing[0][0]}")
@@ -140,6 +208,29 @@ def main():
             optimism = max(estimate[key] - signoff[key] for key in padded)
             rows.append((name, "near margin", len(padded), optimism, min(signoff[key] for key in padded)))
         rows.append((name, "missing", len(missing)))
+
+        # Group every endpoint in common
+        if arguments.groups:
+            if not clock_paths:
+                fail(f"{name}: {path} holds no clock paths, so its clock branches are unknown")
+            trunk = clock_trunk(clock_paths)
+            print(f"hold_compare: {name}: clock trunk {' '.join(trunk)}")
+            members = {}
+            for kind, depth in (("branch", len(trunk) + 1), ("subbranch", len(trunk) + 2)):
+                branches = clock_branches(clock_paths, depth)
+                for key, slack in signoff.items():
+                    if key not in estimate:
+                        continue
+                    for group in endpoint_groups(key[0], starts[key], branches):
+                        if group[0] == "branch":
+                            members.setdefault((kind, group[1]), []).append(estimate[key] - slack)
+                        elif kind == "branch":
+                            members.setdefault(group, []).append(estimate[key] - slack)
+            for (kind, group), values in sorted(members.items()):
+                values.sort()
+                median = percentile(values, 0.5)
+                group_rows.append((name, kind, group, group_definition(kind, group, trunk), len(values),
+                                   median, values[0], values[-1], median < -arguments.rule))
         rows.append((name, "estimate WNS", min(estimate.values())))
         print(f"hold_compare: {name}: {len(differences)} endpoints compared, most optimistic:")
         for difference, (pin, role) in reversed(differences[-arguments.worst:]):
@@ -160,6 +251,30 @@ def main():
             print(f"{row[0]:<16}{'missing':<20}{row[2]:>7}")
         else:
             print(f"{row[0]:<16}{'estimate WNS (ps)':<20}{row[2]:>7.1f}")
+
+    # Write the groups, and name those that read hold low
+    if arguments.groups:
+        print()
+        print(f"estimate minus sign-off hold slack (ps) by group, every endpoint in common; "
+              f"low: median under -{arguments.rule:g} ps")
+        print(f"{'estimate':<16}{'kind':<10}{'group':<40}{'count':>7}{'median':>9}{'lowest':>9}{'highest':>9}  low")
+        for name, kind, group, _, count, median, lowest, highest, low in group_rows:
+            print(f"{name:<16}{kind:<10}{group:<40}{count:>7}{median:>+9.1f}{lowest:>+9.1f}{highest:>+9.1f}"
+                  f"  {'yes' if low else 'no'}")
+        with open(arguments.groups, "w") as stream:
+            stream.write(f"# estimate minus sign-off hold slack (ps); low: median under -{arguments.rule:g} ps, "
+                         f"so the group takes no hold buffers before detailed routing\n")
+            stream.write("estimate\tkind\tgroup\tdefinition\tendpoints\tmedian_ps\tlowest_ps\thighest_ps\tlow\n")
+            for row in group_rows:
+                name, kind, group, definition, count, median, lowest, highest, low = row
+                stream.write(f"{name}\t{kind}\t{group}\t{definition}\t{count}\t{median:.1f}\t{lowest:.1f}\t"
+                             f"{highest:.1f}\t{'yes' if low else 'no'}\n")
+        over = [row for row in group_rows if row[8]]
+        print()
+        print(f"groups whose estimate reads hold low by more than {arguments.rule:g} ps at the median: {len(over)}")
+        for name, kind, group, definition, count, median, *_ in over:
+            print(f"  {name} {kind} {group}: median {median:+.1f} ps over {count} endpoints ({definition})")
+        print(f"hold_compare: groups written to {arguments.groups}")
 
 
 if __name__ == "__main__":

@@ -59,6 +59,33 @@ foreach end $ends {
   puts $stream [join [list [get_full_name [$end pin]] [$end check_role] \
     [format %.3f [expr {[$end slack] * 1e12}]]] \t]
 }
+
+# Write the clock path of every register, cells from the root down
+# Clock buffers, inverters and clock gates pass the clock on; every other cell
+# that the clock reaches is a sink.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set waiting [list [list $clock_net {}]]
+set sinks 0
+while {[llength $waiting]} {
+  lassign [lindex $waiting 0] net path
+  set waiting [lrange $waiting 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend waiting [list [$pin getNet] [concat $path [list [$inst getName]]]]
+        }
+      }
+    } else {
+      puts $stream [join [list @clock "[$inst getName]/[[$iterm getMTerm] getName]" [join $path " "]] \t]
+      incr sinks
+    }
+  }
+}
 close $stream
+puts "hold_compare: clock paths of $sinks sinks written"
 puts [format "hold_compare: %d endpoints, worst %.1f ps, written to %s" \
   [llength $ends] [expr {[[lindex $ends 0] slack] * 1e12}] $out]
