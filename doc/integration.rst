@@ -18,105 +18,61 @@ command clock of your memory.
    * - Macro
      - Memory
      - Clock period
-     - Latency (cycles)
      - Build
    * - ``ntt_engine``
      - LPDDR5X-8533
      - 937.5 ps (1.0667 GHz)
-     - 2083
      - ``make signoff-1067``
    * - ``ntt_engine_1200``
      - LPDDR5X-9600
      - 833.3 ps (1.2 GHz)
-     - 2083
      - ``make signoff-1200``
 
 The two grades are exchangeable in the floorplan. They have the same outline
 (193.536 x 120.960 um), the same pins in the same order and the same
 behaviour at the ports, and their LEF views differ in the macro name alone.
-What differs is the timing: each grade has its own Liberty views and
+What differs is the timing. Each grade has its own Liberty views and
 constraints, written for its own period, and the SRAMs of the faster grade
-draw more power. The latency is now the same in both grades (release 1.0 of
-``ntt_engine`` had 2081 cycles). At full load the standard cells of
-``ntt_engine_1200`` take 35.69 mW against 29.83 mW in ``ntt_engine`` (run
-``signoff-7``), and the block as a whole 100.2 mW against 87.5 mW by
-sign-off's count. The eco1 revision of each grade draws the same power as
-its base.
+draw more power.
 
-Revisions
----------
+Revision B
+----------
 
-Each grade comes in three revisions with the same macro name, outline, pins
-and LEF view. Keep track of which revision a set of views is, because the
-file names do not tell.
+These notes describe revision B (release 2.0), a full mask set of both
+grades. Revision B folds the two metal revisions of revision A into the
+design, so a revision B macro behaves at its ports as a revision A eco2
+macro. ``m_axis_tlast`` closes each 128-beat segment of a tile's results, and
+a flagged tile carries its flag on every result beat. The interface
+specification (*Hutchinsonite-NTT interface*, section TLAST and flags) gives
+the full rules. Write your monitors and your receiver to them. A receiver
+closes a segment on each TLAST and must drop an open segment on reset.
 
-.. list-table::
-   :header-rows: 1
+Revision B keeps the macro names, the outline, every pin's name, shape, layer
+and place, the modes and the limits of revision A, so that a revision B macro
+drops into the place of a revision A macro. Its abstract must equal release
+1.3's in the outline, every pin's name, direction, layer and shape, and the
+obstructions. The own sign-off step ``release_abstract`` compares each
+grade's abstract with release 1.3's and fails on any difference besides the
+macro's name. It was seen to fail on release 1.3's abstract with one pin
+moved a track (the bad-input case ``release_pin_moved``). Every mask of
+revision B is drawn anew, so the GDS, the Liberty views, the netlist and the
+parasitics of revision A do not serve for it.
 
-   * - Revision
-     - Levels
-     - ``m_axis_tlast`` on result beats
-     - Flag ``m_axis_tuser[1]`` of a flagged tile
-     - Built by
-   * - base (release 1.2 base layers)
-     - ``ntt_engine``, ``ntt_engine_1200``
-     - Position 511
-     - On its last result beat only
-     - ``make views``, ``make views GRADE=1200``, into ``build/flow*/views``
-   * - eco1 (release 1.2)
-     - ``ntt_engine_eco1``, ``ntt_engine_1200_eco1``
-     - Position 511
-     - On every one of its 512 result beats
-     - ``make views REVISION=eco1`` (with ``GRADE``), into
-       ``build/eco1/flow*/views``
-   * - eco2 (release 1.3)
-     - ``ntt_engine_eco2``, ``ntt_engine_1200_eco2``
-     - Positions 127, 255, 383 and 511
-     - On every one of its 512 result beats
-     - ``make views REVISION=eco2`` (with ``GRADE``), into
-       ``build/eco2/flow*/views``
+Both grades carry groups of spare cells in their base layers for later
+changes in metal, and the spare flip-flops are on the scan chains (see the
+specification, *Hutchinsonite-NTT specification*, sections Spare cells and
+Metal revisions of revision B).
 
-An echoed packet has its TLAST on the echo of its last beat and the flag on
-the echo of its last beat only in every revision, and every other behaviour
-at the ports, latency included, is the same. The interface specification
-gives the full rules of each revision, so write your monitors and your
-receiver for the revision that you place. An eco2 receiver closes a segment
-on each TLAST and must drop an open segment on reset.
+Revision A
+~~~~~~~~~~
 
-The revisions are metal-only changes on the base layers of release 1.2.
-Every cell, filler and decap keeps its master and place in all three, and M5
-to M9 with the vias that land on them are the base's in all three, so the
-revisions differ in these masks alone:
-
-.. list-table:: Masks changed
-   :header-rows: 1
-
-   * - Revision
-     - Against the base
-     - Against eco1
-   * - eco1
-     - M1 to M4, V1 to V3
-     - none
-   * - eco2
-     - M1 to M4, V1 to V3
-     - M1 to M4, V1 to V3
-
-In eco1 one input pin of the gate ahead of the ``m_axis_tuser[1]`` flop
-moves, to an existing net 1.3 um away in ``ntt_engine`` and to a spare tie
-cell 15.2 um away in ``ntt_engine_1200``; two nets change in each grade. eco2
-starts from eco1. It moves one input pin at the head of the route to the
-TLAST flop onto the readout counter's carry net, and bypasses one hold buffer
-on an ingress input, whose input is tied from a spare tie cell; five nets
-change in each grade. The Liberty views and the netlist of each revision are
-written from its own layout, and its LEF equals the base's. eco2 recovers
-ingress setup (``ntt_engine`` +3.5 to +5.7 ps at the level, ``ntt_engine_1200``
-+11.2 to +14.4 ps), so its Liberty views give the ingress pins more room than
-eco1's: the slow view of ``ntt_engine_eco2`` asks 76.9 ps of setup of
-``s_axis_tuser`` at the smallest input slew, against 155.4 ps in eco1 (run
-``signoff-9``).
-
-Both grades carry 41 groups of spare cells (573 cells) for later changes of
-the same kind, and 41 spare flip-flops that are clocked but on no scan chain.
+Revision A macros as release 1.3 shipped them (the base, eco1 and eco2 of
+each grade) are built and signed off from commit f14c341 with
+``make signoff``. Their views, figures and changed masks are in the
+integration notes of that commit. Each of their levels keeps the macro's
+name, so keep track of which revision a set of views is, because the file
+names do not tell. Their behaviour at the ports is in the interface
+specification, section Revision A.
 
 Views
 -----
@@ -185,12 +141,7 @@ must differ in the macro name alone.
 
 It exits 1 on any difference beyond its tolerances (1 nm on shapes, 10 ps on
 setup, 3 ps on hold) and names each one. At the ports a Liberty view may be
-optimistic by at most 3 ps and pessimistic by at most 10 ps. The slow view of
-``ntt_engine_1200`` asks 5.2 ps more setup of ``s_axis_tuser`` and
-``s_axis_tlast`` than the flat block (3.5 ps at the typical corner), so a top
-timed with it sees that much less slack on those two inputs than the block has
-(run ``views-2``). Every other port figure of both grades agrees within
-0.5 ps.
+optimistic by at most 3 ps and pessimistic by at most 10 ps.
 
 The shift constraints hold ``scan_en`` at 1 on the scan flops' ``SE`` pins
 instead of on the port, and time no path from ``scan_en`` itself, which does
@@ -213,81 +164,23 @@ Power
 
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
 accelerator's grid lands on them. The block's own static drop at its
-full-load power, fed over its own M9 straps, is 1.40% of the supply in
-``ntt_engine`` and 1.46% in ``ntt_engine_1200`` (run ``signoff-7``), against
-1.16% and 1.58% in release 1.1. It must be added to the drop of the
-accelerator's grid, because the 2% budget is shared between the levels. With
-``ntt_engine_1200`` that leaves 0.54% for the accelerator's grid.
+full-load power, fed over its own M9 straps, must be added to the drop of the
+accelerator's grid, because the 2% budget is shared between the levels.
 
-The power runs below come from the testbench's full-load (``test=workload``,
-a tile every 1536 cycles), half-load (``test=half``, a tile every 3072
-cycles) and idle (``test=idle``) runs on the scan-inserted netlist, in a
-zero-delay simulation, read over a window of each run, and each grade is
-clocked at its own period. Power is computed at the typical corner with the
-extracted parasitics. Every figure is an estimate: zero-delay activity leaves
-glitch power out, and the SRAMs have a single typical view.
+Power runs
+~~~~~~~~~~
 
-.. list-table:: ``ntt_engine`` at 937.5 ps, run ``signoff-7``
-   :header-rows: 1
+The power runs come from the testbench's full-load (``test=workload``, a
+tile every 1536 cycles), half-load (``test=half``, a tile every 3072 cycles)
+and idle (``test=idle``) runs on the scan-inserted netlist, in a zero-delay
+simulation, read over a window of each run, and each grade is clocked at its
+own period. Power is computed at the typical corner with the extracted
+parasitics. Every figure is an estimate, because zero-delay activity leaves
+glitch power out and the SRAMs have a single typical view.
 
-   * - Run
-     - Standard cells (mW)
-     - SRAM models (mW)
-     - Total (mW)
-     - Standard cells, share of full load
-   * - Full load
-     - 29.83
-     - 30.09
-     - 59.92
-     - 100%
-   * - Half load
-     - 16.23
-     - 30.04
-     - 46.27
-     - 54.4% (limit 60%)
-   * - Idle
-     - 2.20
-     - 29.98
-     - 32.18
-     - 7.4% (limit 16%)
-
-.. list-table:: ``ntt_engine_1200`` at 833.3 ps, run ``signoff-7``
-   :header-rows: 1
-
-   * - Run
-     - Standard cells (mW)
-     - SRAM models (mW)
-     - Total (mW)
-     - Standard cells, share of full load
-   * - Full load
-     - 35.69
-     - 33.69
-     - 69.38
-     - 100%
-   * - Half load
-     - 19.32
-     - 33.63
-     - 52.95
-     - 54.1% (limit 60%)
-   * - Idle
-     - 2.46
-     - 33.57
-     - 36.03
-     - 6.9% (limit 16%)
-
-Release 1.1 took 29.96, 16.30 and 2.21 mW in the standard cells of
-``ntt_engine`` and 35.37, 19.02 and 2.19 mW in those of ``ntt_engine_1200``
-(runs ``signoff-5`` and ``signoff-1200-1``). With the spare cells, the three
-runs of ``ntt_engine`` moved by less than 0.5%, and the idle power of
-``ntt_engine_1200`` rose by 0.27 mW, with 814 more SLVT cells. The faster
-grade's standard cells take 20% more at full load than ``ntt_engine``'s, for
-the 12.5% higher clock and the cells that repair sized up for it.
-
-Sign-off's own power check of the full-load run, over the whole run and with
-3 mW a macro added to the SRAMs' Liberty power as the specification assumes,
-reads 87.5 mW for ``ntt_engine``, of which 60.9 mW is in the SRAMs. For
-``ntt_engine_1200`` it counts 3.375 mW a macro, 3 mW scaled by the clock, and
-reads 100.2 mW, of which 68.4 mW is in the SRAMs.
+Sign-off's own power check of the full-load run counts the whole run, with
+3 mW a macro added to the SRAMs' Liberty power in ``ntt_engine`` and
+3.375 mW, 3 mW scaled by the clock, in ``ntt_engine_1200``.
 
 Clocks and resets
 -----------------
@@ -324,11 +217,10 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and every flop is a
-scan flop. Every flop of the design is on a chain, and the 41 spare
-flip-flops are on none: their scan inputs and data inputs are tied low. Release 1.0 had 835 or 836 flops in each chain. The stages added
-for the faster grade lengthen the chains of both grades, to 957 or 958
-flops. Each chain shifts on the rising edge of
-``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
+scan flop. Every flop of the design is on a chain, and so are the spare
+flip-flops, with their data inputs tied low. The chains are balanced, so
+that their lengths differ by at most one flop. Each chain shifts on the
+rising edge of ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
 Each chain runs through the flops of one clock gate at a time, ordered by
 place. ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges at
 the heights that release 1.0 gave them, so that every build of either grade
@@ -358,8 +250,6 @@ is on no chain. The file has one row for each flop, from ``scan_in`` to
        ``scan_in[i]``
 
 The last row of each chain names the port ``scan_out[i]`` in place of a flop.
-The spare flip-flops follow the chains, one row each with chain ``none`` and
-the other columns empty.
 Its ``inverted`` column is 1 where the chain returns its data inverted. Which
 chains invert depends on how the build stitched them, so read it from the
 file. ``make scan-check`` shifts a pattern through every chain of the
