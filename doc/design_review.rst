@@ -10,10 +10,13 @@ slack at the faster clock. A fourth set, E1 to E4, was worked through the plan
 of release 1.2 (spare cells and the metal-only ECO eco1) against the
 interface specification and the release 1.1 RTL and scripts, and a fifth, F1
 to F5, through the plan of release 1.3 (the second metal revision eco2)
-against eco1's routed databases and ECO stage. Each fault that
-held for the plan is listed here
-with its fix and the test or run that covers it. Bench runs are named by their
-plusargs (``test=NAME``).
+against eco1's routed databases and ECO stage. A sixth set, G1 to G5, was
+worked through the plan of revision B (release 2.0, the full mask set that
+folds eco1 and eco2 in) against release 1.3's reports and records. Each fault
+that held for the plan is listed here with its fix and the test or run that
+covers it. Where the covering run is not yet done, the last column says
+open. Bench runs are named by their plusargs (``test=NAME``), and bad-input
+cases of the own checks by their case names.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +238,13 @@ plusargs (``test=NAME``).
        it fires on beat 0 of every flagged tile of the ECO macro.
      - moderate
      - The interface specification and the integration notes state the flag
-       rule of each revision, base and eco1.
-     - The eco1 bench's flag monitor, written from that rule, on every bench
-       run of the eco1 levels, and ``eco_flag_last_only`` (the eco1 bench on
-       the base egress fails) (record ``eco1-function``)
+       rule of each revision, base and eco1. Since revision B the interface
+       specification states the rule as the design's own, with revision A's
+       rules in a section of its own.
+     - The bench's flag monitor, written from that rule, on every bench run
+       (record ``eco1-function`` for eco1); the bad-input case
+       ``flag_last_only`` (the bench on an egress that flags a tile's last
+       result beat alone) in CI
    * - E4
      - ASAP7 has plain scan flip-flops only, with no enable or reset flavour.
      - minor
@@ -290,8 +296,9 @@ plusargs (``test=NAME``).
        1.2's build is committed, the eco1 levels check their database
        against it, and the eco2 stage stops when its start differs.
      - The own steps ``release_digest`` (eco1 levels) and ``start_digest``
-       (eco2 levels); the bad-input case ``eco1_wire_changed`` (one wire
-       moved a track) in CI, and by hand on eco1's routed DEF
+       (eco2 levels) in release 1.3, and ``start_digest`` of every metal
+       revision level of revision B; the bad-input case ``wire_changed``
+       (one wire moved a track) in CI, and by hand on eco1's routed DEF
    * - F5
      - Synthesis uses AND3, AND4, NAND3, OA33 and AO332, which no spare group
        holds, and the spare ``SDFHx1`` has output QN only.
@@ -300,3 +307,75 @@ plusargs (``test=NAME``).
        before assigning spares, and a spare flip-flop's inversion is
        absorbed in the cone or taken by a spare inverter.
      - The scratch mapping edits of record ``eco-map-1``
+   * - G1
+     - A block-wide guard on the hold estimate misses a local error. In
+       ``ntt_engine`` of release 1.2 one clock net was estimated at 36.9 ps
+       against 13.1 ps extracted, and 128 ingress endpoints read hold 4.3 to
+       32.9 ps low. Of about 14,000 endpoints that is under the plan's 1%,
+       so the stage would insert ``hold5191`` and ``hold5268`` again, and
+       ingress setup would fall back to about +3.5 ps.
+     - serious
+     - The estimate is compared with sign-off's per endpoint group (unit,
+       port inputs, clock branch). A repair before detailed routing fixes
+       only misses larger than the measured error, and a group whose median
+       reads over 10 ps low gets no buffers before the repair after detailed
+       routing.
+     - Open. The per-group comparison of estimate and sign-off in run record
+       ``hold-1``, and sign-off's ingress setup in both grades
+   * - G2
+     - The excess hold buffer rested on a flow setting and counted buffers
+       in series twice. With the threshold at the flow's margin plus 10 ps,
+       raising the margin makes fewer buffers excess while more go in.
+       ``hold6606`` and ``hold6082`` in series on a +38.4 ps path each look
+       excess alone, and bypassing both leaves about 15 ps.
+     - serious
+     - Excess is judged in sign-off's timing alone. A run of buffers in
+       series is one unit, bypassed as a whole, and it is excess when every
+       endpoint that it feeds keeps +10 ps without it, at both corners and in
+       both modes.
+     - Open. The own sign-off script ``signoff/scripts/hold_excess.py``, with
+       its bad-input case ``hold_excess``, gives the excess count of each
+       grade; its run on release 1.3's layouts, where it must fail, and the
+       counts of both grades are not yet recorded
+   * - G3
+     - The first recovery change undid the power and area targets. A
+       partial-product pipeline stage in four lanes is about 1,000
+       flip-flops, about 1.9 mW at full load (1.9 uW a flop in ``route-5``)
+       and 365 um2, against cuts of 1.49 mW and about 125 um2 in
+       ``ntt_engine``, which takes the stage too since the grades share one
+       RTL.
+     - serious
+     - The baseline prices every candidate change before it is chosen, and a
+       faster structure without flip-flops comes first. Where targets
+       conflict, timing ranks first, then power, leakage, SLVT share and
+       area, and the record names what gave way.
+     - Open. The baseline record ``baseline-1.3`` with the priced
+       candidates, and the before-and-after table of release 2.0. Record
+       ``lanes-2`` tried the multiplier structures without flip-flops first
+       and did not take them
+   * - G4
+     - One added stage breaks the bank schedule. The read-to-write distance
+       is 26 cycles and must be even, because the reads and writes of one set
+       alternate between bank pairs by phase. At 27 a write lands on the pair
+       being read, and two requests reach a single-port SRAM in one cycle on
+       the first transform.
+     - serious
+     - Stages are added in pairs or with one cycle of padding in output
+       staging, and the latency, flip-flop, power and area figures count
+       both.
+     - No stage was added, since the faster multiplier structures of record
+       ``lanes-2`` were not taken. The locked testbench with its SRAM model,
+       the bank conflict assertion in ``ntt_address_gen`` and the distance
+       assertion in ``ntt_sequencer``, on every bench run
+   * - G5
+     - The overflow target could be met by a setting. Run ``route-6`` showed
+       that lower M6 and M7 global-route adjustments, or another placer seed,
+       cut the count while the densest window rose to 106 to 108% of what
+       detailed routing fills.
+     - moderate
+     - Overflow is taken at release 1.3's layer adjustments or tighter, with
+       the detailed router's first-iteration violations in the central band
+       recorded beside it.
+     - Open. The route record of both grades, with the overflow at release
+       1.3's layer adjustments and the first-iteration violations in the
+       central band
