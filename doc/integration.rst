@@ -220,9 +220,9 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and every flop is a
 scan flop. Every flop of the design is on a chain, and so are the spare
 flip-flops, with their data inputs tied low. The chains are balanced, so
 that their lengths differ by at most one flop. Each chain shifts on the
-rising edge of ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while ``scan_en`` is 0.
-Each chain runs through the flops of one clock gate at a time, ordered by
-place. ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges at
+rising edge of ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while
+``scan_en`` is 0. Each chain runs through the flops of one clock gate at a
+time, ordered by place. ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges at
 the heights that release 1.0 gave them, so that every build of either grade
 has the same pins. The chains' first and last flops lie near those heights but
 not at them.
