@@ -320,8 +320,9 @@ cases of the own checks by their case names.
        only misses larger than the measured error, and a group whose median
        reads over 10 ps low gets no buffers before the repair after detailed
        routing.
-     - Open. The per-group comparison of estimate and sign-off in run record
-       ``hold-1``, and sign-off's ingress setup in both grades
+     - Open. ``flow/hold_compare.py --groups`` writes the comparison of
+       estimate and sign-off for each group; its run record ``hold-1`` and
+       sign-off's ingress setup in both grades are not yet recorded
    * - G2
      - The excess hold buffer rested on a flow setting and counted buffers
        in series twice. With the threshold at the flow's margin plus 10 ps,
