@@ -1,6 +1,6 @@
 --- a/rtl/ntt_egress.sv
 +++ b/rtl/ntt_egress.sv
-@@ -67,7 +67,9 @@
+@@ -69,7 +69,9 @@
      if (result_d[2]) begin
        out_data = {read_data[set_d[2]][bank_d[2] + 2'd2], read_data[set_d[2]][bank_d[2]]};
        out_user = {tile_flag[set_d[2]], 1'b0};

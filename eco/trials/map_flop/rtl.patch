@@ -8,8 +8,8 @@
    logic            out_valid;
    logic            out_kept;
    logic [127:0]    data_kept;
-@@ -55,6 +56,11 @@
-     last_d <= {last_d[1], egress_count == 9'd511};
+@@ -57,6 +58,11 @@
+     last_d <= {last_d[1], egress_count[6:0] == 7'd127};
    end
  
 +  // Scratch trial for the spare flop: the result beat before this one
@@ -20,7 +20,7 @@
    assign draining = result_d[1] | result_d[2];
  
    // results and echoes never meet, since configuration waits for an empty engine
-@@ -66,7 +72,7 @@
+@@ -68,7 +74,7 @@
      out_last = 1'b0;
      if (result_d[2]) begin
        out_data = {read_data[set_d[2]][bank_d[2] + 2'd2], read_data[set_d[2]][bank_d[2]]};
