@@ -649,15 +649,26 @@ def main():
         if not names:
             raise Failure("no spare flop left")
 
+        # Pass over a flop on a scan chain whose QN net has wiring above M4,
+        # because the cone's new loads on that net would take it off the
+        # upper layers.
         def flop_cost(name):
             here = places.places[name]
-            return (sum(distance(here, point) for point in loads) + sum(reach(net, here) for net in fixed), name)
+            upper = layout.cells[name][1].get("QN") in places.upper
+            return (upper, sum(distance(here, point) for point in loads) + sum(reach(net, here) for net in fixed), name)
         chosen = min(names, key=flop_cost)
         taken.add(chosen)
         here = places.places[chosen]
         d_source = tree[1] if tree[0] == "net" else place_tree(tree, here, False)
-        output = new_net()
+
+        # Keep the scan chain of a stitched spare flop: its QN net stays and
+        # takes the cone's loads beside the next SI
+        chain_net = layout.cells[chosen][1].get("QN")
+        if chain_net in places.upper:
+            raise Failure(f"{chosen}: every free spare flop drives a scan net with wiring above M4")
+        output = chain_net or new_net()
         flop_spares[register] = {"spare": chosen, "master": layout.cells[chosen][0], "D": d_source, "QN": output,
+                                 "scan_chain": bool(chain_net),
                                  "polarity": "same" if polarity else "inverted", "place_um": here,
                                  "d_um": round(reach(d_source, here), 2) if not d_source.startswith(f"{arguments.prefix}_") else None,
                                  "load_um": [round(distance(here, point), 2) for point in loads]}
@@ -716,7 +727,8 @@ def main():
     for register, flop in sorted(flop_spares.items()):
         say(f"  {flop['spare']} ({flop['master']}) at {flop['place_um'][0]:.1f} {flop['place_um'][1]:.1f} for {register}: "
             f"D {flop['D']}" + (f" ({flop['d_um']:.1f} um)" if flop["d_um"] is not None else "")
-            + f", QN {flop['QN']} ({flop['polarity']} polarity), " + ", ".join(f"{value:.1f} um" for value in flop["load_um"])
+            + f", QN {flop['QN']} ({flop['polarity']} polarity{', on its scan chain' if flop['scan_chain'] else ''}), "
+            + ", ".join(f"{value:.1f} um" for value in flop["load_um"])
             + " to its loads")
     for edit in edits:
         say(f"  {edit['instance']}/{edit['pin']} from {edit['old_net']} to {edit['net']}")
@@ -732,7 +744,8 @@ def main():
         moves.append((gate["spare"], output_pin, "", gate["output"]))
     for register, flop in sorted(flop_spares.items()):
         moves.append((flop["spare"], "D", layout.cells[flop["spare"]][1]["D"], flop["D"]))
-        moves.append((flop["spare"], "QN", "", flop["QN"]))
+        if not flop["scan_chain"]:
+            moves.append((flop["spare"], "QN", "", flop["QN"]))
     for edit in edits:
         moves.append((edit["instance"], edit["pin"], edit["old_net"], edit["net"]))
     created = sorted({net for move in moves for net in move[3:] if net.startswith(f"{arguments.prefix}_")},
