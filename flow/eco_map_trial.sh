@@ -1,15 +1,23 @@
 #!/usr/bin/env bash
-# Spare mapping trial on the faster grade's eco1 routed database
+# Spare mapping trial on the faster grade's routed base
 set -euo pipefail
 
 trial=${1:?usage: flow/eco_map_trial.sh TRIAL [synth|map|route|signoff|paths|all]}
 step=${2:-all}
 cd "$(dirname "$0")/.."
 patch_file=eco/trials/$trial/rtl.patch
-out=build/eco_map/$trial
-start=build/eco1/flow_1200/results/asap7/ntt_engine/base
-threads=4
+threads=3
 : "${PYTHON:=python3}"
+
+# Pick the start and the trial's folder
+# START_BUILD and START_SIGNOFF take a development run and its sign-off in
+# place of the grade's own; give such a run its own TRIAL_OUT.
+start_build=${START_BUILD:-build/flow_1200}
+start_signoff=${START_SIGNOFF:-build/signoff/ntt_engine_1200}
+start=$start_build/results/asap7/ntt_engine/base
+base_netlist=$start_build/synth/ntt_engine.synth.v
+start_slack=$start_signoff/timing/func/SS/sta.tsv
+out=${TRIAL_OUT:-build/eco_map/ntt_engine_1200/$trial}
 
 # Take the router from the make include
 OPENROAD_EXE=${OPENROAD_EXE:-$(make --no-print-directory -s -f tools/tools.mk -f - print-openroad <<<'print-openroad: ; @echo $(OPENROAD_EXE)')}
@@ -18,19 +26,19 @@ say() { echo "== eco map trial $trial: $*"; }
 
 # Check the inputs
 [ -f "$patch_file" ] || { echo "eco map trial: FAIL: no $patch_file"; exit 1; }
-for file in $start/6_final.odb $start/6_final.v $start/6_final.def build/eco1/flow_1200/synth/ntt_engine.synth.v \
-    build/signoff/ntt_engine_1200_eco1/timing/func/SS/sta.tsv; do
+for file in $start/6_final.odb $start/6_final.v $start/6_final.def $base_netlist $start_slack; do
   [ -f "$file" ] || { echo "eco map trial: FAIL: missing input $file"; exit 1; }
 done
 mkdir -p $out
+say "start $start, slack from $start_slack, out $out"
 
-# Patch the eco1 sources and synthesize them
+# Patch the sources and synthesize them
+# eco/apply.py takes the trial as a revision of its own and refuses a patch
+# that applies only with an offset or fuzz.
 if [ "$step" = synth ] || [ "$step" = all ]; then
-  say "sources: eco1 with $patch_file"
-  $PYTHON eco/apply.py eco1 $out > $out/apply.log
-  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $out/src -i "$PWD/$patch_file" \
-    > $out/patch.log || { cat $out/patch.log; exit 1; }
-  cat $out/patch.log
+  say "sources: rtl/ with $patch_file"
+  $PYTHON eco/apply.py trials/$trial $out > $out/apply.log 2>&1 || { cat $out/apply.log; exit 1; }
+  grep "^apply: eco/" $out/apply.log
   say "synthesis"
   make --no-print-directory synth GRADE=1200 DESIGN_FILE=$out/design_1200.json BUILD=$out/flow THREADS=$threads
 fi
@@ -40,11 +48,10 @@ if [ "$step" = map ] || [ "$step" = all ]; then
   say "mapping"
   mkdir -p $out/map
   $PYTHON flow/eco_map.py --scope u_egress \
-    --base build/eco1/flow_1200/synth/ntt_engine.synth.v --patched $out/flow/synth/ntt_engine.synth.v \
+    --base $base_netlist --patched $out/flow/synth/ntt_engine.synth.v \
     --layout $start/6_final.v --def $start/6_final.def \
-    --slack build/signoff/ntt_engine_1200_eco1/timing/func/SS/sta.tsv \
+    --slack $start_slack \
     --out $out/map/mapping.json | tee $out/map/map.log
-  [ "${PIPESTATUS[0]}" = 0 ] || exit 1
 fi
 
 # Apply the mapping and route the changed nets
@@ -83,14 +90,23 @@ EOF
 fi
 
 # Time the result with sign-off
+# The modes, macro and inserted ports come from the level's own configuration,
+# up to its frozen section, which compares with the other grade and is
+# replaced here by the trial's start.
 if [ "$step" = signoff ] || [ "$step" = all ]; then
   say "sign-off of slack, electrical rules and the frozen layers"
+  command -v signoff > /dev/null || { echo "eco map trial: FAIL: no signoff command"; exit 1; }
   config=$out/signoff.toml
+  level_part=$(awk '/^\[\[macro\]\]/ { keep = 1 } /^\[frozen\]/ || /^\[\[goal\]\]/ { exit } keep' signoff/ntt_engine_1200.toml \
+    | awk '{ line[NR] = $0 } END { last = NR; while (last > 0 && (line[last] == "" || line[last] ~ /^#/)) last--;
+      for (i = 1; i <= last; i++) print line[i] }')
+  grep -q '^name = "func"' <<<"$level_part" \
+    || { echo "eco map trial: FAIL: no func mode taken from signoff/ntt_engine_1200.toml"; exit 1; }
   {
-    echo "# Sign-off of the spare mapping trial $trial on ntt_engine_1200_eco1"
+    echo "# Sign-off of the spare mapping trial $trial on ntt_engine_1200"
     echo
-    echo 'include = "signoff/ntt_engine_1200_eco1.limits.toml"'
-    echo "name = \"ntt_engine_1200_eco1_$trial\""
+    echo 'include = "signoff/ntt_engine_1200.limits.toml"'
+    echo "name = \"ntt_engine_1200_$trial\""
     echo "design = \"$out/design_1200.json\""
     echo "patience = 3"
     echo
@@ -98,16 +114,22 @@ if [ "$step" = signoff ] || [ "$step" = all ]; then
     echo "synth = \"$out/flow/synth/ntt_engine.synth.v\""
     echo "def = \"$out/final/ntt_engine.def\""
     echo
-    sed -n '/^\[\[macro\]\]/,/^# The routed base/p' signoff/ntt_engine_1200_eco1.toml | sed '$d'
+    echo "$level_part"
+    echo
     echo "[frozen]"
-    echo "start = \"build/eco1/flow_1200/final/ntt_engine.def\""
+    echo "start = \"$start/6_final.def\""
     echo 'keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]'
     echo 'layers = ["M5", "M6", "M7", "M8", "M9"]'
-    echo "reason = \"the trial is a metal-only edit of eco1's routed database\""
+    echo "reason = \"the trial is a metal-only edit of the routed base\""
   } > $config
+
+  # Sign-off ends PARTIAL, not PASS, with checks left out, so its exit code is
+  # not used. The three checks are read from its report instead.
+  rm -rf $out/signoff
   flock /var/cache/ntt-signoff-helpers.lock signoff run $config --only slack,electrical,frozen --out $out/signoff \
     > $out/signoff.log 2>&1 || true
   tail -5 $out/signoff.log
+  [ -f $out/signoff/report.json ] || { echo "eco map trial: FAIL: sign-off wrote no report"; exit 1; }
   $PYTHON - "$out" <<'EOF'
 import json, sys
 out = sys.argv[1]
@@ -132,10 +154,12 @@ for corner, kinds in (("SS", ("setup", "hold")), ("FF", ("setup", "hold"))):
             else:
                 print(f"eco map trial: FAIL: no {kind} slack at {endpoint} in the {corner} facts")
                 missing += 1
-for name, check in report["checks"].items():
-    if check.get("status") not in (None, "not run"):
-        print(f"eco map trial: sign-off {name}: {check['status']}")
-sys.exit(1 if missing else 0)
+failed = 0
+for name in ("slack", "electrical", "frozen"):
+    status = report["checks"].get(name, {}).get("status", "missing")
+    print(f"eco map trial: sign-off {name}: {status}")
+    failed += status != "pass"
+sys.exit(1 if missing or failed else 0)
 EOF
 fi
 # Time each new path on sign-off's parasitics
