@@ -500,10 +500,12 @@ def main():
 
     result, kinds, vts = census(args)
     if args.json:
+        pathlib.Path(args.json).parent.mkdir(parents=True, exist_ok=True)
         pathlib.Path(args.json).write_text(json.dumps(result, indent=1) + "\n")
         say(f"figures in {args.json}")
     report = text(result)
     if args.report:
+        pathlib.Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         pathlib.Path(args.report).write_text(report)
     sys.stdout.write(report)
     return 0
