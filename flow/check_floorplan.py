@@ -160,7 +160,23 @@ def clock_branch(inst, known):
     return branch
 
 
-def check_spares(check, block, used):
+def carries_scan_enable(net):
+    """True where net is scan_en or comes from it through buffers and pairs of inverters."""
+    inversions = 0
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+            return inversions % 2 == 0
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not re.match(r"(BUF|HB|INV)", drivers[0].getInst().getMaster().getName()):
+            return False
+        inversions += drivers[0].getInst().getMaster().getName().startswith("INV")
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
+def check_spares(check, block, used, off_chain):
     """Spare groups: kinds, tied inputs, open outputs and their reach over the rows."""
     dbu = block.getDbUnitsPerMicron()
     groups = {}
@@ -215,6 +231,12 @@ def check_spares(check, block, used):
                 pin = iterm.getMTerm().getName()
                 if iterm.isInputSignal() and pin == "CLK":
                     ok = net is not None
+                elif kind == "flop" and pin == "SI" and not off_chain:
+                    ok = net is not None
+                elif kind == "flop" and pin == "SE" and not off_chain:
+                    ok = carries_scan_enable(net)
+                elif kind == "flop" and pin == "QN" and not off_chain:
+                    ok = net is not None
                 elif iterm.isInputSignal():
                     ok = net is not None and tie_net is not None and net.getName() == tie_net.getName()
                 elif kind == "tie_low":
@@ -253,6 +275,8 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067", choices=("1067", "1200"))
     parser.add_argument("--used-spares", default="", help="spare cells that an ECO has connected, comma separated")
+    parser.add_argument("--spares-off-chain", action="store_true",
+                        help="a base whose spare flops stay off the chains with SI and SE tied, as release 1.3's")
     arguments = parser.parse_args()
     check = Check()
     config = settings(arguments.config)
@@ -405,8 +429,11 @@ def main():
     check.expect(not high, f"{len(high)} signal pins above M7")
 
     # Scan chains
-    flops = {inst.getName() for inst in block.getInsts()
-             if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")}
+    spare_flops = {inst.getName() for inst in block.getInsts()
+                   if inst.getMaster().getName().startswith("SDFH") and inst.getName().startswith("spare_")}
+    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    if arguments.spares_off_chain:
+        flops -= spare_flops
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not re.match(r"(SDFH|ICG)", inst.getMaster().getName())]
@@ -421,16 +448,23 @@ def main():
         orders.append(members)
         chained.update(members)
         outputs = [port for port in ends if port.startswith("scan_out")]
-        check.expect(outputs == [f"scan_out[{chain}]"], f"chain {chain}: {len(members)} flops to {' '.join(outputs) or 'nothing'}")
+        spares = sum(1 for name in members if name in spare_flops)
+        check.expect(outputs == [f"scan_out[{chain}]"],
+                     f"chain {chain}: {len(members)} flops, {spares} of them spare, to {' '.join(outputs) or 'nothing'}")
     check.expect(chained == flops, f"{len(chained & flops)} of {len(flops)} scan flops chained")
-    spare_flops = sorted(inst.getName() for inst in block.getInsts()
-                         if inst.getMaster().isSequential() and inst.getName().startswith("spare_"))
-    check.expect(not chained & set(spare_flops), f"{len(chained & set(spare_flops))} of {len(spare_flops)} spare flops on a chain")
-    check.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD, f"chains within {max(lengths) - min(lengths)} flops")
+    if arguments.spares_off_chain:
+        check.expect(not chained & spare_flops, f"{len(chained & spare_flops)} of {len(spare_flops)} spare flops on a chain")
+    else:
+        off = sorted(spare_flops - chained)
+        check.expect(spare_flops and not off, f"{len(spare_flops) - len(off)} of {len(spare_flops)} spare flops on a chain"
+                     f"{': off are ' + ' '.join(off[:5]) if off else ''}")
+    check.expect(max(lengths) - min(lengths) <= CHAIN_SPREAD,
+                 f"chains within {max(lengths) - min(lengths)} flops ({min(lengths)} to {max(lengths)}), at most {CHAIN_SPREAD}")
 
     # Count scan hops between clock branches. The flops of each clock gate, and each
     # of the free clock's eight parts, run in one piece unless a chain ends inside
-    # it, so each piece after a chain's first adds at most one hop.
+    # it, so each piece after a chain's first adds at most one hop. The spare
+    # flops are counted apart, since each one sits in a hop of its own choice.
     known = {}
     branches = {inst.getName(): clock_branch(inst, known) for inst in block.getInsts()
                 if inst.getMaster().getName().startswith("SDFH")}
@@ -438,11 +472,27 @@ def main():
     check.expect(not untraced, f"{len(untraced)} scan flops with a clock from neither clk nor a clock gate"
                  f"{': ' + ' '.join(untraced[:3]) if untraced else ''}")
     gates = len(set(branches.values()) - {"clk", None})
-    hops = sum(branches.get(first) != branches.get(second) for members in orders for first, second in zip(members, members[1:]))
+    kept = [[name for name in members if name not in spare_flops] for members in orders]
+    hops = sum(branches.get(first) != branches.get(second) for members in kept for first, second in zip(members, members[1:]))
     limit = gates + CHAINS - 1
     check.expect(hops <= limit, f"{hops} scan hops between clock branches, at most {limit} for {gates} clock gates")
+    spare_hops = []
+    for members in orders:
+        for index, name in enumerate(members):
+            if name in spare_flops and 0 < index < len(members) - 1:
+                around = [block.findInst(members[index - 1]), block.findInst(name), block.findInst(members[index + 1])]
+                points = [((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2)
+                          for inst in around]
+                hop = [abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:] + points[:1])]
+                crossings = sum(branches.get(a.getName()) != branches.get(b.getName()) for a, b in zip(around, around[1:]))
+                spare_hops.append(((hop[0] + hop[1] - hop[2]) / dbu, hop[1] / dbu, crossings, name))
+    if spare_hops:
+        longest = max(spare_hops, key=lambda item: item[1])
+        print(f"      spare flop hops: {sum(item[2] for item in spare_hops)} between clock branches, "
+              f"{sum(item[0] for item in spare_hops):.1f} um added to the chains, "
+              f"the longest from a spare {longest[1]:.1f} um ({longest[3]})")
 
-    check_spares(check, block, [name for name in arguments.used_spares.split(",") if name])
+    check_spares(check, block, [name for name in arguments.used_spares.split(",") if name], arguments.spares_off_chain)
 
     print(f"{check.faults} faults")
     sys.exit(1 if check.faults else 0)

@@ -104,18 +104,21 @@ class Netlist:
 
 
 def trace(netlist):
-    """Return the chains as lists of (flop, inverted), with scan_out's inversion, and the faults."""
-    flops = sorted(name for name in netlist.cells if netlist.is_flop(name) and not name.startswith("spare_"))
+    """Return the chains as lists of (flop, inverted), with scan_out's inversion, the spares off them and the faults."""
+    flops = sorted(name for name in netlist.cells if netlist.is_flop(name))
     if not flops:
         raise Failure("no scan flops in the netlist")
+    spares = {name for name in flops if name.startswith("spare_")}
 
-    # Keep the spare flops off the chains, with their scan inputs tied low
-    spares = sorted(name for name in netlist.cells if netlist.is_flop(name) and name.startswith("spare_"))
+    # Leave a spare flop off the chains only with its scan input tied low, as a
+    # base stitched before the spares joined the chains has them
     faults = []
-    for spare in spares:
+    off_chain = set()
+    for spare in sorted(spares):
         kind, _, _ = netlist.source(netlist.cells[spare][1].get("SI", ""))
-        if not re.search(r"\(TIELO\w+\)$", kind) and kind != "the constant 1'b0":
-            faults.append(f"spare flop {spare}: SI comes from {kind}, not a tie-low cell")
+        if re.search(r"\(TIELO\w+\)$", kind) or kind == "the constant 1'b0":
+            off_chain.add(spare)
+    flops = [name for name in flops if name not in off_chain]
 
     # Find each flop's scan predecessor
     following = {}
@@ -173,7 +176,7 @@ def trace(netlist):
     missing = len(flops) - len(placed)
     if missing:
         faults.append(f"{missing} of {len(flops)} scan flops are on no chain")
-    return chains, len(flops), spares, faults
+    return chains, len(flops), spares, sorted(off_chain), faults
 
 
 def main():
@@ -188,7 +191,7 @@ def main():
     if not netlist_path.is_file():
         raise Failure(f"{netlist_path} is missing")
     say(f"tracing {netlist_path}")
-    chains, flops, spares, faults = trace(Netlist(netlist_path))
+    chains, flops, spares, off_chain, faults = trace(Netlist(netlist_path))
     for fault in faults:
         say(f"fault: {fault}")
     if faults:
@@ -197,15 +200,18 @@ def main():
     # Write one row a flop from scan_in, then one for scan_out
     with open(out, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["chain", "position", "instance", "inverted"])
+        writer.writerow(["chain", "position", "instance", "inverted", "spare"])
         for index, (chain, inverted) in sorted(chains.items()):
             for position, (flop, parity) in enumerate(chain, 1):
-                writer.writerow([index, position, flop, parity])
-            writer.writerow([index, len(chain) + 1, f"scan_out[{index}]", inverted])
-            say(f"chain {index}: {len(chain)} flops, scan_out {'inverted' if inverted else 'not inverted'}")
-        for spare in spares:
-            writer.writerow(["none", "", spare, ""])
-    say(f"{len(chains)} chains, {flops} flops, {len(spares)} spare flops on no chain, written to {out}")
+                writer.writerow([index, position, flop, parity, int(flop in spares)])
+            writer.writerow([index, len(chain) + 1, f"scan_out[{index}]", inverted, ""])
+            on_chain = sum(1 for flop, _ in chain if flop in spares)
+            say(f"chain {index}: {len(chain)} flops, {on_chain} of them spare, "
+                f"scan_out {'inverted' if inverted else 'not inverted'}")
+        for spare in off_chain:
+            writer.writerow(["none", "", spare, "", 1])
+    say(f"{len(chains)} chains, {flops} flops, {len(spares) - len(off_chain)} spare flops on the chains "
+        f"and {len(off_chain)} off them with SI tied low, written to {out}")
     return 0
 
 

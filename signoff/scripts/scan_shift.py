@@ -14,6 +14,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 KIT = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 CHAINS = 8
+SPREAD = 1
 GRADES = {"1067": "", "1200": "_1200"}
 SIMULATE = os.environ.get("SIMULATE") or str(ROOT / "tools/simulate.sh")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -120,10 +121,15 @@ class Tracer:
         return f"loop through {net}", net, inversions
 
 
-def trace_chains(netlist):
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def trace_chains(netlist, spares_off_chain=False):
     """Chain order, length and inversion of every chain, from scan_in[i] to scan_out[i]."""
     instances, aliases, ports = read_netlist(netlist)
-    flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell) and not name.startswith("spare_")]
+    flops = [name for name, (cell, _) in instances.items()
+             if is_scan_flop(cell) and not (spares_off_chain and is_spare(name))]
     if not flops:
         raise Failure(f"no scan flops in {netlist}")
     tracer = Tracer(instances, aliases, ports)
@@ -180,6 +186,9 @@ def trace_chains(netlist):
                 break
         chain["inversions"] += tail_inversions
     missing = len(flops) - len(on_chain)
+    off_chain = sorted(name for name in flops if is_spare(name) and name not in on_chain)
+    for name in off_chain[:10]:
+        faults.append(f"spare flop {name} is on no whole chain")
     return chains, len(flops), missing, faults
 
 
@@ -268,6 +277,8 @@ def main():
     parser.add_argument("--scratch", help="default: build/own/work/scan of the grade")
     parser.add_argument("--margin", type=int, default=200, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares-off-chain", action="store_true",
+                        help="leave the spare flops out, for a base that keeps them off the chains (release 1.3)")
     args = parser.parse_args()
     if args.grade not in GRADES:
         raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
@@ -294,11 +305,13 @@ def main():
 
     # Trace the chains in the netlist
     say("tracing the chains")
-    chains, flop_count, missing, faults = trace_chains(netlist)
+    chains, flop_count, missing, faults = trace_chains(netlist, args.spares_off_chain)
     for fault in faults[:10]:
         say(f"fault: {fault}")
     traced = [chain for chain in chains if chain["fault"] is None]
-    say(f"{flop_count} scan flops, {flop_count - missing} on the {len(traced)} whole chains")
+    spare_count = sum(1 for chain in traced for flop in chain["flops"] if is_spare(flop))
+    say(f"{flop_count} scan flops, {flop_count - missing} on the {len(traced)} whole chains, {spare_count} of them spare"
+        f"{' (spare flops left out)' if args.spares_off_chain else ''}")
 
     # Shift through the whole chains
     results = {}
@@ -310,14 +323,26 @@ def main():
         if chain["fault"] is not None:
             results[chain["index"]] = f"FAIL, {chain['fault']}"
 
-    print("chain  flops  inverted  result")
+    print("chain  flops  spares  inverted  result")
     for chain in chains:
         inverted = "yes" if chain["inversions"] % 2 else "no"
-        print(f"{chain['index']:5d}  {len(chain['flops']):5d}  {inverted:>8}  {results[chain['index']]}")
+        spares = [flop for flop in chain["flops"] if is_spare(flop)]
+        print(f"{chain['index']:5d}  {len(chain['flops']):5d}  {len(spares):6d}  {inverted:>8}  {results[chain['index']]}")
+    for chain in chains:
+        spares = [flop for flop in chain["flops"] if is_spare(flop)]
+        if spares:
+            print(f"chain {chain['index']} shifts through the spare flops {' '.join(spares)}")
     summary = [{"chain": chain["index"], "flops": len(chain["flops"]), "inverted": bool(chain["inversions"] % 2),
-                "result": results[chain["index"]], "first": chain["flops"][:1], "last": chain["flops"][-1:]}
+                "result": results[chain["index"]], "first": chain["flops"][:1], "last": chain["flops"][-1:],
+                "spares": [flop for flop in chain["flops"] if is_spare(flop)]}
                for chain in chains]
     (out / "scan_shift.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+    # Hold the whole chains within one flop of each other
+    lengths = [len(chain["flops"]) for chain in traced]
+    if lengths and max(lengths) - min(lengths) > SPREAD:
+        faults.append(f"chains of {min(lengths)} to {max(lengths)} flops, more than {SPREAD} apart")
+        say(f"fault: {faults[-1]}")
 
     failed = [index for index, result in results.items() if not result.startswith("pass")]
     if missing:
@@ -326,7 +351,7 @@ def main():
     if failed or faults:
         print(f"SCAN FAIL: chains {', '.join(map(str, sorted(failed))) or 'none'} failed, {len(faults)} faults")
         return 1
-    print(f"SCAN PASS: {CHAINS} chains, {flop_count} flops")
+    print(f"SCAN PASS: {CHAINS} chains, {flop_count} flops, {spare_count} of them spare")
     return 0
 
 
