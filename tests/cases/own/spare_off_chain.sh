@@ -5,9 +5,21 @@ cd "$(dirname "$0")/../../.."
 
 build=build/flow${RUN:+/$RUN}
 work=build/ci/own/spare_off_chain
-spare=${SPARE:-spare_39_flop}
 rm -rf "$work"
 mkdir -p "$work"
+
+# Pick a spare flop on a shortest chain, so that the chains end two flops apart
+python3 flow/scan_chains.py "$build/placed.v" "$work/chains.csv" | tail -1 || exit 1
+spare=$(python3 -c '
+import csv, sys
+rows = [row for row in csv.DictReader(open(sys.argv[1])) if row["chain"] != "none" and row["instance"][:9] != "scan_out["]
+lengths = {}
+for row in rows:
+    lengths[row["chain"]] = lengths.get(row["chain"], 0) + 1
+shortest = min(lengths.values())
+print(next(row["instance"] for row in rows if row["spare"] == "1" and lengths[row["chain"]] == shortest))
+' "$work/chains.csv") || exit 1
+echo "spare_off_chain: $spare taken off its chain"
 
 # Take the spare off its chain in the placed netlist and layout
 python3 tests/cases/own/spare_off_chain.py "$spare" "$build/placed.v" "$work/placed.v" || exit 1
@@ -45,7 +57,7 @@ expect_failure scan_shift \
   '^scan: fault: chains of [0-9]+ to [0-9]+ flops, more than 1 apart$' '^SCAN FAIL: ' -- \
   python3 signoff/scripts/scan_shift.py --netlist "$work/placed.v" --out "$work/scan" --scratch "$work/scratch" || exit 1
 expect_failure check_floorplan \
-  "^FAULT 40 of 41 spare flops on a chain: off are $spare$" '^FAULT chains within 2 flops' \
+  "^FAULT [0-9]+ of [0-9]+ spare flops on a chain: off are $spare$" '^FAULT chains within 2 flops' \
   "^FAULT 1 spare pins not tied low or left open: $spare/SI$" -- \
   openroad -exit -python flow/check_floorplan.py "$work/placed.def" --netlist "$build/synth/ntt_engine.synth.v" || exit 1
 echo "spare_off_chain: failed as expected"
