@@ -699,14 +699,20 @@ other logic cells are open. The logic spares and the tie nets are
 ``dont_touch``, so that repair neither sizes nor buffers them.
 
 The spare flip-flops are clocked by the free clock, so the tree builder
-balances them with the other sinks. A flip-flop taken into use by an ECO then
-needs only a new D wire and new loads on QN, and the clock tree keeps its
-cells, wires and sinks. A flip-flop tied off instead would add a sink to the
-tree in the ECO, which would change the clock wires on the upper layers. The
-41 spare flip-flops are ungated, which lowers the gated share by about half a
-point. In revision B the spare flip-flops are on the scan chains from the
-start, with D tied low, and the chains are balanced so that their lengths
-differ by at most one flop.
+balances them with the other sinks, and they are on the scan chains from the
+start. After the groups are placed, each spare flop is inserted into the chain
+hop where it adds the least wire. A hop that adds a crossing between clock
+branches is priced as 10 um more, and a hop that the spare drives beyond 20 um
+is priced at four times the excess, because repair upsizes a spare that drives
+50 um or more. Each chain takes as many spares as bring it to within one flop
+of the others, and the chain ends stay where the stitching put them. The
+spare's D stays on its group's tie-low cell, and SE is on the scan enable
+tree. A flop taken into use by an ECO then needs only its D and QN wires. It
+is already scan-tested, and the chain table lists it in its chain with
+``spare`` set to 1. The floorplan check and the scan shift check fail when a
+spare flop is on no chain or when two chains differ by more than one flop
+(run ``spare-chains-1``). The 41 spare flip-flops are ungated, which lowers
+the gated share by about half a point.
 
 Groups stand on five horizontal stripes, 23.76 um apart, two across each SRAM
 row and one along the middle of the band. On each stripe they are spread

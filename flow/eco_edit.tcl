@@ -69,6 +69,24 @@ proc inside {node boxes} {
   return 0
 }
 
+proc pin_boxes {iterm} {
+  set box [$iterm getBBox]
+  set levels {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level > 0 && $level ni $levels} {
+        lappend levels $level
+      }
+    }
+  }
+  set boxes {}
+  foreach level [lsort -integer $levels] {
+    lappend boxes [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
 proc cut_at_pin {net iterm} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
@@ -88,13 +106,13 @@ proc cut_at_pin {net iterm} {
   }
 
   # Find the moved pin's shapes and the other pins', where ends may stay
-  set box [$iterm getBBox]
-  set moved [list [list 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  # A pin is taken on each layer that its master's shapes use, because some
+  # pins (SDFHx1's D among them) are reached on M2 and not on M1.
+  set moved [pin_boxes $iterm]
   set anchors {}
   foreach other [$net getITerms] {
     if {$other ne $iterm} {
-      set box [$other getBBox]
-      lappend anchors [list 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend anchors {*}[pin_boxes $other]
     }
   }
   foreach bterm [$net getBTerms] {

@@ -57,6 +57,7 @@ step digest_fails_on_changed_wire bash tests/cases/own/expect_fail.sh wire_chang
 step flow_check_fails_on_unknown_port bash tests/cases/own/expect_fail.sh unknown_port
 step scan_shift python3 signoff/scripts/scan_shift.py --netlist "$flow/placed.v" --out build/ci/scan --scratch build/ci/scan/work
 step scan_shift_fails_on_cut_chain bash tests/cases/own/expect_fail.sh cut_chain
+step spare_chain_checks_fail_on_spare_off_chain bash tests/cases/own/spare_off_chain.sh
 step equivalence make equivalence
 step early bash -c 'make --no-print-directory early | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
 
