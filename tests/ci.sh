@@ -39,6 +39,7 @@ step reset_xcheck bash tools/reset_xcheck.sh
 step reset_xcheck_fails_on_unreset_flop bash tests/cases/own/expect_fail.sh unreset_flop
 step netlist_figures_fails_on_bad_input bash tests/cases/own/expect_fail.sh ungated
 step power_ratios_fails_on_missing_activity bash tests/cases/own/expect_fail.sh missing_activity
+step hold_excess_fails_on_excess_run bash tests/cases/own/expect_fail.sh hold_excess
 step abstracts_fail_on_moved_pin bash tests/cases/own/expect_fail.sh pin_moved
 step release_abstract_fails_on_moved_pin bash tests/cases/own/expect_fail.sh release_pin_moved
 step bench_fails_on_flag_last_only bash tests/cases/own/expect_fail.sh flag_last_only

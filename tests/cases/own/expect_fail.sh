@@ -81,6 +81,13 @@ case $case_name in
     expected=("difference: pin s_axis_tdata\[0\], line 1089: 'RECT 0.0 0.864 0.084 0.888 ;' against 'RECT 0.0 0.96 0.084 0.984 ;'"
               '^ABSTRACT FAIL: 1 differences besides the macro name \(ntt_engine, ntt_engine\)$')
     ;;
+  hold_excess)
+    # Four hold buffers in two runs, one of which keeps 35 ps without its buffers
+    cp $own/hold_excess/*.tsv "$work/"
+    command=(python3 signoff/scripts/hold_excess.py --signoff $own/hold_excess/tiny --def $own/hold_excess/layout.def
+             --netlist $own/hold_excess/netlist.v --work "$work" --reuse)
+    expected=('^HOLD EXCESS FAIL: 2 of 4 hold buffers \(50\.0%\) are excess')
+    ;;
   missing_activity)
     command=(python3 signoff/scripts/power_ratios.py --activity "idle=$own/missing.saif"
              --out "$work/power" --scratch "$work/scratch")
