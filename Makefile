@@ -54,8 +54,11 @@ RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 include tools/tools.mk
 
 # Thresholds that synthesis maps to
-# SLVT is left to timing repair on the paths that need it (run vt-1).
-SYNTH_VTS ?= RVT LVT
+# Synthesis maps to all three, and the ECO stage raises every cell whose paths
+# keep the margin, so that SLVT stays where routed timing needs it. Synthesis
+# to RVT and LVT alone gave 1.6 to 2.8% more cell area and more global-route
+# overflow (run recovery-1).
+SYNTH_VTS ?= RVT LVT SLVT
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC := constraints/ntt_engine.sdc
@@ -78,9 +81,9 @@ FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
-CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl
+CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl
 ROUTE_INPUTS := flow/final_route.tcl
-ECO_INPUTS := flow/eco.tcl flow/setrc.tcl $(SDC)
+ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/setrc.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
@@ -154,14 +157,20 @@ route: $(RESULTS)/5_3_fillcell.odb
 # ECO on the routed block: the last fixes, with the touched nets routed again
 ifeq ($(REVISION),base)
 ECO_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
+# Cells go to a higher threshold where setup keeps this margin (ps) on
+# extracted wires (run recovery-1)
+VT_SETUP_MARGIN ?= 15
+# Setup on extracted wires that the ECO repairs to (ps); sign-off read 3 to
+# 5 ps more than the flow on the same layout (run recovery-1)
+ECO_SETUP_MARGIN ?= 12
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
-	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	@echo "== ECO: $(BUILD)"
 	ROUTED_DB=$(RESULTS)/5_3_fillcell.odb ECO_DB=$@ OUT=$(BUILD)/eco CONSTRAINTS=$(SDC) \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
 	  $(FLOW_TCL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc

@@ -9,6 +9,7 @@ set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 set out $::env(OUT)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_target $::env(ECO_SETUP_MARGIN)
 
 # Read both corners and the routed database
 define_corners slow fast
@@ -76,13 +77,15 @@ proc cell_record {block} {
 # A round routes only the nets of new, resized or moved cells, and the next
 # round times the result on extracted wires again, so that the hold buffers
 # that the last repair adds are placed by what sign-off will see.
+source [file join [file dirname [info script]] hold_ports.tcl]
 set before [measure before]
+unset_dont_touch [port_hold_nets]
 set figures $before
 set inserted 0
 set resized 0
 set rerouted 0
 set rounds 0
-while {$rounds < 2 && ([dict get $figures setup_wns_ps] < 0 || [dict get $figures hold_wns_ps] < 0 ||
+while {$rounds < 2 && ([dict get $figures setup_wns_ps] < $setup_target || [dict get $figures hold_wns_ps] < 0 ||
     [dict get $figures shift_hold_wns_ps] < 0 || [dict get $figures slew_violations] > 0 ||
     [dict get $figures capacitance_violations] > 0)} {
   incr rounds
@@ -96,15 +99,15 @@ while {$rounds < 2 && ([dict get $figures setup_wns_ps] < 0 || [dict get $figure
     repair_design
     read_mode func
   }
-  if {[dict get $figures setup_wns_ps] < 0} {
-    repair_timing -setup
+  if {[dict get $figures setup_wns_ps] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target
   }
   if {[dict get $figures hold_wns_ps] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   }
   if {[dict get $figures shift_hold_wns_ps] < 0} {
     read_mode shift
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     read_mode func
   }
   detailed_placement
@@ -142,6 +145,16 @@ while {$rounds < 2 && ([dict get $figures setup_wns_ps] < 0 || [dict get $figure
 }
 set open [expr {$rounds > 0}]
 
+# Raise thresholds where setup keeps the margin, then measure again
+set vt_swapped [dict create SL 0 L 0]
+if {[info exists ::env(VT_SETUP_MARGIN)] && $::env(VT_SETUP_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] vt_recover.tcl]
+  if {[dict get $vt_swapped SL] + [dict get $vt_swapped L] > 0} {
+    set open 1
+    set figures [measure vt]
+  }
+}
+
 # Measure again and write the database
 # The soft blockages that guided placement round the SRAMs go with the ECO,
 # because a partial soft blockage cannot be written to a DEF that OpenROAD
@@ -157,6 +170,8 @@ write_db $::env(ECO_DB)
 set summary [open $out.summary w]
 puts $summary "changed [expr {$open ? "yes" : "none"}]"
 puts $summary "rounds $rounds"
+puts $summary "vt_slvt_to_lvt [dict get $vt_swapped SL]"
+puts $summary "vt_lvt_to_rvt [dict get $vt_swapped L]"
 puts $summary "cells_inserted $inserted"
 puts $summary "cells_resized_or_moved $resized"
 puts $summary "nets_rerouted $rerouted"

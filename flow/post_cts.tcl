@@ -8,6 +8,10 @@ source [file join $flow_dir clock_nets.tcl]
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS)
 repair_design -case_ports -slew_margin 20
+
+# Keep the port paths from hold repair until the ECO stage
+source [file join $flow_dir hold_ports.tcl]
+set_dont_touch [port_hold_nets]
 repair_timing_helper
 
 # Repair hold in the shift mode too, then return to the functional constraints.

@@ -36,9 +36,11 @@ set copy [file join $out constraints_no_drivers.sdc]
 set stream [open $copy w]
 puts $stream $text
 close $stream
-read_sdc $copy
+# Extract before reading the constraints, so that the port budgets count from
+# the clock arrivals on the routed tree, as sign-off takes them
 source [file join [file dirname [info script]] setrc.tcl]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $copy
 
 # Write the timing model of this corner
 puts "views: timing model at the $corner corner"

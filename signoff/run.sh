@@ -97,6 +97,8 @@ step scan_shift make --no-print-directory GRADE="$grade" REVISION="$revision" sc
 step clock_slew make --no-print-directory GRADE="$grade" REVISION="$revision" clock-slew
 step views make --no-print-directory GRADE="$grade" REVISION="$revision" check-views
 step power_ratios make --no-print-directory GRADE="$grade" REVISION="$revision" power
+step hold_excess python3 signoff/scripts/hold_excess.py --signoff "build/signoff/$level" \
+  --def "$flow/final/ntt_engine.def" --netlist "$flow/views/$macro.v" --work "$own/work/hold_excess"
 if [ "$macro" != ntt_engine ]; then
   step abstracts python3 signoff/scripts/compare_abstracts.py build/flow/views/ntt_engine.lef "$flow/views/$macro.lef"
 fi
