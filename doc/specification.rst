@@ -516,19 +516,46 @@ Hold repair
 ~~~~~~~~~~~
 
 Before detailed routing the flow times the clock tree and the signal wires
-from global-route estimates, and on a long tree net these can read hold well
-below what sign-off extracts. The repairs after the clock tree and after
-global routing therefore fix only misses larger than the estimate's measured
-error, which the flow takes as 15 ps (``HOLD_SLACK_MARGIN`` = -15 in
-``flow/config.mk``). A shorter miss is left to the last repair.
+from global-route estimates, and these can read hold well below what sign-off
+extracts. Compared with sign-off per endpoint group (record ``hold-1``), every
+unit's registers and every clock branch read within 7 ps at the median, but
+every port group read 12 to 54 ps low in one grade or the other. The repairs
+after the clock tree and after global routing therefore fix only misses
+larger than 15 ps (``HOLD_SLACK_MARGIN`` = -15 in ``flow/config.mk``), and
+the nets of the port paths (every input's endpoints and every output) are
+``dont_touch`` until the ECO stage, so that no port group gets a hold buffer
+before detailed routing (``flow/hold_ports.tcl``).
 
 The last repair runs after detailed routing, in the ECO stage
-(``flow/eco.tcl``), on extracted parasitics at both corners and in both modes,
-and aims 4 ps past zero (``ECO_HOLD_MARGIN``). It runs in up to two rounds.
-Each round routes again only the nets of new, resized or moved cells, and the
-next round times the result on extracted wires again. The constraints are read
-again for every round, so that the port budgets count from the register
-nearest the mean clock arrival of the routed tree.
+(``flow/eco.tcl``), on extracted parasitics at both corners and in both
+modes. It buffers only the ends that miss 4 ps (``ECO_HOLD_MARGIN``), and
+leaves the ends that meet it as they are, because padding those made 40% of
+the hold buffers excess in sign-off's timing (record ``recovery-1``). It also
+repairs setup to 12 ps (``ECO_SETUP_MARGIN``) where routing left less. It
+runs in up to two rounds. Each round routes again only the nets of new,
+resized or moved cells, and the next round times the result on extracted
+wires again. The constraints are read again after extraction for every round,
+so that the port budgets count from the clock arrivals of the routed tree, as
+sign-off takes them.
+
+A hold buffer, or a run of hold buffers in series taken as one, is excess
+when every endpoint that it feeds keeps at least +10 ps of hold with it
+bypassed, at both corners and in both modes, in sign-off's timing. At most 5%
+of the hold buffers may be excess. The own sign-off step ``hold_excess``
+(``signoff/scripts/hold_excess.py``) counts them in sign-off's own sessions
+and reports the buffers on scan hops apart.
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis maps to RVT, LVT and SLVT, and the ECO stage then raises the
+threshold of every cell whose worst setup path keeps 15 ps on extracted wires
+(``VT_SETUP_MARGIN``, ``flow/vt_recover.tcl``), SLVT to LVT first and then
+LVT to RVT, slackest first. The three flavours of a cell share one footprint
+and pin layout, so no wire changes. A swap also loads the cell's driver, so
+the stage takes swaps back on any path that ends under the margin. The SLVT
+cells that stay are those that routed timing needs. Clock cells, spares and
+fill keep their flavour.
 
 Reset
 -----
