@@ -81,9 +81,9 @@ FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
 FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
-CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl
+CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl flow/ingress_margin.tcl
 ROUTE_INPUTS := flow/final_route.tcl
-ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/setrc.tcl $(SDC)
+ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/setrc.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
@@ -159,9 +159,9 @@ ifeq ($(REVISION),base)
 ECO_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
 # Cells go to a higher threshold where setup keeps this margin (ps) on
 # extracted wires (run recovery-1)
-VT_SETUP_MARGIN ?= 15
-# Setup on extracted wires that the ECO repairs to (ps); sign-off read 3 to
-# 5 ps more than the flow on the same layout (run recovery-1)
+VT_SETUP_MARGIN ?= 20
+# Setup on extracted wires that the ECO repairs to (ps); sign-off read the
+# routed block from 4 ps below to 5 ps above the flow (run recovery-1)
 ECO_SETUP_MARGIN ?= 12
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
@@ -280,21 +280,23 @@ check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 	  --netlist $(if $(filter base,$(REVISION)),$(NETLIST),$(BASE_BUILD)/synth/ntt_engine.synth.v) \
 	  $(if $(filter base,$(REVISION)),,--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
 
-# Picture of a revision: its spare groups, the spares and cells whose pins it
-# moved, and the nets that it changed
+# Picture of a level: its spare groups, and for a metal revision the spares
+# and cells whose pins it moved and the nets that it changed
 .PHONY: eco-picture
 eco-picture: $(BUILD)/final/ntt_engine.gds
 	mkdir -p build/pictures
 	PICTURE_DEF=$(BUILD)/final/ntt_engine.def PICTURE_PNG=build/pictures/$(LEVEL).png \
 	  $(if $(PICTURE_AREA),PICTURE_AREA="$(PICTURE_AREA)" PICTURE_ZOOM_PNG=build/pictures/$(LEVEL)_zoom.png) \
+	  $(if $(filter base,$(REVISION)),ECO_SPARES= ECO_CELLS= ECO_NETS=, \
 	  ECO_SPARES="$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)" \
 	  ECO_CELLS="$$(sed -n 's/^moved_cells //p' $(BUILD)/eco/eco.summary)" \
-	  ECO_NETS="$$(sed -n 's/^nets //p' $(BUILD)/eco/eco.summary)" \
+	  ECO_NETS="$$(sed -n 's/^nets //p' $(BUILD)/eco/eco.summary)") \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/eco_picture.tcl
 	ls -l build/pictures/$(LEVEL)*.png
 
-# Spare mapping trials on the faster grade's eco1 routed database (TRIAL is a
-# folder of eco/trials), timed by sign-off; they do not ship
+# Spare mapping trials on the faster grade's routed base (TRIAL is a folder of
+# eco/trials), timed by sign-off; they do not ship. START_BUILD, START_SIGNOFF
+# and TRIAL_OUT take a development run and its sign-off in place of the grade's
 .PHONY: eco-map-trial
 eco-map-trial:
 	bash flow/eco_map_trial.sh $(TRIAL) all
@@ -357,3 +359,19 @@ FORCE:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# Figures of the signed-off level against the targets of revision B
+.PHONY: figures
+figures:
+	$(PYTHON) flow/revision_figures.py --signoff build/signoff/$(LEVEL) --flow $(BUILD) --own $(OWN) \
+	  --drt-first build/drt_first/flow$(GRADE_SUFFIX)/reports/asap7/ntt_engine/base/drt_first.txt \
+	  --work $(OWN_WORK)/figures --json $(OWN)/figures.json
+
+# Count the detailed router's violations after its first iteration, and those
+# in the central band, from a scratch copy of the global route
+.PHONY: drt-first
+drt-first: $(RESULTS)/5_1_grt.odb
+	DRT_DB=$(CURDIR)/$(RESULTS)/5_1_grt.odb \
+	  $(FLOW) WORK_HOME=$(CURDIR)/build/drt_first/flow$(GRADE_SUFFIX) \
+	  RUN_SCRIPT=$(CURDIR)/flow/drt_first.tcl RUN_LOG_NAME_STEM=drt_first run
+	@grep -E "^First iteration:" build/drt_first/flow$(GRADE_SUFFIX)/logs/asap7/ntt_engine/base/drt_first.log

@@ -9,6 +9,7 @@ set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 set out $::env(OUT)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set flow_dir [file dirname [info script]]
 set setup_target $::env(ECO_SETUP_MARGIN)
 
 # Read both corners and the routed database
@@ -40,6 +41,9 @@ proc read_mode {mode} {
   read_sdc $::env(CONSTRAINTS)
   if {$mode eq "rules"} {
     unset_case_analysis [get_ports scan_en]
+  }
+  if {$mode ne "shift"} {
+    source [file join $::flow_dir ingress_margin.tcl]
   }
 }
 

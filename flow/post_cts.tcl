@@ -7,12 +7,15 @@ source [file join $flow_dir clock_nets.tcl]
 # the registers' mean clock arrival, then repair timing
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS)
+source [file join $flow_dir ingress_margin.tcl]
 repair_design -case_ports -slew_margin 20
 
-# Keep the port paths from hold repair until the ECO stage
+# Repair setup with the port paths free, then keep them from hold repair
+# until the ECO stage
+repair_timing_helper -setup
 source [file join $flow_dir hold_ports.tcl]
 set_dont_touch [port_hold_nets]
-repair_timing_helper
+repair_timing_helper -hold
 
 # Repair hold in the shift mode too, then return to the functional constraints.
 # The flow's timer clocks every flop and SRAM in this mode, behind the gates
@@ -22,5 +25,6 @@ source $::env(CONSTRAINTS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::mode func
 source $::env(CONSTRAINTS)
+source [file join $flow_dir ingress_margin.tcl]
 
 detailed_placement
