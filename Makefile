@@ -287,7 +287,7 @@ eco-picture: $(BUILD)/final/ntt_engine.gds
 	mkdir -p build/pictures
 	PICTURE_DEF=$(BUILD)/final/ntt_engine.def PICTURE_PNG=build/pictures/$(LEVEL).png \
 	  $(if $(PICTURE_AREA),PICTURE_AREA="$(PICTURE_AREA)" PICTURE_ZOOM_PNG=build/pictures/$(LEVEL)_zoom.png) \
-	  $(if $(filter base,$(REVISION)),ECO_SPARES= ECO_CELLS= ECO_NETS=, \
+	  $(if $(filter base,$(REVISION)),PICTURE_CELLS=1 ECO_SPARES= ECO_CELLS= ECO_NETS=, \
 	  ECO_SPARES="$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)" \
 	  ECO_CELLS="$$(sed -n 's/^moved_cells //p' $(BUILD)/eco/eco.summary)" \
 	  ECO_NETS="$$(sed -n 's/^nets //p' $(BUILD)/eco/eco.summary)") \

@@ -320,9 +320,13 @@ cases of the own checks by their case names.
        only misses larger than the measured error, and a group whose median
        reads over 10 ps low gets no buffers before the repair after detailed
        routing.
-     - Open. ``flow/hold_compare.py --groups`` writes the comparison of
-       estimate and sign-off for each group; its run record ``hold-1`` and
-       sign-off's ingress setup in both grades are not yet recorded
+     - Record ``hold-1``: on release 1.3 every unit and clock branch read
+       within 7 ps at the median and every port group 12 to 54 ps low, so
+       the port nets are kept from hold repair before detailed routing
+       (``flow/hold_ports.tcl``), and that repair fixes only misses beyond
+       30 ps, the lowest single-endpoint reading of the units after global
+       routing. Sign-off's ingress setup of release 2.0 in both grades
+       (README, run ``signoff-10``)
    * - G2
      - The excess hold buffer rested on a flow setting and counted buffers
        in series twice. With the threshold at the flow's margin plus 10 ps,
@@ -334,10 +338,11 @@ cases of the own checks by their case names.
        series is one unit, bypassed as a whole, and it is excess when every
        endpoint that it feeds keeps +10 ps without it, at both corners and in
        both modes.
-     - Open. The own sign-off script ``signoff/scripts/hold_excess.py``, with
-       its bad-input case ``hold_excess``, gives the excess count of each
-       grade; its run on release 1.3's layouts, where it must fail, and the
-       counts of both grades are not yet recorded
+     - The own sign-off step ``hold_excess`` (``signoff/scripts/hold_excess.py``)
+       after every sign-off, in sign-off's own sessions, with its bad-input
+       case ``hold_excess``. It failed on release 1.3's layouts (69.0% and
+       60.8%, record ``hold-1``), and its counts for release 2.0 are in the
+       README (run ``signoff-10``)
    * - G3
      - The first recovery change undid the power and area targets. A
        partial-product pipeline stage in four lanes is about 1,000
@@ -350,10 +355,11 @@ cases of the own checks by their case names.
        faster structure without flip-flops comes first. Where targets
        conflict, timing ranks first, then power, leakage, SLVT share and
        area, and the record names what gave way.
-     - Open. The baseline record ``baseline-1.3`` with the priced
-       candidates, and the before-and-after table of release 2.0. Record
-       ``lanes-2`` tried the multiplier structures without flip-flops first
-       and did not take them
+     - The baseline record ``baseline-1.3`` with the priced candidates, the
+       records ``lanes-2`` (the multiplier structures without flip-flops,
+       not taken) and ``recovery-1`` (what was taken and what gave way), and
+       the before-and-after table of release 2.0 in the README. No stage was
+       added
    * - G4
      - One added stage breaks the bank schedule. The read-to-write distance
        is 26 cycles and must be even, because the reads and writes of one set
@@ -377,6 +383,7 @@ cases of the own checks by their case names.
      - Overflow is taken at release 1.3's layer adjustments or tighter, with
        the detailed router's first-iteration violations in the central band
        recorded beside it.
-     - Open. The route record of both grades, with the overflow at release
-       1.3's layer adjustments and the first-iteration violations in the
-       central band
+     - Record ``route-8``: the overflow of both grades at release 1.3's
+       layer adjustments beside the first-iteration violations in the
+       central band (``make drt-first``), for release 1.3, each attempt and
+       release 2.0

@@ -33,7 +33,9 @@ The two grades are exchangeable in the floorplan. They have the same outline
 behaviour at the ports, and their LEF views differ in the macro name alone.
 What differs is the timing. Each grade has its own Liberty views and
 constraints, written for its own period, and the SRAMs of the faster grade
-draw more power.
+draw more power. In revision B both grades deliver a gap-free tile's first
+result beat 2083 cycles after its first ingress beat, as revision A did, for
+every tile (run ``signoff-10``).
 
 Revision B
 ----------
@@ -165,7 +167,9 @@ Power
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
 accelerator's grid lands on them. The block's own static drop at its
 full-load power, fed over its own M9 straps, must be added to the drop of the
-accelerator's grid, because the 2% budget is shared between the levels.
+accelerator's grid, because the 2% budget is shared between the levels. In
+revision B the block's own worst static drop at full load is 1.31% of VDD in
+``ntt_engine`` and 1.55% in ``ntt_engine_1200`` (run ``signoff-10``).
 
 Power runs
 ~~~~~~~~~~
@@ -178,9 +182,32 @@ own period. Power is computed at the typical corner with the extracted
 parasitics. Every figure is an estimate, because zero-delay activity leaves
 glitch power out and the SRAMs have a single typical view.
 
+Revision B draws, in run ``signoff-10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``ntt_engine``: standard cells / SRAM models
+     - ``ntt_engine_1200``: standard cells / SRAM models
+   * - Full load (``test=workload``)
+     - 30.15 / 30.09 mW
+     - 35.04 / 33.69 mW
+   * - Half load (``test=half``)
+     - 16.41 / 30.04 mW
+     - 19.08 / 33.63 mW
+   * - Idle (``test=idle``)
+     - 2.20 / 29.98 mW
+     - 2.58 / 33.57 mW
+
+Revision A drew 29.83, 16.23 and 2.20 mW of standard-cell power in
+``ntt_engine`` and 35.69, 19.32 and 2.46 mW in ``ntt_engine_1200`` in the same
+runs (release 1.3, run ``signoff-9``).
+
 Sign-off's own power check of the full-load run counts the whole run, with
 3 mW a macro added to the SRAMs' Liberty power in ``ntt_engine`` and
-3.375 mW, 3 mW scaled by the clock, in ``ntt_engine_1200``.
+3.375 mW, 3 mW scaled by the clock, in ``ntt_engine_1200``. It reads
+87.81 mW and 99.66 mW in all for revision B (run ``signoff-10``).
 
 Clocks and resets
 -----------------
@@ -219,7 +246,8 @@ Scan
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and every flop is a
 scan flop. Every flop of the design is on a chain, and so are the spare
 flip-flops, with their data inputs tied low. The chains are balanced, so
-that their lengths differ by at most one flop. Each chain shifts on the
+that their lengths differ by at most one flop: each chain holds 962 or 963
+flops, 7,659 of the design and 41 spares, in both grades of revision B. Each chain shifts on the
 rising edge of ``clk`` with ``scan_en`` at 1. ``scan_out`` is 0 while
 ``scan_en`` is 0. Each chain runs through the flops of one clock gate at a
 time, ordered by place. ``scan_in[i]`` and ``scan_out[i]`` sit on the west and east edges at
@@ -248,6 +276,8 @@ is on no chain. The file has one row for each flop, from ``scan_in`` to
    * - ``inverted``
      - 1 where the flop holds the complement of the bit shifted in at
        ``scan_in[i]``
+   * - ``spare``
+     - 1 for a spare flip-flop, 0 for every other flop
 
 The last row of each chain names the port ``scan_out[i]`` in place of a flop.
 Its ``inverted`` column is 1 where the chain returns its data inverted. Which

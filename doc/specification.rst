@@ -521,7 +521,8 @@ extracts. Compared with sign-off per endpoint group (record ``hold-1``), every
 unit's registers and every clock branch read within 7 ps at the median, but
 every port group read 12 to 54 ps low in one grade or the other. The repairs
 after the clock tree and after global routing therefore fix only misses
-larger than 15 ps (``HOLD_SLACK_MARGIN`` = -15 in ``flow/config.mk``), and
+larger than 30 ps (``HOLD_SLACK_MARGIN`` = -30 in ``flow/config.mk``), since
+single endpoints of the units read up to 28.9 ps low after global routing, and
 the nets of the port paths (every input's endpoints and every output) are
 ``dont_touch`` until the ECO stage, so that no port group gets a hold buffer
 before detailed routing (``flow/hold_ports.tcl``).
@@ -549,7 +550,7 @@ Thresholds
 ~~~~~~~~~~
 
 Synthesis maps to RVT, LVT and SLVT, and the ECO stage then raises the
-threshold of every cell whose worst setup path keeps 15 ps on extracted wires
+threshold of every cell whose worst setup path keeps 20 ps on extracted wires
 (``VT_SETUP_MARGIN``, ``flow/vt_recover.tcl``), SLVT to LVT first and then
 LVT to RVT, slackest first. The three flavours of a cell share one footprint
 and pin layout, so no wire changes. A swap also loads the cell's driver, so

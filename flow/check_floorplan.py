@@ -9,7 +9,6 @@ import sys
 import odb
 
 UTILIZATION = 0.53
-UTILIZATION_SLACK = 0.015
 ASPECT = 1.6
 CHAINS = 8
 CHAIN_SPREAD = 1
@@ -303,15 +302,12 @@ def main():
     cells = netlist_area(arguments.netlist, areas, "fakeram_256x64")
     used = cells + sum(areas[inst.getMaster().getName()] for inst in macros + taps)
     utilization = used / (core.dx() * core.dy() / dbu / dbu)
-    # Judge the starting utilization of ntt_engine only
-    # The faster grade takes ntt_engine's outline unchanged, and sign-off holds
-    # it there, so its starting utilization follows from its own netlist and is
-    # reported without a target.
+    # Report the starting utilization without a target
+    # The outline was sized for 53% on release 1.0's netlist. Revision B keeps
+    # release 1.3's abstract, which the own step release_abstract holds, so the
+    # figure now follows from the netlist and no longer sizes the outline.
     figure = f"starting utilization {utilization:.1%} (cells {cells:.0f}, macros and taps {used - cells:.0f} um2)"
-    if arguments.grade == "1067":
-        check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_SLACK, figure)
-    else:
-        print(f"note  {figure}, not judged: the outline is ntt_engine's")
+    print(f"note  {figure}, not judged: the outline is release 1.3's, sized for {UTILIZATION:.0%}")
 
     # Macros: rows, orientation, pairs and keep-outs
     check.expect(len(macros) == 10, f"{len(macros)} SRAMs")

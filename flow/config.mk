@@ -77,10 +77,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # Hold repair
-# Before detailed routing the estimate of hold can read well below sign-off's
-# (run ingress-1), so the repairs after the tree and after global routing leave
-# every end that misses by less than the measured error to the last repair,
-# which runs on the routed block with extracted parasitics (flow/eco.tcl) and
-# aims a few picoseconds past zero.
-export HOLD_SLACK_MARGIN = -15
+# Before detailed routing the estimate of hold reads single endpoints of the
+# units up to 28.9 ps below sign-off after global routing (run hold-1), so the
+# repairs after the tree and after global routing leave every end that misses
+# by less than 30 ps to the last repair, which runs on the routed block with
+# extracted parasitics (flow/eco.tcl). At 15 ps, 8 of the 152 hold buffers of
+# ntt_engine_1200 were excess in sign-off's timing, all put in before
+# detailed routing (run recovery-1).
+export HOLD_SLACK_MARGIN = -30
 export ECO_HOLD_MARGIN = 4

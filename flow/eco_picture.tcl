@@ -21,6 +21,9 @@ set commands {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/names" visible false
+  if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS)} {
+    gui::set_display_controls "Misc/Module view" visible true
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {$name in $used || $name in $moved} {

@@ -5,9 +5,9 @@ Revision B folds eco1 and eco2 into the sources, so the spare mapping trials
 of record ``eco-map-1`` lost their start: eco1's routed database of
 ``ntt_engine_1200`` is no longer built. This run moves the trials to the
 grade's own routed base at 833.3 ps and tries the synthesis, mapping and route
-steps on the development build ``build/flow_1200/hb1``. Sign-off of the trials
-was not run, because no sign-off of revision B's ``ntt_engine_1200`` exists
-yet. Everything ran at 3 threads.
+steps on the development build ``build/flow_1200/hb1``. Both trials were then
+run whole, sign-off included, on revision B's routed ``ntt_engine_1200`` of
+run ``signoff-10`` (section *On revision B*). Everything ran at 3 threads.
 
 Start of a trial
 ----------------
@@ -192,3 +192,53 @@ Not run
 - A comparison of the stand-in ``6_final`` with the flow's own final stage.
 - ``map_flop`` through the committed route step, which stops at the cut as
   shown above.
+
+On revision B
+-------------
+
+Both trials were run whole with ``make eco-map-trial TRIAL=map_cone`` and
+``TRIAL=map_flop`` on ``ntt_engine_1200`` of run ``signoff-10``, with the
+start's slack from that sign-off and with ``flow/eco_edit.tcl`` taking a pin
+on every layer of its master's shapes. Sign-off ran ``--only
+slack,electrical,frozen`` at 833.3 ps against the start's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Spares used
+     - Nets routed, cut
+     - Upper layers
+     - Sign-off
+   * - ``map_cone``
+     - ``spare_24_xor2``, ``spare_26_xor2``, ``spare_17_xor2``
+     - 10 routed, none cut
+     - unchanged
+     - slack fails: -101.2 ps at ``u_egress.m_axis_tlast`` from ``rst_n``;
+       electrical and frozen pass
+   * - ``map_flop``
+     - ``spare_17_flop`` on its chain, ``spare_17_aoi21``
+     - 6 routed, ``net2405`` cut
+     - unchanged
+     - slack, electrical and frozen pass; block +15.4 ps setup, +3.4 ps hold
+
+``map_cone`` was mapped with +68.1 ps of setup at the start and each spare
+gate priced at 30 ps, so the stage took the cone as fitting. The three RVT
+XOR2 spares stand 12 to 24 um from their pins, and sign-off read the path
+from the port reset through them at -101.2 ps. The stage's price of a spare
+gate is too low for a gate with that much wire, and no SLVT XOR2 spare
+exists. The trial stays a scratch run, and the price is an open item.
+
+``map_flop`` used the spare flop in its chain place: D moved to ``net871``
+(20.4 um), QN keeps driving the next flop's SI and drives the AOI21 too. Its
+new paths on sign-off's parasitics keep +44.2 ps of setup and +65.2 ps of
+hold at the slow corner, and +24.2 ps of hold at the fast corner into the
+next flop of its chain::
+
+   eco map trial: SS setup +44.2 ps through spare_17_aoi21/Y, rst_n to u_egress.m_axis_tuser[0]$_SDFF_PP0_
+   eco map trial: FF hold +24.2 ps through spare_17_flop/QN, spare_17_flop to u_egress.bank_d[0]$_DFF_P_
+   eco map trial: sign-off slack: pass
+   eco map trial: sign-off electrical: pass
+   eco map trial: sign-off frozen: pass
+
+Neither trial ships.

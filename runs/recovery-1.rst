@@ -65,8 +65,10 @@ where routed timing needs it.
 
 Sign-off of ``dev2`` read setup 3.3 ps (``ntt_engine``, +18.0 against
 +14.7 ps) and 4.5 ps (``ntt_engine_1200``, +15.8 against +11.3 ps) better
-than the ECO stage, so the stage's 15 ps margin leaves the +10 ps target
-with room. The full-load power of ``dev2`` was 30.310 mW and 35.242 mW
+than the ECO stage. The next sign-off (``dev3``) read an SRAM write-data
+input of ``ntt_engine_1200`` 4 ps below the flow, at +10.1 ps, so the margin
+of the threshold raise went to 20 ps, and the ECO stage repairs setup to
+12 ps when routing leaves less. The full-load power of ``dev2`` was 30.310 mW and 35.242 mW
 against 29.834 and 35.691 mW at release 1.3. Leakage is under 0.3% of it,
 so the thresholds move the power by the internal power of the swapped cells
 alone (an RVT gate draws about 5% less than LVT in the kit's tables).
@@ -74,9 +76,9 @@ alone (an RVT gate draws about 5% less than LVT in the kit's tables).
 Hold repair
 -----------
 
-The repairs after the tree and after global routing now leave every end that
-misses by less than 15 ps to the ECO stage (``HOLD_SLACK_MARGIN = -15``), and
-keep the port paths out, because the estimate read every port group 12 to
+The repairs after the tree and after global routing first left every end
+that missed by less than 15 ps to the ECO stage (``HOLD_SLACK_MARGIN = -15``),
+and keep the port paths out, because the estimate read every port group 12 to
 54 ps low (record ``hold-1``). In ``dev2`` the own check
 ``signoff/scripts/hold_excess.py`` then found 250 of 622 hold buffers of
 ``ntt_engine`` excess (40.2%). Of the 176 that went in before detailed routing,
@@ -92,6 +94,17 @@ the flow's timing.
 The ECO stage now repairs setup to 12 ps when the routed block is under it,
 because one build (``e2``) came out of routing at +5.2 ps and the stage
 repaired setup only below zero.
+
+The signed-off build ``dev4`` (run ``signoff-10`` before its records were
+taken again) then had 138 and 152 hold buffers. In ``ntt_engine`` none was
+excess. In ``ntt_engine_1200`` 8 were (5.3%), every one put in before
+detailed routing: five on SRAM write-data inputs and three on ingress inputs
+whose paths pass a data-enable mux, so that the nets between the port and the
+mux were not among the port nets kept from repair. Their bypassed slack was
++10.0 to +33.0 ps, an estimate error of 25 to 48 ps, as record ``hold-1``
+measured for single endpoints (down to -28.9 ps after global routing). The
+repairs before detailed routing now leave every miss under 30 ps to the ECO
+stage (``HOLD_SLACK_MARGIN = -30``).
 
 Other attempts
 --------------

@@ -45,16 +45,21 @@ whole block and in the central band between the SRAM rows (y 43.08 to
      - the band's middle (x 98 to 116 um, y 47 to 62 um) at 60% density
      - 2 / 2
      - not run
-   * - ``dev4``, revision B
-     - the flow of release 2.0
+   * - ``dev4``
+     - hold repair before detailed routing down to -15 ps
      - 0 / 1
      - 1783 / 892 and 1589 / 786
+   * - ``dev5``, revision B (``signoff-10``)
+     - the flow of release 2.0, hold repair before detailed routing down to
+       -30 ps
+     - 0 / 2
+     - 1732 / 896 and 1578 / 754
 
 In every build that left overflow in the band, it stood between x 103 and
 110 um and y 50 and 58 um, horizontal, one track over on one or two gcell
 edges, among the butterfly's adders and the output staging's clock nets.
-``dev4`` of ``ntt_engine_1200`` has its one track at x 108.87 um, y 56.43 um
-(capacity 20, usage 21). Thinning the placement there (``e7``) moved the
+Revision B's ``ntt_engine_1200`` has two tracks at x 108.87 um, y 55.29 and
+57.57 um, one each (capacity 13 and 18). Thinning the placement there (``e7``) moved the
 overflow into two SRAM channels instead. The other settings moved the count
 between grades without removing it, as route-6 found for release 1.0, and
 were not taken. The first iteration of detailed routing leaves fewer
