@@ -549,13 +549,15 @@ and reports the buffers on scan hops apart.
 Thresholds
 ~~~~~~~~~~
 
-Synthesis maps to RVT, LVT and SLVT, and the ECO stage then raises the
+Synthesis maps to RVT, LVT and SLVT, and the ECO stage first raises the
 threshold of every cell whose worst setup path keeps 20 ps on extracted wires
 (``VT_SETUP_MARGIN``, ``flow/vt_recover.tcl``), SLVT to LVT first and then
 LVT to RVT, slackest first. The three flavours of a cell share one footprint
 and pin layout, so no wire changes. A swap also loads the cell's driver, so
 the stage takes swaps back on any path that ends under the margin. The SLVT
-cells that stay are those that routed timing needs. Clock cells, spares and
+cells that stay are those that routed timing needs. The raise comes before
+the stage's repairs, because a raised cell is slower and would leave a hold
+buffer put in before it with hold to spare. Clock cells, spares and
 fill keep their flavour.
 
 Reset

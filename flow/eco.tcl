@@ -85,6 +85,17 @@ source [file join [file dirname [info script]] hold_ports.tcl]
 set before [measure before]
 unset_dont_touch [port_hold_nets]
 set figures $before
+
+# Raise thresholds where setup keeps the margin, before any hold repair,
+# since a raised cell is slower and would leave a hold buffer put in before
+# it with hold to spare (run recovery-1)
+set vt_swapped [dict create SL 0 L 0]
+if {[info exists ::env(VT_SETUP_MARGIN)] && $::env(VT_SETUP_MARGIN) ne ""} {
+  source [file join [file dirname [info script]] vt_recover.tcl]
+  if {[dict get $vt_swapped SL] + [dict get $vt_swapped L] > 0} {
+    set figures [measure vt]
+  }
+}
 set inserted 0
 set resized 0
 set rerouted 0
@@ -147,17 +158,8 @@ while {$rounds < 2 && ([dict get $figures setup_wns_ps] < $setup_target || [dict
   global_connect
   set figures [measure "round$rounds"]
 }
-set open [expr {$rounds > 0}]
+set open [expr {$rounds > 0 || [dict get $vt_swapped SL] + [dict get $vt_swapped L] > 0}]
 
-# Raise thresholds where setup keeps the margin, then measure again
-set vt_swapped [dict create SL 0 L 0]
-if {[info exists ::env(VT_SETUP_MARGIN)] && $::env(VT_SETUP_MARGIN) ne ""} {
-  source [file join [file dirname [info script]] vt_recover.tcl]
-  if {[dict get $vt_swapped SL] + [dict get $vt_swapped L] > 0} {
-    set open 1
-    set figures [measure vt]
-  }
-}
 
 # Measure again and write the database
 # The soft blockages that guided placement round the SRAMs go with the ECO,

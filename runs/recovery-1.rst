@@ -106,6 +106,14 @@ measured for single endpoints (down to -28.9 ps after global routing). The
 repairs before detailed routing now leave every miss under 30 ps to the ECO
 stage (``HOLD_SLACK_MARGIN = -30``).
 
+That build (``dev5``) left 2 of 137 hold buffers excess in
+``ntt_engine_1200`` (1.5%) but 7 of 131 in ``ntt_engine`` (5.3%), every one
+put in by the ECO stage on the data input of a lane's bypass register
+(``u_bypass_1.q``), each keeping +11.2 to +17.4 ps without its buffer. The
+threshold raise ran after the ECO's hold repair then, and a raised cell is
+slower, so it gave those paths back the hold that the buffers had added. The
+ECO stage now raises thresholds first and repairs hold on the raised cells.
+
 Other attempts
 --------------
 
