@@ -214,28 +214,28 @@ slack,electrical,frozen`` at 833.3 ps against the start's DEF.
      - ``spare_24_xor2``, ``spare_26_xor2``, ``spare_17_xor2``
      - 10 routed, ``u_egress._0008_`` cut
      - unchanged
-     - slack fails: -148.0 ps at ``u_egress.m_axis_tlast`` from ``rst_n``;
+     - slack fails: -147.8 ps at ``u_egress.m_axis_tlast`` from ``rst_n``;
        electrical and frozen pass
    * - ``map_flop``
      - ``spare_17_flop`` on its chain, ``spare_17_aoi21``
      - 6 routed, ``net2405`` cut
      - unchanged
-     - slack, electrical and frozen pass; block +19.3 ps setup, +3.3 ps hold
+     - slack, electrical and frozen pass; block +19.1 ps setup, +3.3 ps hold
 
-``map_cone`` was mapped with +68.0 ps of setup at the start and each spare
+``map_cone`` was mapped with +67.2 ps of setup at the start and each spare
 gate priced at 30 ps, so the stage took the cone as fitting. The three RVT
 XOR2 spares stand 12 to 24 um from their pins, and sign-off read the path
-from the port reset through them at -148.0 ps (-101.2 ps on the layout of
+from the port reset through them at -147.8 ps (-101.2 ps on the layout of
 the development build ``dev4``, with the same three spares). The stage's price of a spare
 gate is too low for a gate with that much wire, and no SLVT XOR2 spare
 exists. The trial stays a scratch run, and the price is an open item.
 
 ``map_flop`` used the spare flop in its chain place: D moved to ``net873``
 (5.7 um), QN keeps driving the next flop's SI and drives the AOI21 too. Its
-new paths on sign-off's parasitics keep +52.5 ps of setup at the slow corner,
+new paths on sign-off's parasitics keep +52.0 ps of setup at the slow corner,
 and +22.9 ps of hold at the fast corner into the next flop of its chain::
 
-   eco map trial: SS setup +52.5 ps through spare_17_aoi21/Y, rst_n to u_egress.m_axis_tuser[0]$_SDFF_PP0_
+   eco map trial: SS setup +52.0 ps through spare_17_aoi21/Y, rst_n to u_egress.m_axis_tuser[0]$_SDFF_PP0_
    eco map trial: FF hold +22.9 ps through spare_17_flop/QN, spare_17_flop to u_egress.bank_d[0]$_DFF_P_
    eco map trial: sign-off slack: pass
    eco map trial: sign-off electrical: pass
