@@ -168,8 +168,8 @@ The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
 accelerator's grid lands on them. The block's own static drop at its
 full-load power, fed over its own M9 straps, must be added to the drop of the
 accelerator's grid, because the 2% budget is shared between the levels. In
-revision B the block's own worst static drop at full load is 1.31% of VDD in
-``ntt_engine`` and 1.55% in ``ntt_engine_1200`` (run ``signoff-10``).
+revision B the block's own worst static drop at full load is 1.32% of VDD in
+``ntt_engine`` and 1.54% in ``ntt_engine_1200`` (run ``signoff-10``).
 
 Power runs
 ~~~~~~~~~~
@@ -191,14 +191,14 @@ Revision B draws, in run ``signoff-10``:
      - ``ntt_engine``: standard cells / SRAM models
      - ``ntt_engine_1200``: standard cells / SRAM models
    * - Full load (``test=workload``)
-     - 30.15 / 30.09 mW
-     - 35.04 / 33.69 mW
+     - 30.30 / 30.09 mW
+     - 35.14 / 33.69 mW
    * - Half load (``test=half``)
-     - 16.41 / 30.04 mW
-     - 19.08 / 33.63 mW
+     - 16.48 / 30.04 mW
+     - 19.13 / 33.63 mW
    * - Idle (``test=idle``)
      - 2.20 / 29.98 mW
-     - 2.58 / 33.57 mW
+     - 2.59 / 33.57 mW
 
 Revision A drew 29.83, 16.23 and 2.20 mW of standard-cell power in
 ``ntt_engine`` and 35.69, 19.32 and 2.46 mW in ``ntt_engine_1200`` in the same
@@ -207,7 +207,7 @@ runs (release 1.3, run ``signoff-9``).
 Sign-off's own power check of the full-load run counts the whole run, with
 3 mW a macro added to the SRAMs' Liberty power in ``ntt_engine`` and
 3.375 mW, 3 mW scaled by the clock, in ``ntt_engine_1200``. It reads
-87.81 mW and 99.66 mW in all for revision B (run ``signoff-10``).
+87.96 mW and 99.74 mW in all for revision B (run ``signoff-10``).
 
 Clocks and resets
 -----------------

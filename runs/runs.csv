@@ -68,3 +68,5 @@ signoff-9-eco2,signoff,5.7,0.0,11.4,0,0,6276,0
 signoff-9-1200-eco2,signoff,14.4,0.0,7.2,1,0,6540,0
 signoff-10,signoff,20.2,0.0,2.1,0,0,6304,61
 signoff-10-1200,signoff,19.1,0.0,3.3,2,0,6484,91
+signoff-11,signoff,20.2,0.0,2.1,0,0,6304,61
+signoff-11-1200,signoff,19.1,0.0,3.3,2,0,6484,91
