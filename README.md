@@ -75,7 +75,8 @@ ingress in metal (+5.7 and +14.4 ps worst setup, +41.1 and +33.3 ps into
 Revision B misses four targets. Power, area and overflow each had three
 attempts:
 
-- Full-load standard-cell power is 30.30 mW in `ntt_engine` (+1.6%) and 35.14 mW in `ntt_engine_1200` (-1.5%), against 5% below release 1.3.
+- Full-load standard-cell power is 30.30 mW in `ntt_engine` (+1.6%) and
+  35.14 mW in `ntt_engine_1200` (-1.5%), against 5% below release 1.3.
   Leakage is under 0.1% of it, so the threshold raise that cut leakage by
   more than half moved the total by the internal power of the raised cells
   alone. The clock group grew by about 0.4 mW: the tree builder made 766 and
@@ -85,7 +86,8 @@ attempts:
   placement (`e5`, 30.07 mW in `ntt_engine`) and the flow of release 2.0
   (records `recovery-1`, `route-8`). Power ranked above leakage, SLVT share
   and area, and gave way only to timing.
-- Standard-cell area is 6238.2 um2 in `ntt_engine` (+0.5%) and 6418.2 um2 in `ntt_engine_1200` (-0.9%), against 2% below release 1.3. Synthesis of
+- Standard-cell area is 6238.2 um2 in `ntt_engine` (+0.5%) and 6418.2 um2
+  in `ntt_engine_1200` (-0.9%), against 2% below release 1.3. Synthesis of
   the folded RTL gives 34,953 cells against 34,247 for release 1.3's RTL with
   the same script, although the fold changes two lines of the egress, and
   sizing recovery after the tree (`e1`) and synthesis to two thresholds
@@ -96,7 +98,6 @@ attempts:
   attempts moved it or added to it (record `route-8`). The first
   detailed-routing iteration leaves fewer violations than at release 1.3, in
   the band too, and detailed routing ends without violations.
-
 - Clock skew at the slow corner is 41.9 ps in `ntt_engine`, against the
   project's 40 ps (30.2 ps in `ntt_engine_1200`). Sign-off's port skew
   check, which allows 46.9 ps, passes (26.3 ps at the port registers).
@@ -109,7 +110,9 @@ The worst paths of each level by class are in
 by the lane multipliers' partial products (+20.2 ps in `ntt_engine`, +19.1 ps
 in `ntt_engine_1200`), followed by the port reset into the egress registers
 (+23.1 and +19.4 ps). Every ingress input keeps at least +55.4 ps and
-+53.1 ps. Hold is closest at the table store's SRAM inputs in both grades (+2.1 ps and +3.3 ps at the fast corner, from the address and write-data registers).
++53.1 ps. Hold is closest at the table store's SRAM inputs in both grades
+(+2.1 ps and +3.3 ps at the fast corner, from the address and write-data
+registers).
 
 The power runs, at the typical corner from zero-delay activity of the
 testbench's runs on the scan-inserted netlist, each grade at its own period
@@ -144,9 +147,9 @@ groups draw 10.99, 14.63 and 4.68 mW in `ntt_engine` (10.88, 14.66 and
 - **Ingress.** The flow's repairs see the ingress budget 30 ps tighter than
   the constraints give it, so that every ingress input keeps 30 ps at
   sign-off.
-- **Thresholds.** Synthesis maps to RVT, LVT and SLVT. After the ECO stage's
-  repairs, every cell whose worst setup path keeps 20 ps goes from SLVT to
-  LVT and then from LVT to RVT, with no wire changed, since the flavours
+- **Thresholds.** Synthesis maps to RVT, LVT and SLVT. In the ECO stage,
+  before its repairs, every cell whose worst setup path keeps 20 ps goes from
+  SLVT to LVT and then from LVT to RVT, with no wire changed, since the flavours
   share one footprint (`flow/vt_recover.tcl`). The SLVT share fell from
   11.3% and 19.2% to 1.9% and 5.9%, and leakage by more than half.
 - **Spares.** The spare groups are placed again by release 1.2's plan, and
@@ -171,18 +174,25 @@ revisions on it, eco1 (release 1.2) and eco2 (release 1.3). Its six levels
 are built and signed off from release 1.3's commit, which holds their
 limits: clone this repository, check out f14c341, make `build/` a link to a
 folder outside the checkout, and run `make signoff` there (about 112
-minutes on 15 cores, run `signoff-9`). Releases 1.0 (5a10dc3), 1.1 (8ea2fe2)
+minutes on 15 cores, run `signoff-9`). Sign-off's lock check compares the
+checkout with the lock beside the repository, which now holds revision B's
+bench and cases and no longer the limits of the metal-revision levels, so by
+that check's definition a sign-off of f14c341 against today's lock fails
+there; this was not run. Its layouts and other checks are as release 1.3
+recorded them. Releases 1.0 (5a10dc3), 1.1 (8ea2fe2)
 and 1.2 (dc5e7fd) stay buildable from their commits.
 
 ## Open items
 
 No sign-off item is open in either level, and there is no `tb/pending`.
 `signoff/pending` holds one row of the project's own, which sign-off does not
-read. Besides the three missed targets above, these are known:
+read. Besides the four missed targets above, these are known:
 
 - The hold repair's last margin is 4 ps in the flow's timing, and sign-off
-  reads hold at +2.1 and +3.3 ps, both at the table store's SRAM inputs, whose timing sign-off estimates from the SRAM's typical view. A group error larger than the one measured in
-  `hold-1` would show as hold buffers that the own step counts as excess.
+  reads hold at +2.1 and +3.3 ps, both at the table store's SRAM inputs,
+  whose timing sign-off estimates from the SRAM's typical view. A group error
+  larger than the one measured in `hold-1` would show as hold buffers that
+  the own step counts as excess.
 - The starting utilization of `ntt_engine`'s synthesized netlist is 54.7%,
   above the 53% +- 1.5% that sized the outline at release 1.0. The outline is
   now release 1.3's and held there, so the floorplan check reports the figure
@@ -192,23 +202,30 @@ read. Besides the three missed targets above, these are known:
   showed to be far too low for an RVT XOR2 with 12 to 24 um of wire, does not
   handle removed registers or added registers that feed each other, and is
   not chained automatically into the metal-revision stage.
-- The metal-revision stage has no revision to build on revision B yet, so
-  it ran only through the mapping trials.
+- The metal-revision stage (`REVISION=NAME`) was not run on revision B,
+  since no revision is asked for yet. The mapping trials ran its edit and
+  route procedures and sign-off's frozen check on revision B.
 - The slow Liberty view of `ntt_engine_1200` may read port setup up to 10 ps
   apart from the flat block, which the views check allows.
 - Two mutants survive in every level, the two of release 1.0, both
   equivalent by reasoning (run `verification-1`).
-- The routed netlist's equality with the RTL is a proof but for some
-  hundreds of compare points in the lane multipliers' partial products, which
-  rest on random cycles; scan outputs are compared in functional mode only.
+- The routed netlist's equality with the RTL is a proof but for 580 and 574
+  of 23,897 compare points in the lane multipliers' partial products, which
+  rest on 20,000 random cycles; scan outputs are compared in functional mode
+  only.
 - The lane multipliers' partial-product stage was not split or restructured:
   three carry-save variants were slower where it counts (record `lanes-2`).
 - The RTL is built for four lanes only; `LANES` = 2 is not implemented
   (record `lanes`).
 - The IR drop is fed over the block's own M9 straps; the accelerator's bump
   places were not given.
-- Clock skew at the slow corner is 39.8 ps in `ntt_engine`, 0.2 ps inside
-  the project's limit.
+- The repairs before detailed routing keep the port nets from hold repair,
+  which leaves the nets between a port and a data-enable mux open to it; in
+  the development build `dev4` three ingress hold buffers went in there.
+- The development builds (`hb`, `s`, `e` and `dev` runs of record
+  `recovery-1`) were not signed off, but for `dev2` to `dev5`; two scratch
+  builds (`e2`, `e5`) were partly overwritten by a make call at another
+  thread count after their figures were read.
 
 ## Documents
 
