@@ -52,7 +52,12 @@ set_keep_hierarchy -all -across
 read_rtl -top ntt_engine -include $root/rtl {*}$sources
 read_sdc -read_dir /opt/signoff $root/constraints/ntt_engine.sdc
 
-synthesize -stages $out_dir/stages
+# SYNTH_SEED draws another order in which synthesis meets the gates (0 is
+# synthesis's default), and SYNTH_TRIES builds that many draws from it and
+# keeps the best by synthesis's estimate of the layout (FLOW-047).
+set seed [expr {[info exists ::env(SYNTH_SEED)] ? $::env(SYNTH_SEED) : 0}]
+set tries [expr {[info exists ::env(SYNTH_TRIES)] ? $::env(SYNTH_TRIES) : 1}]
+synthesize -seed $seed {*}[expr {$tries > 1 ? [list -tries $tries] : {}}] -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt

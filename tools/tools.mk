@@ -3,7 +3,7 @@
 # Synthesis (gatesyn), placement and routing (laypnr), equivalence (eqcheck)
 OPENROAD_EXE := $(shell command -v laypnr)
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTHESIZE = NUM_CORES=$(THREADS) SYNTH_VTS='$(SYNTH_VTS)' gatesyn $(SYNTH_SCRIPT)
+SYNTHESIZE = NUM_CORES=$(THREADS) SYNTH_VTS='$(SYNTH_VTS)' SYNTH_SEED=$(SYNTH_SEED) SYNTH_TRIES=$(SYNTH_TRIES) gatesyn $(SYNTH_SCRIPT)
 EQUIVALENCE = THREADS=$(THREADS) bash tools/eqcheck.sh
 
 # Skew target of the clock plan, for the tree builder
