@@ -60,6 +60,11 @@ include tools/tools.mk
 # overflow (run recovery-1).
 SYNTH_VTS ?= RVT LVT SLVT
 
+# Draw of synthesis: the order in which it meets the gates (0 is its default),
+# and the number of draws from it that synthesis builds to keep the best
+SYNTH_SEED ?= 0
+SYNTH_TRIES ?= 1
+
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC := constraints/ntt_engine.sdc
 NETLIST := $(BUILD)/synth/ntt_engine.synth.v
@@ -90,7 +95,7 @@ all: place
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE $(if $(GRADE_SUFFIX),check-designs)
-	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL) GRADE=$(GRADE) SYNTH_VTS="$(SYNTH_VTS)"
+	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL) GRADE=$(GRADE) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_SEED=$(SYNTH_SEED) SYNTH_TRIES=$(SYNTH_TRIES)
 
 $(NETLIST): $(BUILD)/synth.stamp
 	@echo "== synthesis: $(BUILD)"

@@ -105,9 +105,12 @@ if {$::clock_tree_built} {
   unset_timing_derate
   set arrivals {}
   set tree_cells 0
-  set nets [list [[$block findBTerm clk] getNet]]
+  # Each pin's arrival and branch (its clock gate, or clk) go to OUT.arrivals
+  set listing [open $out.arrivals w]
+  puts $listing "pin\tbranch\tmacro\tarrival_ps"
+  set nets [list [list [[$block findBTerm clk] getNet] clk]]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net branch
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -117,16 +120,19 @@ if {$::clock_tree_built} {
       set master [$inst getMaster]
       set gated [$inst findITerm GCLK]
       if {$gated ne "NULL"} {
-        lappend nets [$gated getNet]
+        lappend nets [list [$gated getNet] [$inst getName]]
       } elseif {[$master isSequential] || [$master isBlock]} {
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        lappend arrivals [get_property $pin arrival_max_rise]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        lappend arrivals $arrival
+        puts $listing "$name\t$branch\t[$master isBlock]\t$arrival"
       } else {
         incr tree_cells
-        lappend nets [[$inst findITerm Y] getNet]
+        lappend nets [list [[$inst findITerm Y] getNet] $branch]
       }
     }
   }
+  close $listing
   set hold_buffers 0
   foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
