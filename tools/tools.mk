@@ -6,8 +6,17 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE = NUM_CORES=$(THREADS) SYNTH_VTS='$(SYNTH_VTS)' SYNTH_SEED=$(SYNTH_SEED) SYNTH_TRIES=$(SYNTH_TRIES) gatesyn $(SYNTH_SCRIPT)
 EQUIVALENCE = THREADS=$(THREADS) bash tools/eqcheck.sh
 
-# Skew target of the clock plan, for the tree builder
-CLOCK_TREE_OPTIONS := -max_skew 25
+# Skew limit of the clock plan, for the tree builder (laypnr's -max_skew)
+# The builder keeps back its own reserve for legalizing and routing inside
+# this limit (CTS-0911: 49 to 52 ps on this block, "a limit of about 61 ps
+# leaves room"). At 25 ps the reserve alone was over the limit: over twelve
+# trees the builder's count swung with the placement from 614 buffers
+# (release 1.3's ntt_engine) to 822, and every revision B build took 716 to
+# 822 (CTS-0018); at 40 ps the same placements took 621 to 671 (record
+# clock-tree-2). The limit is the project's 40 ps less the largest rise from
+# the builder's own skew estimate (CTS-0912) to sign-off's figure in those
+# builds (39.4 to 44.4 ps, +5.0 ps).
+CLOCK_TREE_OPTIONS := -max_skew 35
 
 # Simulation (poppy) of the unit benches, the scan shift and the reset check;
 # scripts run outside make take the same wrapper by default
