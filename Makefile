@@ -60,10 +60,16 @@ include tools/tools.mk
 # overflow (run recovery-1).
 SYNTH_VTS ?= RVT LVT SLVT
 
-# Draw of synthesis: the order in which it meets the gates (0 is its default),
-# and the number of draws from it that synthesis builds to keep the best
+# Draws of synthesis
+# Synthesis meets the gates in an order that any change of the logic draws
+# anew, and its netlist moves with the draw: six draws of release 1.3's RTL
+# gave 34,237 to 34,789 cells for ntt_engine and six of revision B's 34,240
+# to 34,943, so that the fold's 706 cells were the draw and not the egress,
+# which kept 556 cells at the median (record clock-tree-2). Synthesis builds
+# SYNTH_TRIES draws from SYNTH_SEED and keeps the best by its own estimate of
+# the layout.
 SYNTH_SEED ?= 0
-SYNTH_TRIES ?= 1
+SYNTH_TRIES ?= 8
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC := constraints/ntt_engine.sdc

@@ -460,9 +460,11 @@ gate within one cycle and has several hundred picoseconds to spare.
      - At most 32 sinks within 25 um
    * - Slew at every clock pin
      - At most 75 ps at the slow corner (``set_max_transition -clock_path``)
-   * - Skew, late arrivals at all register and SRAM clock pins
-     - 25 ps for the builder at placement, at most 40 ps at the slow corner
-       after routing (4.3% of 937.5 ps, 4.8% of 833.3 ps)
+   * - Skew, sign-off's clock skew figure: the largest spread of the
+       register clock pins' arrivals over every mode and corner, derated,
+       SRAM clock pins aside
+     - At most 40 ps after routing (4.3% of 937.5 ps, 4.8% of 833.3 ps);
+       35 ps for the builder at placement
    * - Insertion delay, clk pin to register
      - At most 350 ps at the slow corner (37% of 937.5 ps, 42% of 833.3 ps)
    * - Trunk and branch nets
@@ -494,8 +496,23 @@ The skew target is 40 ps after routing. Sign-off allows 5% of the period
 between a port register and the mean clock arrival, which is 46.9 ps at
 937.5 ps and 41.7 ps at 833.3 ps. The target of 40 ps is 4.3% and 4.8% of the
 two periods, below the allowance of either grade, so it is kept for both.
-The builder balances against wire estimates at placement and is held to
-25 ps there, since legalization and routing add to the spread.
+The 40 ps hold sign-off's clock skew figure: over every mode and corner, with
+derates, at the register clock pins. The plan's own measure, the late
+arrivals at every register and SRAM clock pin without derates at the slow
+corner (the stage reports), reads differently on the same tree and is
+recorded beside it by branch (record ``clock-tree-2``). The SRAMs are not
+clocked later to close either measure, since that takes hold from the table
+store's SRAM inputs.
+
+The builder balances against wire estimates at placement and keeps back its
+own reserve for what legalizing and routing add, 49 to 52 ps on this block,
+inside the limit that it is given. Up to release 2.0 that limit was 25 ps,
+below the reserve alone, and the builder's tree swung with the placement,
+from 614 buffers to 822 over the twelve trees of record ``clock-tree-2``
+built at that limit, with one more level in release 2.0's. The limit is now 35 ps, the 40 ps target
+less the largest rise seen from the builder's own estimate to sign-off's
+figure (+5.0 ps); at that limit the same placements take 621 to 671
+buffers.
 
 The insertion delay budget is 350 ps. The trunk costs about 80 ps (two
 buffers and 89 um of wire), and below the root at most five buffer levels of
@@ -545,6 +562,19 @@ bypassed, at both corners and in both modes, in sign-off's timing. At most 5%
 of the hold buffers may be excess. The own sign-off step ``hold_excess``
 (``signoff/scripts/hold_excess.py``) counts them in sign-off's own sessions
 and reports the buffers on scan hops apart.
+
+Synthesis draws
+~~~~~~~~~~~~~~~
+
+Synthesis meets the gates in an order that any change of the logic draws
+anew, and the netlist moves with the draw by about 2% of its cells. Renamed
+signals and reordered declarations draw nothing: such variants of both RTLs
+gave the same netlists, names aside. Six draws of release 1.3's RTL gave
+34,237 to 34,789 standard cells for ``ntt_engine`` and six of revision B's
+34,240 to 34,943; the egress, the only unit that the fold changed, kept 556
+cells at the median of both (record ``clock-tree-2``). So synthesis builds
+eight draws (``SYNTH_TRIES``) and keeps the best by its own estimate of the
+layout, in place of the one draw that its default order gives.
 
 Thresholds
 ~~~~~~~~~~

@@ -65,6 +65,14 @@ def census(layout, leakage, out):
     return json.loads(out.read_text())
 
 
+def clock_group(own):
+    """Clock group power of the own power script's full-load run, in mW."""
+    report = json.loads(read(pathlib.Path(own) / "power/workload.json"))
+    if "Clock" not in report or "total" not in report["Clock"]:
+        raise Missing(f"no Clock total in {own}/power/workload.json")
+    return report["Clock"]["total"] * 1000.0
+
+
 def figures(options):
     signoff = pathlib.Path(options.signoff)
     flow = pathlib.Path(options.flow)
@@ -76,6 +84,7 @@ def figures(options):
     # Power runs of the own script
     power = json.loads(read(own / "power/power_ratios.json"))
     result["full_load_mw"] = power["standard_cell_mw"]["workload"]
+    result["clock_group_mw"] = clock_group(own)
     result["half_pct"] = power["half_pct"]
     result["idle_pct"] = power["idle_pct"]
 
@@ -131,9 +140,15 @@ def main():
     parser.add_argument("--hold-excess", help="log of the hold excess check (default: hold_excess.log of --own)")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--json", required=True, help="figures written here")
+    parser.add_argument("--add-clock-group", action="store_true",
+                        help="only add the clock group power of --own to the figures already in --json")
     options = parser.parse_args()
     try:
-        result = figures(options)
+        if options.add_clock_group:
+            result = json.loads(read(options.json))
+            result["clock_group_mw"] = clock_group(options.own)
+        else:
+            result = figures(options)
     except (Missing, KeyError) as error:
         print(f"FIGURES FAIL: {error}")
         return 1

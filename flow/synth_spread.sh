@@ -3,8 +3,9 @@
 # - function-neutral variants of each RTL (names and declaration order,
 #   flow/rtl_variant.py), each simulated by the locked bench on one case and
 #   held to its RTL's own bench result;
-# - draws of synthesis on each RTL as it stands (SYNTH_SEED), since synthesis
-#   meets the gates in an order that a text change draws anew.
+# - single draws of synthesis on each RTL as it stands (SYNTH_SEED, with
+#   SYNTH_TRIES=1), since synthesis meets the gates in an order that a
+#   change of the logic draws anew.
 #   flow/synth_spread.sh BASE_COMMIT VARIANTS SEEDS [THREADS]
 # BASE_COMMIT names the first RTL (release 1.3's: f14c341); the checkout's
 # RTL is the second. Netlists in build/flow*/spread_*, logs in build/spread,
@@ -39,7 +40,7 @@ synth() {
   local rtl=$1 name=$2 seed=$3 grade suffix
   for grade in 1067 1200; do
     suffix=$([ $grade = 1200 ] && echo _1200)
-    make --no-print-directory GRADE=$grade THREADS=$threads SYNTH_SEED=$seed \
+    make --no-print-directory GRADE=$grade THREADS=$threads SYNTH_SEED=$seed SYNTH_TRIES=1 \
       DESIGN_FILE=$out/$rtl/$name/src$suffix/design.json RUN=spread_${rtl}_$name synth \
       > $out/$rtl/$name.synth$suffix.log 2>&1 || { tail -5 $out/$rtl/$name.synth$suffix.log; failed=1; continue; }
     echo "$rtl $name $grade: $(sed -n 's/^cells //p' build/flow$suffix/spread_${rtl}_$name/synth/results.txt) cells"
@@ -56,6 +57,17 @@ for rtl in base head; do
         || { cat $out/$rtl/$name.variant$suffix.log; failed=1; continue 2; }
     done
     synth $rtl $name 0
+    # A name and order variant that synthesis builds alike, names aside
+    if [ $k != 0 ]; then
+      for suffix in "" _1200; do
+        if cmp -s <(sed "s/_v$k\b//g" build/flow$suffix/spread_${rtl}_$name/synth/ntt_engine.synth.v) \
+            build/flow$suffix/spread_${rtl}_v0_s0/synth/ntt_engine.synth.v; then
+          echo "$rtl $name ${suffix:-_1067}: netlist equals v0_s0's but for the names"
+        else
+          echo "$rtl $name ${suffix:-_1067}: netlist differs from v0_s0's"
+        fi
+      done
+    fi
     bench $out/$rtl/$name/src/design.json $out/$rtl/$name/bench > $out/$rtl/$name.bench.log 2>&1 \
       || { echo "$rtl $name: bench did not run"; tail -5 $out/$rtl/$name.bench.log; failed=1; continue; }
     if [ $k = 0 ]; then
@@ -81,7 +93,8 @@ for grade in 1067 1200; do
   suffix=$([ $grade = 1200 ] && echo _1200)
   args=()
   for rtl in base head; do
-    for netlist in build/flow$suffix/spread_${rtl}_v*/synth/ntt_engine.synth.v; do
+    # The draws of the RTL as it stands; the name variants are reported above
+    for netlist in build/flow$suffix/spread_${rtl}_v0_s*/synth/ntt_engine.synth.v; do
       args+=("$rtl=$netlist")
     done
   done

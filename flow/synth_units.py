@@ -6,7 +6,7 @@ variants of one RTL), and the table gives each label's least, median and
 largest count per unit and kind. The unit is the first component of the
 instance name (u_butterfly, g_lane[0]); a synthesized cell of the top level
 (_2912_) is "top". Kinds: register, clock gate, buffer, inverter, logic, and
-SRAM (counted apart). Areas come from the kit's cell LEFs.
+SRAM (counted apart and left out of "all"). Areas come from the kit's cell LEFs.
 
 Stops with an error on a cell whose size no LEF gives.
 """
@@ -72,7 +72,9 @@ def read(path, areas):
             name = name.lstrip("\\")
             unit = "top" if name.startswith("_") else re.split(r"[./]", name)[0]
             kind = kind_of(master)
-            for key in ((unit, kind), (unit, "all"), ("all", kind), ("all", "all")):
+            keys = ((unit, kind), ("all", kind)) if kind == "SRAM" else \
+                ((unit, kind), (unit, "all"), ("all", kind), ("all", "all"))
+            for key in keys:
                 cells[key] += 1
                 area[key] += areas[master]
     return cells, area
