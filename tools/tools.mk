@@ -6,6 +6,12 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE = NUM_CORES=$(THREADS) SYNTH_VTS='$(SYNTH_VTS)' SYNTH_SEED=$(SYNTH_SEED) SYNTH_TRIES=$(SYNTH_TRIES) gatesyn $(SYNTH_SCRIPT)
 EQUIVALENCE = THREADS=$(THREADS) bash tools/eqcheck.sh
 
+# The draw of synthesis that stood in a build, by synthesis's FLOW-047 note
+# (0, synthesis's default order, where it built one draw). A metal revision
+# or spare trial synthesizes its patched sources with that draw alone, so
+# that its netlist differs from the base's only where the patch does.
+synth_seed = $(or $(shell sed -n 's/.*FLOW-047.* seed \([0-9][0-9]*\) stands.*/\1/p' $(1)/synth/synth.log 2>/dev/null | head -1),0)
+
 # Skew limit of the clock plan, for the tree builder (laypnr's -max_skew)
 # The builder keeps back its own reserve for legalizing and routing inside
 # this limit (CTS-0911: 49 to 52 ps on this block, "a limit of about 61 ps
