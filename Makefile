@@ -46,6 +46,9 @@ LEVEL := $(MACRO)_$(REVISION)
 DESIGN_FILE := build/$(REVISION)/design$(GRADE_SUFFIX).json
 BUILD := build/$(REVISION)/flow$(GRADE_SUFFIX)
 OWN := build/$(REVISION)/own$(GRADE_SUFFIX)
+# The patched sources take the base's draw of synthesis alone
+SYNTH_TRIES := 1
+SYNTH_SEED = $(call synth_seed,$(BASE_BUILD))
 else
 $(error REVISION must be base or a metal revision with patches in eco/REVISION, not $(REVISION))
 endif
@@ -304,6 +307,11 @@ eco-picture: $(BUILD)/final/ntt_engine.gds
 	  ECO_NETS="$$(sed -n 's/^nets //p' $(BUILD)/eco/eco.summary)") \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/eco_picture.tcl
 	ls -l build/pictures/$(LEVEL)*.png
+
+# The draw of synthesis that stood in a build folder (SEED_FROM)
+.PHONY: print-synth-seed
+print-synth-seed:
+	@echo $(call synth_seed,$(SEED_FROM))
 
 # Spare mapping trials on the faster grade's routed base (TRIAL is a folder of
 # eco/trials), timed by sign-off; they do not ship. START_BUILD, START_SIGNOFF

@@ -39,8 +39,11 @@ if [ "$step" = synth ] || [ "$step" = all ]; then
   say "sources: rtl/ with $patch_file"
   $PYTHON eco/apply.py trials/$trial $out > $out/apply.log 2>&1 || { cat $out/apply.log; exit 1; }
   grep "^apply: eco/" $out/apply.log
-  say "synthesis"
-  make --no-print-directory synth GRADE=1200 DESIGN_FILE=$out/design_1200.json BUILD=$out/flow THREADS=$threads
+  # The patched sources take the start's draw of synthesis alone
+  seed=$(make --no-print-directory -s print-synth-seed SEED_FROM=$start_build)
+  say "synthesis, draw $seed of the start"
+  make --no-print-directory synth GRADE=1200 DESIGN_FILE=$out/design_1200.json BUILD=$out/flow THREADS=$threads \
+    SYNTH_TRIES=1 SYNTH_SEED=$seed
 fi
 
 # Map the changed cone onto spares
