@@ -80,8 +80,9 @@ def rows(old, mid, new, grade):
     yield ("Clock slew at every clock pin, slow corner", "<= 75 ps", f"{old['clock_slew_ps']:.1f} ps",
            f"{mid['clock_slew_ps']:.1f} ps", f"{new['clock_slew_ps']:.1f} ps", new["clock_slew_ps"] <= 75.0)
     overflow_bound = mid["overflow_tracks"] if fast else 0
-    yield ("Global-route overflow into detailed routing", f"<= {overflow_bound} tracks",
-           f"{old['overflow_tracks']} tracks", f"{mid['overflow_tracks']} tracks", f"{new['overflow_tracks']} tracks",
+    tracks = lambda count: f"{count} track" + ("" if count == 1 else "s")
+    yield ("Global-route overflow into detailed routing", "none" if overflow_bound == 0 else f"<= {tracks(overflow_bound)}",
+           tracks(old["overflow_tracks"]), tracks(mid["overflow_tracks"]), tracks(new["overflow_tracks"]),
            new["overflow_tracks"] <= overflow_bound)
     yield ("First detailed-routing iteration: violations, in the central band", "recorded",
            f"{old['drt_first_violations']}, {old['drt_first_band']}", f"{mid['drt_first_violations']}, {mid['drt_first_band']}",
