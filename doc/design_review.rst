@@ -12,7 +12,9 @@ interface specification and the release 1.1 RTL and scripts, and a fifth, F1
 to F5, through the plan of release 1.3 (the second metal revision eco2)
 against eco1's routed databases and ECO stage. A sixth set, G1 to G5, was
 worked through the plan of revision B (release 2.0, the full mask set that
-folds eco1 and eco2 in) against release 1.3's reports and records. Each fault
+folds eco1 and eco2 in) against release 1.3's reports and records, and a
+seventh, H1 to H5, through the plan of release 2.1 (revision B's clock tree
+and synthesis growth) against release 2.0's reports. Each fault
 that held for the plan is listed here with its fix and the test or run that
 covers it. Where the covering run is not yet done, the last column says
 open. Bench runs are named by their plusargs (``test=NAME``), and bad-input
@@ -387,3 +389,67 @@ cases of the own checks by their case names.
        layer adjustments beside the first-iteration violations in the
        central band (``make drt-first``), for release 1.3, each attempt and
        release 2.0
+   * - H1
+     - The skew target named another measure than the 41.9 ps. The plan's
+       row read "every register and SRAM clock pin, no derate", the clock
+       plan's own measure, while 41.9 ps is sign-off's figure (every mode
+       and corner, derated, SRAM clock pins aside). On one tree the two
+       read 35.5 and 32.8 ps (``clock-1``), more than the 1.9 ps to
+       recover, and closing the SRAM measure invites clocking the SRAMs
+       later against +2.1 and +3.3 ps of hold at the table store's SRAM
+       inputs.
+     - serious
+     - The target is sign-off's figure as in the release table. The plan's
+       measure is recorded by branch, the specification names the measure
+       of its 40 ps limit, and skew is not bought by clocking the SRAMs
+       later.
+     - The specification (section *Clock tree*); both measures by branch
+       in record ``clock-tree-2``; hold at the SRAM inputs in release
+       2.1's sign-off (README)
+   * - H2
+     - The ``dev4`` skew figure was misread. Its 39.8 ps is its sign-off
+       figure, from the same tree before routing as release 2.0's 41.9 ps;
+       the builds differ only after the tree, so settings after the tree
+       move skew by more than the gap.
+     - serious
+     - The branches with the earliest and latest pins are compared between
+       ``dev4`` and release 2.0's build, and a skew fix counts only where it
+       holds in two builds that differ after the tree.
+     - Record ``clock-tree-2``: ``dev4`` rebuilt from its commit (39.8 ps
+       again) has its ends on the same two flops as release 2.0, each
+       about 1 ps apart; release 2.1's settings and a build that differs
+       from them after the tree only (``tr-hold15``) both read under 40 ps
+   * - H3
+     - The synthesis control was the folded RTL itself: the fold changes
+       only the egress, one renamed signal gives a single sample, and
+       synthesis optimizes across module borders.
+     - serious
+     - Several function-neutral variants of each RTL give a spread by unit,
+       and the fold's cost is the gap between the two spreads.
+     - Record ``clock-tree-2`` (run ``spread-1``): renamed and reordered
+       variants of both RTLs give the same netlists, names aside, so the
+       spread is that of six synthesis draws of each; the medians lie 150
+       cells apart inside spreads of 552 and 703, and the egress keeps 556
+       cells at both medians
+   * - H4
+     - The faster grade's bounds were release 1.3's weaker figures, so a
+       setting changed for ``ntt_engine`` could give back 0.55 mW and
+       55.5 um2 of ``ntt_engine_1200`` and still pass.
+     - serious
+     - Each power and area bound is the better of releases 1.3 and 2.0.
+     - Release 2.1's table against both releases (README,
+       ``flow/release_table.py``)
+   * - H5
+     - A cause named by buffer count alone leaves the faster grade's clock
+       power: 150 extra buffers cost 0.39 mW in ``ntt_engine`` and 68 cost
+       0.45 mW in ``ntt_engine_1200``.
+     - serious
+     - The clock group of both grades is split by buffer size, clock gates
+       and clock wire, and a cause is named when one change moves count and
+       power back in both grades.
+     - Record ``clock-tree-2``: the split (``flow/clock_power.py``; the
+       faster grade's rise is in BUFx8 and BUFx12f, not in the count), and
+       ``tr-skew40``, which changes the builder's limit alone and takes the
+       clock group power below release 1.3's in both grades, and the count
+       from 766 and 802 to 661 and 673 (616 and 734 at release 1.3); the
+       clock group row of release 2.1's table

@@ -35,13 +35,13 @@ What differs is the timing. Each grade has its own Liberty views and
 constraints, written for its own period, and the SRAMs of the faster grade
 draw more power. In revision B both grades deliver a gap-free tile's first
 result beat 2083 cycles after its first ingress beat, as revision A did, for
-every tile (run ``signoff-10``).
+every tile (run ``signoff-12``).
 
 Revision B
 ----------
 
-These notes describe revision B (release 2.0), a full mask set of both
-grades. Revision B folds the two metal revisions of revision A into the
+These notes describe revision B in release 2.1, which replaces release 2.0
+as revision B, a full mask set of both grades. Revision B folds the two metal revisions of revision A into the
 design, so a revision B macro behaves at its ports as a revision A eco2
 macro. ``m_axis_tlast`` closes each 128-beat segment of a tile's results, and
 a flagged tile carries its flag on every result beat. The interface
@@ -64,6 +64,27 @@ Both grades carry groups of spare cells in their base layers for later
 changes in metal, and the spare flip-flops are on the scan chains (see the
 specification, *Hutchinsonite-NTT specification*, sections Spare cells and
 Metal revisions of revision B).
+
+Release 2.1 against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 has the same RTL, ports, pins, outline, modes, limits and
+latency as release 2.0, so integration does not change. Every mask is drawn
+anew, and each view of release 2.0 is replaced by release 2.1's: the
+netlist comes from another synthesis draw (34,291 and 36,281 standard cells
+against 34,943 and 36,672), and the clock tree from the builder at a 35 ps
+limit (632 and 623 cells against 766 and 802). For the accelerator:
+
+- Clock: the mean clock latency that sign-off reads at the registers is
+  286.7 and 283.8 ps at the slow corner (release 2.0: 296.6 and 301.9 ps),
+  and the block's own clock skew 30.3 and 38.6 ps (41.9 and 30.2 ps). The
+  timing views give the latency; balance the top's tree to them.
+- Power: full load 29.17 and 34.03 mW of standard-cell power against 30.30
+  and 35.14 mW, and the block's own static drop 1.23% and 1.34% of VDD
+  against 1.32% and 1.54%.
+- Scan: the chains hold 962 or 963 flops each, 41 spares among them, as in
+  release 2.0, but their order differs; read it from the new
+  ``ntt_engine_scan_chains.csv``.
 
 Revision A
 ~~~~~~~~~~
@@ -168,8 +189,9 @@ The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The
 accelerator's grid lands on them. The block's own static drop at its
 full-load power, fed over its own M9 straps, must be added to the drop of the
 accelerator's grid, because the 2% budget is shared between the levels. In
-revision B the block's own worst static drop at full load is 1.32% of VDD in
-``ntt_engine`` and 1.54% in ``ntt_engine_1200`` (run ``signoff-10``).
+revision B the block's own worst static drop at full load is 1.23% of VDD in
+``ntt_engine`` and 1.34% in ``ntt_engine_1200`` (release 2.1, run
+``signoff-12``).
 
 Power runs
 ~~~~~~~~~~
@@ -182,7 +204,7 @@ own period. Power is computed at the typical corner with the extracted
 parasitics. Every figure is an estimate, because zero-delay activity leaves
 glitch power out and the SRAMs have a single typical view.
 
-Revision B draws, in run ``signoff-10``:
+Revision B draws, in release 2.1's run ``signoff-12``:
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +213,18 @@ Revision B draws, in run ``signoff-10``:
      - ``ntt_engine``: standard cells / SRAM models
      - ``ntt_engine_1200``: standard cells / SRAM models
    * - Full load (``test=workload``)
-     - 30.30 / 30.09 mW
-     - 35.14 / 33.69 mW
+     - 29.17 / 30.09 mW
+     - 34.03 / 33.69 mW
    * - Half load (``test=half``)
-     - 16.48 / 30.04 mW
-     - 19.13 / 33.63 mW
+     - 15.82 / 30.04 mW
+     - 18.40 / 33.63 mW
    * - Idle (``test=idle``)
-     - 2.20 / 29.98 mW
-     - 2.59 / 33.57 mW
+     - 2.00 / 29.98 mW
+     - 2.24 / 33.57 mW
+
+Release 2.0 drew 30.30, 16.48 and 2.20 mW of standard-cell power in
+``ntt_engine`` and 35.14, 19.13 and 2.59 mW in ``ntt_engine_1200`` (run
+``signoff-10``).
 
 Revision A drew 29.83, 16.23 and 2.20 mW of standard-cell power in
 ``ntt_engine`` and 35.69, 19.32 and 2.46 mW in ``ntt_engine_1200`` in the same
@@ -207,7 +233,8 @@ runs (release 1.3, run ``signoff-9``).
 Sign-off's own power check of the full-load run counts the whole run, with
 3 mW a macro added to the SRAMs' Liberty power in ``ntt_engine`` and
 3.375 mW, 3 mW scaled by the clock, in ``ntt_engine_1200``. It reads
-87.96 mW and 99.74 mW in all for revision B (run ``signoff-10``).
+86.87 mW and 98.71 mW in all for release 2.1 (run ``signoff-12``; 87.96 and
+99.74 mW for release 2.0).
 
 Clocks and resets
 -----------------

@@ -511,8 +511,10 @@ below the reserve alone, and the builder's tree swung with the placement,
 from 614 buffers to 822 over the twelve trees of record ``clock-tree-2``
 built at that limit, with one more level in release 2.0's. The limit is now 35 ps, the 40 ps target
 less the largest rise seen from the builder's own estimate to sign-off's
-figure (+5.0 ps); at that limit the same placements take 621 to 671
-buffers.
+figure (+5.0 ps). At 40 ps the same placements took 621 to 671 buffers, and
+release 2.1's trees have 630 and 621 at 35 ps. The limit does not bound
+the skew of every placement (one trace build read 51.8 ps at it), so the
+skew of each layout is sign-off's to hold.
 
 The insertion delay budget is 350 ps. The trunk costs about 80 ps (two
 buffers and 89 um of wire), and below the root at most five buffer levels of

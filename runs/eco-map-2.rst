@@ -242,3 +242,30 @@ and +22.9 ps of hold at the fast corner into the next flop of its chain::
    eco map trial: sign-off frozen: pass
 
 Neither trial ships.
+
+On release 2.1
+--------------
+
+``make eco-map-trial TRIAL=map_flop`` ran again on ``ntt_engine_1200`` of
+release 2.1's record run ``signoff-12``, with the start's slack from that
+sign-off. The trial now synthesizes the patched sources with the draw of
+synthesis that stood in the start (draw 4, ``SYNTH_TRIES=1``), since
+release 2.1 keeps the best of eight draws. That single draw still differs
+from the start's netlist outside the egress (35,940 against 36,291 cells,
+4,405 registers with another structure), and the mapping compares next-state
+functions, so it found the one changed register of the egress and the one
+added register as before::
+
+   eco map: 1 registers added: u_egress.result_late$_DFF_P_
+   eco map: u_egress.m_axis_tuser[0]$_SDFF_PP0_: next state changes, 6 leaves
+   eco map:   spare_17_nor2 (NOR2x1_ASAP7_75t_R) at 188.7 60.1: A spare_17_flop_scan, B net4676 (7.7 um); Y eco_map_2, 0.7 um to its load
+   eco map:   spare_17_or2 (OR2x2_ASAP7_75t_R) at 188.3 59.8: A net2406 (1.5 um), B eco_map_2; Y eco_map_1, 6.2 um to its load
+   eco map:   spare_17_flop (SDFHx1_ASAP7_75t_R) at 188.7 60.3 for u_egress.result_late$_DFF_P_: D _0004_ (18.5 um), QN spare_17_flop_scan (inverted polarity, on its scan chain), 0.3 um to its loads
+
+It routed 7 nets and cut none, with no shape on M5 to M9 changed
+(``def_wires: PASS``). Sign-off ran ``--only slack,electrical,frozen`` at
+833.3 ps against the start's DEF: slack, electrical and frozen pass, the
+block at +18.4 ps setup and +2.5 ps hold as the start. The new paths keep
++21.9 ps of setup at the slow corner (``rst_n`` through ``spare_17_nor2``
+to ``u_egress.m_axis_tuser[0]``) and +21.0 ps of hold at the fast corner
+(into ``spare_17_flop``). The trial does not ship.
