@@ -183,7 +183,9 @@ extra buffers, 126 are under gates with 64 sinks or more. In
 ``ntt_engine_1200`` the count grew less (68) and the mix moved from BUFx4
 to BUFx8 and BUFx12f.
 
-The gates' sinks as placed spread a little more in revision B: the mean
+Each gate drove 3.98 leaf nets on average at release 1.3 and 5.20 at
+release 2.0 in ``ntt_engine`` (5.00 and 5.22 in ``ntt_engine_1200``). The
+gates' sinks as placed spread a little more in revision B: the mean
 half perimeter of a gate's sinks grew from 49.6 to 52.5 um (``ntt_engine``)
 and from 49.7 to 54.4 um, and the mean distance from a gate to its sinks from
 14.5 to 14.7 um and from 14.2 to 14.8 um. The gates that gained most leaves
@@ -363,6 +365,120 @@ the ingress beat gate and their earliest on the same lane flop of the free
 clock: dev4's late end is 1.0 ps earlier and its early end 1.2 ps later.
 Settings after the tree moved both ends by a picosecond each, and the 1.9 ps
 between the two builds is that, not a change of branch.
+
+Both measures by branch, for the three branches with the latest pins and
+the two others with the earliest, in release 2.0 and 2.1 (each branch's
+earliest to latest pin; ``flow/clock_branches.py --json``; release 2.1's
+from ``tr-tries40``, whose layouts equal ``signoff-12``'s byte for byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Branch
+     - Pins
+     - Sign-off, ps
+     - Plan, ps
+   * - 2.0, ``ntt_engine``
+     - ``u_ingress.u_beat_gate.u_icg``
+     - 130
+     - 314.8 to 323.0
+     - 323.3 to 330.8
+   * -
+     - ``clk``
+     - 406
+     - 281.0 to 311.9
+     - 287.3 to 318.7
+   * -
+     - ``u_ingress.u_stage_gate.u_icg``
+     - 128
+     - 299.5 to 309.8
+     - 308.9 to 319.6
+   * -
+     - ``g_lane[3].u_multiplier.u_bypass_4.u_gate.u_icg``
+     - 32
+     - 283.5 to 284.4
+     - 292.6 to 293.6
+   * -
+     - ``g_lane[0].u_multiplier.u_bypass_4.u_gate.u_icg``
+     - 32
+     - 284.7 to 285.5
+     - 294.2 to 295.2
+   * - 2.1, ``ntt_engine``
+     - ``clk``
+     - 406
+     - 271.9 to 299.9
+     - 277.3 to 307.7
+   * -
+     - ``u_read_crossbar.u_lane_gate.u_icg``
+     - 128
+     - 275.6 to 298.7
+     - 283.1 to 308.1
+   * -
+     - ``u_data_buffer.g_request[0].u_gate.u_icg``
+     - 40
+     - 280.1 to 297.1
+     - 287.1 to 305.8
+   * -
+     - ``u_butterfly.u_rotate_even.u_partial.u_gate.u_icg``
+     - 248
+     - 269.6 to 277.1
+     - 275.7 to 284.3
+   * -
+     - ``u_output_staging.g_pair[0].g_column[1].g_half[0].u_gate.u_icg``
+     - 128
+     - 271.9 to 276.0
+     - 279.8 to 284.6
+   * - 2.0, ``ntt_engine_1200``
+     - ``u_ingress.u_beat_gate.u_icg``
+     - 130
+     - 313.8 to 321.4
+     - 322.7 to 331.2
+   * -
+     - ``u_ingress.u_stage_gate.u_icg``
+     - 128
+     - 306.9 to 316.7
+     - 315.9 to 325.6
+   * -
+     - ``clk``
+     - 406
+     - 291.7 to 311.2
+     - 296.4 to 318.5
+   * -
+     - ``u_data_buffer.g_request[0].u_gate.u_icg``
+     - 40
+     - 291.2 to 303.1
+     - 300.2 to 308.8
+   * -
+     - ``g_lane[0].u_multiplier.u_reduction.u_gate.u_icg``
+     - 62
+     - 292.2 to 300.7
+     - 300.6 to 309.4
+   * - 2.1, ``ntt_engine_1200``
+     - ``u_ingress.u_stage_gate.u_icg``
+     - 128
+     - 293.1 to 302.6
+     - 301.4 to 310.8
+   * -
+     - ``u_ingress.u_beat_gate.u_icg``
+     - 130
+     - 295.2 to 300.2
+     - 304.5 to 308.9
+   * -
+     - ``clk``
+     - 406
+     - 278.1 to 297.5
+     - 282.5 to 305.1
+   * -
+     - ``u_butterfly.u_rotate_even.g_split.u_reduction.u_gate.u_icg``
+     - 62
+     - 264.0 to 265.2
+     - 270.5 to 271.9
+   * -
+     - ``g_lane[1].u_multiplier.u_partial.u_gate.u_icg``
+     - 124
+     - 267.4 to 283.5
+     - 274.3 to 292.7
 
 In release 1.3, 2.0 and ``dev4`` the latest pins of every measure are
 ingress flops, in a 5 um wide column up to 95 um tall at the west edge,

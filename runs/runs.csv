@@ -72,3 +72,5 @@ signoff-11,signoff,20.2,0.0,2.1,0,0,6304,61
 signoff-11-1200,signoff,19.1,0.0,3.3,2,0,6484,91
 signoff-12,signoff,21.3,0.0,2.6,1,0,6198,60
 signoff-12-1200,signoff,18.4,0.0,2.5,0,0,6408,106
+signoff-13,signoff,21.3,0.0,2.6,1,0,6198,60
+signoff-13-1200,signoff,18.4,0.0,2.5,0,0,6408,106
