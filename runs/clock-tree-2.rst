@@ -15,7 +15,7 @@ Builds
 ------
 
 Each trace build changes one input of release 2.0's flow in a checkout of
-its own, and is built with ``make GRADE=... THREADS=7`` to the tree stage or,
+its own (``tools/README.rst`` gives each build's tool options), and is built with ``make GRADE=... THREADS=7`` to the tree stage or,
 where sign-off figures are given, to the views, then signed off with
 ``signoff run --only parasitics,slack,clocks,electrical,placement`` and the
 own power script (``make power``).
@@ -25,9 +25,9 @@ own power script (``make power``).
 
    * - Build
      - Input changed against release 2.0
-     - Tree buffers (CTS-0018), 1067 / 1200
-     - Leaf buffers (CTS-0100)
-     - Builder's skew estimate (CTS-0912), ps
+     - Tree buffers that the builder made, 1067 / 1200
+     - Of them driving sinks
+     - Builder's own skew estimate after the tree, ps
    * - release 1.3 (``signoff-9``)
      - release 1.3's commit f14c341
      - 614 / 732
@@ -59,17 +59,17 @@ own power script (``make power``).
      - 642 / 669
      - 42.7 / 30.2
    * - ``tr-notiming``
-     - builder option ``-no_timing``
+     - the builder told to build without looking at the data paths
      - 748 / 780
      - 627 / 648
      - 43.7 / 28.6
    * - ``tr-clone``
-     - builder option ``-clone_clock_gates``
+     - the builder allowed to copy clock gates
      - 764 / 800
      - 642 / 669
      - 42.7 / 30.2
    * - ``tr-skew40``
-     - builder limit ``-max_skew 40`` in place of 25
+     - the builder's skew limit at 40 ps in place of 25
      - 659 / 671
      - 562 / 564
      - 39.4 / 26.6
@@ -79,12 +79,13 @@ own power script (``make power``).
      - 644 / 655
      - 23.7 / 34.0
    * - ``tr-tries40``
-     - ``SYNTH_TRIES=8`` and ``-max_skew 40``
+     - ``SYNTH_TRIES=8`` and the builder's limit at 40 ps
      - 630 / 621
      - 531 / 511
      - 28.0 / 36.8
    * - ``tr-tries35``
-     - ``SYNTH_TRIES=8`` and ``-max_skew 35``: release 2.1's settings
+     - ``SYNTH_TRIES=8`` and the builder's limit at 35 ps: release 2.1's
+       settings
      - 630 / 621
      - 531 / 511
      - 28.0 / 36.8
@@ -193,10 +194,10 @@ are the table store's lane and current gates (sinks' box 31 x 60 um at 1.3,
 56 x 111 um at 2.0) and the read crossbar's lane gate, whose 124 to 248 flops
 the placer spread over the die's height.
 
-The builder's log gives the buffers it made (CTS-0018) and those that drive
-sinks (CTS-0100), above; the rest are the levels that reach and balance the
-branches. Net repair is always part of the build (LPN-0012) and has no count
-of its own, and no dummy loads were added (CTS-0207) in any build.
+The builder's log gives the buffers it made and those that drive sinks,
+above; the rest are the levels that reach and balance the branches. Net
+repair is always part of the build and has no count of its own, and no dummy
+loads were added in any build. ``tools/README.rst`` names the log lines.
 
 Every input that differs before the tree
 ----------------------------------------
@@ -225,10 +226,10 @@ builder starts from. What makes it swing is the builder's limit.
 The builder's limit
 -------------------
 
-``-max_skew`` bounds all skew, the tree's own and a reserve for what cells,
-legalizing and routing may add, which the builder keeps back inside the
-limit (CTS-0911: 49 to 52 ps on this block, "a limit of about 61 ps leaves
-room"). The limit of 25 ps, chosen to leave room for routing, lies below
+The builder's skew limit bounds all skew, the tree's own and a reserve for
+what cells, legalizing and routing may add, which the builder keeps back
+inside the limit (49 to 52 ps on this block, by its own note, which adds
+that a limit of about 61 ps leaves room). The limit of 25 ps, chosen to leave room for routing, lies below
 the reserve alone. Over the twelve trees built at 25 ps the
 builder's own skew estimate ended between 23.4 and 43.7 ps, and the count
 swung from 614 to 822 buffers. One build that changes the limit alone
@@ -535,8 +536,8 @@ faster grade, well inside either spread, and none of it is in the egress,
 which the fold changed and which kept 556 cells at the median. The growth
 has no RTL cause, and the RTL is unchanged.
 
-Synthesis has its own means against the draw (``-tries``: so many draws,
-keeping the best by its estimate of the layout). With eight
+Synthesis has its own means against the draw: it builds so many draws and
+keeps the best by its estimate of the layout. With eight
 (``SYNTH_TRIES=8``) it kept draw 3 for ``ntt_engine`` (34,291 cells without
 the SRAMs; draw 0 rated 0.4% worse) and draw 4 for ``ntt_engine_1200``
 (36,281; draw 0 0.2% worse).
