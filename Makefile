@@ -19,7 +19,26 @@ else
 $(error GRADE must be 1067 or 1200, not $(GRADE))
 endif
 export GRADE
-MACRO := ntt_engine$(GRADE_SUFFIX)
+
+# Outline
+# OUTLINE=base keeps each grade's release outline. OUTLINE=square builds
+# ntt_engine_square, the 937.5 ps grade in the square outline of
+# flow/config_square.mk, in build/flow_square.
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
+OUTLINE_SUFFIX :=
+FLOW_CONFIG := flow/config.mk
+else ifeq ($(OUTLINE),square)
+ifneq ($(GRADE),1067)
+$(error OUTLINE=square builds the 937.5 ps grade alone, not GRADE=$(GRADE))
+endif
+OUTLINE_SUFFIX := _square
+FLOW_CONFIG := flow/config_square.mk
+else
+$(error OUTLINE must be base or square, not $(OUTLINE))
+endif
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+MACRO := ntt_engine$(LEVEL_SUFFIX)
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 STAMP := $(PYTHON) flow/stamp.py
@@ -31,21 +50,21 @@ STAMP := $(PYTHON) flow/stamp.py
 # eco/apply.py keeps in build/NAME/src. Its level is ntt_engine_NAME
 # (ntt_engine_1200_NAME), and its views keep the macro's name.
 REVISION ?= base
-BASE_BUILD := build/flow$(GRADE_SUFFIX)
+BASE_BUILD := build/flow$(LEVEL_SUFFIX)
 BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
 ifeq ($(REVISION),base)
 LEVEL := $(MACRO)
 DESIGN_FILE := design$(GRADE_SUFFIX).json
 BUILD := $(BASE_BUILD)$(if $(RUN),/$(RUN))
-OWN := build/own$(GRADE_SUFFIX)$(if $(RUN),/$(RUN))
+OWN := build/own$(LEVEL_SUFFIX)$(if $(RUN),/$(RUN))
 else ifneq ($(wildcard eco/$(REVISION)/*.patch),)
 ifeq ($(shell mkdir -p build/$(REVISION) && $(PYTHON) eco/apply.py $(REVISION) build/$(REVISION) > build/$(REVISION)/apply.log 2>&1 && echo ok),)
 $(error eco/apply.py could not make the $(REVISION) sources, see build/$(REVISION)/apply.log)
 endif
 LEVEL := $(MACRO)_$(REVISION)
 DESIGN_FILE := build/$(REVISION)/design$(GRADE_SUFFIX).json
-BUILD := build/$(REVISION)/flow$(GRADE_SUFFIX)
-OWN := build/$(REVISION)/own$(GRADE_SUFFIX)
+BUILD := build/$(REVISION)/flow$(LEVEL_SUFFIX)
+OWN := build/$(REVISION)/own$(LEVEL_SUFFIX)
 # The patched sources take the base's draw of synthesis alone
 SYNTH_TRIES := 1
 SYNTH_SEED = $(call synth_seed,$(BASE_BUILD))
@@ -90,16 +109,16 @@ FLOW_VARIABLES := \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   CLOCK_TREE_OPTIONS='$(CLOCK_TREE_OPTIONS)' \
   DONT_USE_CELLS='$(DONT_USE)'
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk $(FLOW_VARIABLES)
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) $(FLOW_VARIABLES)
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
-FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl flow/ingress_margin.tcl
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/setrc.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-square ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
 
 # Synthesis
@@ -251,7 +270,7 @@ gds: $(BUILD)/final/ntt_engine.gds
 # constraints of both modes and the GDS
 VIEWS := $(BUILD)/views/$(MACRO).lef
 $(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(SDC) \
-  $(if $(GRADE_SUFFIX),flow/rename_views.py)
+  $(if $(LEVEL_SUFFIX),flow/rename_views.py)
 	@echo "== views: $(BUILD)"
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \
@@ -261,7 +280,8 @@ $(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl fl
 	$(PYTHON) flow/scan_chains.py $(BUILD)/views/ntt_engine.v $(BUILD)/views/ntt_engine_scan_chains.csv \
 	  || (rm -f $@; exit 1)
 	cp $(BUILD)/final/ntt_engine.gds $(BUILD)/views/ntt_engine.gds
-# Rename the views of the faster grade, which integration instantiates as ntt_engine_1200
+# Rename the views of the faster grade and the square level, which integration
+# instantiates as ntt_engine_1200 and ntt_engine_square
 ifneq ($(MACRO),ntt_engine)
 	$(PYTHON_EXE) flow/rename_views.py $(BUILD)/views ntt_engine $(MACRO)
 endif
@@ -276,7 +296,7 @@ signoff:
 
 # One level, for work
 signoff-level: $(BUILD)/final/ntt_engine.gds $(VIEWS)
-	REVISION=$(REVISION) bash signoff/run.sh $(GRADE) $(SIGNOFF_ARGS)
+	REVISION=$(REVISION) bash signoff/run.sh $(if $(OUTLINE_SUFFIX),square,$(GRADE)) $(SIGNOFF_ARGS)
 
 # The faster grade's frozen check compares its pins and outline with the
 # routed ntt_engine, and its abstract is compared with ntt_engine's, so that
@@ -287,10 +307,15 @@ signoff-1200:
 	$(MAKE) --no-print-directory views GRADE=1067
 	$(MAKE) --no-print-directory signoff-level GRADE=1200
 
+# The square level's abstract is compared with ntt_engine's too
+signoff-square:
+	$(MAKE) --no-print-directory views GRADE=1067
+	$(MAKE) --no-print-directory signoff-level GRADE=1067 OUTLINE=square
+
 # Floorplan, utilization and scan targets on the routed block
 # The outline was sized on the base netlist, and an ECO may take spares into use.
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
-	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def \
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --outline $(OUTLINE) \
 	  --netlist $(if $(filter base,$(REVISION)),$(NETLIST),$(BASE_BUILD)/synth/ntt_engine.synth.v) \
 	  $(if $(filter base,$(REVISION)),,--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
 
@@ -325,11 +350,11 @@ OWN_WORK ?= $(OWN)/work
 .PHONY: power scan-check clock-slew check-views
 
 power: $(VIEWS)
-	$(PYTHON) signoff/scripts/power_ratios.py --design $(DESIGN_FILE) --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
+	$(PYTHON) signoff/scripts/power_ratios.py --macro $(MACRO) --design $(DESIGN_FILE) --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
 	  --out $(OWN)/power --scratch $(OWN_WORK)/power
 
 scan-check: $(VIEWS)
-	$(PYTHON) signoff/scripts/scan_shift.py --netlist $(BUILD)/views/$(MACRO).v --out $(OWN)/scan \
+	$(PYTHON) signoff/scripts/scan_shift.py --macro $(MACRO) --netlist $(BUILD)/views/$(MACRO).v --out $(OWN)/scan \
 	  --scratch $(OWN_WORK)/scan
 
 clock-slew: $(BUILD)/final/ntt_engine.gds
@@ -339,23 +364,23 @@ clock-slew: $(BUILD)/final/ntt_engine.gds
 # Read the views back as an integrator does, against the layout and sign-off
 SIGNOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 check-views: $(VIEWS)
-	$(PYTHON) flow/check_views.py --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
+	$(PYTHON) flow/check_views.py --macro $(MACRO) --views $(BUILD)/views --def $(BUILD)/final/ntt_engine.def \
 	  --report $(SIGNOFF_REPORT) --out $(OWN)/views
 
 # Trace the global-route overflow where detailed routing starts to its gcell
 # edges, from a scratch copy of the post-tree database
 overflow-trace: $(RESULTS)/4_cts.odb
 	TRACE_DB=$(CURDIR)/$(RESULTS)/4_cts.odb TRACE_FLOW_LOG=$(CURDIR)/$(BUILD)/logs/asap7/ntt_engine/base/5_1_grt.log \
-	  $(FLOW) WORK_HOME=$(CURDIR)/build/trace/flow$(GRADE_SUFFIX) \
+	  $(FLOW) WORK_HOME=$(CURDIR)/build/trace/flow$(LEVEL_SUFFIX) \
 	  RUN_SCRIPT=$(CURDIR)/flow/overflow_trace.tcl RUN_LOG_NAME_STEM=overflow_trace run
-	@grep -E "^(Overflow|Trace:)" build/trace/flow$(GRADE_SUFFIX)/logs/asap7/ntt_engine/base/overflow_trace.log
+	@grep -E "^(Overflow|Trace:)" build/trace/flow$(LEVEL_SUFFIX)/logs/asap7/ntt_engine/base/overflow_trace.log
 
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def
 	@$(PYTHON) flow/check_flow.py $(BUILD)/placed
 
 check-floorplan: $(BUILD)/placed.def
-	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --netlist $(NETLIST)
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --outline $(OUTLINE) --netlist $(NETLIST)
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def
@@ -383,7 +408,7 @@ ci:
 .PHONY: figures
 figures:
 	$(PYTHON) flow/revision_figures.py --signoff build/signoff/$(LEVEL) --flow $(BUILD) --own $(OWN) \
-	  --drt-first build/drt_first/flow$(GRADE_SUFFIX)/reports/asap7/ntt_engine/base/drt_first.txt \
+	  --drt-first build/drt_first/flow$(LEVEL_SUFFIX)/reports/asap7/ntt_engine/base/drt_first.txt \
 	  --work $(OWN_WORK)/figures --json $(OWN)/figures.json
 
 # Count the detailed router's violations after its first iteration, and those
@@ -391,6 +416,6 @@ figures:
 .PHONY: drt-first
 drt-first: $(RESULTS)/5_1_grt.odb
 	DRT_DB=$(CURDIR)/$(RESULTS)/5_1_grt.odb \
-	  $(FLOW) WORK_HOME=$(CURDIR)/build/drt_first/flow$(GRADE_SUFFIX) \
+	  $(FLOW) WORK_HOME=$(CURDIR)/build/drt_first/flow$(LEVEL_SUFFIX) \
 	  RUN_SCRIPT=$(CURDIR)/flow/drt_first.tcl RUN_LOG_NAME_STEM=drt_first run
-	@grep -E "^First iteration:" build/drt_first/flow$(GRADE_SUFFIX)/logs/asap7/ntt_engine/base/drt_first.log
+	@grep -E "^First iteration:" build/drt_first/flow$(LEVEL_SUFFIX)/logs/asap7/ntt_engine/base/drt_first.log

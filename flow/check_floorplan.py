@@ -9,7 +9,9 @@ import sys
 import odb
 
 UTILIZATION = 0.53
-ASPECT = 1.6
+UTILIZATION_TOLERANCE = 0.015
+ASPECTS = {"base": 1.6, "square": 1.0}
+ASPECT_TOLERANCE = 0.01
 CHAINS = 8
 CHAIN_SPREAD = 1
 CHANNEL = (9.0, 11.0)
@@ -273,6 +275,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that sized the outline")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067", choices=("1067", "1200"))
+    parser.add_argument("--outline", default="base", choices=sorted(ASPECTS),
+                        help="base: the grade's release outline; square: ntt_engine_square, sized for this netlist")
     parser.add_argument("--used-spares", default="", help="spare cells that an ECO has connected, comma separated")
     parser.add_argument("--spares-off-chain", action="store_true",
                         help="a base whose spare flops stay off the chains with SI and SE tied, as release 1.3's")
@@ -295,19 +299,26 @@ def main():
 
     # Outline and starting utilization
     width, height = die.dx() / dbu, die.dy() / dbu
-    check.expect(abs(width / height - ASPECT) < 0.01, f"outline {width:.3f} x {height:.3f} um, {width / height:.3f}:1")
+    aspect = ASPECTS[arguments.outline]
+    check.expect(abs(width / height / aspect - 1) <= ASPECT_TOLERANCE,
+                 f"outline {width:.3f} x {height:.3f} um, {width / height:.3f}:1, within {ASPECT_TOLERANCE:.0%} of {aspect}:1")
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     taps = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("TAPCELL")]
     areas = lef_areas(lefs[1:])
     cells = netlist_area(arguments.netlist, areas, "fakeram_256x64")
     used = cells + sum(areas[inst.getMaster().getName()] for inst in macros + taps)
     utilization = used / (core.dx() * core.dy() / dbu / dbu)
-    # Report the starting utilization without a target
-    # The outline was sized for 53% on release 1.0's netlist. Revision B keeps
-    # release 1.3's abstract, which the own step release_abstract holds, so the
-    # figure now follows from the netlist and no longer sizes the outline.
+    # Judge the starting utilization of the square outline alone
+    # The base's outline was sized for 53% on release 1.0's netlist. Revision B
+    # keeps release 1.3's abstract, which the own step release_abstract holds,
+    # so there the figure follows from the netlist and no longer sizes the
+    # outline. The square outline is sized on this netlist.
     figure = f"starting utilization {utilization:.1%} (cells {cells:.0f}, macros and taps {used - cells:.0f} um2)"
-    print(f"note  {figure}, not judged: the outline is release 1.3's, sized for {UTILIZATION:.0%}")
+    if arguments.outline == "square":
+        check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{figure}, {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.1%}")
+    else:
+        print(f"note  {figure}, not judged: the outline is release 1.3's, sized for {UTILIZATION:.0%}")
 
     # Macros: rows, orientation, pairs and keep-outs
     check.expect(len(macros) == 10, f"{len(macros)} SRAMs")

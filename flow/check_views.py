@@ -301,6 +301,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
                         help="1067 for ntt_engine, 1200 for ntt_engine_1200 (default: GRADE in the environment)")
+    parser.add_argument("--macro", help="the level's macro name (default: the grade's, ntt_engine or ntt_engine_1200)")
     parser.add_argument("--views", help="default: build/flow/views of the grade")
     parser.add_argument("--def", dest="layout", help="default: build/flow/final/ntt_engine.def of the grade")
     parser.add_argument("--report", help="default: the grade's sign-off report")
@@ -315,7 +316,7 @@ def main():
     if args.grade not in GRADES:
         raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
     suffix = GRADES[args.grade]
-    macro = f"ntt_engine{suffix}"
+    macro = args.macro or f"ntt_engine{suffix}"
 
     views = pathlib.Path(args.views or ROOT / f"build/flow{suffix}/views").resolve()
     for name in (f"{macro}.lef", f"{macro}.gds", f"{macro}.v", f"{macro}.spef", f"{macro}_func.sdc",

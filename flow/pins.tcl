@@ -47,18 +47,20 @@ proc place_edge {x bottom height names specials} {
 
 # Pin the clock and the scan ports
 # Release 1.0 put scan_in[i] and scan_out[i] at the heights of chain i's
-# first and last flops in its own placement. The heights are fixed here, so
-# that every later build of either grade keeps release 1.0's pins and pin
-# order and drops into a floorplan made for it, wherever the stitching now
-# ends the chains. The chains reach their pins over longer wires, which the
-# 10 ns shift clock allows.
+# first and last flops in its own placement, on a die 120.96 um high. The
+# heights are fixed here, so that every later build of either grade keeps
+# release 1.0's pins and pin order and drops into a floorplan made for it,
+# wherever the stitching now ends the chains. The chains reach their pins
+# over longer wires, which the 10 ns shift clock allows. A die of another
+# height takes the same heights scaled to it, which keeps the pin order.
 set scan_in_heights {31.788 38.988 52.428 64.044 67.644 69.420 72.108 88.236}
 set scan_out_heights {23.196 61.404 65.916 60.492 69.564 62.316 73.212 108.684}
+set scale [expr {$die_height / 120.960}]
 set west_pinned [dict create clk [expr {$die_bottom + $die_height / 2}]]
 set east_pinned [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  dict set west_pinned "scan_in\[$chain\]" [lindex $scan_in_heights $chain]
-  dict set east_pinned "scan_out\[$chain\]" [lindex $scan_out_heights $chain]
+  dict set west_pinned "scan_in\[$chain\]" [expr {[lindex $scan_in_heights $chain] * $scale}]
+  dict set east_pinned "scan_out\[$chain\]" [expr {[lindex $scan_out_heights $chain] * $scale}]
 }
 
 # Place the west edge

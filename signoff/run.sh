@@ -3,25 +3,33 @@
 cd "$(dirname "$0")/.."
 
 # Pick the level
-# GRADE, or a first argument of 1067 or 1200, picks the grade, and REVISION
-# (base, or a metal revision of eco/) the revision. Every other argument goes
-# to the sign-off command.
+# GRADE, or a first argument of 1067, 1200 or square, picks the level, and
+# REVISION (base, or a metal revision of eco/) the revision. square is the
+# 937.5 ps grade in the square outline. Every other argument goes to the
+# sign-off command.
 grade=${GRADE:-1067}
-if [[ ${1:-} == 1067 || ${1:-} == 1200 ]]; then
+if [[ ${1:-} == 1067 || ${1:-} == 1200 || ${1:-} == square ]]; then
   grade=$1
   shift
 fi
+outline=base
 case $grade in
   1067) suffix= ;;
   1200) suffix=_1200 ;;
+  square)
+    suffix=_square
+    grade=1067
+    outline=square
+    ;;
   *)
-    echo "GRADE must be 1067 or 1200, not $grade"
+    echo "GRADE must be 1067, 1200 or square, not $grade"
     exit 1
     ;;
 esac
 revision=${REVISION:-base}
 export GRADE=$grade REVISION=$revision
 macro=ntt_engine$suffix
+levels=(GRADE="$grade" OUTLINE="$outline" REVISION="$revision")
 case $revision in
   base)
     level=$macro
@@ -90,20 +98,30 @@ verdict=$(tail -1 "$own/signoff.log")
 
 # own scripts on the routed block
 step netlist_figures python3 signoff/scripts/netlist_figures.py "$flow/views/$macro.v"
-step floorplan make --no-print-directory GRADE="$grade" REVISION="$revision" check-floorplan-final
+step floorplan make --no-print-directory "${levels[@]}" check-floorplan-final
 step reset_check_rtl reset_check_rtl
 step reset_check_netlist reset_check_netlist
-step scan_shift make --no-print-directory GRADE="$grade" REVISION="$revision" scan-check
-step clock_slew make --no-print-directory GRADE="$grade" REVISION="$revision" clock-slew
-step views make --no-print-directory GRADE="$grade" REVISION="$revision" check-views
-step power_ratios make --no-print-directory GRADE="$grade" REVISION="$revision" power
+step scan_shift make --no-print-directory "${levels[@]}" scan-check
+step clock_slew make --no-print-directory "${levels[@]}" clock-slew
+step views make --no-print-directory "${levels[@]}" check-views
+step power_ratios make --no-print-directory "${levels[@]}" power
 step hold_excess python3 signoff/scripts/hold_excess.py --signoff "build/signoff/$level" \
   --def "$flow/final/ntt_engine.def" --netlist "$flow/views/$macro.v" --work "$own/work/hold_excess"
-if [ "$macro" != ntt_engine ]; then
-  step abstracts python3 signoff/scripts/compare_abstracts.py build/flow/views/ntt_engine.lef "$flow/views/$macro.lef"
+
+# The faster grade keeps ntt_engine's abstract and release 1.3's. The square
+# level keeps ntt_engine's pins in an outline of its own, held by its limits,
+# so release 1.3's abstract is not compared there.
+if [ "$outline" = square ]; then
+  step abstracts python3 signoff/scripts/compare_derived_abstract.py build/flow/views/ntt_engine.lef \
+    "$flow/views/$macro.lef" --limits "signoff/$macro.limits.toml"
+  echo "== release_abstract: not run, since $macro has an outline of its own"
+else
+  if [ "$macro" != ntt_engine ]; then
+    step abstracts python3 signoff/scripts/compare_abstracts.py build/flow/views/ntt_engine.lef "$flow/views/$macro.lef"
+  fi
+  step release_abstract python3 signoff/scripts/compare_abstracts.py signoff/reference/ntt_engine_release_1.3.lef \
+    "$flow/views/$macro.lef"
 fi
-step release_abstract python3 signoff/scripts/compare_abstracts.py signoff/reference/ntt_engine_release_1.3.lef \
-  "$flow/views/$macro.lef"
 
 # The routed base is the start of the next metal revision, whose masks are
 # made for the layers of the committed digest

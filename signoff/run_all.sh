@@ -3,15 +3,15 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
 
-# Both grades build side by side at a pinned thread count, and each is signed
-# off as soon as it is built. Every argument goes to the sign-off command; its
+# The three levels build side by side at a pinned thread count, and each is
+# signed off once all are built. Every argument goes to the sign-off command; its
 # thread count is pinned unless one is given.
 threads=${THREADS:-7}
 arguments=("$@")
 if [[ " $* " != *" -j "* ]]; then
   arguments+=(-j "$threads")
 fi
-levels=(ntt_engine ntt_engine_1200)
+levels=(ntt_engine ntt_engine_1200 ntt_engine_square)
 rm -f build/logs/built-* build/logs/verdict-*
 
 build() {
@@ -40,15 +40,19 @@ level() {
   grep -E "^(sign-off|own scripts):" "build/logs/signoff-$name.log" | sed "s/^/   $name /"
 }
 
-# Build both grades, then sign each off
-# The faster grade's own checks read ntt_engine's abstract, which its build
-# writes, so both builds end before either sign-off starts.
+# Build every level, then sign each off
+# The other levels' own checks read ntt_engine's abstract, which its build
+# writes, so every build ends before a sign-off starts.
 build ntt_engine views GRADE=1067 &
 build ntt_engine_1200 views GRADE=1200 &
+build ntt_engine_square views GRADE=1067 OUTLINE=square &
 wait
 for name in "${levels[@]}"; do
-  grade=1067
-  [[ $name == ntt_engine_1200 ]] && grade=1200
+  case $name in
+    ntt_engine_1200) grade=1200 ;;
+    ntt_engine_square) grade=square ;;
+    *) grade=1067 ;;
+  esac
   if [ "$(cat "build/logs/built-$name" 2> /dev/null)" = pass ]; then
     level "$name" "$grade" &
   else

@@ -42,6 +42,7 @@ step power_ratios_fails_on_missing_activity bash tests/cases/own/expect_fail.sh 
 step hold_excess_fails_on_excess_run bash tests/cases/own/expect_fail.sh hold_excess
 step abstracts_fail_on_moved_pin bash tests/cases/own/expect_fail.sh pin_moved
 step release_abstract_fails_on_moved_pin bash tests/cases/own/expect_fail.sh release_pin_moved
+step square_abstract_fails_on_base_outline bash tests/cases/own/expect_fail.sh square_abstract_outline
 step bench_fails_on_flag_last_only bash tests/cases/own/expect_fail.sh flag_last_only
 step bench_fails_on_last_511_only bash tests/cases/own/expect_fail.sh last_511_only
 step bench_fails_on_segment_early bash tests/cases/own/expect_fail.sh segment_early
@@ -67,6 +68,12 @@ step early bash -c 'make --no-print-directory early | tee /dev/stderr | grep -q 
 step signoff_function_1200 bash -c 'signoff run signoff/ntt_engine_1200.toml --only lock,design,bench --out build/ci/signoff_1200 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
 step synthesis_1200 make --no-print-directory synth GRADE=1200
 step early_1200 bash -c 'signoff run signoff/ntt_engine_1200.toml --early build/flow_1200/synth/ntt_engine.synth.v | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
+
+# the square level: the flow through global placement with its floorplan
+# check, which judges its outline, and the early sign-off run on its placed DEF
+step flow_square make --no-print-directory ci-flow OUTLINE=square
+step floorplan_square_fails_on_stretched_die bash tests/cases/own/expect_fail.sh square_die_stretched
+step early_square bash -c 'make --no-print-directory early OUTLINE=square | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
 
 echo "CI: ${passed} passed, ${failed} failed${failures:+ (${failures[*]})}"
 echo "${passed} passed, ${failed} failed"

@@ -278,6 +278,7 @@ def main():
     parser.add_argument("--scratch", help="default: build/own/work/power of the grade")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=FILE",
                         help="take this window's activity (SAIF) for RUN instead of simulating it")
+    parser.add_argument("--macro", help="the level's macro name (default: the grade's, ntt_engine or ntt_engine_1200)")
     parser.add_argument("--instances", action="store_true",
                         help="also write each run's power by instance (RUN.instances.tsv beside RUN.json)")
     parser.add_argument("--half-limit-pct", type=float, default=60.0)
@@ -287,7 +288,7 @@ def main():
     if args.grade not in GRADES:
         raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
     suffix = GRADES[args.grade]
-    macro = f"ntt_engine{suffix}"
+    macro = args.macro or f"ntt_engine{suffix}"
 
     out = pathlib.Path(args.out or ROOT / f"build/own{suffix}/power")
     scratch = pathlib.Path(args.scratch or ROOT / f"build/own{suffix}/work/power")

@@ -272,6 +272,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067",
                         help="1067 for ntt_engine, 1200 for ntt_engine_1200 (default: GRADE in the environment)")
+    parser.add_argument("--macro", help="the level's macro name (default: the grade's, ntt_engine or ntt_engine_1200)")
     parser.add_argument("--netlist", help="default: the grade's netlist view")
     parser.add_argument("--out", help="default: build/own/scan of the grade")
     parser.add_argument("--scratch", help="default: build/own/work/scan of the grade")
@@ -283,7 +284,7 @@ def main():
     if args.grade not in GRADES:
         raise Failure(f"the grade must be {' or '.join(GRADES)}, not {args.grade}")
     suffix = GRADES[args.grade]
-    macro = f"ntt_engine{suffix}"
+    macro = args.macro or f"ntt_engine{suffix}"
 
     netlist = pathlib.Path(args.netlist or ROOT / f"build/flow{suffix}/views/{macro}.v").absolute()
     out = pathlib.Path(args.out or ROOT / f"build/own{suffix}/scan")

@@ -20,6 +20,9 @@ SPARE_CELL = ("spare_05_xor2", "XOR2x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_L")
 MOVED_CELL = "spare_00_flop"
 SITE = 54
 
+# A die a tenth wider than the square outline
+DIE_STRETCH = 0.10
+
 # A wire segment moved by one M2 track: the first of the signal nets, or of the
 # supply nets where no signal net is routed yet
 TRACK = 36
@@ -110,9 +113,21 @@ def wire_moved(text):
     fail("no routed wire segment")
 
 
+def die_stretched(text):
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        fail("no die area")
+
+    # Widen the die by a tenth, with the core and the cells left where they are
+    x = int(die.group(1)) + round((int(die.group(3)) - int(die.group(1))) * (1 + DIE_STRETCH))
+    print(f"derive: die widened from x {die.group(3)} to {x}")
+    return text[:die.start()] + f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {x} {die.group(4)} ) ;" + text[die.end():]
+
+
 def main():
     kinds = {"sram-off-row": sram_off_row, "pin-off-edge": pin_off_edge, "cut-chain": cut_chain,
-             "spare-moved": spare_moved, "cell-moved": cell_moved, "wire-moved": wire_moved}
+             "spare-moved": spare_moved, "cell-moved": cell_moved, "wire-moved": wire_moved,
+             "die-stretched": die_stretched}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=kinds)
     parser.add_argument("source", help="placed DEF, or the netlist for cut-chain")

@@ -25,6 +25,14 @@ case $case_name in
       expected=('^FAULT ports on their edges \(1 misplaced: s_axis_tdata\[0\]\)')
     fi
     ;;
+  square_die_stretched)
+    # The square level's placed DEF with its die a tenth wider
+    square=build/flow_square${RUN:+/$RUN}
+    python3 $own/derive.py die-stretched "$square/placed.def" "$work/placed.def" || exit 1
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --outline square
+             --netlist "$square/synth/ntt_engine.synth.v")
+    expected=('^FAULT outline 170\.478 x 154\.980 um, 1\.100:1, within 1% of 1\.0:1$')
+    ;;
   spare_moved)
     python3 $own/derive.py spare-moved "$build/placed.def" "$work/placed.def" || exit 1
     command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --netlist "$build/synth/ntt_engine.synth.v")
@@ -80,6 +88,14 @@ case $case_name in
     command=(python3 signoff/scripts/compare_abstracts.py signoff/reference/ntt_engine_release_1.3.lef "$work/ntt_engine.lef")
     expected=("difference: pin s_axis_tdata\[0\], line 1089: 'RECT 0.0 0.864 0.084 0.888 ;' against 'RECT 0.0 0.96 0.084 0.984 ;'"
               '^ABSTRACT FAIL: 1 differences besides the macro name \(ntt_engine, ntt_engine\)$')
+    ;;
+  square_abstract_outline)
+    # Release 1.3's abstract as its own derived level, whose outline is not square
+    command=(python3 signoff/scripts/compare_derived_abstract.py signoff/reference/ntt_engine_release_1.3.lef
+             signoff/reference/ntt_engine_release_1.3.lef --limits signoff/ntt_engine_square.limits.toml)
+    expected=('difference: outline width 193\.536 um of ntt_engine outside the goal die_width_um \('
+              'difference: outline height 120\.96 um of ntt_engine outside the goal die_height_um \('
+              '^ABSTRACT FAIL: 2 differences of ntt_engine against ntt_engine$')
     ;;
   hold_excess)
     # Four hold buffers in two runs, one of which keeps 35 ps without its buffers
