@@ -14,7 +14,10 @@ against eco1's routed databases and ECO stage. A sixth set, G1 to G5, was
 worked through the plan of revision B (release 2.0, the full mask set that
 folds eco1 and eco2 in) against release 1.3's reports and records, and a
 seventh, H1 to H5, through the plan of release 2.1 (revision B's clock tree
-and synthesis growth) against release 2.0's reports. Each fault
+and synthesis growth) against release 2.0's reports. An eighth, I1 to I4, was
+worked through the plan of release 2.2 (``ntt_engine_square``, release 2.1's
+``ntt_engine`` in a square outline) against the physical budgets and limits.
+Each fault
 that held for the plan is listed here with its fix and the test or run that
 covers it. Where the covering run is not yet done, the last column says
 open. Bench runs are named by their plusargs (``test=NAME``), and bad-input
@@ -453,3 +456,40 @@ cases of the own checks by their case names.
        clock group power below release 1.3's in both grades, and the count
        from 766 and 802 to 661 and 673 (616 and 734 at release 1.3); the
        clock group row of release 2.1's table
+   * - I1
+     - The outline missed the 53% starting utilization by design. The first
+       plan gave the square the base's area (152.874 x 153.090 um), but
+       release 2.1's netlist reads 54.5% in the base's core, so cells, taps
+       and macros take about 12,391 um2 and 53% needs a core of about
+       23,379 um2.
+     - serious
+     - The square is sized by the 53% rule on release 2.1's netlist at
+       aspect 1.0 (154.98 um square, 2.6% larger than the base). The limits
+       hold width and height between 154.5 and 155.7 um and the area at
+       most 24,250 um2, and the floorplan check judges 53% within 1.5% for
+       this level.
+     - The specification (section *Square outline*); the floorplan check on
+       the square's placed layout in CI (53.1%) and on its routed layout in
+       ``make signoff``, and its bad input ``square_die_stretched``
+   * - I2
+     - The area target was looser than release 2.1's own bound: within 2%
+       of release 2.1 allowed 6,254.8 um2 against the bound of 6,209.8 um2.
+     - minor
+     - Power and area hold release 2.1's bounds (29.83 mW, 6,209.8 um2).
+     - The table of release 2.2 (README) and record ``square-1``
+   * - I3
+     - The band height and row width were derived wrongly. The base's band is
+       34.8 um (core 118.8 um less 84 um), and a row of five SRAMs has five
+       pin edges, so it needs a third channel and about 113.6 um of row.
+     - minor
+     - Both figures are derived from the core, with the third channel
+       counted.
+     - The specification (section *Square outline*); the floorplan check's
+       keep-outs, channels and region densities
+   * - I4
+     - "Every target of the requirements holds" was untrue for this level,
+       since the requirements set the aspect at 1.6.
+     - minor
+     - The aspect of 1.0 is named as the level's one departure from the
+       requirements.
+     - The specification (section *Square outline*) and the README

@@ -37,6 +37,11 @@ export MACRO_ROWS_HALO_Y = 1.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# Offsets of the first VSS strap of the M7 straps (10.8 um pitch) and of the
+# M8/M9 mesh (21.6 um pitch) from the core's corner
+export PDN_M7_OFFSET = 2.7
+export PDN_MESH_OFFSET = 5.4
+
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl

@@ -9,3 +9,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # and on sites (flow/outline.py --aspect 1.0; specification, Square outline).
 export DIE_AREA = 0 0 154.980 154.980
 export CORE_AREA = 1.080 1.080 153.900 153.900
+
+# Power grid
+# The upper straps keep the base's pitches and sit evenly on the square core
+# (152.82 um): 14 pairs of M7 straps span 13 x 10.8 + 1.088 = 141.488 um and
+# 7 pairs of M8 or M9 straps 6 x 21.6 + 3.2 = 132.8 um, each centred and put
+# on the 0.054 um site grid.
+export PDN_M7_OFFSET = 5.67
+export PDN_MESH_OFFSET = 9.99

@@ -13,9 +13,11 @@ add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+
+# Place the upper straps where the level's settings put them on its outline
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset $::env(PDN_M7_OFFSET)
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $::env(PDN_MESH_OFFSET)
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $::env(PDN_MESH_OFFSET)
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
