@@ -24,6 +24,15 @@ synth_seed = $(or $(shell sed -n 's/.*FLOW-047.* seed \([0-9][0-9]*\) stands.*/\
 # builds (39.4 to 44.4 ps, +5.0 ps).
 CLOCK_TREE_OPTIONS := -max_skew 35
 
+# The square outline takes 30 ps (record square-1). At 35 and at 40 ps the
+# builder gave the release placement the same tree, with its own estimate at
+# 46.6 ps (CTS-0912) and sign-off's figure at 43.1 ps; at 30 ps it kept the
+# limit (30.2 ps) and sign-off read 33.4 ps. The largest rise from the
+# builder's estimate to sign-off's figure on this outline was +3.2 ps.
+ifeq ($(OUTLINE),square)
+CLOCK_TREE_OPTIONS := -max_skew 30
+endif
+
 # Simulation (poppy) of the unit benches, the scan shift and the reset check;
 # scripts run outside make take the same wrapper by default
 export SIMULATE := $(CURDIR)/tools/simulate.sh
