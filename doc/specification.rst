@@ -5,7 +5,8 @@ Hutchinsonite-NTT is a batched number-theoretic transform engine for a STARK
 proof accelerator, which carries sixteen copies of it. Each copy is a hard
 macro in ASAP7, closed flat, with about 39,000 placed cells and ten 256x64
 SRAM macros. It is built in two speed grades from one RTL: ``ntt_engine`` at
-937.5 ps (1.0667 GHz) and ``ntt_engine_1200`` at 833.3 ps (1.2 GHz). It
+937.5 ps (1.0667 GHz) and ``ntt_engine_1200`` at 833.3 ps (1.2 GHz), and
+``ntt_engine_square`` is ``ntt_engine`` in a square outline. It
 transforms tiles of four 512-point columns over the BabyBear field in three
 radix-8 passes, one tile every 1536 cycles. What the engine does at its ports
 is specified in the interface specification (*Hutchinsonite-NTT interface*),
@@ -89,8 +90,14 @@ Speed grades
      - 833.3 ps (1.2 GHz)
      - LPDDR5X-9600
      - ``make signoff-1200``, in ``build/flow_1200``
+   * - ``ntt_engine_square``
+     - 937.5 ps (1.0667 GHz)
+     - LPDDR5X-8533
+     - ``make signoff-square``, in ``build/flow_square``
 
-``make signoff`` builds both grades and signs off each. The clock of each
+``make signoff`` builds the three levels and signs off each.
+``ntt_engine_square`` is the 937.5 ps grade in a square outline, described in
+Square outline. The clock of each
 grade is the command clock of its memory, at which 128 bits a cycle is one x16
 channel. ``ntt_engine_1200`` replaces ``ntt_engine`` unchanged. It has the same outline (193.536 x 120.960 um), the same pins in
 the same order and the same behaviour at the ports. Its hand-off views carry
@@ -713,6 +720,123 @@ controller to the hash engine.
 The figures of the floorplan (die size, channel widths, region densities)
 come from the first synthesis and are derived in the floorplan record under
 runs/.
+
+Square outline
+--------------
+
+``ntt_engine_square`` is ``ntt_engine`` of release 2.1 in a square outline,
+for the accelerator's square engine slots. It keeps the RTL, the synthesized
+netlist (the same script, draws and kept draw), the bench and cases, the ports
+and their behaviour cycle for cycle, the clock, modes, uncertainties, corners,
+port budgets and every limit of ``ntt_engine``. Its aspect of 1.0 replaces the
+aspect of 1.6 that the requirements set for the base's slot, and this is the
+level's one departure from the requirements. Only the physical design is
+derived again: the outline, the SRAM and pin places, the regions, the power
+grid's offsets, the clock root and trunk, the scan order and the spare
+groups. The flow takes the outline and the grid's offsets from
+``flow/config_square.mk`` (``OUTLINE=square``), and every script finds its
+objects by query, so that no shape of the base is carried over.
+
+The outline is sized as the base's was, for 53% starting utilization (cells,
+taps and macros over the core, the core four rows inside the die), here on
+release 2.1's netlist (``flow/outline.py --aspect 1.0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells of the netlist
+     - 34,291 cells, 5,219.4 um2
+   * - SRAMs
+     - 10 x 702.24 = 7,022.4 um2
+   * - Taps, estimated
+     - about 4,877 x 0.0292 = 142.2 um2
+   * - Core at 53%
+     - 23,366 um2
+   * - Die, on pairs of rows (0.54 um) and on sites
+     - 154.980 x 154.980 um (24,018.8 um2), 2.6% more than the base
+   * - Core
+     - 152.820 x 152.820 um (23,354.0 um2)
+   * - Starting utilization
+     - 53.0% estimated, 53.1% with the placed taps (floorplan check)
+
+The limits hold the die width and height between 154.5 and 155.7 um and its
+area at most 24,250 um2, and the floorplan check holds this level's starting
+utilization to 53% within 1.5 points and its aspect to 1.0 within 1%. A square
+of the base's area would read 54.5%, because the base's outline was sized on
+release 1.0's smaller netlist.
+
+The SRAMs stand as in the base, in a row of five along each of the north and
+south core edges, each row west to east as bank 0, bank 1, the table, bank 2
+and bank 3, with set A and the twiddle table to the north and set B and the
+coset table to the south, bank An above bank Bn. The two banks of a pair face
+their pin edges across a 10 um channel, and the single table faces its pin
+edge west across the gap before it. A pin edge carries 139 signal pins (64
+read data, 64 write data, 8 address, write and chip enable, and the clock)
+over 42 um. The two edges of a channel put 278 wires into it, against about 510 vertical
+tracks on M3, M5 and M7 in the 8 um that the keep-outs leave, so 10 um keeps
+each channel near half full. The figures of the rows follow from the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Pair
+     - 2 x 16.72 + 10 = 43.44 um
+   * - West flank
+     - 238.7 um2 of cells at half density over 152.82 um is 3.1 um, so the
+       8.0 um that the port buffers need
+   * - East flank
+     - 108.6 um2 of cells, so 8.0 um
+   * - Gap between the groups of a row (the third pin channel and the gap
+       east of the single table)
+     - (152.82 - 2 x 8.0 - 2 x 43.44 - 16.72) / 2 = 16.61 um
+   * - SRAM columns, west edges
+     - 9.08, 35.80, 69.13, 102.46 and 129.18 um
+   * - Central band
+     - 152.82 - 2 x 42.0 = 68.82 um high, against 34.8 um in the base
+
+A row of five then takes 136.82 um of the core width. The flanks need only
+their minimum, so the rest widens the third channel and the gap beside it
+to 16.61 um, where the base's gaps were 35.89 um. The band is twice the
+base's height, so the datapath spreads north and south as well as east and
+west. The units, regions, soft blockages at the channel mouths and placement
+density are those of the base. The floorplan check measures each region
+over the room that keep-outs leave; every region stays under 60% (densities
+of the release build in record ``square-1``).
+
+The pins keep the base's names, layers (M4), directions, sides and order.
+The west edge carries 143 pins and the east edge 140. The bus pins are
+spread evenly over the 154.98 um edges (1.148 um apart, against 0.896 um in
+the base), ``clk`` at the middle of the west edge, and the scan pins at
+release 1.0's heights scaled to the die (154.98 / 120.96), which keeps every
+pin in the base's order. The own step ``abstracts`` compares the square's
+abstract with ``ntt_engine``'s pin by pin and holds its outline to the
+limits.
+
+The power grid is the base's, with the same layers, widths and pitches. The
+M7 straps (10.8 um pitch) and the M8/M9 mesh (21.6 um pitch) are centred on
+the square core: 14 pairs of M7 straps from x = 6.75 um and 7 pairs of M8 and
+M9 straps whose VSS straps stand at 11.07 + 21.6 k um and VDD straps at
+14.27 + 21.6 k um (k = 0 to 6), in x on M9 and in y on M8. Placed from the
+base's offsets, the mesh ended 15.7 um short of the north and east edges,
+and the drop was 1.69% against 1.35% centred.
+
+The clock plan is the base's (Clock tree), with the trunk along the die's
+middle line at the height of ``clk`` and the root at the centre of the
+registers. The tree builder takes 30 ps in place of 35 ps on this outline.
+At 35 ps it built the release placement's tree with its own estimate at
+46.6 ps, over its limit, and sign-off read 43.1 ps. At 30 ps it kept its
+limit, and the largest rise from its estimate to sign-off's figure on this
+outline was 3.2 ps (record ``square-1``).
+
+The spare groups follow the base's plan. The core's 152.82 um height takes
+six stripes 25.47 um apart, and with the flank groups the square has 38
+groups (12 in the flanks) and 542 cells, every row position within 20 um of
+a group. The eight scan chains are stitched by location as in the base, each
+with 962 or 963 flops, the 38 spare flops among them.
 
 Spare cells
 -----------
