@@ -28,7 +28,7 @@ CLOCK_TREE_OPTIONS := -max_skew 35
 # builder gave the release placement the same tree, with its own estimate at
 # 46.6 ps (CTS-0912) and sign-off's figure at 43.1 ps; at 30 ps it kept the
 # limit (30.2 ps) and sign-off read 33.4 ps. The largest rise from the
-# builder's estimate to sign-off's figure on this outline was +3.2 ps.
+# builder's estimate to sign-off's figure on this outline was +3.4 ps.
 ifeq ($(OUTLINE),square)
 CLOCK_TREE_OPTIONS := -max_skew 30
 endif
