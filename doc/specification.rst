@@ -830,7 +830,7 @@ registers. The tree builder takes 30 ps in place of 35 ps on this outline.
 At 35 ps it built the release placement's tree with its own estimate at
 46.6 ps, over its limit, and sign-off read 43.1 ps. At 30 ps it kept its
 limit, and the largest rise from its estimate to sign-off's figure on this
-outline was 3.2 ps (record ``square-1``).
+outline was 3.4 ps (record ``square-1``).
 
 The spare groups follow the base's plan. The core's 152.82 um height takes
 six stripes 25.47 um apart, and with the flank groups the square has 38
