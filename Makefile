@@ -116,7 +116,7 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk $(filter-out flow/config.mk,$(F
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl flow/ingress_margin.tcl
 ROUTE_INPUTS := flow/final_route.tcl
-ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/setrc.tcl $(SDC)
+ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/sram_hold_margin.tcl flow/setrc.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-square ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
@@ -190,6 +190,9 @@ route: $(RESULTS)/5_3_fillcell.odb
 # ECO on the routed block: the last fixes, with the touched nets routed again
 ifeq ($(REVISION),base)
 ECO_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
+# Hold margin that the ECO adds at the SRAM data inputs (ps), from the level's
+# settings
+ECO_SRAM_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_SRAM_HOLD_MARGIN = //p' $(FLOW_CONFIG) | tail -1)
 # Cells go to a higher threshold where setup keeps this margin (ps) on
 # extracted wires (run recovery-1)
 VT_SETUP_MARGIN ?= 20
@@ -198,12 +201,12 @@ VT_SETUP_MARGIN ?= 20
 ECO_SETUP_MARGIN ?= 12
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
-	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	@echo "== ECO: $(BUILD)"
 	ROUTED_DB=$(RESULTS)/5_3_fillcell.odb ECO_DB=$@ OUT=$(BUILD)/eco CONSTRAINTS=$(SDC) \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
 	  $(FLOW_TCL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc

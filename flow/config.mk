@@ -91,3 +91,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # detailed routing (run recovery-1).
 export HOLD_SLACK_MARGIN = -30
 export ECO_HOLD_MARGIN = 4
+export ECO_SRAM_HOLD_MARGIN = 0

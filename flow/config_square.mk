@@ -17,3 +17,10 @@ export CORE_AREA = 1.080 1.080 153.900 153.900
 # on the 0.054 um site grid.
 export PDN_M7_OFFSET = 5.67
 export PDN_MESH_OFFSET = 9.99
+
+# Hold repair
+# The ECO's extraction read the SRAM data inputs 3.2 ps more hold than
+# sign-off, where the table store's write data crosses the band to both
+# table SRAMs, so its repair pads them 4 ps beyond its margin
+# (flow/sram_hold_margin.tcl, record square-1).
+export ECO_SRAM_HOLD_MARGIN = 4

@@ -45,6 +45,9 @@ proc read_mode {mode} {
   if {$mode ne "shift"} {
     source [file join $::flow_dir ingress_margin.tcl]
   }
+  if {$::env(ECO_SRAM_HOLD_MARGIN) > 0} {
+    source [file join $::flow_dir sram_hold_margin.tcl]
+  }
 }
 
 proc measure {label} {
