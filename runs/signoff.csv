@@ -113,3 +113,22 @@ ntt_engine_eco2,synth_cells,34943
 ntt_engine_eco2,tile_period_lane_cycles,6144
 ntt_engine_eco2,timed_endpoints,32444
 ntt_engine_eco2,wire_length_um,393233
+ntt_engine_square,bench_lanes,4
+ntt_engine_square,bench_latency_cycles,2083
+ntt_engine_square,bench_latency_spread_cycles,0
+ntt_engine_square,bench_tile_cycles,1536
+ntt_engine_square,cell_area_um2,6203.78
+ntt_engine_square,core_area_um2,23354
+ntt_engine_square,die_area_um2,24018.8
+ntt_engine_square,excepted_endpoints,0
+ntt_engine_square,exceptions,1
+ntt_engine_square,hold_slack_ns,0.003441
+ntt_engine_square,latency_beyond_period_cycles,483
+ntt_engine_square,latency_run_spread_cycles,0
+ntt_engine_square,period_ns,0.9375
+ntt_engine_square,power_mw,87.1333
+ntt_engine_square,setup_slack_ns,0.022326
+ntt_engine_square,synth_cells,34291
+ntt_engine_square,tile_period_lane_cycles,6144
+ntt_engine_square,timed_endpoints,32520
+ntt_engine_square,wire_length_um,390268
