@@ -37,6 +37,68 @@ draw more power. In revision B both grades deliver a gap-free tile's first
 result beat 2083 cycles after its first ingress beat, as revision A did, for
 every tile (run ``signoff-12``).
 
+Square outline
+--------------
+
+``ntt_engine_square`` is ``ntt_engine`` of release 2.1 in a square outline of
+154.980 x 154.980 um, for a square engine slot. It has the same netlist,
+clock, ports, port behaviour, port budgets and pin names, directions, layers
+and sides as ``ntt_engine``, with the pins in the same order along each
+edge, but its own outline, pin places, grid and views. It is not
+exchangeable with the two grades in the floorplan. Its views carry the name
+``ntt_engine_square`` as LEF macro, GDS top cell, Liberty cell and netlist
+module, and ``make views OUTLINE=square`` writes them to
+``build/flow_square/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ntt_engine_square``
+   * - Die, core
+     - 154.980 x 154.980 um, core 1.080 um inside the die
+   * - West edge, on M4
+     - ``s_axis_tdata[0]`` to ``[63]``, ``rst_n``, ``scan_en``,
+       ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``s_axis_tdata[64]`` to ``[127]`` from south to
+       north, 1.148 um apart, with ``clk`` at 77.48 um and ``scan_in[0]`` to
+       ``[7]`` near 40.7, 50.0, 67.2, 82.1, 86.7, 88.9, 92.4 and 113.1 um
+   * - East edge, on M4
+     - ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tvalid``,
+       ``m_axis_tuser[0]``, ``m_axis_tuser[1]``, ``m_axis_tlast``,
+       ``m_axis_tdata[64]`` to ``[127]``, with ``scan_out[0]`` to ``[7]``
+       near 29.7, 78.7, 84.5, 77.5, 89.1, 79.8, 93.8 and 139.3 um
+   * - Supply pins, on M9 (1.6 um wide, full height)
+     - VSS at x = 11.07 + 21.6 k um and VDD at x = 14.27 + 21.6 k um,
+       k = 0 to 6
+   * - Static IR drop at full load, own M9 straps
+     - 1.37% of VDD (run ``signoff-14``), against 1.23% in ``ntt_engine``
+   * - Scan chains
+     - 8 chains of 962 or 963 flops, 7,659 of the design and 38 spares
+   * - Tile latency, gap-free
+     - 2083 cycles, as ``ntt_engine``
+
+The scan pins and ``clk`` lie in the gaps between the bus pins nearest to
+the heights given, so read their exact places from the LEF. The power runs
+of the square are those of ``ntt_engine``'s bench at 937.5 ps, in the same
+windows (run ``signoff-14`` for the square, ``signoff-12`` for ``ntt_engine``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``ntt_engine_square``: standard cells / SRAM models
+     - ``ntt_engine`` of release 2.1: standard cells / SRAM models
+   * - Full load (``test=workload``)
+     - 29.45 / 30.09 mW
+     - 29.17 / 30.09 mW
+   * - Half load (``test=half``)
+     - 16.04 / 30.04 mW
+     - 15.82 / 30.04 mW
+   * - Idle (``test=idle``)
+     - 2.08 / 29.98 mW
+     - 2.00 / 29.98 mW
+
 Revision B
 ----------
 

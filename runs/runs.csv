@@ -74,3 +74,10 @@ signoff-12,signoff,21.3,0.0,2.6,1,0,6198,60
 signoff-12-1200,signoff,18.4,0.0,2.5,0,0,6408,106
 signoff-13,signoff,21.3,0.0,2.6,1,0,6198,60
 signoff-13-1200,signoff,18.4,0.0,2.5,0,0,6408,106
+sq1,signoff,19.2,0.0,1.4,0,0,6161,88
+sq2,signoff,21.0,0.0,1.6,0,0,6180,51
+t40,slack,21.0,0.0,1.6,0,0,,51
+sq3,signoff,22.3,0.0,0.9,0,0,6202,60
+sq-hold15,slack,17.8,0.0,0.9,0,0,,56
+sq-p1t30,slack,22.0,0.0,1.3,0,0,,50
+signoff-14-square,signoff,22.3,0.0,3.4,0,0,6204,88
