@@ -81,3 +81,6 @@ sq3,signoff,22.3,0.0,0.9,0,0,6202,60
 sq-hold15,slack,17.8,0.0,0.9,0,0,,56
 sq-p1t30,slack,22.0,0.0,1.3,0,0,,50
 signoff-14-square,signoff,22.3,0.0,3.4,0,0,6204,88
+signoff-15,signoff,21.3,0.0,2.6,1,0,6198,60
+signoff-15-1200,signoff,18.4,0.0,2.5,0,0,6408,106
+signoff-15-square,signoff,22.3,0.0,3.4,0,0,6204,88
