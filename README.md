@@ -26,8 +26,8 @@ signoff SIGNOFF_ARGS=--release` from a fresh clone) gave `SIGNOFF PASS` for
 all three levels with every own script passing (record `release-2.2`). It adds
 `ntt_engine_square` to release 2.1's two grades (commit dc679a1), whose
 figures come from run `signoff-12`. Every release, with release 2.1's tables
-against releases 1.3 and 2.0, is described in *Hutchinsonite-NTT releases*
-(doc/releases.rst). Each stays buildable from its commit: 2.2 c9c0100, 2.1
+against releases 1.3 and 2.0, is described in *Hutchinsonite-NTT releases*.
+Each stays buildable from its commit: 2.2 c9c0100, 2.1
 dc679a1, 2.0 a146bba, 1.3 f14c341, 1.2 dc5e7fd, 1.1 8ea2fe2, 1.0 5a10dc3.
 
 | Figure | Target | `ntt_engine` | `ntt_engine_1200` | `ntt_engine_square` |
