@@ -17,6 +17,7 @@ rm -rf "$out/in"
 mkdir -p "$out/in"
 
 # Collect the slow libraries
+: "${SRAM_MASTER:?the level's SRAM macro is not set}"
 lib_args=()
 lib_list=""
 for vt in RVT LVT SLVT; do
@@ -26,8 +27,8 @@ for vt in RVT LVT SLVT; do
     lib_list+="'$libs/asap7sc7p5t_$file', "
   done
 done
-lib_args+=(--lib "$libs/fakeram_256x64.lib")
-lib_list+="'$libs/fakeram_256x64.lib'"
+lib_args+=(--lib "$libs/$SRAM_MASTER.lib")
+lib_list+="'$libs/$SRAM_MASTER.lib'"
 
 # Write the reference without the scan outputs, which the RTL ties low
 echo "eqcheck: reference from the RTL"

@@ -9,7 +9,7 @@ file mkdir $out_dir
 
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
-# Read the slow corner, RVT first and the SRAM last
+# Read the slow corner, RVT first and the level's SRAM macro last
 # SYNTH_VTS names the thresholds that synthesis may choose from.
 set thresholds [expr {[info exists ::env(SYNTH_VTS)] ? $::env(SYNTH_VTS) : "RVT LVT SLVT"}]
 foreach vt $thresholds {
@@ -20,13 +20,13 @@ foreach vt $thresholds {
     $libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
     $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $libs/fakeram_256x64.lib
+read_liberty $libs/$::env(SRAM_MASTER).lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(SRAM_MASTER).lef
 flow_source $platform/setRC.tcl
 
 # Bar cells
