@@ -53,9 +53,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so it takes 10% either way in place of 5%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The kit's SRAM macros have a typical view only, so they take 10% either way
+# in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Hold scan_en at 0 in func and at 1 in shift, because it picks the flops' scan
 # input and opens every clock gate, and both modes share the clock port.

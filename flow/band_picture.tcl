@@ -1,8 +1,15 @@
 # Band picture of a DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a
-             asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
+
+# Find the level's SRAM macro
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
+set sram_master $::env(SRAM_MASTER)
+
+foreach lef [list asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+             asap7sc7p5t_28_SL_1x_220121a $sram_master] {
   read_lef $platform/lef/$lef.lef
 }
 read_def $::env(PICTURE_DEF)

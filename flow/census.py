@@ -11,8 +11,8 @@ import re
 import sys
 
 KIT_LEF = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
-DEFAULT_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-                "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
+CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 # Kinds in report order. Fill, spares and macros are kept out of the standard cells.
 KINDS = ["logic", "flip-flop, scan", "flip-flop, plain", "latch", "clock gating", "clock tree buffer",
@@ -195,10 +195,11 @@ def assign_units(components, kinds, drives):
     return units
 
 
-def read_netlist(path):
+def read_netlist(path, macros):
     """Cell of every instance of a flat Verilog netlist."""
     cells = {}
-    instance = re.compile(r"^\s*(\w+_ASAP7_75t_\w+|fakeram\w*)\s+(\\\S+|\w+)\s*\(")
+    names = [r"\w+_ASAP7_75t_\w+"] + [re.escape(macro) for macro in sorted(macros)]
+    instance = re.compile(r"^\s*(" + "|".join(names) + r")\s+(\\\S+|\w+)\s*\(")
     with open(path) as stream:
         for line in stream:
             match = instance.match(line)
@@ -252,7 +253,13 @@ def add(table, key, **values):
 
 
 def census(args):
-    lefs = [pathlib.Path(p) for p in args.lef] if args.lef else [KIT_LEF / name for name in DEFAULT_LEFS]
+    if args.lef:
+        lefs = [pathlib.Path(p) for p in args.lef]
+    else:
+        sram_master = os.environ.get("SRAM_MASTER")
+        if not sram_master:
+            raise Failure("SRAM_MASTER is not set (set it to the level's SRAM macro, or give every LEF with --lef)")
+        lefs = [KIT_LEF / name for name in CELL_LEFS + [f"{sram_master}.lef"]]
     masters = read_lefs(lefs)
     say(f"{len(masters)} masters from {len(lefs)} LEF files")
 
@@ -304,7 +311,8 @@ def census(args):
 
     # Trace SLVT cells back to synthesis
     if args.netlist:
-        synthesized = read_netlist(args.netlist)
+        synthesized = read_netlist(args.netlist, [name for name, master in masters.items()
+                                                  if master["class"].startswith("BLOCK")])
         slvt = [n for n in standard if vts[n] == "SL"]
         kept = [n for n in slvt if synthesized.get(n, "").endswith("_SL")]
         result["slvt_origin"] = {
@@ -488,7 +496,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="final DEF of the block")
     parser.add_argument("--lef", action="append", default=[],
-                        help="LEF file (default: the kit's R, L and SL cell LEFs and fakeram_256x64)")
+                        help="LEF file (default: the kit's R, L and SL cell LEFs and that of SRAM_MASTER)")
     parser.add_argument("--leakage", help="per-instance power at the sign-off corner (instances.tsv)")
     parser.add_argument("--power", help="per-instance power of the full-load window (workload.instances.tsv)")
     parser.add_argument("--netlist", help="synthesized netlist, to tell SLVT cells of synthesis from repair's")

@@ -9,12 +9,18 @@ set out $::env(CHECK_OUT)
 set step $::env(CHECK_STEP)
 set macro $::env(CHECK_MACRO)
 
+# Find the level's SRAM macro
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
+set sram_master $::env(SRAM_MASTER)
+
 proc read_kit_lefs {platform} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/$::sram_master.lef
 }
 
 proc read_kit_libs {libs corner} {
@@ -29,7 +35,7 @@ proc read_kit_libs {libs corner} {
       read_liberty $libs/$file
     }
   }
-  read_liberty $libs/fakeram_256x64.lib
+  read_liberty $libs/$::sram_master.lib
 }
 
 proc nm {value dbu} {

@@ -102,12 +102,12 @@ def read_spef(path, wanted):
     return caps
 
 
-def read_pin_caps(masters):
+def read_pin_caps(masters, sram_master):
     """Input pin capacitance (fF) of the given masters from the typical libraries."""
     folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
     caps = {}
     files = [name for name in os.listdir(folder) if "_TT_" in name and "SRAM" not in name and "FAKE" not in name
-             or name == "fakeram_256x64.lib"]
+             or name == f"{sram_master}.lib"]
     for name in files:
         opener = gzip.open if name.endswith(".gz") else open
         with opener(os.path.join(folder, name), "rt") as handle:
@@ -143,6 +143,9 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("--json")
     arguments = parser.parse_args()
+    sram_master = os.environ.get("SRAM_MASTER")
+    if not sram_master:
+        sys.exit("clock power: SRAM_MASTER is not set, so the SRAM macro's Liberty is unknown")
     table = read_table(arguments.instances)
     masters, nets = read_def(arguments.def_file)
     clock = {name: row for name, row in table.items() if row["group"] == "clock"}
@@ -158,7 +161,7 @@ def main():
         sys.exit(f"clock power: {len(missing)} clock cells drive no net in the DEF, such as {missing[0]}")
     wire_caps = read_spef(arguments.spef, set(driven.values()))
     loads = {instance: [(i, p) for i, p in nets[net] if i != instance and i != "PIN"] for instance, net in driven.items()}
-    pin_caps = read_pin_caps({masters[i] for pins in loads.values() for i, _ in pins})
+    pin_caps = read_pin_caps({masters[i] for pins in loads.values() for i, _ in pins}, sram_master)
     parts = collections.OrderedDict()
     wire_total = 0.0
     group_total = 0.0

@@ -41,10 +41,13 @@ def load(path):
     if path.endswith(".odb"):
         odb.read_db(db, path)
     else:
+        sram_master = os.environ.get("SRAM_MASTER")
+        if not sram_master:
+            sys.exit("clock trace: SRAM_MASTER is not set, so the SRAM macro's LEF is unknown")
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
         lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
         lefs += [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-        lefs.append(os.path.join(platform, "fakeram_256x64.lef"))
+        lefs.append(os.path.join(platform, f"{sram_master}.lef"))
         for lef in lefs:
             odb.read_lef(db, lef)
         odb.read_def(db.getTech(), path)

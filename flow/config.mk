@@ -7,14 +7,22 @@ export DESIGN_NAME = ntt_engine
 export DESIGN_NICKNAME = ntt_engine
 export PLATFORM = asap7
 
+# Memories
+# Every script finds the SRAM macros from these settings: the macro, the
+# instance names of the macros that hold one memory of the RTL, low bits
+# first, and the macro's simulation model for the project's own simulations.
+export SRAM_MASTER = fakeram_256x64
+export SRAM_INSTANCES = *.u_sram.u_ram
+export SRAM_MODEL = tb/models/fakeram_256x64.v
+
 # Libraries
 # Slow corner for setup, fast corner for hold. The SRAM has one typical view,
 # read at both corners and derated by the constraints.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
@@ -37,16 +45,20 @@ export MACRO_ROWS_HALO_Y = 1.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# Offsets of the first VSS strap of the M7 straps (10.8 um pitch) and of the
-# M8/M9 mesh (21.6 um pitch) from the core's corner
+# Pitch of the M5 straps, and offsets of the first VSS strap of the M7 straps
+# (10.8 um pitch) and of the M8/M9 mesh (21.6 um pitch) from the core's corner,
+# M9 across the core's width and M8 up its height
+export PDN_M5_PITCH = 5.4
 export PDN_M7_OFFSET = 2.7
 export PDN_MESH_OFFSET = 5.4
+export PDN_M8_OFFSET = $(PDN_MESH_OFFSET)
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export SPARE_PITCH = 28.0
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 
 # Spread the cells at half density, and have routability-driven placement swell

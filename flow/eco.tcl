@@ -12,6 +12,12 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set flow_dir [file dirname [info script]]
 set setup_target $::env(ECO_SETUP_MARGIN)
 
+# Find the level's SRAM macro
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
+set sram_master $::env(SRAM_MASTER)
+
 # Read both corners and the routed database
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
@@ -25,7 +31,7 @@ foreach {corner suffix} {slow SS fast FF} {
       read_liberty -corner $corner $libs/$file
     }
   }
-  read_liberty -corner $corner $libs/fakeram_256x64.lib
+  read_liberty -corner $corner $libs/$sram_master.lib
 }
 read_db $::env(ROUTED_DB)
 set block [ord::get_db_block]

@@ -171,6 +171,7 @@ fi
 # endpoints are timed too, to compare this session with sign-off.
 if [ "$step" = paths ] || [ "$step" = signoff ] || [ "$step" = all ]; then
   say "new paths on sign-off's parasitics"
+  [ -n "${SRAM_MASTER:-}" ] || { echo "eco map trial: FAIL: SRAM_MASTER is not set (make exports the level's SRAM macro)"; exit 1; }
   pins=$($PYTHON -c '
 import json, sys
 mapping = json.load(open(sys.argv[1]))
@@ -190,7 +191,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty \$libs/\$file
   }
 }
-read_liberty \$libs/fakeram_256x64.lib
+read_liberty \$libs/$SRAM_MASTER.lib
 read_db $out/route/6_final.odb
 set ::mode func
 set ::grade 1200

@@ -110,7 +110,8 @@ class Netlist:
         return master.startswith(("DFF", "SDF")) and "D" in self.cells[name][1]
 
     def is_leaf_cell(self, master):
-        return master.startswith(("DFF", "SDF", "ICG", "fakeram")) or master not in self.functions
+        # The cell libraries give no macro a function, so every SRAM is a leaf too
+        return master.startswith(("DFF", "SDF", "ICG")) or master not in self.functions
 
     def source(self, net):
         """The leaf name of a net, a constant, or the comb cell that drives it."""

@@ -4,6 +4,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 
+# Find the level's SRAM macro
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
+set sram_master $::env(SRAM_MASTER)
+
 # Read the fast corner and the database
 foreach vt {RVT LVT SLVT} {
   foreach file [list \
@@ -15,7 +21,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $libs/$file
   }
 }
-read_liberty $libs/fakeram_256x64.lib
+read_liberty $libs/$sram_master.lib
 read_db $::env(STAGE_DB)
 source [file join [file dirname [info script]] setrc.tcl]
 

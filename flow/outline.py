@@ -45,8 +45,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--aspect", type=float, default=1.6)
-    parser.add_argument("--macro", default="fakeram_256x64")
+    parser.add_argument("--macro", default=os.environ.get("SRAM_MASTER"),
+                        help="the SRAM macro's master (default: SRAM_MASTER)")
     arguments = parser.parse_args()
+    if not arguments.macro:
+        parser.error("give --macro or set SRAM_MASTER to the level's SRAM macro")
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]

@@ -4,6 +4,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 
+# Find the level's SRAM macro
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
+set sram_master $::env(SRAM_MASTER)
+
 # Read both corners, as the flow's own session does
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
@@ -17,7 +23,7 @@ foreach {corner suffix} {slow SS fast FF} {
       read_liberty -corner $corner $libs/$file
     }
   }
-  read_liberty -corner $corner $libs/fakeram_256x64.lib
+  read_liberty -corner $corner $libs/$sram_master.lib
 }
 
 # Read the database, or a DEF for a timer that cannot read it
@@ -27,7 +33,7 @@ if {[file extension $stage] eq ".def"} {
   foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/$sram_master.lef
   read_def $stage
 } else {
   read_db $stage

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set pitch [expr {28.0 * $dbu}]
+set pitch [expr {$::env(SPARE_PITCH) * $dbu}]
 set reach [expr {20.0 * $dbu}]
 
 # Kinds of a group: name, cell and threshold

@@ -13,8 +13,11 @@ if {!$found} {
 }
 
 # Raise the hold uncertainty at every SRAM clock pin
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
 set sram_clocks {}
-foreach cell [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] {
+foreach cell [get_cells -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)"] {
   lappend sram_clocks [get_pins -of_objects $cell -filter "direction == input && name == clk"]
 }
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_SRAM_HOLD_MARGIN)}] $sram_clocks

@@ -22,10 +22,10 @@ import sys
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(")
 
 
-def lef_areas():
+def lef_areas(sram_master):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     paths = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-    paths.append(os.path.join(platform, "fakeram_256x64.lef"))
+    paths.append(os.path.join(platform, f"{sram_master}.lef"))
     areas = {}
     for path in paths:
         name = None
@@ -39,8 +39,8 @@ def lef_areas():
     return areas
 
 
-def kind_of(master):
-    if master.startswith("fakeram"):
+def kind_of(master, sram_master):
+    if master == sram_master:
         return "SRAM"
     if re.match(r"^(SDF|DFF|DHL|DLL|SDFL)", master):
         return "register"
@@ -53,7 +53,7 @@ def kind_of(master):
     return "logic"
 
 
-def read(path, areas):
+def read(path, areas, sram_master):
     cells = collections.Counter()
     area = collections.Counter()
     with open(path) as netlist:
@@ -65,13 +65,10 @@ def read(path, areas):
             if master in ("module", "input", "output", "wire", "assign", "inout", "endmodule"):
                 continue
             if master not in areas:
-                if master.endswith("_ASAP7_75t_R") or master.endswith("_ASAP7_75t_L") or master.endswith("_ASAP7_75t_SL") \
-                        or master.startswith("fakeram"):
-                    sys.exit(f"synth units: no LEF size for {master}")
-                continue
+                sys.exit(f"synth units: no LEF size for {master}")
             name = name.lstrip("\\")
             unit = "top" if name.startswith("_") else re.split(r"[./]", name)[0]
-            kind = kind_of(master)
+            kind = kind_of(master, sram_master)
             keys = ((unit, kind), ("all", kind)) if kind == "SRAM" else \
                 ((unit, kind), (unit, "all"), ("all", kind), ("all", "all"))
             for key in keys:
@@ -85,11 +82,14 @@ def main():
     parser.add_argument("netlists", nargs="+", help="LABEL=PATH")
     parser.add_argument("--json", help="write the counts here")
     arguments = parser.parse_args()
-    areas = lef_areas()
+    sram_master = os.environ.get("SRAM_MASTER")
+    if not sram_master:
+        sys.exit("synth units: SRAM_MASTER is not set, so the SRAM macro is unknown")
+    areas = lef_areas(sram_master)
     samples = collections.defaultdict(list)
     for item in arguments.netlists:
         label, _, path = item.partition("=")
-        samples[label].append(read(path, areas))
+        samples[label].append(read(path, areas, sram_master))
     labels = list(samples)
     keys = sorted({key for runs in samples.values() for cells, _ in runs for key in cells},
                   key=lambda k: (k[0] != "all", k[0], k[1] != "all", k[1]))

@@ -9,6 +9,13 @@ set suffix [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
+
+# Find the level's SRAM macro
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
+set sram_master $::env(SRAM_MASTER)
+
 file mkdir $out
 
 # Read the corner's libraries and the final database
@@ -22,7 +29,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $libs/$file
   }
 }
-read_liberty $libs/fakeram_256x64.lib
+read_liberty $libs/$sram_master.lib
 read_db $::env(STAGE_DB)
 
 # Read the functional constraints without the port drivers

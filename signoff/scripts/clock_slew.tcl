@@ -5,6 +5,12 @@ set libs $platform/lib/NLDM
 set out $::env(SLEW_OUT)
 set suffix [dict get {slow SS typical TT fast FF} $::env(SLEW_CORNER)]
 
+# Find the level's SRAM macro
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  error "SRAM_MASTER is not set (make exports the level's SRAM macro from its flow settings)"
+}
+set sram_master $::env(SRAM_MASTER)
+
 # Read the corner's libraries and the routed block
 foreach vt {RVT LVT SLVT} {
   foreach file [list \
@@ -16,12 +22,12 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $libs/$file
   }
 }
-read_liberty $libs/fakeram_256x64.lib
+read_liberty $libs/$sram_master.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$sram_master.lef
 read_def $::env(SLEW_DEF)
 
 # Read the constraints with the tree built

@@ -2,11 +2,13 @@
 """Bad layouts and netlists for the own checks, derived from the build."""
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
 
-# SRAM A1 of the north row, and an ingress port of the west edge
-SRAM = r"u_data_buffer.g_set\[0\].g_bank\[1\].u_sram.u_ram"
+# SRAM A1 of the north row (its low-bit macro), and an ingress port of the west edge
+SRAM_BANK = "u_data_buffer.g_set[0].g_bank[1]."
 SRAM_DROP_UM = 10.8
 PORT = "s_axis_tdata[0]"
 
@@ -35,14 +37,23 @@ def fail(message):
 
 
 def sram_off_row(text):
-    pattern = re.compile(r"^(\s*- " + re.escape(SRAM) + r" fakeram_256x64 \+ \w+ \( )(-?\d+) (-?\d+)( \) \w+ ;)$", re.M)
-    match = pattern.search(text)
+    master = os.environ.get("SRAM_MASTER")
+    patterns = os.environ.get("SRAM_INSTANCES", "").split()
+    if not master or not patterns:
+        fail("SRAM_MASTER and SRAM_INSTANCES are not set (make exports the level's SRAM macro and its instances)")
+
+    # Find the bank's low-bit macro among the placed SRAMs
+    place = re.compile(r"^(\s*- (\S+) " + re.escape(master) + r" \+ \w+ \( )(-?\d+) (-?\d+)( \) \w+ ;)$", re.M)
+    match = next((found for found in place.finditer(text)
+                  if found.group(2).replace("\\", "").startswith(SRAM_BANK)
+                  and fnmatch.fnmatchcase(found.group(2).replace("\\", ""), patterns[0])), None)
     if not match:
-        fail(f"no placed SRAM {SRAM}")
+        fail(f"no placed {master} in {SRAM_BANK[:-1]} that matches {patterns[0]}")
+    name = match.group(2)
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-    y = int(match.group(3)) - round(SRAM_DROP_UM * units)
-    print(f"derive: {SRAM} moved from y {int(match.group(3)) / units:.3f} to {y / units:.3f} um")
-    return text[:match.start()] + f"{match.group(1)}{match.group(2)} {y}{match.group(4)}" + text[match.end():]
+    y = int(match.group(4)) - round(SRAM_DROP_UM * units)
+    print(f"derive: {name} moved from y {int(match.group(4)) / units:.3f} to {y / units:.3f} um")
+    return text[:match.start()] + f"{match.group(1)}{match.group(3)} {y}{match.group(5)}" + text[match.end():]
 
 
 def pin_off_edge(text):
