@@ -37,7 +37,25 @@ FLOW_CONFIG := flow/config_square.mk
 else
 $(error OUTLINE must be base or square, not $(OUTLINE))
 endif
-LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+
+# Memory macro
+# MEMORY=256x64 builds the levels above from one 256x64 SRAM macro a memory.
+# MEMORY=256x32 builds ntt_engine_256x32, the 937.5 ps grade in its own
+# outline with each memory made of two 256x32 macros, from its own design file
+# and flow/config_256x32.mk, in build/flow_256x32.
+MEMORY ?= 256x64
+ifeq ($(MEMORY),256x64)
+MEMORY_SUFFIX :=
+else ifeq ($(MEMORY),256x32)
+ifneq ($(GRADE)$(OUTLINE),1067base)
+$(error MEMORY=256x32 builds the 937.5 ps grade in its own outline alone, not GRADE=$(GRADE) OUTLINE=$(OUTLINE))
+endif
+MEMORY_SUFFIX := _256x32
+FLOW_CONFIG := flow/config_256x32.mk
+else
+$(error MEMORY must be 256x64 or 256x32, not $(MEMORY))
+endif
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)$(MEMORY_SUFFIX)
 MACRO := ntt_engine$(LEVEL_SUFFIX)
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
@@ -54,7 +72,7 @@ BASE_BUILD := build/flow$(LEVEL_SUFFIX)
 BASE_RESULTS := $(BASE_BUILD)/results/asap7/ntt_engine/base
 ifeq ($(REVISION),base)
 LEVEL := $(MACRO)
-DESIGN_FILE := design$(GRADE_SUFFIX).json
+DESIGN_FILE := design$(GRADE_SUFFIX)$(MEMORY_SUFFIX).json
 BUILD := $(BASE_BUILD)$(if $(RUN),/$(RUN))
 OWN := build/own$(LEVEL_SUFFIX)$(if $(RUN),/$(RUN))
 else ifneq ($(wildcard eco/$(REVISION)/*.patch),)
@@ -72,6 +90,19 @@ else
 $(error REVISION must be base or a metal revision with patches in eco/REVISION, not $(REVISION))
 endif
 RESULTS := $(BUILD)/results/asap7/ntt_engine/base
+
+# SRAM macros
+# Every script finds the macros from the level's memory settings: the macro's
+# master, the instance names of the macros that hold one memory (low bits
+# first) and the macro's simulation model.
+level_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk $(FLOW_CONFIG) | tail -1)
+SRAM_MASTER := $(call level_setting,SRAM_MASTER)
+SRAM_INSTANCES := $(call level_setting,SRAM_INSTANCES)
+SRAM_MODEL := $(call level_setting,SRAM_MODEL)
+ifeq ($(SRAM_MASTER),)
+$(error $(FLOW_CONFIG) sets no SRAM_MASTER)
+endif
+export SRAM_MASTER SRAM_INSTANCES SRAM_MODEL
 
 include tools/tools.mk
 
@@ -118,12 +149,12 @@ CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hol
 ROUTE_INPUTS := flow/final_route.tcl
 ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/sram_hold_margin.tcl flow/setrc.tcl $(SDC)
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-square ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-square signoff-256x32 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
 
 # Synthesis
-$(BUILD)/synth.stamp: FORCE $(if $(GRADE_SUFFIX),check-designs)
-	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL) GRADE=$(GRADE) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_SEED=$(SYNTH_SEED) SYNTH_TRIES=$(SYNTH_TRIES)
+$(BUILD)/synth.stamp: FORCE $(if $(GRADE_SUFFIX)$(MEMORY_SUFFIX),check-designs)
+	@$(STAMP) $@ $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk -- $(RTL) GRADE=$(GRADE) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_SEED=$(SYNTH_SEED) SYNTH_TRIES=$(SYNTH_TRIES) SRAM_MASTER=$(SRAM_MASTER)
 
 $(NETLIST): $(BUILD)/synth.stamp
 	@echo "== synthesis: $(BUILD)"
@@ -192,7 +223,7 @@ ifeq ($(REVISION),base)
 ECO_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
 # Hold margin that the ECO adds at the SRAM data inputs (ps), from the level's
 # settings
-ECO_SRAM_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_SRAM_HOLD_MARGIN = //p' $(FLOW_CONFIG) | tail -1)
+ECO_SRAM_HOLD_MARGIN ?= $(call level_setting,ECO_SRAM_HOLD_MARGIN)
 # Cells go to a higher threshold where setup keeps this margin (ps) on
 # extracted wires (run recovery-1)
 VT_SETUP_MARGIN ?= 20
@@ -299,7 +330,7 @@ signoff:
 
 # One level, for work
 signoff-level: $(BUILD)/final/ntt_engine.gds $(VIEWS)
-	REVISION=$(REVISION) bash signoff/run.sh $(if $(OUTLINE_SUFFIX),square,$(GRADE)) $(SIGNOFF_ARGS)
+	REVISION=$(REVISION) bash signoff/run.sh $(if $(OUTLINE_SUFFIX),square,$(if $(MEMORY_SUFFIX),256x32,$(GRADE))) $(SIGNOFF_ARGS)
 
 # The faster grade's frozen check compares its pins and outline with the
 # routed ntt_engine, and its abstract is compared with ntt_engine's, so that
@@ -315,10 +346,21 @@ signoff-square:
 	$(MAKE) --no-print-directory views GRADE=1067
 	$(MAKE) --no-print-directory signoff-level GRADE=1067 OUTLINE=square
 
+# The 256x32 level's abstract is compared with ntt_engine's too
+signoff-256x32:
+	$(MAKE) --no-print-directory views GRADE=1067
+	$(MAKE) --no-print-directory signoff-level GRADE=1067 MEMORY=256x32
+
+# The level's SRAM settings, for scripts run outside make
+.PHONY: sram-settings
+sram-settings:
+	@echo "export SRAM_MASTER='$(SRAM_MASTER)' SRAM_INSTANCES='$(SRAM_INSTANCES)' SRAM_MODEL='$(SRAM_MODEL)'"
+
 # Floorplan, utilization and scan targets on the routed block
 # The outline was sized on the base netlist, and an ECO may take spares into use.
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
-	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --outline $(OUTLINE) \
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --outline $(OUTLINE) --memory $(MEMORY) \
+	  --limits signoff/$(MACRO).limits.toml \
 	  --netlist $(if $(filter base,$(REVISION)),$(NETLIST),$(BASE_BUILD)/synth/ntt_engine.synth.v) \
 	  $(if $(filter base,$(REVISION)),,--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
 
@@ -383,7 +425,8 @@ check-flow: $(BUILD)/placed.def
 	@$(PYTHON) flow/check_flow.py $(BUILD)/placed
 
 check-floorplan: $(BUILD)/placed.def
-	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --outline $(OUTLINE) --netlist $(NETLIST)
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --outline $(OUTLINE) --memory $(MEMORY) \
+	  --limits signoff/$(MACRO).limits.toml --netlist $(NETLIST)
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def
@@ -393,9 +436,11 @@ equivalence: $(BUILD)/placed.def
 
 ci-flow: check-flow check-floorplan
 
-# Both grades build the same RTL with the same bench
+# Every level builds the same RTL with the same bench, but for the SRAM
+# wrapper's body that ntt_engine_256x32 alone compiles
 check-designs:
 	@$(PYTHON) flow/check_designs.py design.json design_1200.json
+	@$(PYTHON) flow/check_designs.py design.json design_256x32.json --body rtl/ntt_sram.sv=rtl/ntt_sram_256x32.sv
 
 clean:
 	rm -rf $(BUILD)

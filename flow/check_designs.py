@@ -18,7 +18,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="design.json of the release grade")
     parser.add_argument("others", nargs="+", help="design files of the other grades")
+    parser.add_argument("--body", action="append", default=[], metavar="FILE=OTHER",
+                        help="the other design files list OTHER in place of FILE, and the reference never lists OTHER")
     args = parser.parse_args()
+    bodies = dict(pair.split("=", 1) for pair in args.body)
 
     # Read every design file
     designs = {}
@@ -34,12 +37,24 @@ def main():
         print(f"DESIGNS FAIL: {args.reference} lists no RTL")
         return 1
 
-    # Compare each file list with the reference's
+    # Check that the reference compiles no other body
     differences = 0
+    for other in bodies.values():
+        if other in (entry(reference, ("files",)) or []):
+            differences += 1
+            print(f"designs: {args.reference} lists {other}, which only the other design files may compile")
+
+    # Compare each file list with the reference's, each other body in its file's place
+    reference_lists = {keys: entry(reference, keys) for keys in LISTS}
+    if bodies:
+        files = reference_lists[("files",)]
+        reference_lists[("files",)] = [bodies.get(name, name) for name in files]
+        for name, other in bodies.items():
+            print(f"designs: {other} in place of {name}")
     for path in args.others:
         for keys in LISTS:
             name = ".".join(keys)
-            expected, found = entry(reference, keys), entry(designs[path], keys)
+            expected, found = reference_lists[keys], entry(designs[path], keys)
             if found == expected:
                 print(f"designs: {path} {name}: {len(expected or [])} entries, as in {args.reference}")
                 continue

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Floorplan and scan check."""
 import argparse
+import fnmatch
 import math
 import os
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -15,6 +17,8 @@ ASPECT_TOLERANCE = 0.01
 CHAINS = 8
 CHAIN_SPREAD = 1
 CHANNEL = (9.0, 11.0)
+MEMORY_CHANNEL = (5.4, 6.6)
+M5_STRAPS = 2
 DENSITY = 0.60
 WEST = ("s_axis_", "rst_n", "scan_en", "scan_in", "clk")
 EAST = ("m_axis_", "scan_out")
@@ -95,6 +99,42 @@ def slot_of(name):
         if match:
             return kind + (match.group(1) if match.groups() else "")
     return None
+
+
+def part_of(name, parts):
+    plain = name.replace("\\", "")
+    matches = [index for index, pattern in enumerate(parts) if fnmatch.fnmatchcase(plain, pattern)]
+    return matches[0] if len(matches) == 1 else None
+
+
+def die_goals(path):
+    """The outline's bounds among the goals of a level's limits."""
+    with open(path, "rb") as stream:
+        limits = tomllib.load(stream)
+    goals = {}
+    for goal in limits.get("goal", []):
+        if goal.get("figure", "").startswith("die_"):
+            goals[goal["figure"]] = (goal.get("min"), goal.get("max"))
+    return goals
+
+
+def m5_straps(block, box):
+    """M5 straps of each supply net that cross a macro over its M4 supply stripes."""
+    dbu = block.getDbUnitsPerMicron()
+    inner = (box.xMin() + round(0.048 * dbu), box.xMax() - round(0.048 * dbu))
+    counts = {}
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        xs = set()
+        for swire in net.getSWires() if net else []:
+            for wire in swire.getWires():
+                if wire.isVia() or wire.getTechLayer().getName() != "M5":
+                    continue
+                overlap = min(wire.yMax(), box.yMax()) - max(wire.yMin(), box.yMin())
+                if inner[0] <= wire.xMin() and wire.xMax() <= inner[1] and overlap >= 0.9 * (box.yMax() - box.yMin()):
+                    xs.add(wire.xMin())
+        counts[name] = len(xs)
+    return counts
 
 
 def follow_chain(block, start_net):
@@ -277,6 +317,9 @@ def main():
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067", choices=("1067", "1200"))
     parser.add_argument("--outline", default="base", choices=sorted(ASPECTS),
                         help="base: the grade's release outline; square: ntt_engine_square, sized for this netlist")
+    parser.add_argument("--memory", default="256x64", choices=("256x64", "256x32"),
+                        help="256x32: ntt_engine_256x32, two macros a memory in an outline sized for this netlist")
+    parser.add_argument("--limits", help="the level's limits, whose goals bound the outline")
     parser.add_argument("--used-spares", default="", help="spare cells that an ECO has connected, comma separated")
     parser.add_argument("--spares-off-chain", action="store_true",
                         help="a base whose spare flops stay off the chains with SI and SE tied, as release 1.3's")
@@ -287,7 +330,11 @@ def main():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-    lefs.append(os.path.join(platform, "fakeram_256x64.lef"))
+    sram_master = os.environ.get("SRAM_MASTER", "")
+    sram_parts = os.environ.get("SRAM_INSTANCES", "").split()
+    if not sram_master or not sram_parts:
+        sys.exit("check_floorplan: SRAM_MASTER and SRAM_INSTANCES must name the level's macros")
+    lefs.append(os.path.join(platform, f"{sram_master}.lef"))
     db = odb.dbDatabase.create()
     for path in lefs:
         odb.read_lef(db, path)
@@ -302,10 +349,25 @@ def main():
     aspect = ASPECTS[arguments.outline]
     check.expect(abs(width / height / aspect - 1) <= ASPECT_TOLERANCE,
                  f"outline {width:.3f} x {height:.3f} um, {width / height:.3f}:1, within {ASPECT_TOLERANCE:.0%} of {aspect}:1")
+
+    # Hold the outline to the bounds of the level's limits, so that no outline
+    # passes here that sign-off fails
+    if arguments.limits:
+        figures = {"die_width_um": width, "die_height_um": height, "die_aspect": width / height,
+                   "die_area_um2": width * height}
+        goals = die_goals(arguments.limits)
+        check.expect(bool(goals), f"outline bounds in {arguments.limits}: {' '.join(sorted(goals)) or 'none'}")
+        for figure, (low, high) in sorted(goals.items()):
+            if figure not in figures:
+                check.expect(False, f"{figure} is not a figure of this check")
+                continue
+            value = figures[figure]
+            check.expect((low is None or value >= low) and (high is None or value <= high),
+                         f"{figure} {value:.4f} within {low if low is not None else '-'} to {high if high is not None else '-'}")
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     taps = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("TAPCELL")]
     areas = lef_areas(lefs[1:])
-    cells = netlist_area(arguments.netlist, areas, "fakeram_256x64")
+    cells = netlist_area(arguments.netlist, areas, sram_master)
     used = cells + sum(areas[inst.getMaster().getName()] for inst in macros + taps)
     utilization = used / (core.dx() * core.dy() / dbu / dbu)
     # Judge the starting utilization of the square outline alone
@@ -314,27 +376,35 @@ def main():
     # so there the figure follows from the netlist and no longer sizes the
     # outline. The square outline is sized on this netlist.
     figure = f"starting utilization {utilization:.1%} (cells {cells:.0f}, macros and taps {used - cells:.0f} um2)"
-    if arguments.outline == "square":
+    if arguments.outline == "square" or arguments.memory == "256x32":
         check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"{figure}, {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.1%}")
     else:
         print(f"note  {figure}, not judged: the outline is release 1.3's, sized for {UTILIZATION:.0%}")
 
     # Macros: rows, orientation, pairs and keep-outs
-    check.expect(len(macros) == 10, f"{len(macros)} SRAMs")
+    memories = len(NORTH) + len(SOUTH)
+    parts = len(sram_parts)
+    check.expect(len(macros) == memories * parts and all(inst.getMaster().getName() == sram_master for inst in macros),
+                 f"{len(macros)} SRAMs of {memories} memories, {parts} {sram_master} each")
     halo_x = float(config.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(config.get("MACRO_ROWS_HALO_Y", "0"))
     check.expect(halo_x >= 1.0 and halo_y >= 1.0, f"keep-out {halo_x} x {halo_y} um around each SRAM")
     placed = {}
+    halves = {}
     for inst in macros:
         slot = slot_of(inst.getName())
+        part = part_of(inst.getName(), sram_parts)
         box = inst.getBBox()
         orient = inst.getOrient()
-        check.expect(slot is not None, f"{inst.getName()} is a known SRAM ({slot})")
+        check.expect(slot is not None and part is not None, f"{inst.getName()} is a known SRAM ({slot}, part {part})")
+        if parts > 1:
+            halves.setdefault(slot, {})[part] = inst
+            slot = f"{slot}.{part}"
         check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{slot} fixed ({inst.getPlacementStatus()})")
         check.expect(box.xMin() >= core.xMin() and box.yMin() >= core.yMin() and box.xMax() <= core.xMax()
                      and box.yMax() <= core.yMax(), f"{slot} inside the core")
-        north = slot in NORTH
+        north = slot.split(".")[0] in NORTH
         if north:
             check.expect(abs(box.yMax() - core.yMax()) <= 0.1 * dbu and orient in ("R0", "MY"),
                          f"{slot} on the north edge, read data towards the band ({orient})")
@@ -342,16 +412,35 @@ def main():
             check.expect(abs(box.yMin() - core.yMin()) <= 0.1 * dbu and orient in ("MX", "R180"),
                          f"{slot} on the south edge, read data towards the band ({orient})")
         placed[slot] = inst
+
+    # Give a memory of several SRAMs the place of its westernmost, after
+    # checking that its SRAMs stand low bits first from west to east and that
+    # each neighbouring two face a pin channel
+    for slot, members in sorted(halves.items()):
+        order = [members[part] for part in sorted(members)]
+        check.expect(len(order) == parts and all(a.getBBox().xMax() <= b.getBBox().xMin() for a, b in zip(order, order[1:])),
+                     f"{slot}: {len(order)} SRAMs west to east, low bits first")
+        for first, second in zip(order, order[1:]):
+            channel = (second.getBBox().xMin() - first.getBBox().xMax()) / dbu
+            faces = first.getOrient() in PINS_EAST and second.getOrient() in PINS_WEST
+            check.expect(faces and MEMORY_CHANNEL[0] <= channel <= MEMORY_CHANNEL[1],
+                         f"{slot}: its SRAMs face a {channel:.2f} um channel ({first.getOrient()} {second.getOrient()})")
+        placed[slot] = order[0]
+        placed[slot + " east"] = order[-1]
     for row in (NORTH, SOUTH):
         order = sorted((slot for slot in row if slot in placed), key=lambda slot: placed[slot].getBBox().xMin())
         check.expect(order == sorted(row, key=row.get), f"west to east: {' '.join(order)}")
         for left, right in ((0, 1), (3, 4)):
             first, second = (sorted(row, key=row.get)[i] for i in (left, right))
-            if first in placed and second in placed:
+            if first in placed and second in placed and parts == 1:
                 channel = (placed[second].getBBox().xMin() - placed[first].getBBox().xMax()) / dbu
                 faces = placed[first].getOrient() in PINS_EAST and placed[second].getOrient() in PINS_WEST
                 check.expect(faces and CHANNEL[0] <= channel <= CHANNEL[1],
                              f"{first} and {second} face a {channel:.2f} um channel")
+            elif first in placed and second in placed:
+                # Memories of two SRAMs abut back to back where no region lies between them
+                space = (placed[second].getBBox().xMin() - placed[first + " east"].getBBox().xMax()) / dbu
+                check.expect(abs(space) <= 0.1, f"{first} and {second} abut ({space:.2f} um apart)")
     for bank in range(4):
         upper, lower = placed.get(f"A{bank}"), placed.get(f"B{bank}")
         if upper and lower:
@@ -371,6 +460,18 @@ def main():
                 intruders += 1
                 break
     check.expect(intruders == 0, f"{intruders} cells inside the SRAMs' keep-outs")
+
+    # Supply straps over each SRAM
+    thin = []
+    fewest = None
+    for inst in macros:
+        counts = m5_straps(block, inst.getBBox())
+        least = min(counts.values())
+        fewest = least if fewest is None else min(fewest, least)
+        if least < M5_STRAPS:
+            thin.append(f"{inst.getName()} ({counts['VDD']} VDD, {counts['VSS']} VSS)")
+    check.expect(not thin, f"every SRAM under at least {M5_STRAPS} M5 straps of each rail (fewest {fewest})"
+                 f"{': ' + ' '.join(thin[:3]) if thin else ''}")
 
     # Cell density of each region: the flanks, the central band and the gaps in
     # the SRAM rows, over the room that keep-outs leave

@@ -3,16 +3,18 @@
 cd "$(dirname "$0")/.."
 
 # Pick the level
-# GRADE, or a first argument of 1067, 1200 or square, picks the level, and
-# REVISION (base, or a metal revision of eco/) the revision. square is the
-# 937.5 ps grade in the square outline. Every other argument goes to the
-# sign-off command.
+# GRADE, or a first argument of 1067, 1200, square or 256x32, picks the
+# level, and REVISION (base, or a metal revision of eco/) the revision. square
+# is the 937.5 ps grade in the square outline, and 256x32 the 937.5 ps grade
+# built from 256x32 SRAM macros. Every other argument goes to the sign-off
+# command.
 grade=${GRADE:-1067}
-if [[ ${1:-} == 1067 || ${1:-} == 1200 || ${1:-} == square ]]; then
+if [[ ${1:-} == 1067 || ${1:-} == 1200 || ${1:-} == square || ${1:-} == 256x32 ]]; then
   grade=$1
   shift
 fi
 outline=base
+memory=256x64
 case $grade in
   1067) suffix= ;;
   1200) suffix=_1200 ;;
@@ -21,15 +23,23 @@ case $grade in
     grade=1067
     outline=square
     ;;
+  256x32)
+    suffix=_256x32
+    grade=1067
+    memory=256x32
+    ;;
   *)
-    echo "GRADE must be 1067, 1200 or square, not $grade"
+    echo "GRADE must be 1067, 1200, square or 256x32, not $grade"
     exit 1
     ;;
 esac
 revision=${REVISION:-base}
 export GRADE=$grade REVISION=$revision
 macro=ntt_engine$suffix
-levels=(GRADE="$grade" OUTLINE="$outline" REVISION="$revision")
+levels=(GRADE="$grade" OUTLINE="$outline" MEMORY="$memory" REVISION="$revision")
+
+# Take the level's SRAM settings, which the simulations below read
+eval "$(make --no-print-directory "${levels[@]}" sram-settings)" || exit 1
 case $revision in
   base)
     level=$macro
@@ -69,8 +79,12 @@ step() {
 
 # Check reset on the RTL of the revision
 reset_check_rtl() {
-  if [ "$revision" = base ]; then
+  if [ "$revision" = base ] && [ "$memory" = 256x64 ]; then
     OUT=$own/reset_xcheck bash tools/reset_xcheck.sh
+  elif [ "$revision" = base ]; then
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+      "design$suffix.json" > "$own/rtl.f" || return 1
+    RTL_FILES=$own/rtl.f OUT=$own/reset_xcheck bash tools/reset_xcheck.sh
   else
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
       "build/$revision/design$suffix.json" > "$own/rtl.f" || return 1
@@ -109,9 +123,9 @@ step hold_excess python3 signoff/scripts/hold_excess.py --signoff "build/signoff
   --def "$flow/final/ntt_engine.def" --netlist "$flow/views/$macro.v" --work "$own/work/hold_excess"
 
 # The faster grade keeps ntt_engine's abstract and release 1.3's. The square
-# level keeps ntt_engine's pins in an outline of its own, held by its limits,
-# so release 1.3's abstract is not compared there.
-if [ "$outline" = square ]; then
+# level and the 256x32 level keep ntt_engine's pins in outlines of their own,
+# held by their limits, so release 1.3's abstract is not compared there.
+if [ "$outline" = square ] || [ "$memory" = 256x32 ]; then
   step abstracts python3 signoff/scripts/compare_derived_abstract.py build/flow/views/ntt_engine.lef \
     "$flow/views/$macro.lef" --limits "signoff/$macro.limits.toml"
   echo "== release_abstract: not run, since $macro has an outline of its own"

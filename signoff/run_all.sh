@@ -3,7 +3,7 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
 
-# The three levels build side by side at a pinned thread count, and each is
+# The four levels build side by side at a pinned thread count, and each is
 # signed off once all are built. Every argument goes to the sign-off command; its
 # thread count is pinned unless one is given.
 threads=${THREADS:-7}
@@ -11,7 +11,7 @@ arguments=("$@")
 if [[ " $* " != *" -j "* ]]; then
   arguments+=(-j "$threads")
 fi
-levels=(ntt_engine ntt_engine_1200 ntt_engine_square)
+levels=(ntt_engine ntt_engine_1200 ntt_engine_square ntt_engine_256x32)
 rm -f build/logs/built-* build/logs/verdict-*
 
 build() {
@@ -46,11 +46,13 @@ level() {
 build ntt_engine views GRADE=1067 &
 build ntt_engine_1200 views GRADE=1200 &
 build ntt_engine_square views GRADE=1067 OUTLINE=square &
+build ntt_engine_256x32 views GRADE=1067 MEMORY=256x32 &
 wait
 for name in "${levels[@]}"; do
   case $name in
     ntt_engine_1200) grade=1200 ;;
     ntt_engine_square) grade=square ;;
+    ntt_engine_256x32) grade=256x32 ;;
     *) grade=1067 ;;
   esac
   if [ "$(cat "build/logs/built-$name" 2> /dev/null)" = pass ]; then
