@@ -36,3 +36,12 @@ endif
 # Simulation (poppy) of the unit benches, the scan shift and the reset check;
 # scripts run outside make take the same wrapper by default
 export SIMULATE := $(CURDIR)/tools/simulate.sh
+
+# ntt_engine_256x32 takes 30 ps (record sram-256x32-1). At 35 ps the builder
+# kept its estimate at 39.7 ps (CTS-0912), over its limit, and sign-off's
+# figure was 47.8 ps, a rise of 8.1 ps; at 30 and at 25 ps it built one and
+# the same tree, with its estimate at 35.3 ps and sign-off's figure at 37.5 ps.
+# The project's 40 ps less the largest rise leaves 31.9 ps.
+ifeq ($(MEMORY),256x32)
+CLOCK_TREE_OPTIONS := -max_skew 30
+endif
