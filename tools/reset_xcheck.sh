@@ -6,6 +6,17 @@ cd "$(dirname "$0")/.."
 out=${OUT:-build/reset_xcheck}
 mkdir -p "$out"
 
+# Take the SRAM macro's model from the level's settings
+if [ -z "${SRAM_MODEL:-}" ]; then
+  echo "reset check: SRAM_MODEL, the SRAM model of the level's settings, is unset"
+  echo "RESET CHECK FAIL"
+  exit 1
+elif [ ! -f "$SRAM_MODEL" ]; then
+  echo "reset check: the SRAM model $SRAM_MODEL is missing"
+  echo "RESET CHECK FAIL"
+  exit 1
+fi
+
 # RTL by default, from design.json or from the list in RTL_FILES; NETLIST=path
 # checks a netlist with the kit's RVT cell models, copied at run time as LVT
 # and SLVT twins, which the kit does not ship
@@ -28,7 +39,7 @@ fi
   else
     python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
   fi
-  echo tb/models/fakeram_256x64.v
+  echo "$SRAM_MODEL"
   [ -n "${NETLIST:-}" ] || echo tb/models/ICGx1_ASAP7_75t_R.v
   echo tb/ntt_reset_xcheck_tb.sv
 } > "$out/files.f"
