@@ -16,6 +16,15 @@ variants=${2:?number of name and order variants}
 seeds=${3:?number of synthesis draws}
 threads=${4:-4}
 out=build/spread
+
+# Take the SRAM model of the level's settings for the bench
+if [ -z "${SRAM_MODEL:-}" ]; then
+  echo "synth_spread: SRAM_MODEL, the SRAM model of the level's settings, is unset"
+  exit 1
+elif [ ! -f "$SRAM_MODEL" ]; then
+  echo "synth_spread: the SRAM model $SRAM_MODEL is missing"
+  exit 1
+fi
 rm -rf $out
 mkdir -p $out/src_base $out/src_head
 git archive "$base" rtl design.json design_1200.json | tar -x -C $out/src_base
@@ -30,7 +39,7 @@ bench() {
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $design > $work/rtl.f
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -j $threads --Mdir $work/obj -o bench --top-module ntt_engine_tb -Irtl \
-    tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v -f $work/rtl.f tb/ntt_engine_tb.sv > $work/build.log 2>&1 || return 1
+    "$SRAM_MODEL" tb/models/ICGx1_ASAP7_75t_R.v -f $work/rtl.f tb/ntt_engine_tb.sv > $work/build.log 2>&1 || return 1
   $work/obj/bench +test=random_1 +cases=tests/cases > $work/raw.log 2>&1
   grep -v "^- " $work/raw.log > $work/run.log
   tail -1 $work/run.log

@@ -2,6 +2,10 @@
 # Checks that run on every landing
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+
+# The scripts run outside make take the SRAM settings of ntt_engine, and the
+# steps of ntt_engine_256x32 those of its own level
+eval "$(make --no-print-directory sram-settings)" || exit 1
 passed=0
 failed=0
 failures=()
@@ -74,6 +78,21 @@ step early_1200 bash -c 'signoff run signoff/ntt_engine_1200.toml --early build/
 step flow_square make --no-print-directory ci-flow OUTLINE=square
 step floorplan_square_fails_on_stretched_die bash tests/cases/own/expect_fail.sh square_die_stretched
 step early_square bash -c 'make --no-print-directory early OUTLINE=square | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
+
+# the 256x32 level: sign-off's function checks on its own RTL, the kit's
+# model and the wrapper mutants on the bench, the flow through global
+# placement with its floorplan check, equivalence and the early sign-off run
+step signoff_function_256x32 bash -c 'signoff run signoff/ntt_engine_256x32.toml --only lock,design,bench --out build/ci/signoff_256x32 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
+step bench_fails_on_sram_model_or_write bash tests/cases/own/expect_fail.sh sram_model_or_write
+for mutant in sram_halves_swapped_read sram_halves_swapped_write sram_low_enable_off sram_high_enable_off \
+    sram_low_write_off sram_high_write_on; do
+  step "bench_fails_on_$mutant" bash tests/cases/own/expect_fail.sh "$mutant"
+done
+step flow_256x32 make --no-print-directory ci-flow MEMORY=256x32
+step floorplan_256x32_fails_on_die_past_aspect bash tests/cases/own/expect_fail.sh die_past_aspect
+step abstract_256x32_fails_on_die_past_aspect bash tests/cases/own/expect_fail.sh abstract_past_aspect
+step equivalence_256x32 make --no-print-directory equivalence MEMORY=256x32
+step early_256x32 bash -c 'make --no-print-directory early MEMORY=256x32 | tee /dev/stderr | grep -q "^SIGNOFF PARTIAL"'
 
 echo "CI: ${passed} passed, ${failed} failed${failures:+ (${failures[*]})}"
 echo "${passed} passed, ${failed} failed"

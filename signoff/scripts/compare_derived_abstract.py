@@ -134,6 +134,15 @@ def read_goals(path):
             if not isinstance(entries[0].get(bound), (int, float)):
                 raise Failure(f"{path}: goal {figure} has no {bound}")
         goals[figure] = (entries[0].get("min"), entries[0].get("max"))
+
+    # Take the aspect's bounds where the limits give them
+    entries = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_aspect"]
+    if len(entries) > 1:
+        raise Failure(f"{path} holds {len(entries)} goals die_aspect, at most one expected")
+    for entry in entries:
+        if not all(isinstance(entry.get(bound), (int, float)) for bound in ("min", "max")):
+            raise Failure(f"{path}: goal die_aspect has no min or max")
+        goals["die_aspect"] = (entry["min"], entry["max"])
     return goals
 
 
@@ -217,17 +226,23 @@ def main():
         second = derived_order[place] if place < len(derived_order) else "nothing"
         differences.append(f"{side} side order: {first} against {second} at place {place + 1}")
 
-    # Hold the derived outline to the goals
+    # Hold the derived outline to the goals, and name its faults first
     width, height = derived_size
+    pin_differences = differences
+    differences = []
     for figure, label, value, unit in (("die_width_um", "width", width, "um"),
                                        ("die_height_um", "height", height, "um"),
-                                       ("die_area_um2", "area", width * height, "um2")):
+                                       ("die_area_um2", "area", width * height, "um2"),
+                                       ("die_aspect", "aspect", width / height, "")):
+        if figure not in goals:
+            continue
         low, high = goals[figure]
         if (low is not None and value < low) or value > high:
             bounds = f"{low:g} to {high:g}" if low is not None else f"at most {high:g}"
-            differences.append(f"outline {label} {value:g} {unit} of {derived_macro} outside the goal "
+            differences.append(f"outline {label} {value:g}{' ' + unit if unit else ''} of {derived_macro} outside the goal "
                                f"{figure} ({bounds})")
     say(f"outline of {derived_macro}: {width:g} x {height:g} um, {width * height:g} um2")
+    differences += pin_differences
 
     for difference in differences[:SHOWN]:
         say(f"difference: {difference}")

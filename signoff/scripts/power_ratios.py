@@ -43,6 +43,14 @@ def need(path):
     return path
 
 
+def setting(name):
+    """A memory setting of the level, which make exports from the flow settings."""
+    value = os.environ.get(name)
+    if not value:
+        raise Failure(f"{name}, a memory setting of the level, is unset")
+    return value
+
+
 def run(command, log, **options):
     with open(log, "w") as stream:
         return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT, **options).returncode
@@ -314,7 +322,8 @@ def main():
     # Take the bench and cases of the revision, whose expected results are its own
     bench_folder = need(ROOT / design["bench"]["files"][0]).parent
     bench = [need(bench_folder / "ntt_engine_tb.sv"), need(bench_folder / "ntt_engine_power_tb.sv")]
-    sram = need(bench_folder / "models/fakeram_256x64.v")
+    sram = need(ROOT / setting("SRAM_MODEL"))
+    master = setting("SRAM_MASTER")
     case_folder = ROOT / design["bench"]["data"][0]
     if not case_folder.is_dir():
         raise Failure(f"{case_folder} is missing")
@@ -385,7 +394,7 @@ def main():
     processes = {}
     for name in RUNS:
         environment = dict(os.environ, GRADE=args.grade, POWER_OUT=str(out / name), POWER_DEF=str(layout),
-                           POWER_SDC=str(constraints),
+                           POWER_SDC=str(constraints), SRAM_MASTER=master,
                            POWER_SPEF=str(spef), POWER_SCOPE=SCOPE, POWER_ACTIVITY=str(activity[name]),
                            POWER_INSTANCES="1" if args.instances else "")
         for stale in (".json", ".annotation", ".parasitics", ".instances.tsv"):

@@ -4,12 +4,19 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
 set out $::env(POWER_OUT)
 
+# Take the SRAM macro from the level's settings
+if {![info exists ::env(SRAM_MASTER)] || $::env(SRAM_MASTER) eq ""} {
+  puts "power: SRAM_MASTER, the SRAM macro of the level's settings, is unset"
+  exit 1
+}
+set sram $::env(SRAM_MASTER)
+
 # Read the typical libraries and the routed block
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$sram.lef
 foreach vt {RVT LVT SLVT} {
   foreach file [list \
     asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
@@ -20,7 +27,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $libs/$file
   }
 }
-read_liberty $libs/fakeram_256x64.lib
+read_liberty $libs/$sram.lib
 read_def $::env(POWER_DEF)
 
 # Constrain the functional mode with the built tree

@@ -206,7 +206,18 @@ def kit_models(folder):
     return models
 
 
-def simulate(netlist, chains, margin, seed, scratch, out):
+def sram_model():
+    """The SRAM macro's simulation model that the level's settings name."""
+    name = os.environ.get("SRAM_MODEL")
+    if not name:
+        raise Failure("SRAM_MODEL, the SRAM model of the level's settings, is unset")
+    path = ROOT / name
+    if not path.is_file():
+        raise Failure(f"the SRAM model {path} is missing")
+    return path
+
+
+def simulate(netlist, chains, margin, seed, scratch, out, model):
     """Shift a random pattern through all chains at once and return scan_out of every cycle."""
     length = max(len(chain["flops"]) for chain in chains)
     cycles = length + margin
@@ -217,8 +228,7 @@ def simulate(netlist, chains, margin, seed, scratch, out):
         for bits in pattern:
             stream.write(f"{sum(bit << index for index, bit in enumerate(bits)):02x}\n")
 
-    sources = kit_models(scratch / "models") + [ROOT / "tb/models/fakeram_256x64.v", netlist,
-                                                ROOT / "signoff/scripts/scan_shift_tb.sv"]
+    sources = kit_models(scratch / "models") + [model, netlist, ROOT / "signoff/scripts/scan_shift_tb.sv"]
     say(f"simulating the netlist with the kit's cell models ({len(sources)} files), "
         f"{cycles} cycles at 10 ns with scan_en at 1")
     with open(out / "shift.log", "w") as log:
@@ -293,6 +303,7 @@ def main():
         raise Failure(f"{netlist} is missing")
     if not os.access(SIMULATE, os.X_OK):
         raise Failure(f"the simulator wrapper {SIMULATE} is missing")
+    model = sram_model()
     out.mkdir(parents=True, exist_ok=True)
     scratch.mkdir(parents=True, exist_ok=True)
 
@@ -317,7 +328,7 @@ def main():
     # Shift through the whole chains
     results = {}
     if traced:
-        pattern, samples = simulate(netlist, traced, args.margin, args.seed, scratch, out)
+        pattern, samples = simulate(netlist, traced, args.margin, args.seed, scratch, out, model)
         for chain in traced:
             results[chain["index"]] = judge(chain, pattern, samples)
     for chain in chains:

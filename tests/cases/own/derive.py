@@ -24,6 +24,9 @@ SITE = 54
 
 # A die a tenth wider than the square outline
 DIE_STRETCH = 0.10
+# A die of 3,648 sites by 453 rows: inside the width and height goals of
+# ntt_engine_256x32, and 1.6106:1, within 1% of 1.6 but past the aspect goal
+DIE_PAST_ASPECT = (196.992, 122.31)
 
 # A wire segment moved by one M2 track: the first of the signal nets, or of the
 # supply nets where no signal net is routed yet
@@ -135,10 +138,23 @@ def die_stretched(text):
     return text[:die.start()] + f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {x} {die.group(4)} ) ;" + text[die.end():]
 
 
+def die_past_aspect(text):
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not die or not units:
+        fail("no die area or units")
+
+    # Give the die the size of the aspect case, with the core and the cells left where they are
+    width, height = (round(size * int(units.group(1))) for size in DIE_PAST_ASPECT)
+    x, y = int(die.group(1)) + width, int(die.group(2)) + height
+    print(f"derive: die from ({die.group(3)}, {die.group(4)}) to ({x}, {y})")
+    return text[:die.start()] + f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {x} {y} ) ;" + text[die.end():]
+
+
 def main():
     kinds = {"sram-off-row": sram_off_row, "pin-off-edge": pin_off_edge, "cut-chain": cut_chain,
              "spare-moved": spare_moved, "cell-moved": cell_moved, "wire-moved": wire_moved,
-             "die-stretched": die_stretched}
+             "die-stretched": die_stretched, "die-past-aspect": die_past_aspect}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=kinds)
     parser.add_argument("source", help="placed DEF, or the netlist for cut-chain")

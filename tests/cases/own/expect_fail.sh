@@ -10,6 +10,43 @@ work=build/ci/own/$case_name
 rm -rf "$work"
 mkdir -p "$work"
 
+# Hold the SRAM settings of the environment to the macro that a design file
+# builds on
+sram_settings() {
+  local design=$1 macro
+  macro=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design") || return 1
+  if [ -z "${SRAM_MASTER:-}" ] || [ -z "${SRAM_MODEL:-}" ]; then
+    echo "$case_name: FAILED, SRAM_MASTER and SRAM_MODEL, the memory settings of the level, are unset"
+    return 1
+  elif [ "$SRAM_MASTER" != "$macro" ]; then
+    echo "$case_name: FAILED, $design builds on $macro, not on SRAM_MASTER $SRAM_MASTER"
+    return 1
+  elif [ ! -f "$SRAM_MODEL" ]; then
+    echo "$case_name: FAILED, the SRAM model $SRAM_MODEL is missing"
+    return 1
+  elif ! grep -Eq "^\s*module\s+$macro\b" "$SRAM_MODEL"; then
+    echo "$case_name: FAILED, the SRAM model $SRAM_MODEL holds no module $macro"
+    return 1
+  fi
+}
+
+# Build the locked bench in Verilator on a design file's RTL, with one file
+# replaced and the SRAM model given
+build_bench() {
+  local design=$1 original=$2 replacement=$3 model=$4 folder=$5
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
+    | sed "s#^$original\$#$replacement#" > "$folder/rtl.f"
+  grep -qx "$replacement" "$folder/rtl.f" || { echo "no $original in $design"; return 1; }
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-TIMESCALEMOD -j 4 --Mdir "$folder/obj" -o bench --top-module ntt_engine_tb -Irtl \
+    "$model" tb/models/ICGx1_ASAP7_75t_R.v -f "$folder/rtl.f" tb/ntt_engine_tb.sv \
+    > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; return 1; }
+}
+
+# Run the bench, passing only on its closing BENCH PASS, since the bench
+# exits 0 on a failed run too
+bench_run=(bash -c '"$@" > "$0" 2>&1; status=$?; cat "$0"; [ $status -eq 0 ] && [ "$(grep -v "^- " "$0" | tail -1)" = "BENCH PASS" ]')
+
 # Derive the bad input and run the check on it
 case $case_name in
   ungated)
@@ -32,6 +69,27 @@ case $case_name in
     command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --outline square
              --netlist "$square/synth/ntt_engine.synth.v")
     expected=('^FAULT outline 170\.478 x 154\.980 um, 1\.100:1, within 1% of 1\.0:1$')
+    ;;
+  die_past_aspect)
+    # The 256x32 level's placed DEF with the die of 196.992 x 122.31 um: inside
+    # its width and height goals, within 1% of 1.6, and past the aspect goal
+    placed=build/flow_256x32${RUN:+/$RUN}
+    python3 $own/derive.py die-past-aspect "$placed/placed.def" "$work/placed.def" || exit 1
+    eval "$(make --no-print-directory MEMORY=256x32 sram-settings)" || exit 1
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --memory 256x32
+             --limits signoff/ntt_engine_256x32.limits.toml --netlist "$placed/synth/ntt_engine.synth.v")
+    expected=('^ok    outline 196\.992 x 122\.310 um, 1\.611:1, within 1% of 1\.6:1$'
+              '^FAULT die_aspect 1\.6106 within 1\.59 to 1\.61$')
+    ;;
+  abstract_past_aspect)
+    # Release 1.3's abstract given the die of the aspect case, held to the
+    # 256x32 level's goals
+    sed 's/^  SIZE 193\.536 BY 120\.96 ;$/  SIZE 196.992 BY 122.31 ;/' signoff/reference/ntt_engine_release_1.3.lef > "$work/abstract.lef"
+    grep -q "SIZE 196.992 BY 122.31 ;" "$work/abstract.lef" || { echo "no SIZE line changed"; exit 1; }
+    command=(python3 signoff/scripts/compare_derived_abstract.py signoff/reference/ntt_engine_release_1.3.lef
+             "$work/abstract.lef" --limits signoff/ntt_engine_256x32.limits.toml)
+    expected=('difference: outline aspect 1\.6106 of ntt_engine outside the goal die_aspect \(1\.59 to 1\.61\)'
+              '^ABSTRACT FAIL: ')
     ;;
   spare_moved)
     python3 $own/derive.py spare-moved "$build/placed.def" "$work/placed.def" || exit 1
@@ -131,15 +189,44 @@ case $case_name in
         ;;
     esac
     expected+=('^BENCH FAIL$')
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-      | sed "s#^rtl/ntt_egress.sv\$#$work/ntt_egress.sv#" > "$work/rtl.f"
-    grep -qx "$work/ntt_egress.sv" "$work/rtl.f" || { echo "no egress in design.json"; exit 1; }
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -Wno-TIMESCALEMOD -j 4 --Mdir "$work/obj" -o bench --top-module ntt_engine_tb -Irtl \
-      tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.v -f "$work/rtl.f" tb/ntt_engine_tb.sv \
-      > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
-    command=(bash -c '"$@" > "$0" 2>&1; status=$?; cat "$0"; [ $status -eq 0 ] && [ "$(grep -v "^- " "$0" | tail -1)" = "BENCH PASS" ]'
-             "$work/run.log" "$work/obj/bench" +test=eco2_segments +cases=tests/cases)
+    sram_settings design.json || exit 1
+    build_bench design.json rtl/ntt_egress.sv "$work/ntt_egress.sv" "$SRAM_MODEL" "$work" || exit 1
+    command=("${bench_run[@]}" "$work/run.log" "$work/obj/bench" +test=eco2_segments +cases=tests/cases)
+    ;;
+  sram_model_or_write)
+    # The 256x32 level's RTL on the kit's model of its macro, which ORs a
+    # written word into the old one, once the same run on the project's
+    # model has passed
+    design=design_256x32.json
+    wrapper=rtl/ntt_sram_256x32.sv
+    sram_settings $design || exit 1
+    echo "$case_name: the bench on $SRAM_MODEL, +test=entry0"
+    mkdir -p "$work/model"
+    build_bench $design $wrapper $wrapper "$SRAM_MODEL" "$work/model" || exit 1
+    if ! "${bench_run[@]}" "$work/model/run.log" "$work/model/obj/bench" +test=entry0 +cases=tests/cases > /dev/null; then
+      tail -5 "$work/model/run.log"
+      echo "$case_name: FAILED, the bench fails on the project's model too"
+      exit 1
+    fi
+    echo "$case_name: BENCH PASS on $SRAM_MODEL"
+    kit_model=$FLOW_HOME/platforms/asap7/verilog/$SRAM_MASTER.v
+    [ -f "$kit_model" ] || { echo "$case_name: FAILED, the kit's model $kit_model is missing"; exit 1; }
+    build_bench $design $wrapper $wrapper "$kit_model" "$work" || exit 1
+    command=("${bench_run[@]}" "$work/run.log" "$work/obj/bench" +test=entry0 +cases=tests/cases)
+    expected=('^ERROR cycle [0-9]+: egress beat [0-9]+: got .*, expected '
+              '^run entry0: [0-9]+ cycles, .*, [1-9][0-9]* errors$' '^BENCH FAIL$')
+    ;;
+  sram_halves_swapped_read | sram_halves_swapped_write | sram_low_enable_off | sram_high_enable_off | \
+  sram_low_write_off | sram_high_write_on)
+    # The 256x32 level's RTL with its two macros joined wrongly in the SRAM
+    # wrapper
+    design=design_256x32.json
+    sram_settings $design || exit 1
+    patch -s --fuzz=0 -o - rtl/ntt_sram_256x32.sv $own/$case_name.patch > "$work/ntt_sram.sv" || exit 1
+    build_bench $design rtl/ntt_sram_256x32.sv "$work/ntt_sram.sv" "$SRAM_MODEL" "$work" || exit 1
+    command=("${bench_run[@]}" "$work/run.log" "$work/obj/bench" +test=entry0 +cases=tests/cases)
+    expected=('^ERROR cycle [0-9]+: egress beat [0-9]+: got .*, expected '
+              '^run entry0: [0-9]+ cycles, .*, [1-9][0-9]* errors$' '^BENCH FAIL$')
     ;;
   *)
     echo "unknown case $case_name"
