@@ -406,6 +406,33 @@ clock-slew: $(BUILD)/final/ntt_engine.gds
 	$(PYTHON) signoff/scripts/clock_slew.py --def $(BUILD)/final/ntt_engine.def --out $(OWN)/clock_slew \
 	  --scratch $(OWN_WORK)/clock_slew
 
+# Static drop of each rail, with the SRAMs at their Liberty power: on the
+# placed block with a default activity (IR_STAGE=placed), or on the routed
+# block with its parasitics and the full-load run of the power script
+IR_STAGE ?= final
+.PHONY: ir-drop
+ir-drop: $(if $(filter placed,$(IR_STAGE)),$(BUILD)/placed.def,$(VIEWS))
+	mkdir -p $(OWN)/ir_$(IR_STAGE)
+	SRAM_MASTER=$(SRAM_MASTER) IR_OUT=$(OWN)/ir_$(IR_STAGE)/ir IR_SETRC=flow/setrc.tcl IR_SDC=$(SDC) IR_SCOPE=ntt_engine_power_tb/bench/dut \
+	  $(if $(filter placed,$(IR_STAGE)),IR_DEF=$(BUILD)/placed.def IR_TREE_BUILT=0 IR_SPEF= IR_ACTIVITY=, \
+	  IR_DEF=$(BUILD)/final/ntt_engine.def IR_TREE_BUILT=1 IR_SPEF=$(BUILD)/views/$(MACRO).spef IR_ACTIVITY=$(OWN)/power/workload.saif) \
+	  openroad -exit -no_init -threads $(THREADS) signoff/scripts/ir_drop.tcl > $(OWN)/ir_$(IR_STAGE)/ir.log 2>&1 \
+	  || (grep -E "^(ir:|IR )" $(OWN)/ir_$(IR_STAGE)/ir.log; tail -5 $(OWN)/ir_$(IR_STAGE)/ir.log; exit 1)
+	@grep -E "^(ir:|IR )" $(OWN)/ir_$(IR_STAGE)/ir.log
+
+# Hold, capacitance and resistance at every SRAM input: the flow's extraction
+# against sign-off's, on the routed block
+.PHONY: sram-inputs
+sram-inputs: $(RESULTS)/6_final.odb
+	mkdir -p $(OWN)/sram_inputs
+	for parasitics in flow build/signoff/$(LEVEL)/parasitics/FF.spef; do \
+	  name=$$( [ $$parasitics = flow ] && echo flow || echo signoff_spef ); \
+	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(OWN)/sram_inputs/$$name PARASITICS=$$parasitics CONSTRAINTS=$(SDC) \
+	    $(FLOW_TCL) flow/sram_inputs.tcl > $(OWN)/sram_inputs/$$name.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) flow/sram_inputs.py --flow $(OWN)/sram_inputs/flow --flow-with-signoff $(OWN)/sram_inputs/signoff_spef \
+	  --signoff build/signoff/$(LEVEL) --table $(OWN)/sram_inputs/pins.tsv
+
 # Read the views back as an integrator does, against the layout and sign-off
 SIGNOFF_REPORT ?= build/signoff/$(LEVEL)/report.json
 check-views: $(VIEWS)

@@ -52,9 +52,11 @@ export PDN_M5_PITCH = 5.4
 export PDN_M7_OFFSET = 2.7
 export PDN_MESH_OFFSET = 5.4
 export PDN_M8_OFFSET = $(PDN_MESH_OFFSET)
+export PDN_SRAM_M5_PITCH =
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
+export CHANNEL_MOUTH = 5.0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl

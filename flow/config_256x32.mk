@@ -14,18 +14,17 @@ export DIE_AREA = 0 0 196.128 122.580
 export CORE_AREA = 1.080 1.080 195.048 121.500
 
 # Power grid
-# Every 8.36 um macro takes at least two M5 straps of each rail over its M4
-# supply stripes (from 0.048 to 8.312 um across it), which a pitch of at most
-# (8.264 - 0.312) / 2 = 3.98 um gives wherever the macro sits: 3.6 um. The
-# upper straps keep the base's pitches and sit evenly on the core
-# (193.968 x 120.42 um): 18 pairs of M7 straps span 17 x 10.8 + 1.088 =
-# 184.688 um, 9 pairs of M9 straps 8 x 21.6 + 3.2 = 176 um across it and 6
-# pairs of M8 straps 5 x 21.6 + 3.2 = 111.2 um up it, each centred and put on
-# the 0.054 um site grid.
-export PDN_M5_PITCH = 3.6
+# The base's grid, with its upper straps centred on the core (193.968 x
+# 120.42 um): 18 pairs of M7 straps span 17 x 10.8 + 1.088 = 184.688 um, 9
+# pairs of M9 straps 8 x 21.6 + 3.2 = 176 um across it and 6 pairs of M8
+# straps 5 x 21.6 + 3.2 = 111.2 um up it, each centred and put on the 0.054 um
+# site grid. The base's M5 pitch of 5.4 um leaves an 8.36 um macro one pair of
+# straps over its M4 supply stripes where it sits badly, so each macro takes
+# M5 straps of its own at 2.7 um, three pairs from 0.3 um inside its edge.
 export PDN_M7_OFFSET = 4.644
 export PDN_MESH_OFFSET = 8.964
 export PDN_M8_OFFSET = 4.59
+export PDN_SRAM_M5_PITCH = 2.7
 
 # Spare groups
 # Five stripes of the base's 28 um grid give each of the ten pin channels two

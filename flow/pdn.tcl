@@ -33,3 +33,11 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 # so the block's M5 straps run on over them and take vias down.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Give a narrow macro straps of its own
+# The block's M5 straps give way over a macro that has straps of its own grid,
+# which then join the block's M6 straps above.
+if {$::env(PDN_SRAM_M5_PITCH) ne ""} {
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.3
+  add_pdn_connect -grid sram -layers {M5 M6}
+}

@@ -99,7 +99,7 @@ if {$read_end == 0} {
 # leave it for the band. Soft blockages over the mouth and the read data end of
 # each channel keep the cells of global placement out of their way, while
 # repair can still put buffers there.
-set mouth [expr {round(5.0 * $dbu)}]
+set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
 set count 0
 foreach left $srams {
   foreach right $srams {
