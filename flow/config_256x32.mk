@@ -26,6 +26,16 @@ export PDN_MESH_OFFSET = 8.964
 export PDN_M8_OFFSET = 4.59
 export PDN_SRAM_M5_PITCH = 2.7
 
+# Placement
+# The soft blockage at each channel mouth reaches 10 um into the band in
+# place of the base's 6 um. At 6 um the output staging's clock gates and
+# buffers stood at the foot of the twiddle table's channel, where its read
+# data and the band's horizontal traffic cross an M5 strap column, and
+# global routing left 2 tracks of M4 overflow there; at 10 um it left 1
+# track elsewhere, the tree's skew fell from 35.7 to 23.2 ps and the wire
+# from 423 to 408 mm (record sram-256x32-1).
+export CHANNEL_MOUTH = 9.0
+
 # Spare groups
 # Five stripes of the base's 28 um grid give each of the ten pin channels two
 # groups a row and the spares 1.9% of the cells. At 30.2 um the core's

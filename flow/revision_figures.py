@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import pathlib
 import re
 import subprocess
@@ -73,6 +74,32 @@ def clock_group(own):
     return report["Clock"]["total"] * 1000.0
 
 
+def drop(found, own):
+    """Sign-off's drop, or the own drop check's where sign-off's could not run."""
+    if "ir_drop_pct" in found:
+        return {"ir_drop_pct": found["ir_drop_pct"], "ir_drop_source": "sign-off"}
+    log = pathlib.Path(own) / "ir_final/ir.log"
+    rails = re.findall(r"^ir: (VDD|VSS) drop [\d.]+ mV, ([\d.]+)% of", read(log), re.M)
+    if len(rails) != 2:
+        raise Missing(f"sign-off has no drop figure and {log} gives {len(rails)} rails, 2 expected")
+    return {"ir_drop_pct": max(float(pct) for _, pct in rails), "ir_drop_source": "own check"}
+
+
+def macro_power(instances):
+    """Power of each SRAM macro in sign-off's instance table, in mW."""
+    master = os.environ.get("SRAM_MASTER")
+    if not master:
+        raise Missing("SRAM_MASTER, the level's SRAM macro, is unset")
+    powers = {}
+    for line in read(instances).splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) >= 6 and fields[1] == master:
+            powers[fields[0]] = float(fields[5]) * 1000.0
+    if not powers:
+        raise Missing(f"no {master} in {instances}")
+    return powers
+
+
 def figures(options):
     signoff = pathlib.Path(options.signoff)
     flow = pathlib.Path(options.flow)
@@ -104,7 +131,8 @@ def figures(options):
     result["hold_ps"] = found["hold_slack_ns"] * 1000.0
     result["ingress_setup_ps"] = ingress_setup(signoff / "timing/func/SS/sta.tsv")
     result["clock_skew_ps"] = found["clock_skew_ns"] * 1000.0
-    result["ir_drop_pct"] = found["ir_drop_pct"]
+    result.update(drop(found, own))
+    result["macro_mw"] = macro_power(signoff / "power/instances.tsv")
     result["latency_cycles"] = found["bench_latency_cycles"]
     result["latency_spread_cycles"] = found["bench_latency_spread_cycles"]
 

@@ -8,7 +8,9 @@ instance name (u_butterfly, g_lane[0]); a synthesized cell of the top level
 (_2912_) is "top". Kinds: register, clock gate, buffer, inverter, logic, and
 SRAM (counted apart and left out of "all"). Areas come from the kit's cell LEFs.
 
-Stops with an error on a cell whose size no LEF gives.
+SRAM_MASTER names the SRAM macro, or several separated by spaces to compare
+levels built from different macros. Stops with an error on a cell whose size
+no LEF gives.
 """
 
 import argparse
@@ -25,7 +27,7 @@ INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(")
 def lef_areas(sram_master):
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     paths = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-    paths.append(os.path.join(platform, f"{sram_master}.lef"))
+    paths += [os.path.join(platform, f"{master}.lef") for master in sram_master.split()]
     areas = {}
     for path in paths:
         name = None
@@ -40,7 +42,7 @@ def lef_areas(sram_master):
 
 
 def kind_of(master, sram_master):
-    if master == sram_master:
+    if master in sram_master.split():
         return "SRAM"
     if re.match(r"^(SDF|DFF|DHL|DLL|SDFL)", master):
         return "register"

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Table of ntt_engine_square against release 2.1's ntt_engine."""
+"""Table of a derived level against release 2.1's ntt_engine."""
 
 import argparse
 import json
 import pathlib
 import sys
 
-# Targets of the square level: release 2.1's bounds and the mission's limits
+# Targets of the derived levels: release 2.1's bounds and the mission's limits
 ROWS = (
     ("Clock group power, full load", "clock_group_mw", "{:.2f} mW", None, None),
     ("Clock tree cells", "clock_tree_buffers", "{:d}", None, None),
@@ -46,23 +46,23 @@ def derived(figures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="figures of release 2.1's ntt_engine (flow/revision_figures.py)")
-    parser.add_argument("square", help="figures of ntt_engine_square")
+    parser.add_argument("derived", help="figures of the derived level")
     options = parser.parse_args()
     try:
         base = derived(json.loads(pathlib.Path(options.base).read_text()))
-        square = derived(json.loads(pathlib.Path(options.square).read_text()))
+        level = derived(json.loads(pathlib.Path(options.derived).read_text()))
     except (OSError, KeyError, ValueError) as error:
         print(f"TABLE FAIL: {error}")
         return 1
 
-    print("| Figure | Target | `ntt_engine` 2.1 | `ntt_engine_square` | met |")
+    print(f"| Figure | Target | `ntt_engine` 2.1 | `{level['level']}` | met |")
     print("|---|---|---|---|---|")
     misses = 0
     for label, key, form, low, high in ROWS:
-        if key not in square or key not in base:
+        if key not in level or key not in base:
             print(f"TABLE FAIL: no figure {key}")
             return 1
-        value = square[key]
+        value = level[key]
         if low is not None:
             target, met = f">= {form.format(low)}", value >= low
         elif high is not None:
