@@ -16,8 +16,10 @@ folds eco1 and eco2 in) against release 1.3's reports and records, and a
 seventh, H1 to H5, through the plan of release 2.1 (revision B's clock tree
 and synthesis growth) against release 2.0's reports. An eighth, I1 to I4, was
 worked through the plan of release 2.2 (``ntt_engine_square``, release 2.1's
-``ntt_engine`` in a square outline) against the physical budgets and limits.
-Each fault
+``ntt_engine`` in a square outline) against the physical budgets and limits,
+and a ninth, J1 to J3, through the plan of release 2.3
+(``ntt_engine_256x32``, built from 256x32 SRAM macros) against the macro's
+views, the floorplan's budgets and the limits. Each fault
 that held for the plan is listed here with its fix and the test or run that
 covers it. Where the covering run is not yet done, the last column says
 open. Bench runs are named by their plusargs (``test=NAME``), and bad-input
@@ -493,3 +495,43 @@ cases of the own checks by their case names.
      - The aspect of 1.0 is named as the level's one departure from the
        requirements.
      - The specification (section *Square outline*) and the README
+   * - J1
+     - The SRAM load in the drop was double the requirements' figure. The
+       kit's Liberty of the 256x32 macro already draws about 3 mW at
+       937.5 ps on its free-running clock, and sign-off adds the limits'
+       ``macro_mw`` to it, so 3 mW more would count about 6 mW a macro and
+       120 mW for the twenty, and a drop of 1.2% with Liberty power alone
+       would read about 2.4%.
+     - serious
+     - The level's limits add nothing to the macro's Liberty power, so that
+       sign-off counts the requirements' 3 mW a macro. The released levels
+       keep their 3 mW added. The drop at placement is read with the macros
+       at that power, and each macro's power is read from the instance table.
+     - Sign-off refuses the limit of 0 mW and stops its power and drop checks
+       (pending rows with a tool reason). The own drop check ``ir_drop``
+       stands in, with each macro's Liberty power in its table (record
+       ``sram-256x32-1``).
+   * - J2
+     - Abutted memories left the band to hold the datapath alone. A row of
+       five abutted memories with channels of about 5.4 um is about
+       110.6 um, and the band under it with the channels gives about
+       6,310 um2, against about 8,700 um2 that the datapath needs at 60%
+       density.
+     - serious
+     - The memories stand as the base's do, the two memories of each bank
+       pair abutting back to back and regions of 32.18 um on both sides of
+       each table (64.4 um of the row in all). Each region's density is
+       derived in the specification.
+     - The floorplan check's region densities (every region at most 52.3% in
+       the release build) and the global-route overflow of the placed
+       builds (record ``sram-256x32-1``)
+   * - J3
+     - The floorplan check's aspect tolerance was looser than the limits.
+       Within 1% of 1.6 accepts 1.584 to 1.616, so a die of 196.992 x
+       122.31 um (1.6106) passes the check in CI and fails the aspect goal
+       in sign-off.
+     - minor
+     - The floorplan check and the derived-abstract check read the
+       outline's bounds, aspect included, from the level's limits.
+     - The bad inputs ``die_past_aspect`` and ``abstract_past_aspect`` in
+       CI

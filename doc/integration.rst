@@ -99,6 +99,80 @@ windows (run ``signoff-14`` for the square, ``signoff-12`` for ``ntt_engine``):
      - 2.08 / 29.98 mW
      - 2.00 / 29.98 mW
 
+256x32 memories
+---------------
+
+``ntt_engine_256x32`` is ``ntt_engine`` of release 2.1 built from twenty
+``fakeram7_256x32`` macros, two for each memory, in an outline of 196.128 x
+122.580 um. It has the same clock, ports, port behaviour, port budgets and
+pin names, directions, layers and sides as ``ntt_engine``, with the pins in
+the same order along each edge, but its own netlist, outline, pin places,
+grid and views. It is not exchangeable with the other levels in the
+floorplan. Its views carry the name ``ntt_engine_256x32``, and ``make views
+MEMORY=256x32`` writes them to ``build/flow_256x32/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ntt_engine_256x32``
+   * - Die, core
+     - 196.128 x 122.580 um, core 1.080 um inside the die
+   * - Macros, north row (x of the west edge, orientation)
+     - set A bank 0: 9.08 MY and 23.44 R0; bank 1: 31.80 MY and 46.16 R0;
+       twiddle table: 86.70 MY and 101.06 R0; bank 2: 141.61 MY and
+       155.97 R0; bank 3: 164.33 MY and 178.69 R0; each pair low bits west,
+       the row's top at the core's top
+   * - Macros, south row
+     - set B and the coset table at the same x, low bits west in R180 and
+       high bits in MX, on the core's bottom edge (y = 1.08 um)
+   * - West edge, on M4
+     - the base's order, 0.912 um apart, with ``clk`` at 61.31 um and
+       ``scan_in[0]`` to ``[7]`` near 32.2, 39.5, 53.1, 64.9, 68.6, 70.4,
+       73.1 and 89.4 um
+   * - East edge, on M4
+     - the base's order, with ``scan_out[0]`` to ``[7]`` near 23.5, 62.2,
+       66.8, 61.3, 70.5, 63.1, 74.2 and 110.1 um
+   * - Supply pins, on M9 (1.6 um wide, full height)
+     - VSS at x = 10.04 + 21.6 k um and VDD at x = 13.24 + 21.6 k um
+       (centres), k = 0 to 8
+   * - Straps over the macros
+     - M5 of each macro's own grid, 2.7 um apart from 0.3 um inside its edge
+   * - Static IR drop at full load, own M9 straps
+     - 1.27% of VDD by the own drop check (run ``signoff-16``), with the
+       macros at 3.00 to 3.08 mW each; sign-off's drop check does not run on
+       this level's limits
+   * - Scan chains
+     - 8 chains of 962 or 963 flops, 7,659 of the design and 43 spares
+   * - Tile latency, gap-free
+     - 2083 cycles, as ``ntt_engine``
+
+Sign-off counts each macro at its Liberty power on the free-running clock
+(3.0 mW, the requirements' figure) with nothing added, where the other
+levels add 3 mW to it, so its drop is not comparable with theirs. The power
+runs are those of ``ntt_engine``'s bench at 937.5 ps, in the same windows
+(run ``signoff-16``, against ``signoff-12``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``ntt_engine_256x32``: standard cells / SRAM models
+     - ``ntt_engine`` of release 2.1: standard cells / SRAM models
+   * - Full load (``test=workload``)
+     - 30.19 / 60.18 mW
+     - 29.17 / 30.09 mW
+   * - Half load (``test=half``)
+     - 16.56 / 60.07 mW
+     - 15.82 / 30.04 mW
+   * - Idle (``test=idle``)
+     - 2.51 / 59.96 mW
+     - 2.00 / 29.98 mW
+
+The SRAM models draw twice ``ntt_engine``'s in the same runs, because each
+256x32 macro's Liberty draws the clock energy of a 256x64 macro on its
+free-running clock.
+
 Revision B
 ----------
 

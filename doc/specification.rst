@@ -838,6 +838,145 @@ groups (12 in the flanks) and 542 cells, every row position within 20 um of
 a group. The eight scan chains are stitched by location as in the base, each
 with 962 or 963 flops, the 38 spare flops among them.
 
+256x32 memories
+---------------
+
+``ntt_engine_256x32`` is ``ntt_engine`` of release 2.1 built from the kit's
+256x32 SRAM macro (``fakeram7_256x32``, 8.36 x 42 um, one 32-bit element a
+word, pins on its west edge in M4 at 0.528 um pitch), for a product whose
+memory compiler gives 32-bit words only. Each of the ten 256x64 memories is
+two macros, twenty in all, and the macro is the level's one departure from
+the requirements. The ports, packets, bank map, schedule and latency are
+release 2.1's cycle for cycle, and so are the clock, modes, uncertainties,
+corners, port budgets, synthesis script, thresholds and draws.
+
+The change to the RTL is a second body of ``ntt_sram`` in
+``rtl/ntt_sram_256x32.sv``, which ``design_256x32.json`` lists in place of
+``rtl/ntt_sram.sv`` and no other design file compiles (``make
+check-designs``). Both macros see the address, enable and write strobe of
+every access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Word bits
+     - Holds
+   * - ``u_ram_low``
+     - 31 to 0
+     - element i of column 2P
+   * - ``u_ram_high``
+     - 63 to 32
+     - element i of column 2P+1
+
+The level's own netlist has 34,146 cells against ``ntt_engine``'s 34,291,
+because another RTL text draws another order in synthesis. Every unit
+stays within 85 cells of its count in ``ntt_engine`` (record
+``sram-256x32-1``). The flow finds the macros from the level's memory
+settings in ``flow/config_256x32.mk`` (``SRAM_MASTER``, ``SRAM_INSTANCES``
+and ``SRAM_MODEL``), and every script takes them from there.
+
+The outline is sized by the 53% rule on this netlist at aspect 1.6
+(``flow/outline.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells of the netlist
+     - 34,146 cells, 5,209.0 um2
+   * - SRAMs
+     - 20 x 351.12 = 7,022.4 um2
+   * - Taps, estimated
+     - about 4,574 x 0.0292 = 133.4 um2
+   * - Die, on pairs of rows and on sites
+     - 196.128 x 122.580 um (24,041.4 um2), aspect 1.600
+   * - Core
+     - 193.968 x 120.420 um (23,357.6 um2)
+   * - Starting utilization
+     - 52.9% estimated, 53.2% with the placed taps (floorplan check)
+
+The limits hold the width between 194.6 and 198.2 um, the height between
+121.6 and 123.9 um, the aspect between 1.59 and 1.61 and the area at most
+24,450 um2. The floorplan check judges the starting utilization at 53% within
+1.5 points and reads the outline's bounds, aspect included, from the level's
+limits.
+
+The memories stand where the base's do: set A and the twiddle table along
+the north edge, set B and the coset table along the south edge, each row
+west to east as bank 0, bank 1, the table, bank 2 and bank 3, bank An above
+bank Bn. A memory's two macros face each other across one pin channel, the
+low macro to the west and mirrored, so that the shared address, enable and
+write nets and all 128 data bits meet in one channel. A channel carries 150
+signal pins, against 278 in the base's 10 um channels, which scales to 5.4 um.
+It is 6.0 um, because every channel then holds the same 4 um between the
+keep-outs. The two memories of each bank pair abut back to back, and regions
+of cells stand on both sides of each table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Memory
+     - 2 x 8.36 + 6.0 = 22.72 um
+   * - Flanks
+     - 8.0 um each (239.1 and 108.6 um2 of cells at half density need less)
+   * - Regions beside each table
+     - (193.968 - 2 x 8.0 - 5 x 22.72) / 2 = 32.18 um
+   * - Memory columns, west edges
+     - 9.08, 31.80, 86.70, 141.61 and 164.33 um
+   * - Central band
+     - 120.42 - 2 x 42.0 = 36.42 um high, against 34.8 um in the base
+
+The band alone gives about 6,300 um2 of room and the four regions about
+5,100 um2 more, against about 8,700 um2 that the datapath needs at 60%. In
+the release build the densest region is a region beside a table at 52.3%,
+the band is at 44.4% and each channel at 38.4% or less (floorplan check on
+the routed block). The units and the placement density are the base's. The
+soft blockages at the ten channel mouths reach 10 um into the band in place
+of the base's 6 um, because at 6 um the output staging's clock gates stood at
+the foot of the twiddle table's channel, where global routing overflowed
+across an M5 strap column; at 10 um the overflow fell from 2 tracks to 1
+and the tree's skew from 35.7 to 23.2 ps (record ``sram-256x32-1``).
+
+The pins keep the base's names, layers, directions, sides and order, spread
+over the 122.58 um edges with ``clk`` at the middle of the west edge and the
+scan pins at release 1.0's heights scaled to the die. The own step
+``abstracts`` compares the level's abstract with ``ntt_engine``'s pin by pin
+and holds its outline to the limits.
+
+The power grid is the base's. The M7 straps and the M8/M9 mesh are centred on
+the core: 18 pairs of M7 straps from x = 5.72 um, and 9 pairs of M9 and 6 of
+M8 straps, their VSS straps at 10.04 + 21.6 k um in x and 5.67 + 21.6 k um in
+y. The base's M5 pitch of 5.4 um leaves a macro 8.36 um wide one pair of
+straps over its M4 supply stripes where it sits badly, so each macro takes M5
+straps of its own grid at 2.7 um, three pairs from 0.3 um inside its edge,
+joined to the M6 straps above. The block's M5 straps give way over the
+macros. A macro that abuts another keeps two pairs, and the floorplan check
+holds every macro to at least two straps of each rail. Read at placement
+with the macros at their Liberty power (3.0 mW each) and the cells at a
+default activity, the drop is 1.13% on VDD and 0.91% on VSS, below the
+1.6% at which the straps over the rows would be made denser.
+
+The clock plan is the base's, with twenty SRAM clock pins. The tree builder
+takes 30 ps on this floorplan, the 40 ps target less the largest rise from
+its estimate to sign-off's figure here (+8.1 ps at 35 ps on the first
+floorplan, +8.3 ps at 35 ps on the release floorplan, +0.9 ps at 30 ps).
+The release build's tree has 847 cells, its estimate 22.3 ps and sign-off's
+skew 23.2 ps (22.8 ps in a build that differs after the tree only), with the
+earliest pins on a data buffer request gate and the latest on the table
+store's lane gate. No SRAM is clocked later to buy skew.
+
+The spare groups follow the base's plan with a stripe pitch of 30.2 um in
+place of 28 um. Five stripes of 28 um would give each of the ten pin
+channels two groups a row and the spares 1.9% of the cells. Four stripes put
+one through each macro row and two along the band's edges, which reach the
+channels' band ends: 43 groups (8 in the flanks), 591 cells (1.55%), every
+row position within 20 um of a group. The eight chains hold 962 or 963 flops
+each, the 43 spare flops among them.
+
 Spare cells
 -----------
 

@@ -84,3 +84,12 @@ signoff-14-square,signoff,22.3,0.0,3.4,0,0,6204,88
 signoff-15,signoff,21.3,0.0,2.6,1,0,6198,60
 signoff-15-1200,signoff,18.4,0.0,2.5,0,0,6408,106
 signoff-15-square,signoff,22.3,0.0,3.4,0,0,6204,88
+256x32-r1,signoff,18.3,0.0,1.3,2,0,6204,69
+256x32-t30,slack,19.6,0.0,2.0,1,,,64
+256x32-d45,global_route,,,,1,,,
+256x32-m9,global_route,,,,1,,,
+256x32-p54,global_route,,,,2,,,
+256x32-r3,signoff,21.8,0.0,1.1,2,0,6216,
+256x32-m9b,signoff,18.9,0.0,1.7,1,0,6220,95
+256x32-hold15,slack,19.1,0.0,2.7,1,,,47
+signoff-16-256x32,signoff,18.9,0.0,1.7,1,0,6220,95
