@@ -17,7 +17,7 @@ rm -rf "$out/in"
 mkdir -p "$out/in"
 
 # Collect the slow libraries
-: "${SRAM_MASTER:?the level's SRAM macro is not set}"
+: "${SRAM_MASTER:?SRAM_MASTER, the SRAM macro of the level, is unset}"
 lib_args=()
 lib_list=""
 for vt in RVT LVT SLVT; do
