@@ -83,10 +83,10 @@ step early_square bash -c 'make --no-print-directory early OUTLINE=square | tee 
 # model and the wrapper mutants on the bench, the flow through global
 # placement with its floorplan check, equivalence and the early sign-off run
 step signoff_function_256x32 bash -c 'signoff run signoff/ntt_engine_256x32.toml --only lock,design,bench --out build/ci/signoff_256x32 | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PARTIAL"'
-step bench_fails_on_sram_model_or_write bash tests/cases/own/expect_fail.sh sram_model_or_write
-for mutant in sram_halves_swapped_read sram_halves_swapped_write sram_low_enable_off sram_high_enable_off \
-    sram_low_write_off sram_high_write_on; do
-  step "bench_fails_on_$mutant" bash tests/cases/own/expect_fail.sh "$mutant"
+for case_name in sram_model_or_write sram_halves_swapped_read sram_halves_swapped_write sram_low_enable_off \
+    sram_high_enable_off sram_low_write_off sram_high_write_on; do
+  step "bench_fails_on_$case_name" bash -c 'eval "$(make --no-print-directory MEMORY=256x32 sram-settings)" &&
+    bash tests/cases/own/expect_fail.sh "$0"' "$case_name"
 done
 step flow_256x32 make --no-print-directory ci-flow MEMORY=256x32
 step floorplan_256x32_fails_on_die_past_aspect bash tests/cases/own/expect_fail.sh die_past_aspect
