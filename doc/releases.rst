@@ -7,7 +7,8 @@ is a commit that was signed off from a fresh clone under the release bars,
 and each stays buildable from its commit. Releases 1.0 to 1.3 are revision A,
 the first mask set, and releases 2.0 and 2.1 are revision B. Release 2.2 adds
 ``ntt_engine_square``, a derivative of release 2.1's ``ntt_engine`` in a
-square outline.
+square outline, and release 2.3 ``ntt_engine_256x32``, a derivative built
+from 256x32 SRAM macros.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,12 @@ square outline.
      - Commit
      - Content
      - Sign-off runs
+   * - 2.3
+     - 60dea6c
+     - ``ntt_engine_256x32``, release 2.1's ``ntt_engine`` at 937.5 ps with
+       each memory built from two 256x32 SRAM macros, in an outline of
+       196.128 x 122.580 um
+     - ``signoff-16``, ``signoff-17``
    * - 2.2
      - c9c0100
      - ``ntt_engine_square``, release 2.1's ``ntt_engine`` at 937.5 ps in a
@@ -48,6 +55,156 @@ square outline.
      - 5a10dc3
      - ``ntt_engine`` at 937.5 ps
      - ``signoff-4``
+
+Release 2.3
+-----------
+
+Release 2.3 is commit 60dea6c. It adds ``ntt_engine_256x32``, release 2.1's
+``ntt_engine`` at 937.5 ps built from the kit's 256x32 SRAM macro, two for
+each of the ten memories, for a product whose memory compiler gives 32-bit
+words only. The macro is the level's one departure from the requirements.
+It keeps release 2.1's RTL but for a second body of the SRAM wrapper that
+its own design file alone lists, and release 2.1's bench, cases, ports,
+clock, modes and synthesis. Its physical design is derived again: the
+outline sized for 53% starting utilization of its own netlist at aspect 1.6,
+each memory's macros facing one pin channel with the bank pairs abutting and
+regions beside the tables, M5 straps of each macro's own grid, the upper
+straps centred, the channel mouths' blockages 10 um into the band, spare
+stripes at 30.2 um and the tree builder's limit at 30 ps (record
+``sram-256x32-1``). Every flow, figure and sign-off script now finds the
+macros from the level's memory settings, and the three released levels
+rebuild to their digests.
+
+Sign-off refuses the level's locked macro power of 0 mW and stops its power
+and drop checks, which stay open under ``tool:`` rows, so the level is not
+signed off. The own drop check stands in.
+
+The 256x32 level against release 2.1's ``ntt_engine`` (runs ``signoff-16``
+and ``signoff-12``, ``flow/derived_table.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``ntt_engine`` 2.1
+     - ``ntt_engine_256x32``
+     - met
+   * - Clock group power, full load
+     -
+     - 3.97 mW
+     - 4.86 mW
+     -
+   * - Clock tree cells
+     -
+     - 632
+     - 847
+     -
+   * - Clock skew, sign-off's figure
+     - <= 40.0 ps
+     - 30.3 ps
+     - 23.2 ps
+     - yes
+   * - Standard-cell power, full load
+     - <= 29.83 mW
+     - 29.17 mW
+     - 30.19 mW
+     - no
+   * - Standard-cell area, spares and fill aside
+     - <= 6209.8 um2
+     - 6132.2 um2
+     - 6151.8 um2
+     - yes
+   * - Standard-cell leakage, TT
+     -
+     - 20.3 uW
+     - 25.3 uW
+     -
+   * - SLVT share of standard cells
+     - <= 8.0%
+     - 2.7%
+     - 4.0%
+     - yes
+   * - Worst setup slack, sign-off
+     - >= +10.0 ps
+     - +21.3 ps
+     - +18.9 ps
+     - yes
+   * - Setup slack of every ingress input
+     - >= +30.0 ps
+     - +56.4 ps
+     - +52.3 ps
+     - yes
+   * - Hold slack, sign-off
+     - >= +0.0 ps
+     - +2.6 ps
+     - +1.7 ps
+     - yes
+   * - Excess hold buffers
+     - <= 5.0%
+     - 0.0%
+     - 0.9%
+     - yes
+   * - Hold buffers
+     -
+     - 108
+     - 106
+     -
+   * - Hold buffers on scan hops
+     -
+     - 8
+     - 14
+     -
+   * - Clock slew at every clock pin, slow corner
+     - <= 75.0 ps
+     - 66.1 ps
+     - 66.5 ps
+     - yes
+   * - Global-route overflow into detailed routing
+     - <= 0 tracks
+     - 1 tracks
+     - 1 tracks
+     - no
+   * - First detailed-routing iteration, in the central band
+     -
+     - 1680, 832
+     - 1591, 822
+     -
+   * - Tile latency, gap-free
+     -
+     - 2083 cycles
+     - 2083 cycles
+     -
+   * - Idle / full-load power
+     - <= 16.0%
+     - 6.8%
+     - 8.3%
+     - yes
+   * - Half-load / full-load power
+     - <= 60.0%
+     - 54.2%
+     - 54.9%
+     - yes
+   * - Flops behind clock gates
+     - >= 92.0%
+     - 94.7%
+     - 94.7%
+     - yes
+   * - Static IR drop
+     - <= 2.00%
+     - 1.23%
+     - 1.27%
+     - yes
+   * - Standard cells
+     -
+     - 37810
+     - 38017
+     -
+
+Full-load power misses its bound by 0.36 mW, 0.89 mW of the rise over
+release 2.1 being the clock tree's 847 cells against 632, and global
+routing leaves 1 track of overflow. Both stay open with their causes
+(``signoff/pending``).
 
 Release 2.2
 -----------

@@ -94,3 +94,7 @@ signoff-15-square,signoff,22.3,0.0,3.4,0,0,6204,88
 256x32-hold15,slack,19.1,0.0,2.7,1,,,47
 signoff-16-256x32,signoff,18.9,0.0,1.7,1,0,6220,95
 256x32-m35,slack,23.8,0.0,2.7,2,,,
+signoff-17,signoff,21.3,0.0,2.6,1,0,6198,60
+signoff-17-1200,signoff,18.4,0.0,2.5,0,0,6408,106
+signoff-17-square,signoff,22.3,0.0,3.4,0,0,6204,88
+signoff-17-256x32,signoff,18.9,0.0,1.7,1,0,6220,95
