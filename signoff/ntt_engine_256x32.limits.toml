@@ -18,10 +18,9 @@ ir_drop_pct = 2
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The kit's Liberty of the macro draws the specification's 3 mW at this clock
-# (clock energy on a free-running clock and leakage), so nothing is added.
-[power]
-macro_mw.fakeram7_256x32 = 0.0
+# No macro power is added: the kit's Liberty of the 256x32 macro already draws
+# the specification's 3 mW a macro at this clock (clock energy on a
+# free-running clock and leakage), and sign-off counts it.
 
 # Functional clock: 1.0667 GHz.
 [[timing.clock]]
