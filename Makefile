@@ -447,6 +447,20 @@ overflow-trace: $(RESULTS)/4_cts.odb
 	  RUN_SCRIPT=$(CURDIR)/flow/overflow_trace.tcl RUN_LOG_NAME_STEM=overflow_trace run
 	@grep -E "^(Overflow|Trace:)" build/trace/flow$(LEVEL_SUFFIX)/logs/asap7/ntt_engine/base/overflow_trace.log
 
+# Clock tree probe: the flow's tree plan and tree builder on a copy of the
+# level's placed database, with the clock group's power at the full-load
+# activity of the own power script (PROBE names the scratch folder, and
+# CLOCK_TREE_OPTIONS gives the builder's options as for a build)
+PROBE ?= probe
+.PHONY: cts-probe
+cts-probe: $(RESULTS)/3_place.odb
+	$(FLOW) WORK_HOME=$(CURDIR)/build/trace/probe$(LEVEL_SUFFIX)/$(PROBE) \
+	  PROBE_DB=$(CURDIR)/$(RESULTS)/3_place.odb PROBE_SAIF=$(CURDIR)/$(OWN)/power/workload.saif \
+	  PROBE_SCOPE=ntt_engine_power_tb/bench/dut \
+	  RUN_SCRIPT=$(CURDIR)/flow/cts_probe.tcl RUN_LOG_NAME_STEM=cts_probe run > build/trace/probe$(LEVEL_SUFFIX)/$(PROBE).log 2>&1 \
+	  || (tail -20 build/trace/probe$(LEVEL_SUFFIX)/$(PROBE).log; exit 1)
+	@grep -h "^Probe:" build/trace/probe$(LEVEL_SUFFIX)/$(PROBE).log
+
 # Checks that CI runs on the placed design
 check-flow: $(BUILD)/placed.def
 	@$(PYTHON) flow/check_flow.py $(BUILD)/placed

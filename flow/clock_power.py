@@ -204,4 +204,5 @@ def main():
                       handle, indent=1)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -239,4 +239,5 @@ def main():
     print(f"clock trace: {arguments.label}: buffers by level {result['buffers_by_level']}")
 
 
-main()
+if __name__ == "__main__":
+    main()
