@@ -41,7 +41,14 @@ export SIMULATE := $(CURDIR)/tools/simulate.sh
 # kept its estimate at 39.7 ps (CTS-0912), over its limit, and sign-off's
 # figure was 47.8 ps, a rise of 8.1 ps; at 30 and at 25 ps it built one and
 # the same tree, with its estimate at 35.3 ps and sign-off's figure at 37.5 ps.
-# The project's 40 ps less the largest rise leaves 31.9 ps.
+# The project's 40 ps less the largest rise leaves 31.9 ps (31.7 ps on the
+# release floorplan, +8.3 ps at 35 ps). The builder builds this level's tree
+# without looking at the data paths (-no_timing): the timing-driven tree put
+# the bank gates and the leaves one level deeper than ntt_engine's (847
+# buffers, CTS-0017 max level 8), and without it the same placement takes 669
+# buffers at ntt_engine's depth, with its estimate at 23.7 ps at 30 and at
+# 35 ps, and full-load power falls from 30.19 to 29.72 mW (record
+# power-256x32-1).
 ifeq ($(MEMORY),256x32)
-CLOCK_TREE_OPTIONS := -max_skew 30
+CLOCK_TREE_OPTIONS := -max_skew 30 -no_timing
 endif
