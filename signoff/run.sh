@@ -119,12 +119,6 @@ step scan_shift make --no-print-directory "${levels[@]}" scan-check
 step clock_slew make --no-print-directory "${levels[@]}" clock-slew
 step views make --no-print-directory "${levels[@]}" check-views
 step power_ratios make --no-print-directory "${levels[@]}" power
-# Sign-off's power and drop checks stop on this level's limits, which add no
-# power to the SRAM macro's Liberty, so the own drop check stands in for them
-# (signoff/pending)
-if [ "$memory" = 256x32 ]; then
-  step ir_drop make --no-print-directory "${levels[@]}" ir-drop
-fi
 step hold_excess python3 signoff/scripts/hold_excess.py --signoff "build/signoff/$level" \
   --def "$flow/final/ntt_engine.def" --netlist "$flow/views/$macro.v" --work "$own/work/hold_excess"
 

@@ -12,7 +12,7 @@ if [[ " $* " != *" -j "* ]]; then
   arguments+=(-j "$threads")
 fi
 levels=(ntt_engine ntt_engine_1200 ntt_engine_square ntt_engine_256x32)
-rm -f build/logs/built-* build/logs/verdict-*
+rm -f build/logs/built-* build/logs/verdict-* build/logs/memory-*
 
 build() {
   local name=$1
@@ -29,20 +29,28 @@ build() {
   fi
 }
 
+# A level's sign-off and own scripts, with the peak resident memory of their
+# whole process tree (flow/tree_memory.py, sampled once a second)
 level() {
   local name=$1 grade=$2
-  echo "== sign-off of $name"
-  if bash signoff/run.sh "$grade" "${arguments[@]}" > "build/logs/signoff-$name.log" 2>&1; then
+  echo "== sign-off of $name ($(date +%H:%M:%S))"
+  if python3 flow/tree_memory.py --report "build/logs/memory-$name.txt" -- \
+    bash signoff/run.sh "$grade" "${arguments[@]}" > "build/logs/signoff-$name.log" 2>&1; then
     echo pass > "build/logs/verdict-$name"
   else
     echo FAIL > "build/logs/verdict-$name"
   fi
   grep -E "^(sign-off|own scripts):" "build/logs/signoff-$name.log" | sed "s/^/   $name /"
+  sed "s/^/   $name /" "build/logs/memory-$name.txt" | head -1
 }
 
 # Build every level, then sign each off
 # The other levels' own checks read ntt_engine's abstract, which its build
-# writes, so every build ends before a sign-off starts.
+# writes, so every build ends before a sign-off starts. The sign-offs run one
+# after another: one level's sign-off and own scripts reached a peak of
+# 11.7 GB over their whole process tree (ntt_engine_256x32, record
+# power-256x32-1), and four side by side with a CI run had the kernel end one
+# for want of memory in release 2.3's run.
 build ntt_engine views GRADE=1067 &
 build ntt_engine_1200 views GRADE=1200 &
 build ntt_engine_square views GRADE=1067 OUTLINE=square &
@@ -56,7 +64,7 @@ for name in "${levels[@]}"; do
     *) grade=1067 ;;
   esac
   if [ "$(cat "build/logs/built-$name" 2> /dev/null)" = pass ]; then
-    level "$name" "$grade" &
+    level "$name" "$grade"
   else
     echo FAIL > "build/logs/verdict-$name"
   fi
