@@ -19,7 +19,10 @@ worked through the plan of release 2.2 (``ntt_engine_square``, release 2.1's
 ``ntt_engine`` in a square outline) against the physical budgets and limits,
 and a ninth, J1 to J3, through the plan of release 2.3
 (``ntt_engine_256x32``, built from 256x32 SRAM macros) against the macro's
-views, the floorplan's budgets and the limits. Each fault
+views, the floorplan's budgets and the limits. A tenth, K1 to K5, was worked
+through the plan of release 2.3.1 (the 256x32 level signed off at its
+corrected limits, and its full-load power traced) against the level's limits
+and release 2.3's records. Each fault
 that held for the plan is listed here with its fix and the test or run that
 covers it. Where the covering run is not yet done, the last column says
 open. Bench runs are named by their plusargs (``test=NAME``), and bad-input
@@ -507,10 +510,12 @@ cases of the own checks by their case names.
        sign-off counts the requirements' 3 mW a macro. The released levels
        keep their 3 mW added. The drop at placement is read with the macros
        at that power, and each macro's power is read from the instance table.
-     - Sign-off refuses the limit of 0 mW and stops its power and drop checks
-       (pending rows with a tool reason). The own drop check ``ir_drop``
-       stands in, with each macro's Liberty power in its table (record
-       ``sram-256x32-1``).
+     - The corrected limits of release 2.3.1, which leave ``macro_mw`` out
+       for the 256x32 macro, so that sign-off adds nothing to its Liberty
+       power (release 2.3's value of 0 was refused, since sign-off takes a
+       ``macro_mw`` above zero only; see K1). Sign-off's power and drop
+       checks on the release build, with each macro's power in sign-off's
+       instance table (record ``power-256x32-1``).
    * - J2
      - Abutted memories left the band to hold the datapath alone. A row of
        five abutted memories with channels of about 5.4 um is about
@@ -535,3 +540,59 @@ cases of the own checks by their case names.
        outline's bounds, aspect included, from the level's limits.
      - The bad inputs ``die_past_aspect`` and ``abstract_past_aspect`` in
        CI
+   * - K1
+     - Removing the key does not sign the level off. The record check holds
+       the main figures within 2% of ``runs/signoff.csv``, which had no
+       power figure for the level, so a release run on the unchanged
+       database fails the record check; and the scratch figures (87.64 mW,
+       1.21%) came from an early build, not the release build.
+     - serious
+     - The final build is signed off with ``--record``, its figures and
+       digest are committed, and only then is the release tagged and run.
+       The release quotes that build's power and drop.
+     - Release 2.3's build under the corrected limits passed power and drop
+       and failed the record check on ``power_mw`` alone (run ``so_rel23``
+       of record ``power-256x32-1``); the record run ``signoff-18`` and the
+       release run ``signoff-19`` (record ``release-2.3.1``)
+   * - K2
+     - The builder's limit could not close the gap: 35 ps saved 0.17 mW net
+       for 10.4 ps of skew, the limit rule allows 31.7 ps, and even with
+       the combinational rise removed the level would draw 29.87 mW.
+     - serious
+     - The limit is no attempt. Each attempt is aimed at a cause that the
+       trace names, with its expected net saving written before its build.
+     - Record ``power-256x32-1``: the trace by part and by net, and attempt 1
+       (the tree built without looking at the data paths), expected 0.30
+       to 0.40 mW, measured 0.47 mW (30.19 to 29.72 mW) at the same limit
+   * - K3
+     - A dedicated SRAM clock branch as first drawn broke slew and the SRAM
+       timing window: unbuffered stubs to the channels' far ends would give
+       an edge near 125 ps, and a branch that reaches the SRAMs about 150 ps
+       after ``clk`` makes every SRAM capture 150 ps early.
+     - serious
+     - The branch is taken only where the trace shows that its buffers are
+       a large share, and then buffered at each channel, within today's
+       SRAM arrival window, within the slew limit and with its hold margin
+       set from the extraction gap on the new tree.
+     - Record ``power-256x32-1``: the buffers that serve SRAM clock pins
+       alone cost 0.125 mW of the tree's 3.51 mW (0.056 mW more than
+       ``ntt_engine``'s), so no branch was built
+   * - K4
+     - The combinational rise was put down to cells that were not added:
+       cells outside the tree fell by 8, and the rise comes from 100 more
+       SRAM input pins and 1.7% more signal wire.
+     - minor
+     - Switching power is traced by net, and the macros' fixed costs are
+       named apart from what can be removed.
+     - Record ``power-256x32-1``: SRAM address, enable and write pins
+       +0.045 mW, signal wire +0.113 mW, SRAM clock pins +0.131 mW, fixed;
+       the tree +0.77 mW, removable
+   * - K5
+     - The release run's memory rule did not bound memory: the 5 GB figure
+       was one process, and each level's sessions come on top.
+     - minor
+     - The sign-offs run one after another once the builds finish, and each
+       level's whole process tree is measured (``flow/tree_memory.py``; one
+       level's sign-off reached 11.7 GB).
+     - ``signoff/run_all.sh`` and the release run's log, which names each
+       level's peak

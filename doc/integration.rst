@@ -139,9 +139,8 @@ MEMORY=256x32`` writes them to ``build/flow_256x32/views``.
    * - Straps over the macros
      - M5 of each macro's own grid, 2.7 um apart from 0.3 um inside its edge
    * - Static IR drop at full load, own M9 straps
-     - 1.27% of VDD by the own drop check (run ``signoff-16``), with the
-       macros at 3.00 to 3.08 mW each; sign-off's drop check does not run on
-       this level's limits
+     - 1.19% of VDD and 1.05% of VSS by sign-off (run ``signoff-18``), with
+       the macros at 3.00 to 3.08 mW each (sign-off's instance table)
    * - Scan chains
      - 8 chains of 962 or 963 flops, 7,659 of the design and 43 spares
    * - Tile latency, gap-free
@@ -151,7 +150,7 @@ Sign-off counts each macro at its Liberty power on the free-running clock
 (3.0 mW, the requirements' figure) with nothing added, where the other
 levels add 3 mW to it, so its drop is not comparable with theirs. The power
 runs are those of ``ntt_engine``'s bench at 937.5 ps, in the same windows
-(run ``signoff-16``, against ``signoff-12``):
+(run ``signoff-18``, release 2.3.1, against ``signoff-12``):
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +159,13 @@ runs are those of ``ntt_engine``'s bench at 937.5 ps, in the same windows
      - ``ntt_engine_256x32``: standard cells / SRAM models
      - ``ntt_engine`` of release 2.1: standard cells / SRAM models
    * - Full load (``test=workload``)
-     - 30.19 / 60.18 mW
+     - 29.71 / 60.18 mW
      - 29.17 / 30.09 mW
    * - Half load (``test=half``)
-     - 16.56 / 60.07 mW
+     - 16.20 / 60.07 mW
      - 15.82 / 30.04 mW
    * - Idle (``test=idle``)
-     - 2.51 / 59.96 mW
+     - 2.27 / 59.96 mW
      - 2.00 / 29.98 mW
 
 The SRAM models draw twice ``ntt_engine``'s in the same runs, because each

@@ -18,6 +18,12 @@ from 256x32 SRAM macros.
      - Commit
      - Content
      - Sign-off runs
+   * - 2.3.1
+     - see the README
+     - ``ntt_engine_256x32`` signed off at its corrected limits, its tree
+       built without looking at the data paths, full-load power within its
+       bound
+     - ``signoff-18``, ``signoff-19``
    * - 2.3
      - 60dea6c
      - ``ntt_engine_256x32``, release 2.1's ``ntt_engine`` at 937.5 ps with
@@ -56,6 +62,49 @@ from 256x32 SRAM macros.
      - ``ntt_engine`` at 937.5 ps
      - ``signoff-4``
 
+Release 2.3.1
+-------------
+
+Release 2.3.1 signs off ``ntt_engine_256x32`` and brings its full-load power
+within its bound. The three released levels are unchanged and rebuild to
+their digests.
+
+*The limit.* Release 2.3's limits of the level set
+``macro_mw.fakeram7_256x32 = 0.0``, meant as "add nothing to the macro's
+Liberty power", since the kit's Liberty already draws the requirements' 3 mW
+a macro at 937.5 ps. Sign-off takes a ``macro_mw`` above zero only, and it
+stopped the level's power and drop checks on the zero, so release 2.3 left
+the level open under two pending rows that called this a tool fault. It was
+a misstatement of the limits. The limits of release 2.3.1 leave the key out,
+which adds nothing, so sign-off counts each macro at its Liberty power
+(60.97 mW for the twenty); the two pending rows went, and the own drop
+check left the level's sign-off steps (``make ir-drop`` stays the
+placement-stage reading of the grid plan). Release 2.3's build, signed off
+under the corrected limits, passed power (87.92 mW) and drop (1.27%) and
+failed only the record check, which held no power figure for the level.
+
+*The power.* Record ``power-256x32-1`` traces the 1.02 mW between the level
+and release 2.1's ``ntt_engine`` by part and by net: 0.29 mW fixed by the
+macros, floorplan and RTL (twenty SRAM clock pins, address, enable and
+write pins on two macros, 1.7% more signal wire) and 0.77 mW removable, all
+in the clock tree, whose bank gates and leaves stood one level deeper than
+``ntt_engine``'s. The tree builder's timing-driven build put them there: built
+without looking at the data paths at the same limit of 30 ps, the tree has
+``ntt_engine``'s depth and 669 buffers in place of 845, and full-load power
+fell from 30.19 to 29.72 mW (expected 0.30 to 0.40 mW, measured 0.47 mW).
+Worst setup moved from +18.9 to +16.8 ps and hold from +1.7 to +2.6 ps;
+sign-off's skew is 29.4 ps (27.5 ps in a build that differs after the tree),
+a rise of 5.7 ps from the builder's estimate. The buffers that serve the
+SRAM clock pins alone are 0.125 mW of the tree, so no dedicated SRAM branch
+was built. One attempt met the bound, and no second was built.
+
+*Sign-off.* The record run ``signoff-18`` (``--record`` on the release build)
+gave ``SIGNOFF PASS`` with every own script passing; the release run
+``signoff-19`` is in record ``release-2.3.1``. ``make signoff`` now signs the
+levels off one after another once all are built, and logs the peak memory
+of each level's whole process tree, since four side by side with a CI run
+had the kernel end one in release 2.3's run.
+
 Release 2.3
 -----------
 
@@ -75,9 +124,10 @@ stripes at 30.2 um and the tree builder's limit at 30 ps (record
 macros from the level's memory settings, and the three released levels
 rebuild to their digests.
 
-Sign-off refuses the level's locked macro power of 0 mW and stops its power
-and drop checks, which stay open under ``tool:`` rows, so the level is not
-signed off. The own drop check stands in.
+Sign-off stopped the level's power and drop checks on its locked macro power
+of 0 mW, so the level was not signed off, and the own drop check read its
+drop. The zero misstated the limits, since sign-off takes a ``macro_mw``
+above zero only; release 2.3.1 corrects them (below).
 
 The 256x32 level against release 2.1's ``ntt_engine`` (runs ``signoff-16``
 and ``signoff-12``, ``flow/derived_table.py``):

@@ -958,16 +958,23 @@ macros. A macro that abuts another keeps two pairs, and the floorplan check
 holds every macro to at least two straps of each rail. Read at placement
 with the macros at their Liberty power (3.0 mW each) and the cells at a
 default activity, the drop is 1.13% on VDD and 0.91% on VSS, below the
-1.6% at which the straps over the rows would be made denser.
+1.6% at which the straps over the rows would be made denser. Sign-off reads
+1.19% on VDD and 1.05% on VSS on the routed block (release 2.3.1), with
+each macro at its Liberty power and nothing added, 60.97 mW for the twenty.
 
 The clock plan is the base's, with twenty SRAM clock pins. The tree builder
 takes 30 ps on this floorplan, the 40 ps target less the largest rise from
 its estimate to sign-off's figure here (+8.1 ps at 35 ps on the first
 floorplan, +8.3 ps at 35 ps on the release floorplan, +0.9 ps at 30 ps).
-The release build's tree has 847 cells, its estimate 22.3 ps and sign-off's
-skew 23.2 ps (22.8 ps in a build that differs after the tree only), with the
-earliest pins on a data buffer request gate and the latest on the table
-store's lane gate. No SRAM is clocked later to buy skew.
+The builder builds this level's tree without looking at the data paths.
+Timing-driven, it put the bank gates and the leaves one level deeper than
+``ntt_engine``'s tree (847 cells, 30.19 mW at full load against the bound of
+29.83 mW); without it the same placement takes a tree of ``ntt_engine``'s
+depth, gates at levels 3 to 5 and registers at levels 5 to 7 below the port
+(record ``power-256x32-1``). Release 2.3.1's tree has 671 cells with the
+trunk, the builder's estimate 23.7 ps (the same at 30 and 35 ps, so the
+limit does not bind it) and sign-off's skew 29.4 ps (27.5 ps in a build that
+differs after the tree only). No SRAM is clocked later to buy skew.
 
 The spare groups follow the base's plan with a stripe pitch of 30.2 um in
 place of 28 um. Five stripes of 28 um would give each of the ten pin

@@ -181,3 +181,125 @@ of 0.27 mW), so a net saving of 0.30 to 0.40 mW, full load 29.8 to 29.9 mW.
 Risks: setup and hold move, since the tree no longer helps the data paths;
 hold buffers may rise at the SRAM inputs; the builder's rise to sign-off's
 skew is measured again.
+
+Measured: the level's release build with this setting (``build/flow_256x32``,
+whose final DEF equals the trial ``a1``'s byte for byte) draws 29.715 mW at
+full load, a net saving of 0.471 mW, above the expected 0.30 to 0.40 mW. By
+group (own power script, full-load window):
+
+=============  ==================  ==================  ==================  =======
+group          ``ntt_engine`` 2.1  ``_256x32`` 2.3     ``_256x32`` 2.3.1   change
+=============  ==================  ==================  ==================  =======
+sequential     10.864 mW           10.841 mW           10.855 mW           +0.014
+combinational  14.337 mW           14.486 mW           14.494 mW           +0.008
+clock          3.968 mW            4.859 mW            4.366 mW            -0.493
+standard cells 29.169 mW           30.186 mW           29.715 mW           -0.471
+=============  ==================  ==================  ==================  =======
+
+The registers gave back 0.014 mW through their slower edges, less than
+expected. The tree has 669 buffers (671 routed with the two trunk buffers):
+the gates stand at levels 3 to 5 (70 at level 4) and the registers at
+levels 5 to 7, as in ``ntt_engine``. Against ``ntt_engine`` 2.1 the clock
+group now carries +0.398 mW: the SRAM clock pins +0.131 mW (fixed), the
+tree's buffers +0.215 mW and its upper wire +0.049 mW, with 20 buffers that
+serve SRAM clock pins alone at 0.124 mW (+0.056 mW). Combinational power is
++0.157 mW: SRAM address, enable and write pins +0.045 mW and signal wire
++0.104 mW (fixed), the rest +0.008 mW.
+
+Sign-off's figures of the build (run ``signoff-18``, ``--record``, and
+``h15``, which differs from it after the tree only: the flow's hold margin
+before detailed routing at -15 ps in place of -30 ps):
+
+===================================  =============  ==============  ==============
+figure                               release 2.3    2.3.1           ``h15``
+===================================  =============  ==============  ==============
+builder's estimate of skew           22.3 ps        23.7 ps         23.7 ps
+sign-off's clock skew                23.2 ps        29.4 ps         27.5 ps
+rise from the estimate               +0.9 ps        +5.7 ps         +3.8 ps
+worst setup, slow corner             +18.9 ps       +16.8 ps        +21.4 ps
+hold, both corners and modes         +1.7 ps        +2.6 ps         +2.4 ps
+clock latency, slow corner           305 ps         283 ps          283 ps
+global-route overflow                1 track        2 tracks        1 track
+sign-off power (macros 60.97 mW)     87.92 mW       87.47 mW        not run
+static drop, VDD / VSS               1.27 / 1.27%   1.19 / 1.05%    not run
+===================================  =============  ==============  ==============
+
+(release 2.3's power and drop: its build signed off under the corrected
+limits in run ``so_rel23``, which failed the record check alone, since
+``runs/signoff.csv`` held no power figure for the level)
+
+The rise stays under the 8.3 ps that set the limit rule on this floorplan,
+so the limit of 30 ps stands. The worst setup is lower by 2.1 ps and stays
+above +10 ps; timing, which ranks before power, holds every target.
+
+No second attempt
+-----------------
+
+Attempt 1 meets the bound with 0.115 mW to spare, so no second attempt was
+built. The trace of the new build leaves 0.26 mW removable against
+``ntt_engine`` 2.1, spread over sizes and levels: 48 more BUFx8 and 25 more
+BUFx12f in place of 26 BUFx4 and 8 BUFx16f (+0.215 mW), the upper wire
+(+0.049 mW) and the twenty SRAM leaf buffers (+0.056 mW, one a macro, of
+which a shared buffer a memory could save at most half). Two probes on the
+new tree, the leaf buffer fixed to BUFx4 or to BUFx8, added buffers and
+power (1129 buffers, 4.000 mW; 749 buffers, 4.062 mW; the release probe
+3.614 mW), so no setting that the probes found takes the rest.
+
+The record run ``signoff-18`` (``bash signoff/run.sh 256x32 --record -j 7``
+at commit adf60ce, whose build inputs the release keeps), excerpt::
+
+    PASS  slack        36 of 36 items passed, 149 s
+    PASS  clocks       10 of 10 items passed, 457 s
+    PASS  power        3 of 3 items passed, 596 s
+    PASS  ir           2 of 2 items passed, 686 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ntt_engine_256x32: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    CLOCK SLEW PASS: 6 corners and modes
+    VIEWS PASS: layout, flat, ports
+    HOLD EXCESS PASS: 0 of 93 hold buffers (0.0%) are excess
+    base digest: PASS, build/flow_256x32/final/ntt_engine.def equals eco/base/ntt_engine_256x32.digest
+    own scripts: 11 passed, 0 failed
+
+Its process tree (sign-off and own scripts) peaked at 12.2 GB resident
+(``flow/tree_memory.py``, sampled once a second); release 2.3's build signed
+off alone (``so_rel23``) peaked at 11.7 GB. The figures of the release table
+are ``runs/figures/release-2.3.1_ntt_engine_256x32.json`` (``make figures``);
+against release 2.1's ``ntt_engine`` (``flow/derived_table.py``) every
+target is met but the overflow (2 tracks).
+
+Skew by branch
+--------------
+
+Sign-off's skew at the slow corner in the functional mode
+(``flow/clock_branches.py`` on the flow's final arrivals and sign-off's sink
+rows):
+
+- release 2.3.1 (``signoff-18``), 29.4 ps: earliest 264.2 ps on
+  ``u_butterfly.u_rotate_even.g_split.u_reduction`` (with the rotation's
+  result registers and two free registers within 5 ps), latest 293.6 ps on
+  ``u_ingress.u_beat_gate`` (with a lane multiplier's partial products,
+  read crossbar slots, the table store's write data and 48 free registers
+  within 5 ps);
+- ``h15``, 27.5 ps: the same earliest branch at 265.3 ps, latest 292.7 ps on
+  a lane multiplier's bypass flag on the free clock, with the ingress beat
+  gate within 5 ps.
+
+No SRAM is at either end, and no SRAM is clocked later than the tree gives.
+
+Checked and not checked
+-----------------------
+
+- ``h15`` was signed off for clocks and slack alone, and its power, drop and
+  own scripts were not run. ``a1`` (the trial of attempt 1, equal to the
+  release build) was signed off for slack, clocks, electrical, power and
+  drop; its first build was rebuilt with the release tree's options by a
+  make call that did not name the trial's setting, and built again with it
+  before any figure was taken.
+- The probes price the clock group at the slow corner with placement
+  estimates; only the routed builds' figures are compared with the bound.
+- The SRAM inputs' extraction gap (``make sram-inputs``) on the new tree:
+  the flow's extraction reads the SRAM clock pins 1.36 to 2.56 ps earlier
+  than sign-off's (3.5 to 5.2 ps on release 2.3's tree), hold at the 840
+  SRAM inputs differs by a median of +1.36 ps (flow less sign-off), and
+  the worst reads +3.87 ps in the flow and +2.56 ps in sign-off. No SRAM
+  clock branch was built, so no SRAM hold margin was set.

@@ -57,7 +57,9 @@ on 15 cores, and the second sign-off of ``ntt_engine_1200`` 40 minutes.
 
 ``ntt_engine_256x32`` does not pass under the release bars, because its
 power and drop checks stop on its locked limit of 0 mW of added macro power,
-and the release bars take no pending row. Its own scripts, the own drop
+which misstated the limits (sign-off takes a ``macro_mw`` above zero only;
+release 2.3.1's limits leave the key out), and the release bars take no
+pending row. Its own scripts, the own drop
 check among them, pass. Every level's final DEF equals its committed
 digest, and the 256x32 level's equals ``signoff-16``'s byte for byte.
 

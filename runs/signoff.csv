@@ -79,21 +79,22 @@ ntt_engine_256x32,bench_lanes,4
 ntt_engine_256x32,bench_latency_cycles,2083
 ntt_engine_256x32,bench_latency_spread_cycles,0
 ntt_engine_256x32,bench_tile_cycles,1536
-ntt_engine_256x32,cell_area_um2,6219.9
+ntt_engine_256x32,cell_area_um2,6205.36
 ntt_engine_256x32,core_area_um2,23357.6
 ntt_engine_256x32,die_area_um2,24041.4
 ntt_engine_256x32,die_aspect,1.6
 ntt_engine_256x32,excepted_endpoints,0
 ntt_engine_256x32,exceptions,1
-ntt_engine_256x32,hold_slack_ns,0.001661
+ntt_engine_256x32,hold_slack_ns,0.00256
 ntt_engine_256x32,latency_beyond_period_cycles,483
 ntt_engine_256x32,latency_run_spread_cycles,0
 ntt_engine_256x32,period_ns,0.9375
-ntt_engine_256x32,setup_slack_ns,0.0189
+ntt_engine_256x32,power_mw,87.4694
+ntt_engine_256x32,setup_slack_ns,0.016796
 ntt_engine_256x32,synth_cells,34146
 ntt_engine_256x32,tile_period_lane_cycles,6144
 ntt_engine_256x32,timed_endpoints,32730
-ntt_engine_256x32,wire_length_um,408293
+ntt_engine_256x32,wire_length_um,408776
 ntt_engine_eco1,bench_lanes,4
 ntt_engine_eco1,bench_latency_cycles,2083
 ntt_engine_eco1,bench_latency_spread_cycles,0

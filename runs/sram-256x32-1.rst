@@ -5,7 +5,7 @@ ntt_engine_256x32: floorplan, grid, clock tree and extraction (record sram-256x3
 256x64 memories built from two ``fakeram7_256x32`` macros. This record gives
 the builds that decided its floorplan, power grid, clock tree limit and
 placement, the tree's skew by branch in two builds, the extraction at the
-SRAM inputs, sign-off's refusal of the level's macro power limit, and the
+SRAM inputs, sign-off's stop on the level's misstated macro power limit, and the
 figures against release 2.1's ``ntt_engine`` (run ``signoff-12``). Every
 build was made at 7 threads from the working checkout of the time, and every
 one synthesized the level's own netlist (34,146 cells).
@@ -170,21 +170,24 @@ the rows are made denser. The routed figure is in the release table below.
 Sign-off's power and drop
 -------------------------
 
-The level's limits set ``macro_mw.fakeram7_256x32 = 0.0``, so that sign-off
-adds nothing to the macro's Liberty power. Sign-off stops both checks on that
-value::
+The level's limits of release 2.3 set ``macro_mw.fakeram7_256x32 = 0.0``,
+meaning that sign-off should add nothing to the macro's Liberty power.
+Sign-off stopped both checks on that value::
 
     ERROR power        0 of 1 items passed, 546 s
             error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
     ERROR ir           0 of 1 items passed, 546 s
 
-Its own instance table, written before it stops, holds the twenty macros
-at 3.03 to 3.08 mW each. With 0.001 mW in a scratch copy of the limits, the
-same layout (``r1``) passed both checks (power 87.64 mW, of it 61.02 mW in
-the macros, drop 1.21% on VSS and 1.14% on VDD), so the value of zero alone
-is refused. The limits are locked, so the two checks stay open under
-``tool:`` rows in ``signoff/pending``, and the own drop check ``ir_drop``
-stands in for the drop, beside the own power script for the power runs.
+Sign-off documents that a ``macro_mw`` entry must be above zero, so the
+zero was a misstatement of the limits, not a fault of sign-off; the limits
+of release 2.3.1 leave the key out, which adds nothing. Its own instance
+table, written before it stopped, held the twenty macros at 3.03 to 3.08 mW
+each. With 0.001 mW in a scratch copy of the limits, the early layout
+``r1`` (M5 straps at 3.6 um, 696 tree buffers) passed both checks (power
+87.64 mW, of it 61.02 mW in the macros, drop 1.21% on VSS and 1.14% on
+VDD); the release build was not signed off on them in release 2.3, and the
+own drop check ``ir_drop`` read its drop. Record ``power-256x32-1`` gives
+sign-off's figures of the release build under the corrected limits.
 
 Clock tree limit
 ----------------

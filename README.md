@@ -15,64 +15,64 @@ macro are their one departures from the requirements.
 
 ![Layout of ntt_engine_256x32: cells (red), spare groups (green) and the twenty SRAMs](doc/images/layout_256x32.png)
 
-*`ntt_engine_256x32` in run `signoff-16`: the memories' two macros face a
+*`ntt_engine_256x32` in run `signoff-18`: the memories' two macros face a
 pin channel, bank pairs abut, and regions of cells stand beside both tables.
 The other levels: [ntt_engine](doc/images/layout.png),
 [ntt_engine_1200](doc/images/layout_1200.png),
 [ntt_engine_square](doc/images/layout_square.png).*
 
-**Release 2.3** is commit 60dea6c. Its release run `signoff-17` (`make
-signoff SIGNOFF_ARGS=--release` from a fresh clone) gave `SIGNOFF PASS` for
-the three released levels, rebuilt to their digests, with every own script
-passing (`ntt_engine_1200` signed off again alone, after the kernel ended
-its first sign-off for want of memory). The commits after it mend two CI
-steps and add documents. `ntt_engine_256x32` is not signed off: sign-off
-refuses to run two of its checks (below), and every own script of it passes
-(record `release-2.3`). Every release is described in *Hutchinsonite-NTT releases*, and each stays buildable from
-its commit: 2.3 60dea6c, 2.2 c9c0100, 2.1 dc679a1, 2.0 a146bba, 1.3
-f14c341, 1.2 dc5e7fd, 1.1 8ea2fe2, 1.0 5a10dc3.
+**Release 2.3.1** signs off `ntt_engine_256x32` at its corrected limits,
+which add nothing to its SRAM macros' Liberty power (release 2.3's 0 mW was
+refused by sign-off, which takes a value above zero only), and brings its
+full-load power within its bound: its tree is built without looking at the
+data paths, which removed the extra level of the timing-driven tree (record
+`power-256x32-1`). Its record run `signoff-18` gave `SIGNOFF PASS` with
+every own script passing. The three released levels are unchanged. Every
+release is described in *Hutchinsonite-NTT releases*, and each stays
+buildable from its commit: 2.3 60dea6c, 2.2 c9c0100, 2.1 dc679a1, 2.0
+a146bba, 1.3 f14c341, 1.2 dc5e7fd, 1.1 8ea2fe2, 1.0 5a10dc3.
 
 | Figure | Target | `ntt_engine` | `_1200` | `_square` | `_256x32` |
 |---|---|---|---|---|---|
-| Clock group power, full load | <= 4.29 mW (1200: 5.13; derived: reported) | 3.97 mW | 4.54 mW | 4.31 mW | 4.86 mW |
-| Clock skew, sign-off | <= 40 ps | 30.3 ps | 38.6 ps | 33.4 ps | 23.2 ps |
-| Standard-cell power, full load | <= 29.83 mW (1200: 35.14) | 29.17 mW | 34.03 mW | 29.45 mW | **30.19 mW (missed)** |
+| Clock group power, full load | <= 4.29 mW (1200: 5.13; derived: reported) | 3.97 mW | 4.54 mW | 4.31 mW | 4.37 mW |
+| Clock skew, sign-off | <= 40 ps | 30.3 ps | 38.6 ps | 33.4 ps | 29.4 ps |
+| Standard-cell power, full load | <= 29.83 mW (1200: 35.14) | 29.17 mW | 34.03 mW | 29.45 mW | 29.71 mW |
 | Release 2.1's power aim | <= 28.34 mW (1200: 33.91) | **29.17 (missed)** | **34.03 (missed)** | - | - |
-| Standard-cell area, spares aside | <= 6209.8 um2 (1200: 6418.2) | 6132.2 | 6342.3 | 6141.8 | 6151.8 |
+| Standard-cell area, spares aside | <= 6209.8 um2 (1200: 6418.2) | 6132.2 | 6342.3 | 6141.8 | 6137.2 |
 | Release 2.1's area aim | <= 6085.6 um2 (1200: 6344.2) | **6132.2 (missed)** | 6342.3 | - | - |
-| Leakage, TT | 10% under release 1.3 (1200: 20%; derived: reported) | 20.3 uW | 33.1 uW | 21.4 uW | 25.3 uW |
-| SLVT share | <= 8% (1200: 12%; mission 25%) | 2.7% | 4.8% | 2.5% | 4.0% |
-| Worst setup, sign-off | >= +10 ps | +21.3 ps | +18.4 ps | +22.3 ps | +18.9 ps |
-| Every ingress input | >= +30 ps | +56.4 ps | +51.0 ps | +52.3 ps | +52.3 ps |
-| Hold, sign-off | >= 0 | +2.6 ps | +2.5 ps | +3.4 ps | +1.7 ps |
-| Excess hold buffers | <= 5% | 0 of 108 | 0 of 134 | 0 of 110 | 1 of 106 |
-| Hold buffers on scan hops / at SRAM inputs | reported | 8 | 21 | 10 | 14 / 86 |
-| Clock slew, slow corner | <= 75 ps | 66.1 ps | 65.1 ps | 66.0 ps | 66.5 ps |
-| Global-route overflow | none (1200: <= 2 tracks) | **1 track** | 0 | 0 | **1 track** |
-| First routing iteration: violations, in band | recorded | 1680, 832 | 1558, 733 | 1869, 1464 | 1591, 822 |
+| Leakage, TT | 10% under release 1.3 (1200: 20%; derived: reported) | 20.3 uW | 33.1 uW | 21.4 uW | 22.4 uW |
+| SLVT share | <= 8% (1200: 12%; mission 25%) | 2.7% | 4.8% | 2.5% | 3.0% |
+| Worst setup, sign-off | >= +10 ps | +21.3 ps | +18.4 ps | +22.3 ps | +16.8 ps |
+| Every ingress input | >= +30 ps | +56.4 ps | +51.0 ps | +52.3 ps | +50.3 ps |
+| Hold, sign-off | >= 0 | +2.6 ps | +2.5 ps | +3.4 ps | +2.6 ps |
+| Excess hold buffers | <= 5% | 0 of 108 | 0 of 134 | 0 of 110 | 0 of 93 |
+| Hold buffers on scan hops / at SRAM inputs | reported | 8 | 21 | 10 | 22 / not counted |
+| Clock slew, slow corner | <= 75 ps | 66.1 ps | 65.1 ps | 66.0 ps | 66.0 ps |
+| Global-route overflow | none (1200: <= 2 tracks) | **1 track** | 0 | 0 | **2 tracks** |
+| First routing iteration: violations, in band | recorded | 1680, 832 | 1558, 733 | 1869, 1464 | 1564, 776 |
 | Tile period / latency | 1536 / 2083 cycles | 2083 | 2083 | 2083 | 2083 |
-| Idle, half load / full load | <= 16%, <= 60% | 6.8%, 54.2% | 6.6%, 54.1% | 7.0%, 54.5% | 8.3%, 54.9% |
+| Idle, half load / full load | <= 16%, <= 60% | 6.8%, 54.2% | 6.6%, 54.1% | 7.0%, 54.5% | 7.6%, 54.5% |
 | Flops behind clock gates | >= 92% | 94.7% | 94.7% | 94.8% | 94.7% |
-| Static IR drop | <= 2% per rail | 1.23% | 1.34% | 1.37% | 1.27%, own check |
+| Static IR drop | <= 2% per rail | 1.23% | 1.34% | 1.37% | 1.19% |
 | Starting utilization / aspect | 53% / 1.6 (square 1.0) | 54.5%, not judged | not judged | 53.1% / 1.0 | 53.2% / 1.6 |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | **OPEN (tool)** |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 Figures come from runs `signoff-12` (grades), `signoff-14` (square) and
-`signoff-16` (256x32), whose DEFs the release runs rebuilt byte for byte.
+`signoff-18` (256x32), whose DEFs the release runs rebuild byte for byte.
 Power is estimated at the typical corner from the bench's runs. The 256x32
-level's SRAMs count at their Liberty power (3.00 to 3.08 mW each), where the
-other levels add 3 mW. Its skew is 23.2 ps, and 22.8 ps in a build that
-differs after the tree only. Its worst setup is the port reset to egress
-(+18.9 ps), then the lane multipliers (+21.2 ps); its worst hold the data
-buffer's address at bank 1's SRAMs (+1.7 ps), then the coset table's write
-data (+3.2 ps).
+level's SRAMs count at their Liberty power with nothing added (sign-off:
+3.00 to 3.08 mW each, 87.47 mW in all with 60.97 mW in the macros), where
+the other levels add 3 mW, so its drop (1.19% VDD, 1.05% VSS) is not
+comparable with theirs. Its skew is 29.4 ps, and 27.5 ps in a build that
+differs after the tree only (builder's estimate 23.7 ps). Its worst setup is
+a lane multiplier's partial to product (+16.8 ps); its worst hold the table
+store's write data at the coset table's SRAMs (+2.6 ps).
 
 ## Open items
 
-- Sign-off refuses the locked macro power of 0 mW of `ntt_engine_256x32` ("must be a macro of the layout, with a power above zero") and stops its power and drop checks. They stay open under `tool:` rows (`SIGNOFF OPEN`, and `SIGNOFF FAIL` under the release bars, which take no pending row), and the own drop check stands in (IR row).
-- Full-load power of `ntt_engine_256x32` is 30.19 mW against 29.83 mW, mostly in its tree of 847 cells (632 in `ntt_engine`, +0.89 mW). A tree limit of 35 ps (717 buffers) still drew 30.02 mW, and no other attempt was made.
-- Both `ntt_engine` and `ntt_engine_256x32` leave 1 track of overflow after three attempts each, at an SRAM pin edge and at an M5 strap column under the twiddle table.
-- The flow's extraction reads the 256x32 level's SRAM clock pins 3.5 to 5.2 ps earlier than sign-off's, a difference of the two extractors. No margin was added, since sign-off holds +1.7 ps there.
+- Both `ntt_engine` (1 track) and `ntt_engine_256x32` (2 tracks; 1 at release 2.3 and in a build that differs after the tree) leave overflow at global route after three attempts each, at an SRAM pin edge and at an M5 strap column under the twiddle table; detailed routing ends clean.
+- `ntt_engine_256x32` meets its power bound by 0.12 mW (29.71 mW). Against `ntt_engine`, 0.29 mW is fixed by its macros, floorplan and RTL, and 0.26 mW of its tree stays, spread over buffer sizes, with no setting found that removes it.
+- The flow's extraction reads the 256x32 level's SRAM clock pins 1.4 to 2.6 ps earlier than sign-off's, a difference of the two extractors. No margin was added, since sign-off holds +2.6 ps there.
 - The tree limits of the square and the 256x32 level rest on their placements, so a new placement must be signed off again.
 - Hold is closest at the SRAM inputs, whose timing rests on a typical-only view. `ntt_engine`'s utilization is not judged (release 1.3's outline).
 - The mapping stage prices a spare gate too low on long wires, and the metal-revision stage was not run on revision B.
@@ -101,9 +101,9 @@ ends with a line `N passed, N failed`.
 make signoff
 ```
 
-rebuilds the four levels from a clean checkout at 7 threads, signs each off
-with its own scripts (`signoff/run_all.sh`) and ends with each level's
-verdict (73 minutes on 15 cores, run `signoff-17`).
+rebuilds the four levels from a clean checkout at 7 threads, signs them off
+one after another with their own scripts (`signoff/run_all.sh`, which logs
+each level's peak memory) and ends with each level's verdict.
 `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`.
 
 Every stage target (`make place`, `cts`, `route`, `eco`, `final`, `views`)
