@@ -5,8 +5,9 @@ Runs the command, samples the resident set of the command and every process
 below it once a second from /proc, and writes the largest sum seen to the
 file given by --report (one line: 'peak_tree_rss_gb N', then the command).
 The command's exit status is passed on. A sample that cannot read /proc
-fails the measurement: the report then says 'unmeasured' and the exit status
-is 3 unless the command itself failed.
+fails the measurement, and a sample where the command has already ended (or
+reads no memory) is no sample: with no sample the report says 'unmeasured'
+and the exit status is 3 unless the command itself failed.
 
 usage: tree_memory.py --report FILE [--interval S] -- COMMAND ...
 """
@@ -37,7 +38,8 @@ def children_map():
 
 
 def tree_rss(root):
-    """Sum of resident bytes of root and all its descendants."""
+    """Sum of resident bytes of root and all its descendants, or None where
+    the root itself could not be read (it has ended: no sample)."""
     kids = children_map()
     total = 0
     stack = [root]
@@ -47,7 +49,9 @@ def tree_rss(root):
             with open(f"/proc/{pid}/statm") as handle:
                 total += int(handle.read().split()[1]) * PAGE
         except OSError:
-            pass  # ended since the listing
+            if pid == root:
+                return None
+            # a descendant that ended since the listing
         stack.extend(kids.get(pid, []))
     return total
 
@@ -67,8 +71,10 @@ def main():
     failed = None
     while process.poll() is None:
         try:
-            peak = max(peak, tree_rss(process.pid))
-            samples += 1
+            rss = tree_rss(process.pid)
+            if rss is not None and rss > 0:
+                peak = max(peak, rss)
+                samples += 1
         except Exception as error:  # an unreadable /proc fails the measurement
             failed = repr(error)
         time.sleep(args.interval)
