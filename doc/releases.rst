@@ -19,7 +19,7 @@ from 256x32 SRAM macros.
      - Content
      - Sign-off runs
    * - 2.3.1
-     - see the README
+     - ee7a61f
      - ``ntt_engine_256x32`` signed off at its corrected limits, its tree
        built without looking at the data paths, full-load power within its
        bound
@@ -65,7 +65,7 @@ from 256x32 SRAM macros.
 Release 2.3.1
 -------------
 
-Release 2.3.1 signs off ``ntt_engine_256x32`` and brings its full-load power
+Release 2.3.1 (commit ee7a61f) signs off ``ntt_engine_256x32`` and brings its full-load power
 within its bound. The three released levels are unchanged and rebuild to
 their digests.
 
@@ -98,9 +98,13 @@ a rise of 5.7 ps from the builder's estimate. The buffers that serve the
 SRAM clock pins alone are 0.125 mW of the tree, so no dedicated SRAM branch
 was built. One attempt met the bound, and no second was built.
 
-*Sign-off.* The record run ``signoff-18`` (``--record`` on the release build)
-gave ``SIGNOFF PASS`` with every own script passing; the release run
-``signoff-19`` is in record ``release-2.3.1``. ``make signoff`` now signs the
+*Sign-off.* Release 2.3.1 is commit ee7a61f (tag ``release-2.3.1``), on
+which CI passed 47 of 47 steps. The record run ``signoff-18`` (``--record``
+on the release build) gave ``SIGNOFF PASS`` with every own script passing.
+The release run ``signoff-19`` (``make signoff SIGNOFF_ARGS=--release`` from
+a fresh clone, alone on the machine) gave ``SIGNOFF PASS`` for all four
+levels with every own script passing, every routed DEF equal to its digest
+and release 1.3's abstract for both grades (record ``release-2.3.1``). ``make signoff`` now signs the
 levels off one after another once all are built, and logs the peak memory
 of each level's whole process tree, since four side by side with a CI run
 had the kernel end one in release 2.3's run.

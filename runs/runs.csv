@@ -102,3 +102,7 @@ so_rel23-256x32,signoff,18.9,0.0,1.7,1,0,6220,95
 256x32-a1,signoff,16.8,0.0,2.6,2,,,84
 256x32-h15,slack,21.4,0.0,2.4,1,,,61
 signoff-18-256x32,signoff,16.8,0.0,2.6,2,0,6205,84
+signoff-19,signoff,21.3,0.0,2.6,1,0,6198,60
+signoff-19-1200,signoff,18.4,0.0,2.5,0,0,6408,106
+signoff-19-square,signoff,22.3,0.0,3.4,0,0,6204,88
+signoff-19-256x32,signoff,16.8,0.0,2.6,2,0,6205,84

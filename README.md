@@ -26,10 +26,13 @@ which add nothing to its SRAM macros' Liberty power (release 2.3's 0 mW was
 refused by sign-off, which takes a value above zero only), and brings its
 full-load power within its bound: its tree is built without looking at the
 data paths, which removed the extra level of the timing-driven tree (record
-`power-256x32-1`). Its record run `signoff-18` gave `SIGNOFF PASS` with
-every own script passing. The three released levels are unchanged. Every
-release is described in *Hutchinsonite-NTT releases*, and each stays
-buildable from its commit: 2.3 60dea6c, 2.2 c9c0100, 2.1 dc679a1, 2.0
+`power-256x32-1`). Release 2.3.1 is commit ee7a61f (tag `release-2.3.1`,
+CI 47 of 47). Its release run `signoff-19` (`make signoff
+SIGNOFF_ARGS=--release` from a fresh clone, alone on the machine) gave
+`SIGNOFF PASS` for all four levels with every own script passing and every
+routed DEF equal to its digest (record `release-2.3.1`). Every release is
+described in *Hutchinsonite-NTT releases*, and each stays buildable from
+its commit: 2.3.1 ee7a61f, 2.3 60dea6c, 2.2 c9c0100, 2.1 dc679a1, 2.0
 a146bba, 1.3 f14c341, 1.2 dc5e7fd, 1.1 8ea2fe2, 1.0 5a10dc3.
 
 | Figure | Target | `ntt_engine` | `_1200` | `_square` | `_256x32` |
@@ -103,7 +106,8 @@ make signoff
 
 rebuilds the four levels from a clean checkout at 7 threads, signs them off
 one after another with their own scripts (`signoff/run_all.sh`, which logs
-each level's peak memory) and ends with each level's verdict.
+each level's peak memory, 13.6 to 14.9 GB) and ends with each level's
+verdict (180 minutes on 15 cores, run `signoff-19`).
 `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`.
 
 Every stage target (`make place`, `cts`, `route`, `eco`, `final`, `views`)
