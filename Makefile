@@ -27,7 +27,7 @@ export GRADE
 OUTLINE ?= base
 ifeq ($(OUTLINE),base)
 OUTLINE_SUFFIX :=
-FLOW_CONFIG := flow/config.mk
+FLOW_CONFIG := flow/config$(if $(GRADE_SUFFIX),$(GRADE_SUFFIX),_1067).mk
 else ifeq ($(OUTLINE),square)
 ifneq ($(GRADE),1067)
 $(error OUTLINE=square builds the 937.5 ps grade alone, not GRADE=$(GRADE))
@@ -91,17 +91,27 @@ $(error REVISION must be base or a metal revision with patches in eco/REVISION, 
 endif
 RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 
-# SRAM macros
-# Every script finds the macros from the level's memory settings: the macro's
-# master, the instance names of the macros that hold one memory (low bits
-# first) and the macro's simulation model.
-level_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk $(FLOW_CONFIG) | tail -1)
-SRAM_MASTER := $(call level_setting,SRAM_MASTER)
-SRAM_INSTANCES := $(call level_setting,SRAM_INSTANCES)
-SRAM_MODEL := $(call level_setting,SRAM_MODEL)
-ifeq ($(SRAM_MASTER),)
-$(error $(FLOW_CONFIG) sets no SRAM_MASTER)
+# Level settings
+# Each level has a settings file of its own (FLOW_CONFIG), which includes the
+# common flow/config.mk. The project's stages take these settings as make reads
+# that file, with its includes and conditions (flow/settings.mk), never from a
+# file's text; a setting given on make's command line stands.
+# Every script finds the SRAM macros from the level's memory settings: the
+# macro's master, the instance names of the macros that hold one memory (low
+# bits first) and the macro's simulation model. The tree builder takes its
+# limit and mode, and the ECO stage its margins.
+level_setting = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/settings.mk CONFIG=$(FLOW_CONFIG) SETTING=$(1))
+LEVEL_SETTINGS := SRAM_MASTER SRAM_INSTANCES SRAM_MODEL CLOCK_SKEW_LIMIT CLOCK_TREE_TIMING_DRIVEN \
+  ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN VT_SETUP_MARGIN ECO_SETUP_MARGIN
+define take_level_setting
+ifneq ($$(origin $(1)),command line)
+$(1) := $$(call level_setting,$(1))
 endif
+ifeq ($$($(1)),)
+$$(error $$(FLOW_CONFIG) sets no $(1))
+endif
+endef
+$(foreach setting,$(LEVEL_SETTINGS),$(eval $(call take_level_setting,$(setting))))
 export SRAM_MASTER SRAM_INSTANCES SRAM_MODEL
 
 include tools/tools.mk
@@ -143,7 +153,7 @@ FLOW_VARIABLES := \
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) $(FLOW_VARIABLES)
 FLOW_TCL := $(OPENROAD_EXE) -exit -no_init -threads $(THREADS)
 
-FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk $(FLOW_CONFIG) flow/settings.mk flow/setrc.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl flow/ingress_margin.tcl
 ROUTE_INPUTS := flow/final_route.tcl
@@ -220,16 +230,8 @@ route: $(RESULTS)/5_3_fillcell.odb
 
 # ECO on the routed block: the last fixes, with the touched nets routed again
 ifeq ($(REVISION),base)
-ECO_HOLD_MARGIN ?= $(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' flow/config.mk)
-# Hold margin that the ECO adds at the SRAM data inputs (ps), from the level's
-# settings
-ECO_SRAM_HOLD_MARGIN ?= $(call level_setting,ECO_SRAM_HOLD_MARGIN)
-# Cells go to a higher threshold where setup keeps this margin (ps) on
-# extracted wires (run recovery-1)
-VT_SETUP_MARGIN ?= 20
-# Setup on extracted wires that the ECO repairs to (ps); sign-off read the
-# routed block from 4 ps below to 5 ps above the flow (run recovery-1)
-ECO_SETUP_MARGIN ?= 12
+# The ECO stage's margins (ECO_HOLD_MARGIN, ECO_SRAM_HOLD_MARGIN,
+# VT_SETUP_MARGIN, ECO_SETUP_MARGIN) are level settings, above
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
 	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
@@ -359,7 +361,7 @@ sram-settings:
 # Floorplan, utilization and scan targets on the routed block
 # The outline was sized on the base netlist, and an ECO may take spares into use.
 check-floorplan-final: $(BUILD)/final/ntt_engine.gds
-	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --outline $(OUTLINE) --memory $(MEMORY) \
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/final/ntt_engine.def --config $(FLOW_CONFIG) --outline $(OUTLINE) --memory $(MEMORY) \
 	  --limits signoff/$(MACRO).limits.toml \
 	  --netlist $(if $(filter base,$(REVISION)),$(NETLIST),$(BASE_BUILD)/synth/ntt_engine.synth.v) \
 	  $(if $(filter base,$(REVISION)),,--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
@@ -466,7 +468,7 @@ check-flow: $(BUILD)/placed.def
 	@$(PYTHON) flow/check_flow.py $(BUILD)/placed
 
 check-floorplan: $(BUILD)/placed.def
-	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --outline $(OUTLINE) --memory $(MEMORY) \
+	openroad -exit -python flow/check_floorplan.py $(BUILD)/placed.def --config $(FLOW_CONFIG) --outline $(OUTLINE) --memory $(MEMORY) \
 	  --limits signoff/$(MACRO).limits.toml --netlist $(NETLIST)
 
 early: $(BUILD)/placed.def

@@ -68,7 +68,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_1067.mk",
     "sdc": [
       "constraints/ntt_engine.sdc"
     ]

@@ -5,6 +5,7 @@ import fnmatch
 import math
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -57,13 +58,18 @@ class Check:
             self.faults += 1
 
 
-def settings(config):
+def settings(config, names=("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MAX_ROUTING_LAYER")):
+    """The level's settings as make reads its settings file (flow/settings.mk)."""
     found = {}
-    with open(config) as stream:
-        for line in stream:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                found[match.group(1)] = match.group(2)
+    for name in names:
+        done = subprocess.run(["make", "-s", "--no-print-directory", "-f", "flow/settings.mk", f"CONFIG={config}",
+                               f"SETTING={name}"], capture_output=True, text=True,
+                              env=dict(os.environ, MAKEFLAGS=""))
+        if done.returncode != 0:
+            sys.exit(f"check_floorplan: make could not read {name} from {config}: {done.stderr.strip()}")
+        value = done.stdout.strip()
+        if value:
+            found[name] = value
     return found
 
 
@@ -313,7 +319,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that sized the outline")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", required=True, help="the level's own flow settings file")
     parser.add_argument("--grade", default=os.environ.get("GRADE") or "1067", choices=("1067", "1200"))
     parser.add_argument("--outline", default="base", choices=sorted(ASPECTS),
                         help="base: the grade's release outline; square: ntt_engine_square, sized for this netlist")

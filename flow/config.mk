@@ -1,4 +1,9 @@
-# ntt_engine flow settings
+# Flow settings common to every level
+#
+# Each level has a settings file of its own that includes this one:
+# flow/config_1067.mk (ntt_engine), flow/config_1200.mk (ntt_engine_1200),
+# flow/config_square.mk and flow/config_256x32.mk. The project's stages read
+# every setting through make from the level's own file (flow/settings.mk).
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
@@ -90,6 +95,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_size 32 -sink_clustering_max_diameter 25 $(CLOCK_TREE_OPTIONS)
 
+# The skew limit that the tree builder builds to (ps), and whether it looks at
+# the data paths while it balances (1) or not (0). tools/tools.mk turns them
+# into the builder's options. The limit is the plan's 40 ps less the largest
+# rise from the builder's own estimate to sign-off's skew that the level has
+# shown (records clock-tree-2, square-1 and sram-256x32-1).
+export CLOCK_SKEW_LIMIT = 35
+export CLOCK_TREE_TIMING_DRIVEN = 1
+
 # Port budgets follow the built tree, so the constraints are read again after it
 # with the tree marked as built, before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -106,3 +119,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = -30
 export ECO_HOLD_MARGIN = 4
 export ECO_SRAM_HOLD_MARGIN = 0
+
+# ECO stage
+# Cells go to a higher threshold where setup keeps VT_SETUP_MARGIN (ps) on
+# extracted wires (run recovery-1). The ECO repairs setup on extracted wires
+# to ECO_SETUP_MARGIN (ps); sign-off read the routed block from 4 ps below to
+# 5 ps above the flow (run recovery-1).
+export VT_SETUP_MARGIN = 20
+export ECO_SETUP_MARGIN = 12

@@ -42,3 +42,11 @@ export CHANNEL_MOUTH = 9.0
 # 120.42 um takes four stripes, one through each macro row and two along the
 # band's edges, which reach the channels' band ends.
 export SPARE_PITCH = 30.2
+
+# Clock tree
+# This level builds to 30 ps without looking at the data paths: at 35 ps
+# sign-off read 47.8 ps of skew, and the timing-driven tree stood one level
+# deeper than ntt_engine's and drew 0.47 mW more at full load (records
+# sram-256x32-1 and power-256x32-1).
+export CLOCK_SKEW_LIMIT = 30
+export CLOCK_TREE_TIMING_DRIVEN = 0

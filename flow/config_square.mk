@@ -18,6 +18,12 @@ export CORE_AREA = 1.080 1.080 153.900 153.900
 export PDN_M7_OFFSET = 5.67
 export PDN_MESH_OFFSET = 9.99
 
+# Clock tree
+# The square outline builds to 30 ps: at 35 and 40 ps the builder gave the
+# release placement one and the same tree, and sign-off read 43.1 ps of
+# skew; at 30 ps it read 33.4 ps (record square-1).
+export CLOCK_SKEW_LIMIT = 30
+
 # Hold repair
 # The ECO's extraction read the SRAM data inputs 3.2 ps more hold than
 # sign-off, where the table store's write data crosses the band to both

@@ -1,0 +1,19 @@
+# ntt_engine flow settings (the 937.5 ps grade)
+
+# Every common setting holds; this file names the settings of this grade that
+# its build may set apart from the other levels: the tree builder's limit and
+# mode, and the ECO stage's margins. Each stage reads them through make from
+# this file (flow/settings.mk), so that a value set here reaches no other
+# level.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree (record clock-tree-2)
+export CLOCK_SKEW_LIMIT = 35
+export CLOCK_TREE_TIMING_DRIVEN = 1
+
+# ECO stage: hold margins (ps) at every end and, beyond it, at the SRAM data
+# inputs, and the setup margins of the threshold swaps and of the repair
+export ECO_HOLD_MARGIN = 4
+export ECO_SRAM_HOLD_MARGIN = 0
+export VT_SETUP_MARGIN = 20
+export ECO_SETUP_MARGIN = 12
