@@ -366,6 +366,25 @@ check-floorplan-final: $(BUILD)/final/ntt_engine.gds
 	  --netlist $(if $(filter base,$(REVISION)),$(NETLIST),$(BASE_BUILD)/synth/ntt_engine.synth.v) \
 	  $(if $(filter base,$(REVISION)),,--used-spares "$$(sed -n 's/^spare_cells //p' $(BUILD)/eco/eco.summary)")
 
+# Slack through every standard cell of the routed block on extracted wires
+# (flow/slack_trace.tcl: setup at the slow corner, hold at the fast corner in
+# the functional and the shift mode), and the cells, by kind and slack, that
+# timing repair put in or upsized beyond synthesis (flow/slack_trace.py),
+# priced with the own power script's per-instance table of the full-load
+# window where POWER_INSTANCES names it (record recovery-2)
+.PHONY: slack-trace
+slack-trace: $(RESULTS)/6_final.odb
+	mkdir -p $(OWN)/slack_trace
+	for run in slow:func fast:func fast:shift; do \
+	  corner=$${run%%:*}; mode=$${run##*:}; \
+	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(OWN)/slack_trace/$$corner-$$mode.tsv REPORT_CORNER=$$corner SLACK_MODE=$$mode \
+	    CONSTRAINTS=$(SDC) $(FLOW_TCL) flow/slack_trace.tcl > $(OWN)/slack_trace/$$corner-$$mode.log 2>&1 \
+	    || (tail -20 $(OWN)/slack_trace/$$corner-$$mode.log; exit 1); \
+	done
+	$(PYTHON) flow/slack_trace.py $(BUILD)/final/ntt_engine.def --slack $(OWN)/slack_trace/slow-func.tsv \
+	  --hold-slack $(OWN)/slack_trace/fast-func.tsv --shift-hold-slack $(OWN)/slack_trace/fast-shift.tsv --netlist $(NETLIST) \
+	  $(if $(POWER_INSTANCES),--power $(POWER_INSTANCES)) --label $(LEVEL) --json $(OWN)/slack_trace/slack_trace.json
+
 # Picture of a level: its spare groups, and for a metal revision the spares
 # and cells whose pins it moved and the nets that it changed
 .PHONY: eco-picture
@@ -452,10 +471,16 @@ overflow-trace: $(RESULTS)/4_cts.odb
 # Clock tree probe: the flow's tree plan and tree builder on a copy of the
 # level's placed database, with the clock group's power at the full-load
 # activity of the own power script (PROBE names the scratch folder, and
-# CLOCK_TREE_OPTIONS gives the builder's options as for a build)
+# CLOCK_TREE_OPTIONS gives the builder's options as for a build). The probe
+# reads the level's placed database as its last build left it and builds
+# nothing there: a prerequisite on it would let the probe's options reach the
+# build's stamps and rebuild the level with them.
 PROBE ?= probe
 .PHONY: cts-probe
-cts-probe: $(RESULTS)/3_place.odb
+cts-probe:
+	@test -f $(RESULTS)/3_place.odb || (echo "cts-probe: $(RESULTS)/3_place.odb is missing; build the level first"; exit 1)
+	@test -f $(OWN)/power/workload.saif || (echo "cts-probe: $(OWN)/power/workload.saif is missing; run the own power script first"; exit 1)
+	mkdir -p build/trace/probe$(LEVEL_SUFFIX)
 	$(FLOW) WORK_HOME=$(CURDIR)/build/trace/probe$(LEVEL_SUFFIX)/$(PROBE) \
 	  PROBE_DB=$(CURDIR)/$(RESULTS)/3_place.odb PROBE_SAIF=$(CURDIR)/$(OWN)/power/workload.saif \
 	  PROBE_SCOPE=ntt_engine_power_tb/bench/dut \

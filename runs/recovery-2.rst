@@ -1,0 +1,216 @@
+Revision C: full-load power and area of both grades traced, and the attempts (record recovery-2)
+===============================================================================================
+
+Release 2.1's grades (unchanged through release 2.3.1) meet their power and
+area bounds but stand above the aims of revision B, full-load
+standard-cell power 5% and standard-cell area 2% below release 1.3's
+(specification and plan, *Revision C: power and area recovery of both
+grades, release 2.4*):
+
+================  ==========================  ===========================
+grade             full-load power / aim       area, spares aside / aim
+================  ==========================  ===========================
+``ntt_engine``    29.17 / 28.34 mW (0.83)     6132.2 / 6085.6 um2 (46.6)
+``_1200``         34.03 / 33.91 mW (0.12)     6342.3 / 6344.2 um2 (met)
+================  ==========================  ===========================
+
+This record names the references, traces both grades against them by part,
+by net and by kind of cell, states the removable parts in mW and um2, and
+gives each attempt's expected net saving, written here before its build,
+and its measured one. Every build was made at 7 threads with the tools of
+this machine; every power figure is the own power script's full-load window
+at the typical corner (``signoff/scripts/power_ratios.py --instances``).
+
+Settings per level (review L1)
+------------------------------
+
+Each grade now has a settings file of its own (``flow/config_1067.mk``,
+``flow/config_1200.mk``) that includes the common ``flow/config.mk``, as
+the derived levels' files do, and every stage reads each setting through
+make from the level's own file (``flow/settings.mk``): the SRAM settings,
+the tree builder's limit and mode (``CLOCK_SKEW_LIMIT``,
+``CLOCK_TREE_TIMING_DRIVEN``), the ECO stage's margins, and the floorplan
+check's halos and top layer. A margin set in the faster grade's file
+(``ECO_SRAM_HOLD_MARGIN = 3``, a trial left out of the commit) read 0, 3, 4
+and 0 in the four levels. All four levels rebuilt from commit 3776f0c equal
+their digests in ``eco/base`` (``flow/base_digest.py --check``), so the
+split changed nothing.
+
+References (review L2)
+----------------------
+
+Named before any attempt:
+
+- Release build: each grade's build from this release's sources before any
+  attempt, equal to its release 2.1 digest (``build/flow``,
+  ``build/flow_1200``).
+- Logic, repair and hold cells: release 1.3's build of the same grade, made
+  from commit f14c341 in a folder of its own (both equal to release 1.3's
+  digests), priced by the same power script with release 1.3's own bench
+  and cases (revision B changed the egress, so release 1.3's netlist fails
+  the present bench's expected results); and the release build's own slack:
+  ``flow/slack_trace.tcl`` times every cell of the routed block on extracted
+  wires (setup at the slow corner, hold at the fast corner in both modes)
+  and ``flow/slack_trace.py`` classes the cells as ``flow/census.py`` does,
+  with the repair buffers parted by the repair that named them and
+  inverters apart (an inverter that repair named may carry a scan flop's
+  QN to the logic, as ``rebuffer749`` does, and is no buffer to remove).
+- The tree: the best tree that the tree probe (``make cts-probe``, 4
+  threads) finds on the grade's own placement, among the builder settings
+  of record ``power-256x32-1`` (the flow's limit of 35 ps; without looking
+  at the data paths; sink clusters up to 35 um across, with and without the
+  data paths; a limit of 30 ps; buffers up to 100 um apart), priced by the
+  probe at the slow corner on placement wires and scaled to the routed
+  typical figure by the ratio on the release tree (review L4: 3.968 / 3.274
+  = 1.212 for ``ntt_engine``, 4.542 / 3.725 = 1.219 for ``ntt_engine_1200``).
+  On ``ntt_engine_1200`` a tree counts only with the builder's estimate
+  within its limit (review L5).
+
+The trace
+---------
+
+Power by group and part (``flow/power_trace.py --compare``), mW:
+
+==========================================  ==========  ==========  =======  ==========  ==========  =======
+part                                        1067, 1.3   1067, 2.1   change   1200, 1.3   1200, 2.1   change
+==========================================  ==========  ==========  =======  ==========  ==========  =======
+sequential                                  10.881      10.864      -0.017   12.465      12.550      +0.085
+combinational                               14.662      14.337      -0.325   18.101      16.936      -1.164
+clock                                       4.292       3.968       -0.324   5.126       4.542       -0.584
+standard cells                              29.835      29.169      -0.666   35.691      34.028      -1.663
+clock: tree buffers                         3.132       2.805       -0.327   3.774       3.223       -0.551
+clock: leaf wire                            0.477       0.504       +0.027   0.568       0.564       -0.004
+clock: upper wire                           0.403       0.378       -0.025   0.468       0.440       -0.029
+combinational: internal and leakage         5.022       4.618       -0.404   6.524       5.730       -0.794
+combinational: nets to SRAM inputs, wire    0.362       0.449       +0.087   0.419       0.477       +0.058
+combinational: other nets, other pins       5.876       5.817       -0.059   7.033       6.779       -0.254
+combinational: other nets, wire             3.141       3.191       +0.051   3.831       3.657       -0.173
+sequential: internal and leakage            9.039       8.994       -0.045   10.413      10.377      -0.036
+sequential: other nets, other pins          1.094       1.094       +0.001   1.186       1.262       +0.075
+sequential: other nets, wire                0.748       0.776       +0.028   0.865       0.912       +0.046
+==========================================  ==========  ==========  =======  ==========  ==========  =======
+
+(the SRAM clock, address, enable, write and write data pins and the clock
+gates are equal in both releases and left out)
+
+Area and power by kind of cell (``flow/slack_trace.py --compare``), um2 and mW:
+
+=======================  ===================  ===================  ===================  ===================
+kind                     1067: 1.3 / 2.1 um2  1067: 1.3 / 2.1 mW   1200: 1.3 / 2.1 um2  1200: 1.3 / 2.1 mW
+=======================  ===================  ===================  ===================  ===================
+logic                    2957.1 / 2938.6      11.933 / 11.739      3187.1 / 3116.1      14.712 / 13.961
+repair logic             12.3 / 45.0          0.045 / 0.168        0.0 / 51.9           0.000 / 0.210
+flip-flops (scan)        2800.9 / 2804.9      10.827 / 10.810      2812.4 / 2816.3      12.405 / 12.490
+hold buffers             81.6 / 6.4           0.173 / 0.018        70.4 / 8.1           0.202 / 0.026
+repair buffers, timing   94.4 / 84.6          1.465 / 1.171        112.5 / 92.1         1.813 / 1.451
+repair buffers, limits   5.9 / 9.6            0.058 / 0.114        3.6 / 8.3            0.037 / 0.113
+repair inverters         87.5 / 86.7          0.891 / 1.023        96.7 / 93.2          1.220 / 1.055
+port buffers             25.8 / 26.0          0.095 / 0.103        28.0 / 27.1          0.115 / 0.120
+=======================  ===================  ===================  ===================  ===================
+
+Repair logic is the logic that timing repair built anew in place of
+synthesis's cones, so it is judged with the logic: together 2969.4 against
+2983.6 um2 and 11.978 against 11.907 mW in ``ntt_engine``, 3187.1 against
+3168.0 um2 and 14.712 against 14.171 mW in ``ntt_engine_1200``.
+
+The release build's own slack: cells that keep at least 40 ps of setup at
+their outputs and at the drivers of their inputs (the ECO stage's setup
+margin of 12 ps and about one buffer or size step at the slow corner) and,
+for a buffer, at least 20 ps of hold in both modes:
+
+=========================================  ====================  ====================
+part                                       ``ntt_engine``        ``ntt_engine_1200``
+=========================================  ====================  ====================
+timing repair buffers (not inverters)      43.0 um2, 0.095 mW    40.1 um2, 0.093 mW
+cells upsized beyond synthesis's size      13.7 um2, 0.017 mW    14.0 um2, 0.019 mW
+=========================================  ====================  ====================
+
+(a buffer's mW is its internal and leakage power; the sizes' mW is an
+estimate by the share of area above synthesis's size)
+
+Tree probes (clock group at the slow corner on placement wires; buffers;
+builder's estimate of skew):
+
+==============================================  ==========================  ==========================
+builder settings (limit 35 ps unless named)     ``ntt_engine``              ``ntt_engine_1200``
+==============================================  ==========================  ==========================
+release                                         3.274 mW, 632, 28.0 ps      3.725 mW, 623, 36.8 ps
+without looking at the data paths               3.440 mW, 717, 33.5 ps      3.923 mW, 716, 37.0 ps
+sink clusters up to 35 um                       3.233 mW, 562, 32.6 ps      3.623 mW, 566, 50.4 ps
+the same, without looking at the data paths     3.298 mW, 650, 30.4 ps      3.707 mW, 541, 40.7 ps
+limit 30 ps                                     3.816 mW, 754, 23.7 ps      4.462 mW, 790, 34.0 ps
+buffers up to 100 um apart                      3.274 mW, 632, 28.0 ps      3.725 mW, 623, 36.8 ps
+==============================================  ==========================  ==========================
+
+The best tree on ``ntt_engine``'s placement takes sink clusters up to 35 um
+across: -0.041 mW at the probe, -0.050 mW scaled, and 3.5 um2 less tree
+(99.5 against 96.0 um2). On ``ntt_engine_1200`` every probe tree is over its
+limit (the release tree's estimate of 36.8 ps already is) but the 30 ps
+limit's, which costs 0.74 mW more, so no tree is a reference that the
+grade may take.
+
+Removable parts, and the stop
+-----------------------------
+
+Removable, at most, is what stands above a reference: the parts where
+release 2.1 exceeds release 1.3 (by part for power, by kind for area, logic
+and repair logic together), the own slack's parts, and the best probe tree.
+The parts above release 1.3 are signal and leaf-clock wire and the
+registers' pins, which revision B's netlist and its placement set, so they
+are an upper bound that no attempt is sure to reach.
+
+==========================================  =================================  =================================
+part                                        ``ntt_engine``                     ``ntt_engine_1200``
+==========================================  =================================  =================================
+above release 1.3, power by part            0.194 mW                           0.179 mW
+above release 1.3, area by kind             22.0 um2 (logic with repair        8.7 um2 (flip-flops 4.0, limit
+                                            logic 14.1, flip-flops 4.0, limit  buffers 4.7)
+                                            buffers 3.7, port buffers 0.2)
+own slack                                   56.7 um2, 0.112 mW                 54.1 um2, 0.112 mW
+best probe tree                             3.5 um2, 0.050 mW                  none within the limit
+sum, power / gap                            0.356 / 0.83 mW                    0.291 / 0.12 mW
+sum, area / gap                             82.2 / 46.6 um2                    (area met)
+==========================================  =================================  =================================
+
+``ntt_engine``'s power: the removable part, 0.356 mW at most, is smaller
+than the gap of 0.83 mW, so no attempt is made at that aim, and it stays
+missed (signoff/pending). Its area and ``ntt_engine_1200``'s power have a
+removable part larger than the gap, so the attempts go ahead; for both the
+largest removable cause is the own slack's, the timing repair buffers and
+upsized cells on paths that keep large slack once routed.
+
+Attempt 1: recovery on the routed block, both grades
+----------------------------------------------------
+
+Cause: timing repair before routing works on estimated wires, and on the
+routed block a share of its buffers and upsized cells sit on paths that keep
+40 ps of setup or more (the own slack's parts above). Change: the ECO stage
+gets a recovery round ahead of its repairs (``flow/area_recover.tcl``): the
+non-inverting buffers that timing repair named go where setup keeps 40 ps at
+the buffer's output and at its input's driver and hold keeps 20 ps in both
+modes (``ECO_RECOVER_MARGIN = 40``, ``ECO_RECOVER_HOLD_MARGIN = 20`` in each
+grade's own settings file), then cells are sized down where setup keeps 40
+ps, with no change of threshold; the joined and resized nets are routed
+again, and the repair rounds that follow mend any slew, setup or hold that
+the round leaves. This is no repeat of ``e1`` (record ``recovery-1``),
+which sized on placement wires after the tree: the cause here is the routed
+block's own slack.
+
+Expected before the build, at the typical corner of the own power script:
+
+- ``ntt_engine``: area -25 to -55 um2 (of the 43.0 um2 of removable buffers,
+  some kept back where the joined load breaks a slew limit or the margin,
+  and sizing down from 0 to -14 um2); power -0.05 to -0.13 mW (the buffers'
+  own 0.095 mW and their input pins, sizing up to 0.02 mW), of which the
+  registers give back 0 to +0.01 mW (no register or tree cell changes; their
+  data pins see sharper edges). The area aim (46.6 um2) is met only at the
+  top of the range.
+- ``ntt_engine_1200``: area -25 to -50 um2; power -0.05 to -0.13 mW, the
+  registers as above; the power aim (0.12 mW) is met only at the top of the
+  range.
+- Risks: setup falls toward the 12 ps repair target on paths near the
+  margin, hold falls by up to a buffer's delay where a buffer goes (bounded
+  by the 20 ps margin), the repair rounds after it may put cells back, and
+  the routed nets change global-route overflow only where the ECO's
+  incremental routing moves wires (overflow is counted before detailed
+  routing, ahead of the ECO, so it stays as built).
