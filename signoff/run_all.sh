@@ -46,16 +46,29 @@ level() {
 
 # Build every level, then sign each off
 # The other levels' own checks read ntt_engine's abstract, which its build
-# writes, so every build ends before a sign-off starts. The sign-offs run one
-# after another: one level's sign-off and own scripts reached a peak of
-# 11.7 GB over their whole process tree (ntt_engine_256x32, record
-# power-256x32-1), and four side by side with a CI run had the kernel end one
-# for want of memory in release 2.3's run.
+# writes, so every build ends before a sign-off starts. Sign-offs run side by
+# side only as far as memory allows: one level's sign-off and own scripts
+# reached a peak of 14.9 GB over their whole process tree (run signoff-19,
+# ntt_engine_256x32), and four side by side with a CI run had the kernel end
+# one for want of memory in release 2.3's run. Each sign-off is counted at
+# LEVEL_PEAK_GB (16 GB, the largest measured peak rounded up), and as many
+# run at once as fit in four fifths of the memory that the machine has
+# available when the sign-offs start (two on a 47 GB machine), at least one.
 build ntt_engine views GRADE=1067 &
 build ntt_engine_1200 views GRADE=1200 &
 build ntt_engine_square views GRADE=1067 OUTLINE=square &
 build ntt_engine_256x32 views GRADE=1067 MEMORY=256x32 &
 wait
+peak_gb=${LEVEL_PEAK_GB:-16}
+available_kb=$(sed -n 's/^MemAvailable: *\([0-9]*\) kB/\1/p' /proc/meminfo)
+if [ -z "$available_kb" ]; then
+  echo "== cannot read the available memory from /proc/meminfo; signing off one level at a time"
+  slots=1
+else
+  slots=$(( available_kb * 4 / 5 / (peak_gb * 1024 * 1024) ))
+  [ "$slots" -ge 1 ] || slots=1
+  echo "== $(( available_kb / 1024 / 1024 )) GB available: $slots sign-off(s) at a time at $peak_gb GB each"
+fi
 for name in "${levels[@]}"; do
   case $name in
     ntt_engine_1200) grade=1200 ;;
@@ -64,7 +77,10 @@ for name in "${levels[@]}"; do
     *) grade=1067 ;;
   esac
   if [ "$(cat "build/logs/built-$name" 2> /dev/null)" = pass ]; then
-    level "$name" "$grade"
+    while [ "$(jobs -rp | wc -l)" -ge "$slots" ]; do
+      wait -n
+    done
+    level "$name" "$grade" &
   else
     echo FAIL > "build/logs/verdict-$name"
   fi
