@@ -214,3 +214,55 @@ Expected before the build, at the typical corner of the own power script:
   the routed nets change global-route overflow only where the ECO's
   incremental routing moves wires (overflow is counted before detailed
   routing, ahead of the ECO, so it stays as built).
+
+Measured (trial builds ``a1``, ``make views GRADE=... RUN=a1``; own power
+script on each):
+
+================================  ==================  ==================  ==================  ==================
+figure                            ``ntt_engine`` 2.1  ``a1``              ``_1200`` 2.1       ``a1``
+================================  ==================  ==================  ==================  ==================
+full-load power                   29.169 mW           29.080 (-0.089)     34.028 mW           33.925 (-0.103)
+sequential / combinational        10.864 / 14.337     10.897 / 14.208     12.550 / 16.936     12.602 / 16.777
+clock                             3.968               3.976               4.542               4.546
+standard-cell area, spares aside  6132.2 um2          6102.8 (-29.4)      6342.3 um2          6312.1 (-30.3)
+buffers removed                   -                   406 of 408          -                   451 of 451
+cells the repairs put in after    -                   139                 -                   182
+ECO setup / hold after            +11.6 / -13.5 ps    +12.2 / +4.2 ps     +8.2 / -14.3 ps     +12.1 / +3.9 ps
+slew misses left by the ECO       0                   3                   17 before           0
+================================  ==================  ==================  ==================  ==================
+
+Within the expected range for area, and at its low end for power. The
+registers gave back +0.03 and +0.05 mW, more than expected: a register
+whose output buffer went now drives that buffer's loads. Sizing down did
+nothing: in the round that removed the buffers, the joined nets had no
+wires yet, the timer read -6756 ps, and the repair took its own sizing back
+(it saved no area at that slack). Once routed, the removals left -790 ps
+(``ntt_engine``) and -1276 ps (``_1200``) of setup and 4092 and 2725 slew
+misses, where a removed buffer had carried a large load alone, and the
+repair rounds put 139 and 182 cells back; ``ntt_engine`` still ended with 3
+slew misses in the ECO's own count. Neither aim is met (``ntt_engine``'s
+area by 17.2 um2 short, ``_1200``'s power by 0.015 mW). Not taken.
+
+Attempt 2: sizing on the routed timing first, then the buffers
+--------------------------------------------------------------
+
+Cause: the own slack's parts, of which attempt 1 reached only the buffers,
+since its sizing ran on nets without wires; the cells upsized beyond
+synthesis (13.7 and 14.0 um2 at 40 ps) and any other cell whose path keeps
+40 ps. Change: the recovery takes two rounds of the ECO stage, each routed
+and extracted before the next: first cells are sized down on the routed
+block's extracted timing (thresholds unchanged), then the buffers go as in
+attempt 1; the repairs after them get up to three rounds in place of two,
+for the slew misses that the removed buffers' loads bring. Settings as in
+attempt 1.
+
+Expected before the build, at the typical corner of the own power script:
+
+- ``ntt_engine``: area -30 to -50 um2 (attempt 1's -29.4 um2 and sizing 0 to
+  -20 um2); power -0.09 to -0.15 mW (attempt 1's -0.089 mW with the
+  registers' +0.03 mW, and sizing 0 to -0.05 mW, the registers 0 to +0.01 mW
+  more where their loads get smaller inputs, which lowers them rather).
+- ``ntt_engine_1200``: area -30 to -50 um2; power -0.10 to -0.15 mW, which
+  meets the aim (0.12 mW) above the middle of the range.
+- Risks: as attempt 1; sizing down slows the paths that it touches toward
+  the 40 ps margin, so fewer buffers keep their margin in the second round.
