@@ -266,3 +266,42 @@ Expected before the build, at the typical corner of the own power script:
   meets the aim (0.12 mW) above the middle of the range.
 - Risks: as attempt 1; sizing down slows the paths that it touches toward
   the 40 ps margin, so fewer buffers keep their margin in the second round.
+
+Measured (trial builds ``a2``): the repair's own power recovery sized
+nothing down on either grade (0.00 um2): with the worst end at +11.7 and
++8.6 ps, under the 40 ps margin, it repaired toward the margin and took
+its changes back, so the round only rerouted. The buffers went as in
+attempt 1 (406 and 451), and the third repair round cleared
+``ntt_engine``'s last slew misses (0 left). Area 6102.7 and 6312.2 um2
+(-29.5 and -30.1 um2 against release 2.1). Not taken: it is attempt 1 with
+one repair round more.
+
+Attempt 3: buffers, a repair round, then cells sized down by the routed slack
+-----------------------------------------------------------------------------
+
+Cause: the same own slack, whose sizing part no attempt has reached (13.7
+and 14.0 um2 of cells upsized beyond synthesis at 40 ps, and more cells of
+synthesis's own sizes that keep slack). Change: the recovery removes the
+buffers as before, then runs a round of repairs for the misses that their
+loads bring, and then sizes cells down on the repaired block's extracted
+timing by a step of its own, as the threshold swaps are made: every logic
+or repair cell whose outputs keep 20 ps (``ECO_RECOVER_SIZE_MARGIN``, the
+threshold swaps' margin) takes the next smaller allowed size of its
+function and flavor, slackest first, and a swap that leaves its outputs
+under 20 ps, or sits on a path that the others pushed under it, is taken
+back. Registers, clock cells, hold buffers and ties keep their size.
+
+Expected before the build, at the typical corner of the own power script:
+
+- ``ntt_engine``: area -35 to -60 um2 (the buffers' -29.5 um2 and sizing -5
+  to -30 um2: most cells stand at the smallest size that the platform
+  allows, so only cells above it can step down); power -0.11 to -0.19 mW
+  (the buffers' -0.09 mW, sizing -0.02 to -0.10 mW in the cells' internal
+  power and their input pins), the registers 0 to -0.01 mW more, since
+  their loads get smaller inputs. The area aim (46.6 um2) is met in the
+  upper half of the range.
+- ``ntt_engine_1200``: area -35 to -60 um2; power -0.12 to -0.20 mW, which
+  meets the aim (0.12 mW) over most of the range.
+- Risks: many paths fall toward 20 ps, so sign-off's worst setup may read a
+  few ps worse than the flow's +12 ps (the target is +10 ps); hold improves
+  where cells get slower.
