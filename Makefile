@@ -103,15 +103,19 @@ RESULTS := $(BUILD)/results/asap7/ntt_engine/base
 level_setting = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/settings.mk CONFIG=$(FLOW_CONFIG) SETTING=$(1))
 LEVEL_SETTINGS := SRAM_MASTER SRAM_INSTANCES SRAM_MODEL CLOCK_SKEW_LIMIT CLOCK_TREE_TIMING_DRIVEN \
   ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN VT_SETUP_MARGIN ECO_SETUP_MARGIN
+# Settings that may be left empty (the step is then off): the ECO stage's
+# area and power recovery and its hold margin
+LEVEL_OPTIONAL_SETTINGS := ECO_RECOVER_MARGIN ECO_RECOVER_HOLD_MARGIN ECO_RECOVER_SIZE_MARGIN
 define take_level_setting
 ifneq ($$(origin $(1)),command line)
 $(1) := $$(call level_setting,$(1))
 endif
-ifeq ($$($(1)),)
+ifeq ($$($(1))$(2),)
 $$(error $$(FLOW_CONFIG) sets no $(1))
 endif
 endef
 $(foreach setting,$(LEVEL_SETTINGS),$(eval $(call take_level_setting,$(setting))))
+$(foreach setting,$(LEVEL_OPTIONAL_SETTINGS),$(eval $(call take_level_setting,$(setting),optional)))
 export SRAM_MASTER SRAM_INSTANCES SRAM_MODEL
 
 include tools/tools.mk
@@ -157,7 +161,7 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk $(FLOW_CONFIG) flow/settings.mk
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl flow/ingress_margin.tcl
 ROUTE_INPUTS := flow/final_route.tcl
-ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/sram_hold_margin.tcl flow/setrc.tcl $(SDC)
+ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/area_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/sram_hold_margin.tcl flow/setrc.tcl $(SDC)
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-square signoff-256x32 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
@@ -231,15 +235,18 @@ route: $(RESULTS)/5_3_fillcell.odb
 # ECO on the routed block: the last fixes, with the touched nets routed again
 ifeq ($(REVISION),base)
 # The ECO stage's margins (ECO_HOLD_MARGIN, ECO_SRAM_HOLD_MARGIN,
-# VT_SETUP_MARGIN, ECO_SETUP_MARGIN) are level settings, above
+# VT_SETUP_MARGIN, ECO_SETUP_MARGIN) and its recovery (ECO_RECOVER_MARGIN,
+# ECO_RECOVER_HOLD_MARGIN, ECO_RECOVER_SIZE_MARGIN) are level settings, above
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
-	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	@$(STAMP) $@ $(BUILD)/route.stamp $(ECO_INPUTS) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(if $(ECO_RECOVER_MARGIN),ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) ECO_RECOVER_HOLD_MARGIN=$(ECO_RECOVER_HOLD_MARGIN) ECO_RECOVER_SIZE_MARGIN=$(ECO_RECOVER_SIZE_MARGIN))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	@echo "== ECO: $(BUILD)"
 	ROUTED_DB=$(RESULTS)/5_3_fillcell.odb ECO_DB=$@ OUT=$(BUILD)/eco CONSTRAINTS=$(SDC) \
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_RECOVER_MARGIN='$(ECO_RECOVER_MARGIN)' ECO_RECOVER_HOLD_MARGIN='$(ECO_RECOVER_HOLD_MARGIN)' ECO_RECOVER_SIZE_MARGIN='$(ECO_RECOVER_SIZE_MARGIN)' \
 	  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
 	  $(FLOW_TCL) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -30 $(BUILD)/eco.log; exit 1)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc

@@ -127,3 +127,10 @@ export ECO_SRAM_HOLD_MARGIN = 0
 # 5 ps above the flow (run recovery-1).
 export VT_SETUP_MARGIN = 20
 export ECO_SETUP_MARGIN = 12
+# Area and power recovery on the routed block (flow/area_recover.tcl): timing
+# repair's buffers go where setup keeps ECO_RECOVER_MARGIN (ps) and hold
+# ECO_RECOVER_HOLD_MARGIN (ps), and cells are sized down where setup keeps
+# ECO_RECOVER_SIZE_MARGIN (ps); empty: off
+export ECO_RECOVER_MARGIN =
+export ECO_RECOVER_HOLD_MARGIN =
+export ECO_RECOVER_SIZE_MARGIN =

@@ -17,3 +17,11 @@ export ECO_HOLD_MARGIN = 4
 export ECO_SRAM_HOLD_MARGIN = 0
 export VT_SETUP_MARGIN = 20
 export ECO_SETUP_MARGIN = 12
+
+# Area and power recovery on the routed block (record recovery-2, attempt 3):
+# timing repair's buffers go where the routed setup keeps 40 ps and hold 20
+# ps, and cells are sized down where setup keeps 20 ps, the threshold swaps'
+# margin
+export ECO_RECOVER_MARGIN = 40
+export ECO_RECOVER_HOLD_MARGIN = 20
+export ECO_RECOVER_SIZE_MARGIN = 20

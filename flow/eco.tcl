@@ -105,11 +105,23 @@ if {[info exists ::env(VT_SETUP_MARGIN)] && $::env(VT_SETUP_MARGIN) ne ""} {
     set figures [measure vt]
   }
 }
+# Area and power recovery (flow/area_recover.tcl), where the level's
+# settings give ECO_RECOVER_MARGIN, runs ahead of the repairs: a round that
+# removes buffers, a round of repairs for the slew and setup misses that
+# their loads bring, and a round that sizes cells down on the repaired
+# block's extracted timing; the repairs then get up to two rounds as without
+# it
+set recover_phases {}
+if {[info exists ::env(ECO_RECOVER_MARGIN)] && $::env(ECO_RECOVER_MARGIN) ne ""} {
+  set recover_phases {buffers repair sizes}
+}
+set recover_figures [dict create buffers_removed 0 buffers_area_change_um2 0.00 cells_sized_down 0 sizes_area_change_um2 0.00]
+set most_rounds [expr {[llength $recover_phases] > 0 ? 5 : 2}]
 set inserted 0
 set resized 0
 set rerouted 0
 set rounds 0
-while {$rounds < 2 && ([dict get $figures setup_wns_ps] < $setup_target || [dict get $figures hold_wns_ps] < 0 ||
+while {$rounds < $most_rounds && ([llength $recover_phases] > 0 || [dict get $figures setup_wns_ps] < $setup_target || [dict get $figures hold_wns_ps] < 0 ||
     [dict get $figures shift_hold_wns_ps] < 0 || [dict get $figures slew_violations] > 0 ||
     [dict get $figures capacitance_violations] > 0)} {
   incr rounds
@@ -118,18 +130,27 @@ while {$rounds < 2 && ([dict get $figures setup_wns_ps] < $setup_target || [dict
 
   # Repair only what misses, so that a slew fix brings no hold padding
   global_route -start_incremental
-  if {[dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0} {
+  set recover_nets {}
+  set recovering 0
+  if {[llength $recover_phases] > 0} {
+    set recover_phase [lindex $recover_phases 0]
+    set recover_phases [lrange $recover_phases 1 end]
+    set recovering [expr {$recover_phase ne "repair"}]
+  }
+  if {$recovering} {
+    source [file join $flow_dir area_recover.tcl]
+  } elseif {[dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0} {
     read_mode rules
     repair_design
     read_mode func
   }
-  if {[dict get $figures setup_wns_ps] < $setup_target} {
+  if {!$recovering && [dict get $figures setup_wns_ps] < $setup_target} {
     repair_timing -setup -setup_margin $setup_target
   }
-  if {[dict get $figures hold_wns_ps] < 0} {
+  if {!$recovering && [dict get $figures hold_wns_ps] < 0} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   }
-  if {[dict get $figures shift_hold_wns_ps] < 0} {
+  if {!$recovering && [dict get $figures shift_hold_wns_ps] < 0} {
     read_mode shift
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     read_mode func
@@ -153,6 +174,13 @@ while {$rounds < 2 && ([dict get $figures setup_wns_ps] < $setup_target || [dict
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  # and off the nets that a removed buffer joined
+  foreach name $recover_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
@@ -187,6 +215,10 @@ puts $summary "changed [expr {$open ? "yes" : "none"}]"
 puts $summary "rounds $rounds"
 puts $summary "vt_slvt_to_lvt [dict get $vt_swapped SL]"
 puts $summary "vt_lvt_to_rvt [dict get $vt_swapped L]"
+puts $summary "recovery_cells_sized_down [dict get $recover_figures cells_sized_down]"
+puts $summary "recovery_sizes_area_change_um2 [dict get $recover_figures sizes_area_change_um2]"
+puts $summary "recovery_buffers_removed [dict get $recover_figures buffers_removed]"
+puts $summary "recovery_buffers_area_change_um2 [dict get $recover_figures buffers_area_change_um2]"
 puts $summary "cells_inserted $inserted"
 puts $summary "cells_resized_or_moved $resized"
 puts $summary "nets_rerouted $rerouted"

@@ -305,3 +305,40 @@ Expected before the build, at the typical corner of the own power script:
 - Risks: many paths fall toward 20 ps, so sign-off's worst setup may read a
   few ps worse than the flow's +12 ps (the target is +10 ps); hold improves
   where cells get slower.
+
+The first build of attempt 3 stopped in the ECO stage on a fault of the new
+step (it shared a variable name with the ECO stage, which runs it in its own
+scope), after its sizing round had left 968 slew misses; the step's
+variables are its own now, and the sizing round ends with the slew and
+capacitance repair on the extracted wires. The figures below are the second
+build's.
+
+Measured (trial builds ``a3``, equal byte for byte to the grades' release
+builds made after it):
+
+================================  ==================  ==================  ==================  ==================
+figure                            ``ntt_engine`` 2.1  ``a3``              ``_1200`` 2.1       ``a3``
+================================  ==================  ==================  ==================  ==================
+full-load power                   29.169 mW           28.908 (-0.261)     34.028 mW           33.755 (-0.273)
+sequential / combinational        10.864 / 14.337     10.881 / 14.054     12.550 / 16.936     12.585 / 16.622
+clock                             3.968               3.973               4.542               4.547
+half load / idle                  15.816 / 1.998      15.689 / 2.005      18.397 / 2.238      18.264 / 2.241
+standard-cell area, spares aside  6132.2 um2          6078.2 (-54.1)      6342.3 um2          6287.0 (-55.3)
+SLVT share (census)               2.67%               3.07%               4.77%               5.03%
+buffers removed                   -                   406                 -                   451
+cells sized down                  -                   1704 of 2533        -                   1674 of 3066
+sizing's area                     -                   -24.7 um2           -                   -25.4 um2
+cells the repairs put in          -                   168                 -                   196
+ECO setup / hold after            +11.6 / -13.5 ps    +12.3 / +4.3 ps     +8.2 / -14.3 ps     +12.2 / +2.3 ps
+slew misses left by the ECO       0                   0                   17 before           0
+================================  ==================  ==================  ==================  ==================
+
+Area within the expected range (-35 to -60 um2) and power above it (-0.26
+and -0.27 mW against -0.11 to -0.19 and -0.12 to -0.20 mW): sizing took
+0.17 mW, more than expected, in the cells' internal power and in the
+switching of their smaller input pins. The registers gave back +0.017 and
++0.035 mW. ``ntt_engine`` meets its area aim (6078.2 against 6085.6 um2)
+and ``ntt_engine_1200`` its power aim (33.755 against 33.91 mW).
+``ntt_engine``'s power stays 0.57 mW over its aim (28.908 against 28.34
+mW), as the trace's stop foretold. Taken for both grades, subject to the
+targets below.
