@@ -55,7 +55,7 @@ case $case_name in
     ;;
   sram_off_row | pin_off_edge)
     python3 $own/derive.py "${case_name//_/-}" "$build/placed.def" "$work/placed.def" || exit 1
-    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --netlist "$build/synth/ntt_engine.synth.v")
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --config flow/config_1067.mk --netlist "$build/synth/ntt_engine.synth.v")
     if [ "$case_name" = sram_off_row ]; then
       expected=('^FAULT A1 on the north edge')
     else
@@ -66,7 +66,7 @@ case $case_name in
     # The square level's placed DEF with its die a tenth wider
     square=build/flow_square${RUN:+/$RUN}
     python3 $own/derive.py die-stretched "$square/placed.def" "$work/placed.def" || exit 1
-    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --outline square
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --config flow/config_square.mk --outline square
              --netlist "$square/synth/ntt_engine.synth.v")
     expected=('^FAULT outline 170\.478 x 154\.980 um, 1\.100:1, within 1% of 1\.0:1$')
     ;;
@@ -76,7 +76,7 @@ case $case_name in
     placed=build/flow_256x32${RUN:+/$RUN}
     python3 $own/derive.py die-past-aspect "$placed/placed.def" "$work/placed.def" || exit 1
     eval "$(make --no-print-directory MEMORY=256x32 sram-settings)" || exit 1
-    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --memory 256x32
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --config flow/config_256x32.mk --memory 256x32
              --limits signoff/ntt_engine_256x32.limits.toml --netlist "$placed/synth/ntt_engine.synth.v")
     expected=('^ok    outline 196\.992 x 122\.310 um, 1\.611:1, within 1% of 1\.6:1$'
               '^FAULT die_aspect 1\.6106 within 1\.59 to 1\.61$')
@@ -93,7 +93,7 @@ case $case_name in
     ;;
   spare_moved)
     python3 $own/derive.py spare-moved "$build/placed.def" "$work/placed.def" || exit 1
-    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --netlist "$build/synth/ntt_engine.synth.v")
+    command=(openroad -exit -python flow/check_floorplan.py "$work/placed.def" --config flow/config_1067.mk --netlist "$build/synth/ntt_engine.synth.v")
     expected=('^FAULT 40 of 41 spare groups hold every kind: wrong in 05$'
               '^FAULT every row position within [0-9.]+ um of a spare group .*, at most 20$')
     ;;

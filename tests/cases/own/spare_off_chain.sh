@@ -59,5 +59,5 @@ expect_failure scan_shift \
 expect_failure check_floorplan \
   "^FAULT [0-9]+ of [0-9]+ spare flops on a chain: off are $spare$" '^FAULT chains within 2 flops' \
   "^FAULT 1 spare pins not tied low or left open: $spare/SI$" -- \
-  openroad -exit -python flow/check_floorplan.py "$work/placed.def" --netlist "$build/synth/ntt_engine.synth.v" || exit 1
+  openroad -exit -python flow/check_floorplan.py "$work/placed.def" --config flow/config_1067.mk --netlist "$build/synth/ntt_engine.synth.v" || exit 1
 echo "spare_off_chain: failed as expected"
