@@ -168,7 +168,7 @@ if {$recover_phase eq "sizes"} {
   # A smaller cell on a long wire or a large load can break a slew or
   # capacitance limit; mend those on the extracted wires before routing
   read_mode rules
-  repair_design
+  repair_design {*}$design_repair_args
   read_mode func
   set recover_area_after [recover_core_area $block]
   dict set recover_figures cells_sized_down [dict size $sized_down]

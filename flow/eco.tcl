@@ -115,6 +115,11 @@ set recover_phases {}
 if {[info exists ::env(ECO_RECOVER_MARGIN)] && $::env(ECO_RECOVER_MARGIN) ne ""} {
   set recover_phases {buffers repair sizes}
 }
+# With the recovery on, slew repairs keep 5% of the limit in hand: sign-off's
+# extraction read four pins of the recovered ntt_engine up to 0.7% over the
+# limit (322.1 against 320 ps) where the stage's own read them under it
+# (record recovery-2)
+set design_repair_args [expr {[llength $recover_phases] > 0 ? {-slew_margin 5} : {}}]
 set recover_figures [dict create buffers_removed 0 buffers_area_change_um2 0.00 cells_sized_down 0 sizes_area_change_um2 0.00]
 set most_rounds [expr {[llength $recover_phases] > 0 ? 5 : 2}]
 set inserted 0
@@ -141,7 +146,7 @@ while {$rounds < $most_rounds && ([llength $recover_phases] > 0 || [dict get $fi
     source [file join $flow_dir area_recover.tcl]
   } elseif {[dict get $figures slew_violations] > 0 || [dict get $figures capacitance_violations] > 0} {
     read_mode rules
-    repair_design
+    repair_design {*}$design_repair_args
     read_mode func
   }
   if {!$recovering && [dict get $figures setup_wns_ps] < $setup_target} {
