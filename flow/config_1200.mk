@@ -14,7 +14,12 @@ export CLOCK_TREE_TIMING_DRIVEN = 1
 # ECO stage: hold margins (ps) at every end and, beyond it, at the SRAM data
 # inputs, and the setup margins of the threshold swaps and of the repair
 export ECO_HOLD_MARGIN = 4
-export ECO_SRAM_HOLD_MARGIN = 0
+# The recovered build's extraction read the SRAM inputs up to 4.4 ps more
+# hold than sign-off where sign-off keeps under 20 ps (1.6 ps at the one
+# address pin that sign-off read at -0.8 ps, run signoff-23), so the repair
+# pads them 4 ps beyond its margin, as the square's does (flow/sram_hold_margin.tcl,
+# make sram-inputs; record recovery-2)
+export ECO_SRAM_HOLD_MARGIN = 4
 export VT_SETUP_MARGIN = 20
 export ECO_SETUP_MARGIN = 12
 
