@@ -22,7 +22,10 @@ and a ninth, J1 to J3, through the plan of release 2.3
 views, the floorplan's budgets and the limits. A tenth, K1 to K5, was worked
 through the plan of release 2.3.1 (the 256x32 level signed off at its
 corrected limits, and its full-load power traced) against the level's limits
-and release 2.3's records. Each fault
+and release 2.3's records, and an eleventh, L1 to L6, through the plan of
+release 2.4 (revision C, power and area recovery of both grades) against the
+grades' records of releases 2.1 to 2.3.1, the flow's settings and the
+limits. Each fault
 that held for the plan is listed here with its fix and the test or run that
 covers it. Where the covering run is not yet done, the last column says
 open. Bench runs are named by their plusargs (``test=NAME``), and bad-input
@@ -596,3 +599,75 @@ cases of the own checks by their case names.
        level's sign-off reached 11.7 GB).
      - ``signoff/run_all.sh`` and the release run's log, which names each
        level's peak
+   * - L1
+     - A setting for one grade reached the other levels: both grades read
+       one settings file, both derived levels include it, and the ECO stage
+       read its hold margins from the files' text, which ignores make's
+       conditions, so a margin written for ``ntt_engine_1200`` would move
+       every level's routed DEF off its digest, and a second line would
+       break every ECO stage.
+     - serious
+     - Each grade has a settings file of its own that includes the common
+       one, every stage reads each setting through make from the level's
+       own file, and all four levels rebuild to their digests before any
+       grade changes.
+     - Commit 3776f0c: all four levels rebuilt equal to their digests, and a
+       margin set in the faster grade's file read 0, 3, 4 and 0 in the four
+       levels (record ``recovery-2``); the release run ``signoff-25``
+   * - L2
+     - The trace had no reference on the grades: removable meant the
+       derivative's excess over ``ntt_engine``, which gives ``ntt_engine``
+       nothing, and the cited 0.47 mW came from a tree level the grades do
+       not have.
+     - serious
+     - References named before any attempt (the best probe tree on the
+       grade's own placement; release 1.3's build and the release build's
+       own slack for logic, repair and hold cells), and the attempts at an
+       aim stop where the removable part is smaller than its gap.
+     - Record ``recovery-2``: release 1.3's builds of both grades made from
+       f14c341 and priced alike, the slack trace (``make slack-trace``) and
+       six probe trees a grade; ``ntt_engine``'s power aim stopped (0.356 mW
+       removable at most against 0.83 mW)
+   * - L3
+     - "Every target of release 2.1's table" could not tell standing still
+       from getting worse: a rebuild at 3 tracks of overflow fails the
+       target no more than one at 1 track.
+     - serious
+     - Each grade is held to its release 2.1 figure where that is better
+       than the bound or misses it: at most 1 track in ``ntt_engine``, none
+       in ``ntt_engine_1200``, and ``ntt_engine_1200``'s area at most 6344.2
+       um2.
+     - Record ``recovery-2``: the targets of the taken attempt against
+       release 2.1, from the record runs ``signoff-22`` and ``signoff-24``
+   * - L4
+     - Expected savings were not comparable with the measured figure: the
+       probe prices the clock group at the slow corner on placement wires,
+       the bound is judged at the typical corner on the routed build.
+     - minor
+     - Each expectation at the typical corner of the own power script, with
+       the registers' change as a range.
+     - Record ``recovery-2``: each attempt's expected and measured figures
+       (the probe trees scaled by the release tree's ratio, 1.212 and 1.219)
+   * - L5
+     - The builder's limit rule did not bind on the grades: at 35 and 40 ps
+       the builder gave the same trees, and ``ntt_engine_1200``'s estimate
+       (36.8 ps) is already over its limit.
+     - minor
+     - The limit never rises above 35 ps, and a tree change on
+       ``ntt_engine_1200`` is taken only with the builder's estimate within
+       its limit and sign-off's skew at most 40 ps in two builds.
+     - Record ``recovery-2``: no probe tree on ``ntt_engine_1200``'s
+       placement is within its limit at less power, so no tree change was
+       made on either grade; sign-off's skew in the release builds and in
+       release 2.1's, which share the tree, is 28.8 and 30.3 ps
+       (``ntt_engine``) and 36.5 and 38.6 ps (``ntt_engine_1200``)
+   * - L6
+     - "The eight scan chains are fixed" conflicted with a new placement,
+       since the chains are stitched by location after global placement.
+     - minor
+     - The chain count, ends and balance are fixed, and the order is read
+       from the new chain file.
+     - Revision C changes no placement before the ECO stage, so the chain
+       file is release 2.1's; the scan shift simulation through every chain
+       and the floorplan check's chain figures in ``signoff-22`` and
+       ``signoff-24``

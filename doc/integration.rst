@@ -176,7 +176,8 @@ Revision B
 ----------
 
 These notes describe revision B in release 2.1, which replaces release 2.0
-as revision B, a full mask set of both grades. Revision B folds the two metal revisions of revision A into the
+as revision B, a full mask set of both grades, and revision C in release
+2.4, which keeps revision B's function and pins. Revision B folds the two metal revisions of revision A into the
 design, so a revision B macro behaves at its ports as a revision A eco2
 macro. ``m_axis_tlast`` closes each 128-beat segment of a tile's results, and
 a flagged tile carries its flag on every result beat. The interface
@@ -199,6 +200,28 @@ Both grades carry groups of spare cells in their base layers for later
 changes in metal, and the spare flip-flops are on the scan chains (see the
 specification, *Hutchinsonite-NTT specification*, sections Spare cells and
 Metal revisions of revision B).
+
+Revision C (release 2.4) against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4 is revision C of both grades, an all-layer revision that keeps
+the RTL, ports, pins, outline, modes, limits, latency, placement, clock tree
+and scan chains of release 2.1, so integration does not change: the
+abstracts still equal release 1.3's (own step ``release_abstract``), and the
+chain order in ``ntt_engine_scan_chains.csv`` is release 2.1's. Its ECO
+stage removed timing repair's buffers and stepped cells down a size where the
+routed slack allowed (record ``recovery-2``), so the netlist, parasitics,
+timing views and GDS are new and replace release 2.1's:
+
+- Cells: 37,528 and 39,608 standard cells (release 2.1: 37,810 and 39,938),
+  6079.4 and 6289.3 um2, spares aside (6132.2 and 6342.3).
+- Clock: the tree is release 2.1's; the block's own clock skew is 28.8 and
+  36.5 ps (30.3 and 38.6 ps). The timing views give the latency.
+- Power: full load 28.91 and 33.76 mW of standard-cell power (29.17 and
+  34.03 mW); the block's own static drop 1.23% and 1.34% of VDD.
+- Hold inside the block is +0.05 ps in ``ntt_engine`` and +4.5 ps in
+  ``ntt_engine_1200`` at the fast corner (release 2.1: 2.6 and 2.5 ps), at
+  SRAM data and address inputs.
 
 Release 2.1 against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ and each stays buildable from its commit. Releases 1.0 to 1.3 are revision A,
 the first mask set, and releases 2.0 and 2.1 are revision B. Release 2.2 adds
 ``ntt_engine_square``, a derivative of release 2.1's ``ntt_engine`` in a
 square outline, and release 2.3 ``ntt_engine_256x32``, a derivative built
-from 256x32 SRAM macros.
+from 256x32 SRAM macros. Release 2.4 is revision C of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,11 @@ from 256x32 SRAM macros.
      - Commit
      - Content
      - Sign-off runs
+   * - 2.4
+     - tag ``release-2.4``
+     - Revision C of both grades: area and power recovered on the routed
+       block; settings per level
+     - ``signoff-22``, ``signoff-24``, ``signoff-25``
    * - 2.3.1
      - ee7a61f
      - ``ntt_engine_256x32`` signed off at its corrected limits, its tree
@@ -61,6 +66,180 @@ from 256x32 SRAM macros.
      - 5a10dc3
      - ``ntt_engine`` at 937.5 ps
      - ``signoff-4``
+
+Release 2.4
+-----------
+
+Release 2.4 (tag ``release-2.4``) is revision C of ``ntt_engine`` and
+``ntt_engine_1200``, an all-layer revision that changes no function: the
+RTL, constraints, outline, pins, macro places, power grid, spare stripes,
+placement, clock tree and scan chains are revision B's, and both grades'
+abstracts stay release 1.3's. ``ntt_engine_square`` and
+``ntt_engine_256x32`` are unchanged and rebuild to their digests.
+
+*Settings per level.* Each grade now has a settings file of its own
+(``flow/config_1067.mk``, ``flow/config_1200.mk``) that includes the common
+``flow/config.mk``, and every stage reads each setting through make from
+the level's own file; before that the ECO stage read its margins from the
+common file's text, so a margin for one grade would have reached every
+level (review L1). All four levels rebuilt equal to their digests after the
+split.
+
+*The trace.* Record ``recovery-2`` traces both grades' full-load power and
+area against release 1.3's builds (made from f14c341), the release builds'
+own slack on extracted wires (``make slack-trace``) and the best probe tree
+on each grade's placement. ``ntt_engine``'s removable power, 0.356 mW at
+most, is smaller than its gap of 0.83 mW to the aim, so no attempt was
+aimed at it. Its area (82.2 um2 against a gap of 46.6 um2) and
+``ntt_engine_1200``'s power (0.291 against 0.12 mW) had more, all largest in
+the own slack: timing repair's buffers and upsized cells on paths that keep
+40 ps once routed.
+
+*The recovery.* Of three attempts, the third was taken: the ECO stage
+removes the non-inverting buffers that timing repair named where the routed
+setup keeps 40 ps at both sides and hold 20 ps in both modes, repairs the
+loads they leave, and steps cells down a size where their outputs keep 20
+ps, taking back steps on paths pushed under it and keeping 5% of the slew
+limit in hand (specification, Area and power recovery). The first attempt
+(buffers alone, -0.09 and -0.10 mW) and the second (sizing by the repair's
+own power recovery, which sized nothing down) were not taken.
+``ntt_engine_1200`` pads its SRAM inputs 4 ps beyond the ECO's hold margin,
+from ``make sram-inputs`` after its first record run missed hold by 0.8 ps
+at an SRAM address input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``ntt_engine`` 2.1
+     - ``ntt_engine`` 2.4
+     - ``_1200`` 2.1
+     - ``_1200`` 2.4
+   * - sign-off
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - worst setup
+     - >= +10 ps
+     - +21.3 ps
+     - +20.2 ps
+     - +18.4 ps
+     - +20.5 ps
+   * - every ingress input
+     - >= +30 ps
+     - +56.4 ps
+     - +56.7 ps
+     - +51.0 ps
+     - +49.1 ps
+   * - hold, both corners and modes
+     - >= 0
+     - +2.59 ps
+     - +0.05 ps
+     - +2.49 ps
+     - +4.52 ps
+   * - excess hold buffers
+     - <= 5%
+     - 0 of 108
+     - 0 of 114
+     - 0 of 134
+     - 4 of 155
+   * - SLVT share
+     - <= 8% (1200: 12%)
+     - 2.7%
+     - 3.1%
+     - 4.8%
+     - 5.0%
+   * - clock slew
+     - <= 75 ps
+     - 66.1 ps
+     - 66.2 ps
+     - 65.1 ps
+     - 65.2 ps
+   * - sign-off skew
+     - <= 40 ps
+     - 30.3 ps
+     - 28.8 ps
+     - 38.6 ps
+     - 36.5 ps
+   * - global-route overflow
+     - <= 1 track (1200: none)
+     - 1
+     - 1
+     - 0
+     - 0
+   * - full-load power
+     - <= 29.83 mW, aim 28.34 (1200: <= 35.14, aim 33.91)
+     - 29.169 mW
+     - 28.909 mW
+     - 34.028 mW
+     - 33.761 mW
+   * - area, spares aside
+     - <= 6209.8 um2, aim 6085.6 (1200: <= 6344.2)
+     - 6132.2 um2
+     - 6079.4 um2
+     - 6342.3 um2
+     - 6289.3 um2
+   * - leakage, TT
+     - 10% under release 1.3 (1200: 20%)
+     - 20.3 uW (58% under)
+     - 21.6 uW (55% under)
+     - 33.1 uW (59% under)
+     - 33.7 uW (58% under)
+   * - idle / half load
+     - <= 16% / 60%
+     - 6.8% / 54.2%
+     - 6.9% / 54.3%
+     - 6.6% / 54.1%
+     - 6.6% / 54.1%
+   * - flops behind clock gates
+     - >= 92%
+     - 94.7%
+     - 94.7%
+     - 94.7%
+     - 94.7%
+   * - static IR drop
+     - <= 2% per rail
+     - 1.23%
+     - 1.23%
+     - 1.34%
+     - 1.34%
+   * - latency / spread
+     - 2083 / 0 cycles
+     - 2083 / 0
+     - 2083 / 0
+     - 2083 / 0
+     - 2083 / 0
+   * - clock group power
+     - reported
+     - 3.968 mW
+     - 3.972 mW
+     - 4.542 mW
+     - 4.545 mW
+   * - hold buffers
+     - reported
+     - 108
+     - 114
+     - 134
+     - 155
+
+*Open.* ``ntt_engine``'s full-load power stays 0.57 mW over the aim (signoff/pending).
+``ntt_engine``'s worst hold is +0.05 ps, at a table SRAM's write data input
+(fast corner), where the flow's extraction reads more hold than sign-off;
+``ntt_engine_1200`` got a 4 ps SRAM margin for this after its record run,
+and ``ntt_engine`` passed its record run without one, so it has none in
+this release. Global routing still leaves 1 track of overflow in
+``ntt_engine`` (unchanged, since revision C changes nothing before the ECO
+stage).
+
+*Sign-off.* The record runs ``signoff-22`` (``ntt_engine``) and
+``signoff-24`` (``ntt_engine_1200``) gave ``SIGNOFF PASS`` with every own
+script passing. Release 2.4 is tag ``release-2.4``, on
+which CI passed 47 of 47 steps; its release run is ``signoff-25``. ``make signoff`` now signs
+levels off two at a time on this machine, as far as the measured peak of a
+level's process tree allows (review K5).
 
 Release 2.3.1
 -------------

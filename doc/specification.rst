@@ -547,7 +547,8 @@ extracts. Compared with sign-off per endpoint group (record ``hold-1``), every
 unit's registers and every clock branch read within 7 ps at the median, but
 every port group read 12 to 54 ps low in one grade or the other. The repairs
 after the clock tree and after global routing therefore fix only misses
-larger than 30 ps (``HOLD_SLACK_MARGIN`` = -30 in ``flow/config.mk``), since
+larger than 30 ps (``HOLD_SLACK_MARGIN`` = -30 in ``flow/config.mk``, the
+settings common to every level), since
 single endpoints of the units read up to 28.9 ps low after global routing, and
 the nets of the port paths (every input's endpoints and every output) are
 ``dont_touch`` until the ECO stage, so that no port group gets a hold buffer
@@ -559,11 +560,19 @@ modes. It buffers only the ends that miss 4 ps (``ECO_HOLD_MARGIN``), and
 leaves the ends that meet it as they are, because padding those made 40% of
 the hold buffers excess in sign-off's timing (record ``recovery-1``). It also
 repairs setup to 12 ps (``ECO_SETUP_MARGIN``) where routing left less. It
-runs in up to two rounds. Each round routes again only the nets of new,
+runs in up to two rounds (more with the area and power recovery below). Each round routes again only the nets of new,
 resized or moved cells, and the next round times the result on extracted
 wires again. The constraints are read again after extraction for every round,
 so that the port budgets count from the clock arrivals of the routed tree, as
 sign-off takes them.
+
+Where the flow's extraction reads an SRAM input's hold higher than
+sign-off's, a level's own settings pad the SRAMs' hold checks beyond the
+margin in the ECO stage alone (``ECO_SRAM_HOLD_MARGIN``,
+``flow/sram_hold_margin.tcl``): 4 ps in ``ntt_engine_square`` (3.2 ps read,
+record ``square-1``) and in ``ntt_engine_1200`` from revision C (up to 4.4
+ps at the pins that sign-off keeps under 20 ps, ``make sram-inputs``, record
+``recovery-2``); ``ntt_engine`` and ``ntt_engine_256x32`` have none.
 
 A hold buffer, or a run of hold buffers in series taken as one, is excess
 when every endpoint that it feeds keeps at least +10 ps of hold with it
@@ -598,6 +607,35 @@ cells that stay are those that routed timing needs. The raise comes before
 the stage's repairs, because a raised cell is slower and would leave a hold
 buffer put in before it with hold to spare. Clock cells, spares and
 fill keep their flavour.
+
+Area and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing repair before routing works on estimated wires, and on the routed
+block a share of its buffers and upsized cells sit on paths that keep large
+slack (record ``recovery-2``). Where a level's settings give
+``ECO_RECOVER_MARGIN`` (both grades from revision C; the derived levels leave
+it empty), the ECO stage takes them back after the threshold raise and ahead
+of its repairs (``flow/area_recover.tcl``), each step in a round of its own
+that is routed and extracted before the next:
+
+- a non-inverting buffer that timing repair named goes where setup keeps
+  40 ps at its output and at its input's driver and hold keeps 20 ps at its
+  output in both modes (``ECO_RECOVER_MARGIN``, ``ECO_RECOVER_HOLD_MARGIN``);
+  inverters stay, since they may carry a scan flop's QN to the logic;
+- a round of repairs mends the slew and setup misses that the removed
+  buffers' loads bring;
+- a logic or repair cell whose outputs keep 20 ps (``ECO_RECOVER_SIZE_MARGIN``,
+  the threshold raise's margin) steps down to the next smaller allowed size
+  of its function and flavour, slackest first; a step that leaves its
+  outputs under 20 ps, or sits on a path that the others pushed under it, is
+  taken back, and the slew and capacitance limits are repaired.
+
+Registers, clock cells, hold buffers, ties, spares and fill keep their size.
+The stage's repairs then get up to two rounds as before, and with the
+recovery on its slew repairs keep 5% of the limit in hand, since sign-off's
+extraction read a sized-down cell's pin 0.7% over the limit where the
+stage's own read it under.
 
 Reset
 -----
@@ -1224,6 +1262,11 @@ Revision history
      - Positions 127, 255, 383 and 511
      - Every result beat
      - Full set
+   * - C
+     - 2.4
+     - Positions 127, 255, 383 and 511
+     - Every result beat
+     - Full set
 
 Revision A is the first mask set. Its RTL is that of release 1.0 for
 ``ntt_engine`` and of release 1.1, which added ``ntt_engine_1200`` and
@@ -1258,3 +1301,13 @@ modes and the limits, so that a revision B macro takes a revision A macro's
 place. Its flow repairs hold as Hold repair describes. Revision A's six levels
 are built and signed off from release 1.3's commit f14c341 with
 ``make signoff``.
+
+Revision C (release 2.4) is an all-layer revision of both grades that
+changes no function: the RTL, constraints, outline, pins, macro places,
+power grid, spare stripes and scan chains are revision B's, and the
+abstracts stay release 1.3's, so a revision C macro takes a revision B
+macro's place. Only the ECO stage differs: it recovers area and power on the
+routed block (Area and power recovery). Full-load standard-cell power fell
+from 29.17 to 28.91 mW in ``ntt_engine`` and from 34.03 to 33.76 mW in
+``ntt_engine_1200``, and the area, spares aside, from 6132.2 to 6079.4 and
+from 6342.3 to 6289.3 um2 (record ``recovery-2``).

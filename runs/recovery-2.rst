@@ -1,5 +1,5 @@
 Revision C: full-load power and area of both grades traced, and the attempts (record recovery-2)
-===============================================================================================
+================================================================================================
 
 Release 2.1's grades (unchanged through release 2.3.1) meet their power and
 area bounds but stand above the aims of revision B, full-load
@@ -342,3 +342,96 @@ and ``ntt_engine_1200`` its power aim (33.755 against 33.91 mW).
 ``ntt_engine``'s power stays 0.57 mW over its aim (28.908 against 28.34
 mW), as the trace's stop foretold. Taken for both grades, subject to the
 targets below.
+
+Sign-off of attempt 3, and the slew margin
+------------------------------------------
+
+The record run ``signoff-20`` of ``ntt_engine``'s attempt 3 build failed
+sign-off's electrical check on four pins at the slow corner, in both modes:
+up to 322.1 ps against the limit of 320 ps (``u_data_buffer.g_set[1].
+g_bank[3].u_sram._153_/Y``; ``u_egress._0791_/B2`` at 320.2 ps), where the
+ECO stage's own extraction had read no pin over the limit. ``signoff-21``
+passed ``ntt_engine_1200``'s build. Both runs' own scripts that ran after
+the fix below was written read a build that make had already redone with
+it (``hold_excess`` and ``base_digest`` failed on a layout that had
+changed under them), so neither run stands as a record.
+
+Fix: with the recovery on, the ECO stage's slew repairs keep 5% of the
+limit in hand (``repair_design -slew_margin 5``), in the sizing round and in
+the repair rounds after it; levels with the recovery off run the same repair
+as before, and ``ntt_engine_square`` and ``ntt_engine_256x32`` rebuilt equal
+to their digests. The fixed builds (trial ``a3s``, equal byte for byte to
+the grades' release builds) keep attempt 3's figures within 1.3 um2:
+6079.4 and 6287.9 um2 of standard cells, spares aside (``flow/census.py``).
+
+The record run ``signoff-23`` of ``ntt_engine_1200``'s fixed build failed
+hold at one SRAM address input by 0.8 ps at the fast corner, in both modes
+(``u_data_buffer.g_request[1].address_set[20]`` to ``g_set[1].g_bank[2]``'s
+``addr_in[4]``), which the ECO stage had read at +0.8 ps. ``make
+sram-inputs`` on that build compared the 740 SRAM input pins: the flow's
+extraction reads up to 1.9 ps more hold than sign-off at the pins that
+sign-off keeps under 5 ps, 4.1 ps under 10 ps and 4.4 ps under 20 ps (up to
+9.5 ps at pins with 40 ps or more). The recovery's removed buffers and
+smaller cells brought these ends closer to zero than before, so the gap,
+which the release 2.1 build covered with its slack, now needs a margin.
+``ntt_engine_1200``'s own settings file sets the ECO stage's SRAM hold margin
+to 4 ps (``ECO_SRAM_HOLD_MARGIN``, as the square's), which the other levels
+do not read; the run was stopped and the grade rebuilt.
+
+Record runs, and the targets of the build released
+--------------------------------------------------
+
+``signoff-22`` (``ntt_engine``) and ``signoff-24`` (``ntt_engine_1200``,
+with its SRAM hold margin) signed the grades' release builds off with
+``--record``: ``SIGNOFF PASS`` with every own script passing (11 of 11 and
+12 of 12), the floorplan check's chain figures and the scan shift through
+all eight chains among them. Figures from ``runs/figures/release-2.4_*.json``
+(``make figures``) against release 2.1's (``signoff-12``), held to release
+2.1's table and, for overflow and ``ntt_engine_1200``'s area, to release
+2.1's own figure (review L3):
+
+============================  ==================================================  ===================  ===================  ===================  ===================
+figure                        target                                              ``ntt_engine`` 2.1   ``ntt_engine`` 2.4   ``_1200`` 2.1        ``_1200`` 2.4
+============================  ==================================================  ===================  ===================  ===================  ===================
+sign-off                      SIGNOFF PASS                                        PASS                 PASS                 PASS                 PASS
+worst setup                   >= +10 ps                                           +21.3 ps             +20.2 ps             +18.4 ps             +20.5 ps
+every ingress input           >= +30 ps                                           +56.4 ps             +56.7 ps             +51.0 ps             +49.1 ps
+hold, both corners and modes  >= 0                                                +2.59 ps             +0.05 ps             +2.49 ps             +4.52 ps
+excess hold buffers           <= 5%                                               0 of 108             0 of 114             0 of 134             4 of 155
+SLVT share                    <= 8% (1200: 12%)                                   2.7%                 3.1%                 4.8%                 5.0%
+clock slew                    <= 75 ps                                            66.1 ps              66.2 ps              65.1 ps              65.2 ps
+sign-off skew                 <= 40 ps                                            30.3 ps              28.8 ps              38.6 ps              36.5 ps
+global-route overflow         <= 1 track (1200: none)                             1                    1                    0                    0
+full-load power               <= 29.83 mW, aim 28.34 (1200: <= 35.14, aim 33.91)  29.169 mW            28.909 mW            34.028 mW            33.761 mW
+area, spares aside            <= 6209.8 um2, aim 6085.6 (1200: <= 6344.2)         6132.2 um2           6079.4 um2           6342.3 um2           6289.3 um2
+leakage, TT                   10% under release 1.3 (1200: 20%)                   20.3 uW (58% under)  21.6 uW (55% under)  33.1 uW (59% under)  33.7 uW (58% under)
+idle / half load              <= 16% / 60%                                        6.8% / 54.2%         6.9% / 54.3%         6.6% / 54.1%         6.6% / 54.1%
+flops behind clock gates      >= 92%                                              94.7%                94.7%                94.7%                94.7%
+static IR drop                <= 2% per rail                                      1.23%                1.23%                1.34%                1.34%
+latency / spread              2083 / 0 cycles                                     2083 / 0             2083 / 0             2083 / 0             2083 / 0
+clock group power             reported                                            3.968 mW             3.972 mW             4.542 mW             4.545 mW
+hold buffers                  reported                                            108                  114                  134                  155
+============================  ==================================================  ===================  ===================  ===================  ===================
+
+The first detailed-routing iteration leaves 1680 and 1558 violations (832
+and 733 in the band), as at release 2.1, since revision C changes nothing
+before the ECO stage (``make drt-first``). Sign-off's skew is 28.8 and
+36.5 ps; with release 2.1's build, which has the same tree and differs after
+it, that is two builds each (30.3 and 38.6 ps), all within 40 ps (review
+L5). Both abstracts equal release 1.3's (own step ``release_abstract``).
+
+Every target holds for both grades. What the release leaves:
+
+- ``ntt_engine``'s full-load power, 28.909 mW, misses the aim of 28.34 mW
+  by 0.57 mW, as the stop above foretold (signoff/pending).
+- ``ntt_engine``'s worst hold is +0.05 ps (+2.59 ps at release 2.1), at the
+  table store's write data into a table SRAM at the fast corner, where the
+  flow's extraction reads more hold than sign-off; it passes, but
+  ``ntt_engine`` has no SRAM hold margin in this release, since it passed
+  its record run before ``ntt_engine_1200``'s run showed the gap.
+- ``ntt_engine_1200`` has 4 hold buffers of 155 that sign-off's timing reads
+  as excess (2.6%, within 5%; release 2.1: 0 of 134); where they stand
+  was not traced, and the 4 ps SRAM margin is the likely source.
+- The three attempts share one cause; the recovery's buffer round takes
+  out buffers that carried large loads, and the repairs after it put 168 to
+  206 cells back. A selection that prices the joined load was not tried.

@@ -106,3 +106,15 @@ signoff-19,signoff,21.3,0.0,2.6,1,0,6198,60
 signoff-19-1200,signoff,18.4,0.0,2.5,0,0,6408,106
 signoff-19-square,signoff,22.3,0.0,3.4,0,0,6204,88
 signoff-19-256x32,signoff,16.8,0.0,2.6,2,0,6205,84
+recovery-a1,eco,12.2,0.0,4.2,1,,,
+recovery-a1-1200,eco,12.1,0.0,3.9,0,,,
+recovery-a2,eco,12.1,0.0,4.1,1,,,
+recovery-a2-1200,eco,12.3,0.0,3.9,0,,,
+recovery-a3,eco,12.3,0.0,4.3,1,,,
+recovery-a3-1200,eco,12.2,0.0,2.3,0,,,
+recovery-a3s,eco,12.1,0.0,2.4,1,,,
+recovery-a3s-1200,eco,12.4,0.0,0.8,0,,,
+signoff-20,signoff,,,,1,,,
+signoff-22,signoff,20.2,0.0,0.1,1,0,6145,184
+signoff-23-1200,signoff,,,-0.8,0,,,
+signoff-24-1200,signoff,20.5,0.0,4.5,0,0,6355,227

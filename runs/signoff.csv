@@ -3,40 +3,40 @@ ntt_engine,bench_lanes,4
 ntt_engine,bench_latency_cycles,2083
 ntt_engine,bench_latency_spread_cycles,0
 ntt_engine,bench_tile_cycles,1536
-ntt_engine,cell_area_um2,6198.05
+ntt_engine,cell_area_um2,6145.22
 ntt_engine,core_area_um2,22735.5
 ntt_engine,die_area_um2,23410.1
 ntt_engine,excepted_endpoints,0
 ntt_engine,exceptions,1
-ntt_engine,hold_slack_ns,0.002588
+ntt_engine,hold_slack_ns,5.3e-05
 ntt_engine,latency_beyond_period_cycles,483
 ntt_engine,latency_run_spread_cycles,0
 ntt_engine,period_ns,0.9375
-ntt_engine,power_mw,86.8737
-ntt_engine,setup_slack_ns,0.021311
+ntt_engine,power_mw,86.6211
+ntt_engine,setup_slack_ns,0.020193
 ntt_engine,synth_cells,34291
 ntt_engine,tile_period_lane_cycles,6144
 ntt_engine,timed_endpoints,32526
-ntt_engine,wire_length_um,401352
+ntt_engine,wire_length_um,402313
 ntt_engine_1200,bench_lanes,4
 ntt_engine_1200,bench_latency_cycles,2083
 ntt_engine_1200,bench_latency_spread_cycles,0
 ntt_engine_1200,bench_tile_cycles,1536
-ntt_engine_1200,cell_area_um2,6408.14
+ntt_engine_1200,cell_area_um2,6355.07
 ntt_engine_1200,core_area_um2,22735.5
 ntt_engine_1200,die_area_um2,23410.1
 ntt_engine_1200,excepted_endpoints,0
 ntt_engine_1200,exceptions,1
-ntt_engine_1200,hold_slack_ns,0.002489
+ntt_engine_1200,hold_slack_ns,0.004523
 ntt_engine_1200,latency_beyond_period_cycles,483
 ntt_engine_1200,latency_run_spread_cycles,0
 ntt_engine_1200,period_ns,0.8333
-ntt_engine_1200,power_mw,98.7107
-ntt_engine_1200,setup_slack_ns,0.01836
+ntt_engine_1200,power_mw,98.4453
+ntt_engine_1200,setup_slack_ns,0.020491
 ntt_engine_1200,synth_cells,36281
 ntt_engine_1200,tile_period_lane_cycles,6144
 ntt_engine_1200,timed_endpoints,32526
-ntt_engine_1200,wire_length_um,406878
+ntt_engine_1200,wire_length_um,407805
 ntt_engine_1200_eco1,bench_lanes,4
 ntt_engine_1200_eco1,bench_latency_cycles,2083
 ntt_engine_1200_eco1,bench_latency_spread_cycles,0
