@@ -19,7 +19,7 @@ from 256x32 SRAM macros. Release 2.4 is revision C of both grades.
      - Content
      - Sign-off runs
    * - 2.4
-     - tag ``release-2.4``
+     - 080b53f
      - Revision C of both grades: area and power recovered on the routed
        block; settings per level
      - ``signoff-22``, ``signoff-24``, ``signoff-25``
@@ -70,7 +70,7 @@ from 256x32 SRAM macros. Release 2.4 is revision C of both grades.
 Release 2.4
 -----------
 
-Release 2.4 (tag ``release-2.4``) is revision C of ``ntt_engine`` and
+Release 2.4 (commit 080b53f, tag ``release-2.4``) is revision C of ``ntt_engine`` and
 ``ntt_engine_1200``, an all-layer revision that changes no function: the
 RTL, constraints, outline, pins, macro places, power grid, spare stripes,
 placement, clock tree and scan chains are revision B's, and both grades'
@@ -236,8 +236,12 @@ stage).
 
 *Sign-off.* The record runs ``signoff-22`` (``ntt_engine``) and
 ``signoff-24`` (``ntt_engine_1200``) gave ``SIGNOFF PASS`` with every own
-script passing. Release 2.4 is tag ``release-2.4``, on
-which CI passed 47 of 47 steps; its release run is ``signoff-25``. ``make signoff`` now signs
+script passing. Release 2.4 is commit 080b53f (tag ``release-2.4``), on
+which CI passed 47 of 47 steps. The release run ``signoff-25`` (``make
+signoff SIGNOFF_ARGS=--release`` from a fresh clone, alone on the machine)
+gave ``SIGNOFF PASS`` for all four levels with every own script passing,
+every routed DEF equal to its digest and release 1.3's abstract for both
+grades, in 72 minutes (record ``release-2.4``). ``make signoff`` now signs
 levels off two at a time on this machine, as far as the measured peak of a
 level's process tree allows (review K5).
 

@@ -30,10 +30,13 @@ release 2.1) in 6079.4 um2 of standard cells (6132.2), which meets
 release 2.1's area aim but not its power aim; `ntt_engine_1200` draws
 33.76 mW (34.03) in 6289.3 um2 (6342.3), which meets its power aim. Each
 level now has a settings file of its own that every stage reads through
-make. The derived levels are unchanged. Release 2.4 is tag `release-2.4`,
-on which CI passed 47 of 47 steps; its record runs are `signoff-22` and
-`signoff-24`. Every release is described in *Hutchinsonite-NTT releases*,
-and each stays buildable from its commit: 2.3.1 ee7a61f, 2.3 60dea6c, 2.2
+make. The derived levels are unchanged. Release 2.4 is commit 080b53f (tag
+`release-2.4`, CI 47 of 47); its record runs are `signoff-22` and
+`signoff-24`, and its release run `signoff-25` (`make signoff
+SIGNOFF_ARGS=--release` from a fresh clone, alone on the machine) gave
+`SIGNOFF PASS` for all four levels with every own script passing and every
+routed DEF equal to its digest (record `release-2.4`). Every release is described in *Hutchinsonite-NTT releases*,
+and each stays buildable from its commit: 2.4 080b53f, 2.3.1 ee7a61f, 2.3 60dea6c, 2.2
 c9c0100, 2.1 dc679a1, 2.0 a146bba, 1.3 f14c341, 1.2 dc5e7fd, 1.1 8ea2fe2,
 1.0 5a10dc3.
 
@@ -114,7 +117,8 @@ rebuilds the four levels from a clean checkout at 7 threads, signs them off
 with their own scripts as many at a time as memory allows, two on this
 47 GB machine (`signoff/run_all.sh`, which logs each level's peak memory,
 13.6 to 14.9 GB in run `signoff-19`), and ends with each level's verdict
-(180 minutes one at a time in run `signoff-19`).
+(72 minutes two at a time in run `signoff-25`; 180 minutes one at a time
+in run `signoff-19`).
 `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`.
 
 Every stage target (`make place`, `cts`, `route`, `eco`, `final`, `views`)
