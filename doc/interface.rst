@@ -115,8 +115,10 @@ Elements
 --------
 
 Elements are 32-bit words. Tile elements and table entries must be canonical,
-that is less than p. The result of a non-canonical input is not defined.
-Every result element is canonical.
+that is less than p. Only the result values of a tile that reads a
+non-canonical element or table entry are not defined. Its framing, flags and
+timing, and every tile that reads none, are as this page gives. Every result
+element is canonical.
 
 Transform
 ---------
@@ -225,14 +227,19 @@ for the engine to empty (see below), which is echoed exactly 2 cycles after
 the last result beat of the tiles before it.
 
 A payload beat is accepted at most every second cycle, because it is written
-to the table at one 64-bit word a cycle.
+to the table at one 64-bit word a cycle. After a header is accepted,
+``s_axis_tready`` is 0 until the cycle before the header's echo. After a
+payload beat it is 0 for one cycle, except after the packet's last beat. In
+every other cycle of a packet, and in the cycle after its last payload beat,
+it is 1.
 
 Configuration is accepted only while the engine is empty, with no tile in
 ingress, transform or egress. A header that arrives while the engine is busy
 is accepted, held, and taken up in the cycle in which the last result beat of
-the last tile is on egress. ``s_axis_tready`` is 0 from the cycle after the
-header is accepted until that cycle, so the echo of every packet follows the
-results of every tile that came before it.
+the last tile is on egress. A header accepted in that cycle does not wait.
+``s_axis_tready`` is 0 from the cycle after the header is accepted up to and
+including that cycle, so the echo of every packet follows the results of every
+tile that came before it.
 
 Tiles
 -----
@@ -259,6 +266,10 @@ four columns.
      - The tile ends with the beats before it, elements i to 511 are 0, and
        the tile is transformed and flagged. The beat is the header of a new
        packet, which waits for the engine to empty.
+
+After the beat with ``s_axis_tlast`` that ends a discard, ``s_axis_tready`` is
+1 from the next cycle, or from 1024 cycles after the tile's ingress end if
+that is later.
 
 The results of a tile are 512 beats on 512 consecutive cycles, in order of
 position 0 to 511. Tiles leave in the order in which they arrived.
@@ -320,8 +331,8 @@ accepted every 1536 cycles, and the engine's sustained throughput is one
 tile every 1536 cycles, against the required 1600.
 
 Inside a tile, ``s_axis_tready`` is high in every cycle until the tile ends.
-After a short tile, it stays low while the missing elements are filled in, at
-one beat a cycle.
+After a short tile, it stays low while the missing elements are filled in, one
+a cycle from the cycle after the beat that ends the tile.
 
 Latency
 -------

@@ -8,7 +8,8 @@ and each stays buildable from its commit. Releases 1.0 to 1.3 are revision A,
 the first mask set, and releases 2.0 and 2.1 are revision B. Release 2.2 adds
 ``ntt_engine_square``, a derivative of release 2.1's ``ntt_engine`` in a
 square outline, and release 2.3 ``ntt_engine_256x32``, a derivative built
-from 256x32 SRAM macros. Release 2.4 is revision C of both grades.
+from 256x32 SRAM macros. Release 2.4 is revision C of both grades, and
+release 2.5 changes its interface specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,11 @@ from 256x32 SRAM macros. Release 2.4 is revision C of both grades.
      - Commit
      - Content
      - Sign-off runs
+   * - 2.5
+     - (this section names it)
+     - Interface specification: six port behaviours written down; layouts
+       of release 2.4
+     - ``signoff-26``
    * - 2.4
      - 080b53f
      - Revision C of both grades: area and power recovered on the routed
@@ -66,6 +72,28 @@ from 256x32 SRAM macros. Release 2.4 is revision C of both grades.
      - 5a10dc3
      - ``ntt_engine`` at 937.5 ps
      - ``signoff-4``
+
+Release 2.5
+-----------
+
+Release 2.5 changes the interface specification alone. It writes down six
+port behaviours that the text left open, each as the RTL of release 2.4
+behaves:
+
+- the zero fill after a header or a TLAST that ends a tile runs one element a
+  cycle from the cycle after that beat (Tile schedule and throughput);
+- a header accepted in the cycle of the last result beat does not wait, and
+  ``s_axis_tready`` is 0 up to and including that cycle for a header that
+  waits (Configuration packets);
+- ``s_axis_tready`` after a header, after a payload beat and after the last
+  payload beat (Configuration packets), and after the TLAST that ends a
+  discard (Tiles);
+- only the result values of a tile that reads a non-canonical element or
+  table entry are not defined (Elements).
+
+The specification's Port paths states ``s_axis_tready`` in PACKET in the same
+terms. No RTL, constraint, script or layout changes: every level is release
+2.4's and rebuilds to its digest.
 
 Release 2.4
 -----------

@@ -701,9 +701,10 @@ their own (``index_plus_one``, ``index_at_end``), so that the port bits only
 choose between values that are ready. The ``s_axis_tready`` decision is
 written on the present mode and the raw port bits. It is high in TILE and
 DISCARD, in IDLE once the acceptance window has counted down, and in PACKET
-every second cycle. The behaviour at the ports and the echo delays are those
-of release 1.0. A co-simulation of the old and the new ingress over 3 million
-random cycles gave identical outputs, and it failed on a planted error.
+except in the cycle after a payload beat that is not the packet's last. The
+behaviour at the ports and the echo delays are those of release 1.0. A
+co-simulation of the old and the new ingress over 3 million random cycles gave
+identical outputs, and it failed on a planted error.
 
 The counters are not moved behind a boundary register, because
 ``s_axis_tready`` must fall in the cycle after a header or the TLAST of a
