@@ -140,6 +140,11 @@ SYNTH_TRIES ?= 8
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC := constraints/ntt_engine.sdc
+# The SRAM check guard: the ECO stage on the routed block, the final reports,
+# the views and sign-off read it after the functional constraints, and the
+# stages up to routing read those alone (specification, SRAM check guard)
+SRAM_SDC := constraints/sram_checks.sdc
+ROUTED_SDC := $(SDC) $(SRAM_SDC)
 NETLIST := $(BUILD)/synth/ntt_engine.synth.v
 
 # Flow settings that the stock flow takes on the command line. The platform
@@ -161,7 +166,7 @@ FLOOR_INPUTS := $(NETLIST) $(SDC) flow/config.mk $(FLOW_CONFIG) flow/settings.mk
 PLACE_INPUTS := flow/regions.tcl flow/pins.tcl flow/scan_stitch.tcl flow/ports.tcl flow/spares.tcl flow/post_global_place.tcl
 CTS_INPUTS := flow/clock_tree.tcl flow/clock_nets.tcl flow/post_cts.tcl flow/hold_ports.tcl flow/ingress_margin.tcl
 ROUTE_INPUTS := flow/final_route.tcl
-ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/area_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/sram_hold_margin.tcl flow/setrc.tcl $(SDC)
+ECO_INPUTS := flow/eco.tcl flow/vt_recover.tcl flow/area_recover.tcl flow/hold_ports.tcl flow/ingress_margin.tcl flow/sram_hold_margin.tcl flow/setrc.tcl $(ROUTED_SDC)
 
 .PHONY: all synth floorplan place cts route eco final gds views signoff signoff-level signoff-1067 signoff-1200 signoff-square signoff-256x32 ci-flow check-flow check-floorplan check-floorplan-final check-designs equivalence early overflow-trace clean FORCE
 all: place
@@ -244,7 +249,7 @@ $(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(BUILD)/eco.stamp
 	@echo "== ECO: $(BUILD)"
-	ROUTED_DB=$(RESULTS)/5_3_fillcell.odb ECO_DB=$@ OUT=$(BUILD)/eco CONSTRAINTS=$(SDC) \
+	ROUTED_DB=$(RESULTS)/5_3_fillcell.odb ECO_DB=$@ OUT=$(BUILD)/eco CONSTRAINTS='$(ROUTED_SDC)' \
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_RECOVER_MARGIN='$(ECO_RECOVER_MARGIN)' ECO_RECOVER_HOLD_MARGIN='$(ECO_RECOVER_HOLD_MARGIN)' ECO_RECOVER_SIZE_MARGIN='$(ECO_RECOVER_SIZE_MARGIN)' \
 	  DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
@@ -298,10 +303,10 @@ $(BUILD)/final/ntt_engine.gds: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.def $(BUILD)/final/ntt_engine.def
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/ntt_engine.gds
 
-$(BUILD)/final_slow.def: $(RESULTS)/6_final.odb flow/report.tcl
+$(BUILD)/final_slow.def: $(RESULTS)/6_final.odb flow/report.tcl $(ROUTED_SDC)
 	@echo "== final reports: $(BUILD)"
 	for corner in fast slow; do \
-	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final_$$corner REPORT_CORNER=$$corner CLOCK_TREE_BUILT=1 EXTRACT=1 CONSTRAINTS=$(SDC) \
+	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(BUILD)/final_$$corner REPORT_CORNER=$$corner CLOCK_TREE_BUILT=1 EXTRACT=1 CONSTRAINTS='$(ROUTED_SDC)' \
 	    $(FLOW_TCL) flow/report.tcl > $(BUILD)/final_$$corner.log 2>&1 || exit 1; \
 	  cat $(BUILD)/final_$$corner.summary; \
 	done
@@ -312,12 +317,12 @@ gds: $(BUILD)/final/ntt_engine.gds
 # Hand-off views: abstract, a timing model for each corner, netlist, parasitics,
 # constraints of both modes and the GDS
 VIEWS := $(BUILD)/views/$(MACRO).lef
-$(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(SDC) \
+$(VIEWS): $(RESULTS)/6_final.odb $(BUILD)/final/ntt_engine.gds flow/views.tcl flow/shift_view.tcl flow/scan_chains.py $(ROUTED_SDC) \
   $(if $(LEVEL_SUFFIX),flow/rename_views.py)
 	@echo "== views: $(BUILD)"
 	mkdir -p $(BUILD)/views
 	for corner in slow typical fast; do \
-	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(BUILD)/views VIEW_CORNER=$$corner CONSTRAINTS=$(SDC) \
+	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(BUILD)/views VIEW_CORNER=$$corner CONSTRAINTS='$(ROUTED_SDC)' \
 	    $(FLOW_TCL) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 || (tail -20 $(BUILD)/views/$$corner.log; exit 1); \
 	done
 	$(PYTHON) flow/scan_chains.py $(BUILD)/views/ntt_engine.v $(BUILD)/views/ntt_engine_scan_chains.csv \
@@ -385,7 +390,7 @@ slack-trace: $(RESULTS)/6_final.odb
 	for run in slow:func fast:func fast:shift; do \
 	  corner=$${run%%:*}; mode=$${run##*:}; \
 	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(OWN)/slack_trace/$$corner-$$mode.tsv REPORT_CORNER=$$corner SLACK_MODE=$$mode \
-	    CONSTRAINTS=$(SDC) $(FLOW_TCL) flow/slack_trace.tcl > $(OWN)/slack_trace/$$corner-$$mode.log 2>&1 \
+	    CONSTRAINTS='$(ROUTED_SDC)' $(FLOW_TCL) flow/slack_trace.tcl > $(OWN)/slack_trace/$$corner-$$mode.log 2>&1 \
 	    || (tail -20 $(OWN)/slack_trace/$$corner-$$mode.log; exit 1); \
 	done
 	$(PYTHON) flow/slack_trace.py $(BUILD)/final/ntt_engine.def --slack $(OWN)/slack_trace/slow-func.tsv \
@@ -455,7 +460,7 @@ sram-inputs: $(RESULTS)/6_final.odb
 	mkdir -p $(OWN)/sram_inputs
 	for parasitics in flow build/signoff/$(LEVEL)/parasitics/FF.spef; do \
 	  name=$$( [ $$parasitics = flow ] && echo flow || echo signoff_spef ); \
-	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(OWN)/sram_inputs/$$name PARASITICS=$$parasitics CONSTRAINTS=$(SDC) \
+	  STAGE_DB=$(RESULTS)/6_final.odb OUT=$(OWN)/sram_inputs/$$name PARASITICS=$$parasitics CONSTRAINTS='$(ROUTED_SDC)' \
 	    $(FLOW_TCL) flow/sram_inputs.tcl > $(OWN)/sram_inputs/$$name.log 2>&1 || exit 1; \
 	done
 	$(PYTHON) flow/sram_inputs.py --flow $(OWN)/sram_inputs/flow --flow-with-signoff $(OWN)/sram_inputs/signoff_spef \

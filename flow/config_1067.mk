@@ -14,7 +14,12 @@ export CLOCK_TREE_TIMING_DRIVEN = 1
 # ECO stage: hold margins (ps) at every end and, beyond it, at the SRAM data
 # inputs, and the setup margins of the threshold swaps and of the repair
 export ECO_HOLD_MARGIN = 4
-export ECO_SRAM_HOLD_MARGIN = 0
+# The flow's extraction reads the SRAM inputs more hold than sign-off: 2.4 ps
+# at the table SRAM write data input that sign-off held at +0.05 ps (run
+# signoff-22), and up to 4.4 ps in ntt_engine_1200 (record recovery-2), so
+# the repair pads them 4 ps beyond its margin, as the other grade's and the
+# square's do (flow/sram_hold_margin.tcl)
+export ECO_SRAM_HOLD_MARGIN = 4
 export VT_SETUP_MARGIN = 20
 export ECO_SETUP_MARGIN = 12
 

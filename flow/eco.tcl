@@ -44,7 +44,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # analysis and would not see the slew on the scan enable tree.
 proc read_mode {mode} {
   set ::mode [expr {$mode eq "rules" ? "func" : $mode}]
-  read_sdc $::env(CONSTRAINTS)
+  foreach file $::env(CONSTRAINTS) {
+    read_sdc $file
+  }
   if {$mode eq "rules"} {
     unset_case_analysis [get_ports scan_en]
   }

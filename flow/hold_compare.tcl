@@ -47,7 +47,9 @@ load_parasitics $parasitics
 set ::mode func
 set ::clock_tree_built 1
 puts "hold_compare: reading constraints"
-source $::env(CONSTRAINTS)
+foreach file $::env(CONSTRAINTS) {
+  source $file
+}
 load_parasitics $parasitics
 
 # Find every hold endpoint

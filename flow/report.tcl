@@ -33,7 +33,9 @@ read_db $::env(STAGE_DB)
 # estimate wires by placement or, once routed (EXTRACT=1), extract them
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 puts "constraints: reading"
-read_sdc $::env(CONSTRAINTS)
+foreach file $::env(CONSTRAINTS) {
+  read_sdc $file
+}
 puts "constraints: read"
 source [file join [file dirname [info script]] setrc.tcl]
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {

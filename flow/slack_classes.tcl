@@ -29,7 +29,9 @@ read_db $::env(STAGE_DB)
 
 # Read the constraints and estimate the wires
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
-read_sdc $::env(CONSTRAINTS)
+foreach file $::env(CONSTRAINTS) {
+  read_sdc $file
+}
 source [file join [file dirname [info script]] setrc.tcl]
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -32,7 +32,9 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 # The constraints' mode: func unless SLACK_MODE says shift
 set ::mode [expr {[info exists ::env(SLACK_MODE)] ? $::env(SLACK_MODE) : "func"}]
-read_sdc $::env(CONSTRAINTS)
+foreach file $::env(CONSTRAINTS) {
+  read_sdc $file
+}
 source [file join [file dirname [info script]] setrc.tcl]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 

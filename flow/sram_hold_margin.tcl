@@ -5,11 +5,16 @@
 # more hold than sign-off (record square-1). The repair therefore sees the
 # SRAMs' hold checks ECO_SRAM_HOLD_MARGIN tighter than the constraints give
 # them. Sign-off and the views read the constraints as they are.
-set stream [open $::env(CONSTRAINTS)]
-set found [regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} [read $stream] -> hold_uncertainty]
-close $stream
-if {!$found} {
-  utl::error FLW 960 "no hold uncertainty in $::env(CONSTRAINTS)"
+set found 0
+foreach file $::env(CONSTRAINTS) {
+  set stream [open $file]
+  if {[regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} [read $stream] -> hold_uncertainty]} {
+    incr found
+  }
+  close $stream
+}
+if {$found != 1} {
+  utl::error FLW 960 "$found hold uncertainties in $::env(CONSTRAINTS), not one"
 }
 
 # Raise the hold uncertainty at every SRAM clock pin

@@ -46,7 +46,9 @@ if {$::env(PARASITICS) eq "flow"} {
 # ECO stage does, so that the port loads reach the timer
 set ::mode func
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)
+foreach file $::env(CONSTRAINTS) {
+  read_sdc $file
+}
 load_parasitics
 
 # Write the hold slack of every SRAM input in ps, with the data's arrival,

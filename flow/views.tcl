@@ -32,13 +32,17 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $libs/$sram_master.lib
 read_db $::env(STAGE_DB)
 
-# Read the functional constraints without the port drivers
+# Read the functional constraints and the SRAM check guard (CONSTRAINTS, in
+# that order) without the port drivers
 # write_timing_model would count the driving cell into every arc, so the top
 # would see the block's hold some 25 ps better than flat timing does.
 set ::clock_tree_built 1
-set stream [open $::env(CONSTRAINTS)]
-set text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $stream] {}]
-close $stream
+set text {}
+foreach file $::env(CONSTRAINTS) {
+  set stream [open $file]
+  append text [regsub -all -line {^\s*set_driving_cell\s.*$} [read $stream] {}] \n
+  close $stream
+}
 set copy [file join $out constraints_no_drivers.sdc]
 set stream [open $copy w]
 puts $stream $text

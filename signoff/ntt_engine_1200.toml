@@ -14,12 +14,12 @@ name = "fakeram_256x64"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ntt_engine.sdc"]
+sdc = ["constraints/ntt_engine.sdc", "constraints/sram_checks.sdc"]
 vars = { mode = "func", grade = "1200" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ntt_engine.sdc"]
+sdc = ["constraints/ntt_engine.sdc", "constraints/sram_checks.sdc"]
 vars = { mode = "shift", grade = "1200" }
 
 [[inserted]]

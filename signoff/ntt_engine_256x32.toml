@@ -18,12 +18,12 @@ name = "fakeram7_256x32"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ntt_engine.sdc"]
+sdc = ["constraints/ntt_engine.sdc", "constraints/sram_checks.sdc"]
 vars = { mode = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ntt_engine.sdc"]
+sdc = ["constraints/ntt_engine.sdc", "constraints/sram_checks.sdc"]
 vars = { mode = "shift" }
 
 [[inserted]]

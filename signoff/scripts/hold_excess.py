@@ -61,26 +61,29 @@ def signoff_session(signoff, mode, corner, checkout):
         if not os.path.isfile(path):
             raise InputError(f"{script} names {path}, which is missing")
 
-    # Take the constraints from this checkout where sign-off's own checkout is gone
-    if len(settings["sdc"]) != 1:
-        raise InputError(f"{script} reads {len(settings['sdc'])} constraint files, expected one")
-    sdc = settings["sdc"][0]
+    # Take the constraints, in sign-off's order, from this checkout where
+    # sign-off's own checkout is gone
+    if not settings["sdc"]:
+        raise InputError(f"{script} reads no constraint files")
     root = settings["root"]
-    if not os.path.isfile(sdc):
-        relative = os.path.relpath(sdc, root)
-        if relative.startswith(".."):
-            raise InputError(f"{script} names constraints {sdc} outside its root {root}")
-        sdc = os.path.join(checkout, relative)
+    if not all(os.path.isfile(sdc) for sdc in settings["sdc"]):
         root = checkout
+    sdcs = []
+    for sdc in settings["sdc"]:
+        relative = os.path.relpath(sdc, settings["root"])
+        if relative.startswith(".."):
+            raise InputError(f"{script} names constraints {sdc} outside its root {settings['root']}")
+        sdc = os.path.join(root, relative)
         if not os.path.isfile(sdc):
             raise InputError(f"constraints {relative} are in neither {settings['root']} nor {checkout}")
+        sdcs.append(sdc)
     pairs = settings["vars"]
     if len(pairs) % 2:
         raise InputError(f"{script}: ::so::vars has an odd number of words")
     variables = dict(zip(pairs[0::2], pairs[1::2]))
     if variables.get("mode") != mode:
         raise InputError(f"{script} sets mode {variables.get('mode')}, not {mode}")
-    return {"LIBS": "\n".join(settings["libs"]), "ODB": settings["odb"], "SPEF": settings["spef"], "SDC": sdc,
+    return {"LIBS": "\n".join(settings["libs"]), "ODB": settings["odb"], "SPEF": settings["spef"], "SDC": "\n".join(sdcs),
             "ROOT": root, "MODE": mode, "GRADE": variables.get("grade", ""), "CORNER": corner}
 
 

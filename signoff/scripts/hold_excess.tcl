@@ -22,9 +22,10 @@ proc read_parasitics {} {
 read_parasitics
 
 # Constrain the mode as sign-off does
-# The constraints are read from the checkout's root, since they source helpers by
-# relative path there, and the parasitics are read again afterwards because the
-# port loads reach the timer only on a fresh load.
+# The constraints (one file a line in SDC, in sign-off's order) are read from
+# the checkout's root, since they source helpers by relative path there, and
+# the parasitics are read again afterwards because the port loads reach the
+# timer only on a fresh load.
 set ::mode $::env(MODE)
 set ::env(MODE) $::mode
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
@@ -33,7 +34,9 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(ROOT)
-source $::env(SDC)
+foreach file [split $::env(SDC) \n] {
+  source $file
+}
 cd $here
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
