@@ -20,7 +20,7 @@ release 2.5 changes its interface specification alone.
      - Content
      - Sign-off runs
    * - 2.5
-     - (this section names it)
+     - 51fae7a
      - Interface specification: six port behaviours written down; layouts
        of release 2.4
      - ``signoff-26``
@@ -94,6 +94,13 @@ behaves:
 The specification's Port paths states ``s_axis_tready`` in PACKET in the same
 terms. No RTL, constraint, script or layout changes: every level is release
 2.4's and rebuilds to its digest.
+
+Release 2.5 is commit 51fae7a (tag ``release-2.5``), on which CI passed 47 of
+47 steps. Its release run ``signoff-26`` (``make signoff
+SIGNOFF_ARGS=--release`` from a fresh clone, alone on the machine) gave
+``SIGNOFF PASS`` for all four levels with every own script passing, every
+routed DEF equal to its digest and every record check passing, in 101
+minutes (record ``release-2.5``).
 
 Release 2.4
 -----------

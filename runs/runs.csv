@@ -122,3 +122,7 @@ signoff-25,signoff,20.2,0.0,0.1,1,0,6145,184
 signoff-25-1200,signoff,20.5,0.0,4.5,0,0,6355,227
 signoff-25-square,signoff,22.3,0.0,3.4,0,0,6204,88
 signoff-25-256x32,signoff,16.8,0.0,2.6,2,0,6205,84
+signoff-26,signoff,20.2,0.0,0.1,1,0,6145,184
+signoff-26-1200,signoff,20.5,0.0,4.5,0,0,6355,227
+signoff-26-square,signoff,22.3,0.0,3.4,0,0,6204,88
+signoff-26-256x32,signoff,16.8,0.0,2.6,2,0,6205,84

@@ -37,9 +37,12 @@ SIGNOFF_ARGS=--release` from a fresh clone, alone on the machine) gave
 `SIGNOFF PASS` for all four levels with every own script passing and every
 routed DEF equal to its digest (record `release-2.4`). **Release 2.5**
 writes down six port behaviours in the interface specification that its text
-left open; its layouts are release 2.4's. Every release is described in
-*Hutchinsonite-NTT releases*, and each stays buildable from its commit: 2.5
-(named after its release run), 2.4 080b53f, 2.3.1 ee7a61f, 2.3 60dea6c, 2.2
+left open; its layouts are release 2.4's. It is commit 51fae7a (tag
+`release-2.5`, CI 47 of 47), and its release run `signoff-26` gave
+`SIGNOFF PASS` for all four levels with every own script passing and every
+routed DEF equal to its digest (record `release-2.5`). Every release is
+described in *Hutchinsonite-NTT releases*, and each stays buildable from its
+commit: 2.5 51fae7a, 2.4 080b53f, 2.3.1 ee7a61f, 2.3 60dea6c, 2.2
 c9c0100, 2.1 dc679a1, 2.0 a146bba, 1.3 f14c341, 1.2 dc5e7fd, 1.1 8ea2fe2,
 1.0 5a10dc3.
 
