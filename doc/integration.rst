@@ -176,8 +176,8 @@ Revision B
 ----------
 
 These notes describe revision B in release 2.1, which replaces release 2.0
-as revision B, a full mask set of both grades, and revision C in release
-2.4, which keeps revision B's function and pins. Revision B folds the two metal revisions of revision A into the
+as revision B, a full mask set of both grades, and revisions C in release
+2.4 and D in release 2.6, which keep revision B's function and pins. Revision B folds the two metal revisions of revision A into the
 design, so a revision B macro behaves at its ports as a revision A eco2
 macro. ``m_axis_tlast`` closes each 128-beat segment of a tile's results, and
 a flagged tile carries its flag on every result beat. The interface
@@ -200,6 +200,32 @@ Both grades carry groups of spare cells in their base layers for later
 changes in metal, and the spare flip-flops are on the scan chains (see the
 specification, *Hutchinsonite-NTT specification*, sections Spare cells and
 Metal revisions of revision B).
+
+Revision D (release 2.6) against release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.6 is revision D of both grades, an all-layer revision that keeps
+everything of revision C up to the routed block before the ECO stage, so
+integration does not change: the abstracts still equal release 1.3's, and
+the chain order in ``ntt_engine_scan_chains.csv`` is release 2.1's. Its ECO
+stage closes the SRAM inputs against the SRAM check guard (specification,
+SRAM check guard), so the netlist, parasitics, timing views, written
+constraints and GDS are new and replace release 2.4's:
+
+- Cells: 37,580 and 39,623 standard cells (release 2.4: 37,528 and
+  39,608), 6083.4 and 6290.6 um2, spares aside (6079.4 and 6289.3), with
+  163 and 168 hold buffers (114 and 155).
+- Clock: the tree is release 2.1's; the block's own clock skew is 28.6 and
+  39.5 ps (28.8 and 36.5 ps). The timing views give the latency.
+- Power: full load 28.92 and 33.77 mW of standard-cell power (28.91 and
+  33.76 mW); the block's own static drop 1.24% and 1.34% of VDD.
+- Timing inside the block at sign-off: setup +20.0 and +18.3 ps, hold +3.3
+  ps in both grades, away from the SRAMs; the SRAM inputs keep +6.8 and
+  +7.3 ps of hold against the guarded checks (release 2.4: +0.05 and +4.5
+  ps against the unguarded ones).
+
+The derived levels' views are new in the same way (``ntt_engine_square``
+and ``ntt_engine_256x32``, release 2.6).
 
 Revision C (release 2.4) against release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,6 +324,12 @@ as you derate any cell (``set_timing_derate -cell_delay``, early 0.95 and late
 clock-to-output times then match the flat block. Do not derate the macro's
 timing checks (``-cell_check``), because that would count the block's derates
 twice.
+
+The written constraints (``ntt_engine_func.sdc``, ``ntt_engine_shift.sdc``)
+carry the SRAM check guard: the SRAM macros inside the block take 10% on
+their setup and hold checks as well as on their delays, because their single
+typical view stands in at every corner (specification, SRAM check guard).
+Keep both derates when you time the block flat.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~

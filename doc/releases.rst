@@ -9,7 +9,8 @@ the first mask set, and releases 2.0 and 2.1 are revision B. Release 2.2 adds
 ``ntt_engine_square``, a derivative of release 2.1's ``ntt_engine`` in a
 square outline, and release 2.3 ``ntt_engine_256x32``, a derivative built
 from 256x32 SRAM macros. Release 2.4 is revision C of both grades, and
-release 2.5 changes its interface specification alone.
+release 2.5 changes its interface specification alone. Release 2.6, revision D
+of both grades, adds the SRAM check guard.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +20,11 @@ release 2.5 changes its interface specification alone.
      - Commit
      - Content
      - Sign-off runs
+   * - 2.6
+     - (named after the release run)
+     - Revision D of both grades and the derived levels' ECO: the SRAM
+       check guard
+     - ``signoff-27``, ``signoff-28``
    * - 2.5
      - 51fae7a
      - Interface specification: six port behaviours written down; layouts
@@ -72,6 +78,83 @@ release 2.5 changes its interface specification alone.
      - 5a10dc3
      - ``ntt_engine`` at 937.5 ps
      - ``signoff-4``
+
+Release 2.6
+-----------
+
+Release 2.6 adds the SRAM check guard and is revision D of ``ntt_engine``
+and ``ntt_engine_1200``, an all-layer revision that changes no function. The
+kit's SRAM macros have a single typical view, and the constraints derated
+their delays by 10% either way, which leaves their setup and hold checks as
+the typical view gives them at both corners. ``constraints/sram_checks.sdc``
+now derates those checks by 10% too (55 ps in place of 50), and sign-off,
+the ECO stage on the routed block, the final reports and the hand-off views
+read it after the functional constraints (specification, SRAM check guard).
+
+With the guard, sign-off read release 2.4's layouts at -4.95 ps of hold in
+``ntt_engine`` and -2.44 ps in ``ntt_engine_256x32``, both at table SRAM
+write data inputs, and at +1.41 and +0.53 ps in ``ntt_engine_1200`` and the
+square level; setup at the SRAM inputs kept 21 ps or more. Each level was
+laid out once more by its ECO stage alone, on its routed block of release
+2.4, unchanged byte for byte, and ``ntt_engine`` now pads its SRAM inputs 4
+ps there as the other grade does (record ``sram-guard-1``). The abstracts,
+pins, outlines, clock trees and scan chains are release 2.4's.
+
+.. list-table:: Release 2.6 against release 2.4 (runs ``signoff-27`` and ``signoff-22``, ``-24``, ``-14``, ``-18``)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``ntt_engine``
+     - ``_1200``
+     - ``_square``
+     - ``_256x32``
+   * - hold, sign-off
+     - >= 0
+     - +3.3 ps (+0.05)
+     - +3.3 ps (+4.5)
+     - +3.4 ps (+3.4)
+     - +2.7 ps (+2.6)
+   * - hold at the SRAM inputs, guarded
+     - >= 0 (estimate)
+     - +6.8 ps
+     - +7.3 ps
+     - +5.0 ps
+     - +2.7 ps
+   * - setup, sign-off
+     - >= +10 ps
+     - +20.0 ps (+20.2)
+     - +18.3 ps (+20.5)
+     - +22.3 ps (+22.3)
+     - +16.8 ps (+16.8)
+   * - hold buffers, excess
+     - <= 5%
+     - 1 of 163 (0 of 114)
+     - 0 of 168 (4 of 155)
+     - 0 of 128 (0 of 110)
+     - 1 of 113 (0 of 93)
+   * - sign-off skew
+     - <= 40 ps
+     - 28.6 ps (28.8)
+     - 39.5 ps (36.5)
+     - 33.4 ps (33.4)
+     - 29.4 ps (29.4)
+   * - full-load power
+     - <= 29.83 mW, aim 28.34 (1200: <= 35.14, aim 33.91)
+     - 28.92 mW (28.91)
+     - 33.77 mW (33.76)
+     - 29.45 mW (29.45)
+     - 29.72 mW (29.71)
+   * - area, spares aside
+     - <= 6209.8 um2, aim 6085.6 (1200: <= 6418.2, aim 6344.2)
+     - 6083.4 um2 (6079.4)
+     - 6290.6 um2 (6289.3)
+     - 6143.0 um2 (6141.8)
+     - 6138.6 um2 (6137.2)
+
+``ntt_engine`` still misses its power aim, by 0.58 mW, and meets its area aim
+by 2.2 um2. ``ntt_engine_1200``'s skew rose by 3.0 ps in the ECO, to 0.5 ps
+under its target; where it rose was not traced.
 
 Release 2.5
 -----------

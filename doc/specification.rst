@@ -570,9 +570,12 @@ Where the flow's extraction reads an SRAM input's hold higher than
 sign-off's, a level's own settings pad the SRAMs' hold checks beyond the
 margin in the ECO stage alone (``ECO_SRAM_HOLD_MARGIN``,
 ``flow/sram_hold_margin.tcl``): 4 ps in ``ntt_engine_square`` (3.2 ps read,
-record ``square-1``) and in ``ntt_engine_1200`` from revision C (up to 4.4
-ps at the pins that sign-off keeps under 20 ps, ``make sram-inputs``, record
-``recovery-2``); ``ntt_engine`` and ``ntt_engine_256x32`` have none.
+record ``square-1``), in ``ntt_engine_1200`` from revision C (up to 4.4 ps
+at the pins that sign-off keeps under 20 ps, ``make sram-inputs``, record
+``recovery-2``) and in ``ntt_engine`` from release 2.6 (2.4 ps at the table
+SRAM write data input that sign-off held at +0.05 ps, record
+``sram-guard-1``); ``ntt_engine_256x32`` has none, since its gap is 1.4 to
+2.6 ps, within the ECO's 4 ps.
 
 A hold buffer, or a run of hold buffers in series taken as one, is excess
 when every endpoint that it feeds keeps at least +10 ps of hold with it
@@ -580,6 +583,27 @@ bypassed, at both corners and in both modes, in sign-off's timing. At most 5%
 of the hold buffers may be excess. The own sign-off step ``hold_excess``
 (``signoff/scripts/hold_excess.py``) counts them in sign-off's own sessions
 and reports the buffers on scan hops apart.
+
+SRAM check guard
+~~~~~~~~~~~~~~~~
+
+The kit's SRAM macros have a single typical view (25 C, 0.7 V), with a
+setup and a hold time of 50 ps at every address, data, write-enable and
+chip-enable input, and that view stands in at the slow and the fast corner.
+The functional constraints derate the macros' delays by 10% either way, in
+place of the 5% of the other cells (``set_timing_derate -cell_delay``); a
+delay derate leaves timing checks as they are. So that the macros' write
+side has the same guard as their read side, ``constraints/sram_checks.sdc``
+derates their setup and hold checks by 10% as well (``-cell_check``, late
+1.10 for setup and early 1.10 for hold): 55 ps each in this kit's view.
+
+Synthesis, placement, the clock tree and routing read the functional
+constraints alone. The ECO stage on the routed block reads the guard after
+them, and closes the SRAM inputs against it with the margins above; the
+final reports, the hand-off views (whose written constraints carry it) and
+sign-off read it too, in both modes. Every setup and hold figure at an SRAM
+input rests on the typical view, widened by the guard, and is an estimate
+(record ``sram-guard-1`` gives each level's worst).
 
 Synthesis draws
 ~~~~~~~~~~~~~~~
@@ -1268,6 +1292,11 @@ Revision history
      - Positions 127, 255, 383 and 511
      - Every result beat
      - Full set
+   * - D
+     - 2.6
+     - Positions 127, 255, 383 and 511
+     - Every result beat
+     - Full set
 
 Revision A is the first mask set. Its RTL is that of release 1.0 for
 ``ntt_engine`` and of release 1.1, which added ``ntt_engine_1200`` and
@@ -1312,3 +1341,10 @@ routed block (Area and power recovery). Full-load standard-cell power fell
 from 29.17 to 28.91 mW in ``ntt_engine`` and from 34.03 to 33.76 mW in
 ``ntt_engine_1200``, and the area, spares aside, from 6132.2 to 6079.4 and
 from 6342.3 to 6289.3 um2 (record ``recovery-2``).
+
+Revision D (release 2.6) is an all-layer revision of both grades that
+changes no function either: everything up to the routed block before the
+ECO stage is revision C's, byte for byte, and so are the abstracts. Its ECO
+stage closes the SRAM inputs against the SRAM check guard, with
+``ntt_engine``'s SRAM inputs padded 4 ps as the other grade's are (Hold
+repair). The derived levels took the same ECO on their own routed blocks.

@@ -126,3 +126,11 @@ signoff-26,signoff,20.2,0.0,0.1,1,0,6145,184
 signoff-26-1200,signoff,20.5,0.0,4.5,0,0,6355,227
 signoff-26-square,signoff,22.3,0.0,3.4,0,0,6204,88
 signoff-26-256x32,signoff,16.8,0.0,2.6,2,0,6205,84
+guard-pre,slack,20.2,0.0,-4.9,,,,
+guard-pre-1200,slack,20.5,0.0,1.4,,,,
+guard-pre-square,slack,22.3,0.0,0.5,,,,
+guard-pre-256x32,slack,16.8,0.0,-2.4,,,,
+signoff-27,signoff,20.0,0.0,3.3,1,0,6149,224
+signoff-27-1200,signoff,18.3,0.0,3.3,0,0,6356,240
+signoff-27-square,signoff,22.3,0.0,3.4,0,0,6205,106
+signoff-27-256x32,signoff,16.8,0.0,2.7,2,0,6207,104
