@@ -21,7 +21,7 @@ of both grades, adds the SRAM check guard.
      - Content
      - Sign-off runs
    * - 2.6
-     - (named after the release run)
+     - 53064d8
      - Revision D of both grades and the derived levels' ECO: the SRAM
        check guard
      - ``signoff-27``, ``signoff-28``
@@ -155,6 +155,13 @@ pins, outlines, clock trees and scan chains are release 2.4's.
 ``ntt_engine`` still misses its power aim, by 0.58 mW, and meets its area aim
 by 2.2 um2. ``ntt_engine_1200``'s skew rose by 3.0 ps in the ECO, to 0.5 ps
 under its target; where it rose was not traced.
+
+Release 2.6 is commit 53064d8 (tag ``release-2.6``), on which CI passed 47 of
+47 steps. Its release run ``signoff-28`` (``make signoff
+SIGNOFF_ARGS=--release`` from a fresh clone, alone on the machine) gave
+``SIGNOFF PASS`` for all four levels with every own script passing, every
+routed DEF equal to its digest and every record check passing (record
+``release-2.6``).
 
 Release 2.5
 -----------

@@ -134,3 +134,7 @@ signoff-27,signoff,20.0,0.0,3.3,1,0,6149,224
 signoff-27-1200,signoff,18.3,0.0,3.3,0,0,6356,240
 signoff-27-square,signoff,22.3,0.0,3.4,0,0,6205,106
 signoff-27-256x32,signoff,16.8,0.0,2.7,2,0,6207,104
+signoff-28,signoff,20.0,0.0,3.3,1,0,6149,224
+signoff-28-1200,signoff,18.3,0.0,3.3,0,0,6356,240
+signoff-28-square,signoff,22.3,0.0,3.4,0,0,6205,106
+signoff-28-256x32,signoff,16.8,0.0,2.7,2,0,6207,104

@@ -196,3 +196,6 @@ What the release leaves:
   covered the 2.4 ps it missed by.
 - Every figure at an SRAM input is an estimate on the typical view, now
   widened by the guard; the kit has no slow or fast SRAM view.
+- The spare mapping trials (``flow/eco_map_trial.sh``), which do not ship,
+  time their edits on the functional constraints alone; their sign-off
+  reads the guard through the level's configuration.

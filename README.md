@@ -29,13 +29,17 @@ unchanged routed block, which closes the SRAM inputs against the guard:
 revision D of both grades, and the derived levels (record `sram-guard-1`).
 `ntt_engine` draws 28.92 mW at full load in 6083.4 um2 of standard cells,
 which meets release 2.1's area aim but not its power aim; `ntt_engine_1200`
-draws 33.77 mW in 6290.6 um2, which meets its power aim. Release 2.6's record
-runs are `signoff-27`. Release 2.5 (commit 51fae7a, tag `release-2.5`, release
+draws 33.77 mW in 6290.6 um2, which meets its power aim. Release 2.6 is
+commit 53064d8 (tag `release-2.6`, CI 47 of 47); its record runs are
+`signoff-27`, and its release run `signoff-28` (`make signoff
+SIGNOFF_ARGS=--release` from a fresh clone, alone on the machine) gave
+`SIGNOFF PASS` for all four levels with every own script passing and every
+routed DEF equal to its digest (record `release-2.6`). Release 2.5 (commit 51fae7a, tag `release-2.5`, release
 run `signoff-26`) wrote down six port behaviours in the interface
 specification, on release 2.4's layouts; release 2.4 (080b53f, tag
 `release-2.4`) is revision C, the area and power recovery of both grades.
 Every release is described in *Hutchinsonite-NTT releases*, and each stays
-buildable from its commit: 2.5 51fae7a, 2.4 080b53f, 2.3.1 ee7a61f, 2.3
+buildable from its commit: 2.6 53064d8, 2.5 51fae7a, 2.4 080b53f, 2.3.1 ee7a61f, 2.3
 60dea6c, 2.2 c9c0100, 2.1 dc679a1, 2.0 a146bba, 1.3 f14c341, 1.2 dc5e7fd,
 1.1 8ea2fe2, 1.0 5a10dc3.
 
@@ -91,7 +95,7 @@ store's write data at a twiddle table SRAM (+2.7 ps, guarded).
 - The flow's extraction reads the 256x32 level's SRAM clock pins 1.4 to 2.6 ps earlier than sign-off's, a difference of the two extractors. No SRAM pad was added, since the ECO's 4 ps margin covers it; sign-off holds +2.7 ps there with the guard.
 - The tree limits of the square and the 256x32 level rest on their placements, so a new placement must be signed off again.
 - `ntt_engine`'s utilization is not judged (release 1.3's outline).
-- The mapping stage prices a spare gate too low on long wires, and the metal-revision stage was not run on revisions B to D.
+- The mapping stage prices a spare gate too low on long wires, and the metal-revision stage was not run on revisions B to D. The spare mapping trials (`make eco-map-trial`, which do not ship) time their edits on the functional constraints alone, without the SRAM check guard, though sign-off of a trial reads it.
 - Two mutants survive, equivalent by reasoning, and about 570 of 24,000 compare points rest on random cycles. The RTL is built for four lanes only.
 
 ## Tools
@@ -121,8 +125,8 @@ rebuilds the four levels from a clean checkout at 7 threads, signs them off
 with their own scripts as many at a time as memory allows, two on this
 47 GB machine (`signoff/run_all.sh`, which logs each level's peak memory,
 13.6 to 14.9 GB in run `signoff-19`), and ends with each level's verdict
-(72 and 101 minutes two at a time in runs `signoff-25` and `signoff-26`;
-180 minutes one at a time in run `signoff-19`).
+(72 to 125 minutes two at a time in runs `signoff-25`, `signoff-26` and
+`signoff-28`; 180 minutes one at a time in run `signoff-19`).
 `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`.
 
 Every stage target (`make place`, `cts`, `route`, `eco`, `final`, `views`)
